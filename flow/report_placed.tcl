@@ -1,0 +1,62 @@
+# Placed timing and congestion
+
+source [file join [file dirname [info script]] common.tcl]
+load_stage 7_detail
+set reports $build/reports
+file mkdir $reports
+
+# Time the placed design at SS on estimated wires
+# Clocks are still ideal, so the derates and uncertainty stand for the tree.
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 1 > $reports/placed_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > $reports/placed_hold.rpt
+report_checks -path_delay max -group_path_count 200 -format end -digits 1 > $reports/placed_setup_ends.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/placed_limits.rpt
+
+# Count cells, SLVT share and utilization
+set cells 0
+set slvt 0
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [[block] getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {[$master getType] ne "CORE"} {
+    continue
+  }
+  incr cells
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set core [[block] getCoreArea]
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set die [[block] getDieArea]
+
+set summary [open $reports/placed_summary.txt w]
+foreach line [list \
+  [format "die_um            %.3f x %.3f" [microns [$die dx]] [microns [$die dy]]] \
+  [format "core_um           %.3f x %.3f" [microns [$core dx]] [microns [$core dy]]] \
+  [format "cells             %d" $cells] \
+  [format "cell_area_um2     %.1f" $cell_area] \
+  [format "macro_area_um2    %.1f" $macro_area] \
+  [format "utilization_pct   %.1f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]] \
+  [format "slvt_pct          %.1f" [expr {100.0 * $slvt / max(1, $cells)}]] \
+  [format "setup_wns_ps      %.1f" [worst_slack -max]] \
+  [format "setup_tns_ps      %.1f" [total_negative_slack -max]] \
+  [format "hold_wns_ps       %.1f" [worst_slack -min]] \
+  [format "hold_tns_ps       %.1f" [total_negative_slack -min]]] {
+  puts $summary $line
+  puts "placed: $line"
+}
+close $summary
+
+# Route globally for the congestion picture
+global_route -congestion_report_file $reports/placed_congestion.rpt -allow_congestion -verbose
+save_stage 8_report
