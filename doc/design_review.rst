@@ -1,0 +1,234 @@
+========================
+Barbet-HDC design review
+========================
+
+The plan of Barbet-HDC was reviewed against the requirements before design
+work started, by readers who had no part in it and who worked concrete cases
+through it. Rows 1 to 12 come from that review and rows 13 to 17 from a
+second reading of the plan. Each fix is now part of the specification. A row
+stays open until the test or run that covers it has passed, and rows covered
+by a layout stage stay open until that stage is run.
+
+The testbench runs are named workload, latency, traffic, resync, axi, resets,
+formats and ties. The Murphi models are the protocol model and the pipeline
+model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 18 12
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - One cell arrives at an idle block. The resequencer waits the whole
+       skew timeout T before it issues, so the first beat leaves T+8 cycles
+       after the head and any T above 4 breaks the 12-cycle bound. With one
+       plane idle, every pick waits T again and the rate falls to one cell
+       per T+2 cycles.
+     - high
+     - An idle timer per plane. A plane empty for T cycles is idle and is
+       not waited for until its next beat 0. Latency counts from the cycle in
+       which the rule allows the cell to issue.
+     - latency run, and traffic run with one plane idle (rate of the other
+       three) and with a late plane
+     - open until these runs pass
+   * - 2
+     - Cell A of context 5 reads in cycle 2k and writes in 2k+3. An AXI state
+       write in the next slot also writes in 2k+3 on the single-port macro,
+       or, moved to 2k+2, is overwritten by A. An AXI template
+       read-modify-write after a refresh of the context reads the old
+       template and writes 12 stale bytes over the new header.
+     - high
+     - State accesses and template reads travel the pipeline as cells, with
+       forwarding from the cell ahead and to the cell behind. Template writes
+       collect in a lane staging register and commit whole lanes, with no
+       read-modify-write.
+     - pipeline model, and axi run with state writes in traffic, a refresh then
+       an AXI write, an AXI write then a cell, same and other bank
+     - open until both pass
+   * - 3
+     - Four full planes use every slot. A 16-word template download took 16
+       slots, about four per AXI write, and the block ran near 410 Mcells/s
+       while the plane buffers filled.
+     - high
+     - Lane commits use free template write cycles, and edit-table and
+       register writes go to flops, so neither takes a slot. Only state
+       accesses, template reads and hold writes take one.
+     - workload run with a template download mid-run, printing at least
+       550 Mcells/s
+     - open until the run passes
+   * - 4
+     - ``rst_core_n`` alone after the AXI side has flipped its request clears
+       the core copy, so the AXI side sees request equal to acknowledge and
+       answers OKAY for a write that was never done. ``rst_axi_n`` alone
+       flips the request back and the core runs an access that nobody issued.
+       The slave accepts transfers while the core is in reset.
+     - high
+     - Each domain samples the other's reset. Either reset clears both
+       toggles and their copies, the AXI readies are low while either is in
+       effect, and a cut access ends with SLVERR and is never replayed.
+     - resets run (each reset alone in each cycle of an AXI transfer, an
+       access in the first cycle after each reset, both at minimum length
+       from a random start state), and protocol model
+     - open until both pass
+   * - 5
+     - ``rst_core_n`` clears the in-sync bitmap while the expected sequences
+       survive in SRAM. The next cell of context 5 carries exactly the
+       expected sequence, so no gap is seen, no request is sent, and every
+       cell of the context is dropped until a refresh comes unasked.
+     - high
+     - A normal cell of a context that is out of sync for any reason is
+       dropped and sets the request bit of its context.
+     - resets run (core reset mid-traffic, then requests for every context
+       seen and a refresh restoring each), resync run and protocol model
+     - open until these pass
+   * - 6
+     - The plane port had no framing. With beats 0 to 3 accepted when
+       ``rst_core_n`` is asserted, the fabric's beat 4 is taken as a beat 0
+       after the reset, and the plane stays four beats off for good, writing
+       garbage templates and header lengths.
+     - high
+     - ``planeN_last`` marks beat 7. After a core reset each plane discards
+       beats up to and including the next last beat, and a cell whose last
+       beat is not its eighth is dropped and counted.
+     - resets run (core reset in each beat of a cell on each plane, then
+       clean traffic), and formats run (framing errors)
+     - open until both pass
+   * - 7
+     - ``scan_en`` held at 0 in ``func`` and at 1 in ``shift`` fails the
+       check that an inserted enable may not be constant in every mode, and
+       the change from shift to capture on over 10,000 scan-enable pins and
+       every clock-gate test pin is timed nowhere.
+     - high
+     - ``shift`` leaves ``scan_en`` free and times it as an input within the
+       4 ns shift budget, and ``func`` holds it at 0.
+     - sign-off timing in both modes, and the early sign-off check in CI
+     - open until the sign-off run, a later layout stage
+   * - 8
+     - A channel of 15 to 20 um beside one plane SRAM row (46.8 um) holds
+       about 750 um2 after keep-outs, while the write queue, row packer and
+       descriptor FIFO of one plane come to about 2,272 padded scan flops
+       (894 um2), before multiplexers, taps and hold buffers.
+     - high
+     - The descriptor FIFOs move to the resequencer. Each column holds two
+       planes' pairs stacked with all pin edges east, and one channel east of
+       each column serves both planes. The specification derives the 30 um
+       channel at about 37% with its multiplexers and hold buffers (Sizes and
+       margins).
+     - floorplan derivation, and first global placement density map
+     - open until the density map, a later layout stage
+   * - 9
+     - Only M6 crosses a macro eastward. Per SRAM row, 548 free M6 tracks
+       met 544 signals of plane read data (99%, 132% after the router's
+       capacity reduction).
+     - high
+     - Each channel selects the row being read, so one 512-bit row per
+       column crosses. The east column then carries about 860 signals on
+       2,193 free tracks (39%).
+     - global route congestion report of the first layout
+     - open until that report, a later layout stage
+   * - 10
+     - The egress realignment rotates over 128 byte lanes spread along the
+       east edge. In a 40 um strip its seven stages need 2,032 vertical
+       crossings of the mid-height line against about 1,810 usable vertical
+       tracks (112%), before straps, the trunk and pin access.
+     - high
+     - An egress strip of about 75 um (60%), or the 64- and 32-byte stages
+       placed further west.
+     - global route congestion report, and the layout picture
+     - open until the report, a later layout stage
+   * - 11
+     - With the trunk defined as the clock nets whose loads are all buffers,
+       all intermediate tree levels below the egress tap and all clock gate
+       outputs driving buffers count as trunk, yet are routed on M2 to M5,
+       and each trunk load pin on M1 adds wire below M6.
+     - high
+     - The trunk is defined by construction, from each clock port through
+       the buffers that the trunk script places to each tap buffer's input,
+       and named. The clock ports are on M6, and the via stacks at a trunk
+       net's own pins are not counted as wire.
+     - routed-design check, seen to fail once on a bad input
+     - open until the routed design, a later layout stage
+   * - 12
+     - The template row carries 24 mW of SRAM estimate over about 12,900
+       um2 (1.86 W/mm2). With one source point per bump, the static drop
+       estimated for that density is about 3.1%, over the 3% limit.
+     - medium
+     - Each bump is given as source points along the M9 straps under its
+       16 um pad.
+     - IR run with bump sources, on the workload's power
+     - open until the IR run, a later layout stage
+   * - 13
+     - Planes 0 and 1 each hold a complete head with timestamp 100, and
+       planes 2 and 3 hold timestamp 101. Neither of the first two is later
+       than the other, neither plane is empty, so the timeout never helps.
+       All four buffers fill and the block hangs until reset.
+     - high
+     - A head issues when no other head comes before it and each empty
+       plane is idle. Equal timestamps go lower plane first, and the
+       reference model uses the same order.
+     - ties run and traffic run
+     - open until both pass
+   * - 14
+     - Two-beat cells issue in cycles 0, 2, 4 and 6 and ``egress_ready``
+       falls when the first beat appears in cycle 8. Three more cells (six
+       beats, or ten with the wire stages) are already behind the output
+       register, and no stall is defined for the plane reads, context slots,
+       forwarding or delta engine, so cells are lost or the read and write
+       slots slip.
+     - high
+     - One registered stall freezes all pipeline stages, the slot phase and
+       the SRAM read enables together. SRAM data is captured in the cycle
+       after each read, and the skid buffer is sized for the stall's delay.
+     - traffic run with egress backpressure, and pipeline model with the stall
+     - open until both pass
+   * - 15
+     - After ``rst_core_n`` alone, contexts recover by resync and refresh
+       without software, and the next normal cell leaves with a header from
+       an unprogrammed or random edit table, with a wrong length and
+       checksum and no error counted. A class rewritten live is used half
+       written by the cells between its writes.
+     - high
+     - ``CLASS_VALID`` holds a valid bit per class, cleared by the core
+       reset. Software clears the bit, writes the entries and sets it last.
+       Normal cells of an invalid class are dropped and counted.
+     - resets run (core reset, refresh, then DROP_CLASS until the bit is
+       set), and axi run (class change under traffic)
+     - open until both pass
+   * - 16
+     - Software loads the template lanes and state of context 5 after reset,
+       but only a refresh sets the in-sync bit, so the first normal cell is
+       dropped and the refresh that follows overwrites the download. With
+       the context in sync, a cell after the first lane commits leaves with
+       bytes 0 to 31 new and 32 to 63 old.
+     - high
+     - A ``HOLD`` register (context and valid). Cells of the held context,
+       refreshes included, are dropped without a request, and releasing the
+       hold after the template and state are written sets the in-sync bit.
+     - axi run (install under traffic), and protocol model
+     - open until both pass
+   * - 17
+     - A 150-byte cell has sent its first beat when ``rst_core_n`` is asserted
+       alone, and its second beat is lost. The first cell after the reset is a
+       60-byte refresh in one beat with ``egress_last``. A receiver that was
+       not reset joins the two into one 188-byte cell and passes it on as
+       good.
+     - high
+     - ``egress_first`` marks the first beat of each cell, and the receiver
+       discards any open cell when it sees it. The testbench receiver keeps
+       running through the reset.
+     - resets run
+     - open until the run passes
+
+The review also recomputed the following and found them sound: the beat-0
+fields total 128 bits, an egress cell takes one or two beats with a 7-bit
+``egress_empty``, the realignment of -16 to +48 bytes fits seven shifter
+stages, the one-behind state forward closes in one cycle, the SRAM capacities
+hold, a plane SRAM is busy 4 cycles in 8 at full load, SRAM clock-to-output
+and setup fit the slots, the pin pitch suffices on every edge, the port
+budgets hold after uncertainty, and the insertion delay from the corner comes
+to about 300 to 340 ps in LVT, within 350 ps.
