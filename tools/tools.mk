@@ -17,8 +17,13 @@ PICTURE := openroad
 picture = QT_QPA_PLATFORM=offscreen $(PICTURE) -no_init -no_splash -gui -exit $(1) > $(2) 2>&1 \
   || { tail -n 20 $(2); echo "failed: $(1), log in $(2)"; exit 1; }
 
-# Equivalence: $(call equivalence,JOB)
+# Equivalence of a netlist and the RTL: $(call equivalence,WORK_DIR,NETLIST)
+# The reference is written from the RTL by the synthesis tool and the job
+# runs in the real folder behind WORK_DIR, since the checker refuses paths
+# through a link and inputs in its own folder.
 EQUIVALENCE := eqcheck
-equivalence = $(EQUIVALENCE) --config $(1)
+equivalence = EQUIV_TOP=$(TOP) EQUIV_CLOCKS="$(CLOCK_PORTS)" EQUIV_HOLD="$(SCAN_HOLD)" \
+  EQUIV_REMOVE_PORTS="$(SCAN_OUTPUTS)" EQUIV_HINTS=$(SYNTH_DIR)/stages EQUIV_LIBS="$(LIBERTY_FILES)" \
+  EQUIV_THREADS=$(FLOW_THREADS) EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) tools/equiv.sh $(1) $(2) $(RTL_FILES)
 
 TOOL_VERSIONS := $(SYNTHESIS) --version; $(LAYOUT) -version; $(PICTURE) -version; $(EQUIVALENCE) --version

@@ -1,0 +1,100 @@
+#!/usr/bin/env bash
+# Equivalence of a placed netlist and the RTL
+set -u -o pipefail
+
+if [ $# -lt 3 ]; then
+  echo "equiv: usage: $0 WORK_DIR NETLIST RTL_FILE..." >&2
+  exit 2
+fi
+for name in EQUIV_TOP EQUIV_CLOCKS EQUIV_LIBS EQUIV_HINTS EQUIV_THREADS EQUIV_BUDGET_S; do
+  if [ -z "${!name:-}" ]; then
+    echo "equiv: $name is not set" >&2
+    exit 2
+  fi
+done
+
+# eqcheck refuses a path through a symbolic link and inputs in its own
+# folder, so it runs in the real work folder with its inputs one level below.
+work=$(realpath -m "$1")
+if [ -z "$work" ] || [ "$work" = / ]; then
+  echo "equiv: no work folder" >&2
+  exit 2
+fi
+netlist=$2
+shift 2
+for file in "$netlist" "$@" $EQUIV_LIBS; do
+  if [ ! -r "$file" ]; then
+    echo "equiv: cannot read $file" >&2
+    exit 2
+  fi
+done
+if [ ! -d "$EQUIV_HINTS" ]; then
+  echo "equiv: no synthesis stages in $EQUIV_HINTS" >&2
+  exit 2
+fi
+rm -rf "$work"
+mkdir -p "$work/in"
+cp "$netlist" "$work/in/netlist.v"
+cp -r "$EQUIV_HINTS" "$work/in/stages"
+
+# Write the reference from the RTL, without the scan outputs
+lib_options=()
+for lib in $EQUIV_LIBS; do
+  lib_options+=(--lib "$lib")
+done
+remove_options=()
+for port in ${EQUIV_REMOVE_PORTS:-}; do
+  remove_options+=(--remove-port "$port")
+done
+echo "equiv: writing the reference from $# RTL files"
+if ! gatesyn ref --top "$EQUIV_TOP" "${lib_options[@]}" "${remove_options[@]}" \
+     -o "$work/in/ref.v" --findings "$work/in/findings.txt" "$@" > "$work/ref.log" 2>&1; then
+  tail -n 20 "$work/ref.log"
+  echo "equiv: the reference could not be written, log in $work/ref.log" >&2
+  exit 2
+fi
+
+# Write the job
+quoted() {
+  local list=""
+  for item in "$@"; do
+    list="$list${list:+, }'$item'"
+  done
+  echo "[$list]"
+}
+constants=""
+for pair in ${EQUIV_HOLD:-}; do
+  constants="$constants${constants:+, }${pair%%=*}: ${pair#*=}"
+done
+{
+  echo "input_paths:"
+  echo "  - ['in/ref.v', 'in/ref.v.boxes']"
+  echo "  - ['in/netlist.v', 'in/ref.v.boxes']"
+  echo "verilog_design1_top: '$EQUIV_TOP'"
+  echo "verilog_design2_top: '$EQUIV_TOP'"
+  echo "liberty_files: $(quoted $EQUIV_LIBS)"
+  echo "mode: replace"
+  echo "golden_x: free"
+  echo "coarse_cells: true"
+  echo "clock: $(quoted $EQUIV_CLOCKS)"
+  [ -n "$constants" ] && echo "constants: {$constants}"
+  # Two clocks, so the guard against pulses on clocks and resets is off
+  echo "control_rule: off"
+  echo "hints: ['in/stages']"
+  echo "report_json: 'report.json'"
+  echo "log_file: 'eqcheck.log'"
+  echo "threads: $EQUIV_THREADS"
+  echo "budget_wall_s: $EQUIV_BUDGET_S"
+} > "$work/job.yaml"
+
+# Prove the netlist equal; only exit 0 is a pass
+echo "equiv: proving $netlist against the RTL in $work"
+start=$(date +%s)
+(cd "$work" && eqcheck --config job.yaml) > "$work/eqcheck.out" 2>&1
+status=$?
+verdict=$(grep -h 'Verdict:' "$work/eqcheck.out" "$work/eqcheck.log" 2>/dev/null | tail -n 1 | sed 's/.*Verdict: //')
+echo "equiv: ${verdict:-no verdict, log in $work/eqcheck.out} ($(( $(date +%s) - start )) s)"
+if [ $status -ne 0 ]; then
+  grep -h 'diagnosis:' "$work/eqcheck.log" 2>/dev/null | sed 's/.*diagnosis: /equiv:   /' | head -n 10
+fi
+exit $status
