@@ -1,6 +1,11 @@
 # Barbet-HDC build
 
 .DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+SHELL := /bin/bash
+
+# Keep build/ a plain folder where the checkout has none
+$(shell [ -d build ] || mkdir -p build)
 
 include flow/config.mk
 include $(sort $(wildcard tools/*.mk))
@@ -14,46 +19,64 @@ export PLATFORM_DIR FLOW_THREADS FLOW_BUILD
 export FLOW_TOP := $(TOP)
 export FLOW_SDC
 
-.PHONY: all synth floorplan scan taps pdn place stitch detail report images layout check-floorplan \
-        test-check-floorplan tool-versions clean-flow
+.PHONY: all synth floorplan scan taps pdn place stitch detail report images layout netlist \
+        ci ci-flow flow-checks equiv early signoff-ci check-floorplan \
+        test-check-floorplan test-check-flow test-equiv tool-versions clean-flow FORCE
 
 all: layout
 
+# Content stamps
+# A stage runs again when the content of its inputs changes, not their dates,
+# because a fresh checkout gives every file a new date while build/ is kept.
+# Each stamp lists the hashes of a stage's inputs beside its database and is
+# rewritten only when they differ, so its date moves only then.
+# $(call stamp,STAMP,FILES,TEXT)
+stamp = mkdir -p $(dir $(1)) && { sha256sum $(2) && printf '%s\n' $(3); } > $(1).new \
+  || { rm -f $(1).new; echo "stamp: cannot hash the inputs of $(notdir $(1))"; exit 1; }; \
+  if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); echo "stamp: inputs of $(notdir $(1)) changed"; fi
+
+$(FLOW_BUILD)/tools.stamp: FORCE
+	@$(call stamp,$@,/dev/null,"$$( { $(TOOL_VERSIONS); } 2>&1 | tr '\n' ' ' )")
+
 # Synthesis
 SYNTH_DIR := $(FLOW_BUILD)/synth
-SYNTH_NETLIST ?= $(SYNTH_DIR)/synth.v
+SYNTH_NETLIST := $(SYNTH_DIR)/synth.v
+SYNTH_INPUTS := $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/tools.mk flow/config.mk $(FLOW_BUILD)/tools.stamp
 export FLOW_NETLIST := $(SYNTH_NETLIST)
 
-synth: $(SYNTH_DIR)/synth.v
+synth: $(SYNTH_NETLIST)
 
-$(SYNTH_DIR)/synth.v: $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl flow/config.mk
+$(SYNTH_DIR)/synth.stamp: $(FLOW_BUILD)/tools.stamp FORCE
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files in design.json or rtl/"; exit 1; }
 	@test -n "$(FLOW_SDC)" || { echo "synth: no constraints in design.json"; exit 1; }
+	@$(call stamp,$@,$(SYNTH_INPUTS),$(RTL_FILES) $(FLOW_THREADS))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp
+	@echo "flow: synthesis"
 	mkdir -p $(SYNTH_DIR)
 	$(call synthesize,$(SYNTH_DIR),$(FLOW_SDC),$(RTL_FILES)) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
 	cat $(SYNTH_DIR)/synth_cells.txt
 
 # Layout stages, each restartable from the database of the one before
-STAGE_SCRIPTS := flow/common.tcl flow/rules.tcl flow/config.mk $(FLOW_SDC)
-
-$(FLOW_BUILD)/1_floorplan.odb: $(SYNTH_NETLIST) flow/floorplan.tcl $(STAGE_SCRIPTS)
-	$(call layout,flow/floorplan.tcl,$(FLOW_BUILD)/1_floorplan.log)
-$(FLOW_BUILD)/2_scan.odb: $(FLOW_BUILD)/1_floorplan.odb flow/scan_swap.tcl $(STAGE_SCRIPTS)
-	$(call layout,flow/scan_swap.tcl,$(FLOW_BUILD)/2_scan.log)
-$(FLOW_BUILD)/3_taps.odb: $(FLOW_BUILD)/2_scan.odb flow/taps.tcl $(STAGE_SCRIPTS)
-	$(call layout,flow/taps.tcl,$(FLOW_BUILD)/3_taps.log)
-$(FLOW_BUILD)/4_pdn.odb: $(FLOW_BUILD)/3_taps.odb flow/pdn.tcl $(STAGE_SCRIPTS)
-	$(call layout,flow/pdn.tcl,$(FLOW_BUILD)/4_pdn.log)
-$(FLOW_BUILD)/5_global.odb: $(FLOW_BUILD)/4_pdn.odb flow/global_place.tcl $(STAGE_SCRIPTS)
-	$(call layout,flow/global_place.tcl,$(FLOW_BUILD)/5_global.log)
-$(FLOW_BUILD)/6_stitch.odb: $(FLOW_BUILD)/5_global.odb flow/scan_stitch.tcl $(STAGE_SCRIPTS)
-	$(call layout,flow/scan_stitch.tcl,$(FLOW_BUILD)/6_stitch.log)
-$(FLOW_BUILD)/7_detail.odb: $(FLOW_BUILD)/6_stitch.odb flow/detail_place.tcl $(STAGE_SCRIPTS)
-	$(call layout,flow/detail_place.tcl,$(FLOW_BUILD)/7_detail.log)
-$(FLOW_BUILD)/reports/placed_summary.txt: $(FLOW_BUILD)/7_detail.odb flow/report_placed.tcl $(STAGE_SCRIPTS)
-	$(call layout,flow/report_placed.tcl,$(FLOW_BUILD)/8_report.log)
-	cat $@
+# $(call layout_stage,STAGE,SCRIPT,PREVIOUS_STAMP,PREVIOUS_RESULT)
+STAGE_INPUTS := flow/common.tcl flow/checks.tcl flow/rules.tcl flow/config.mk $(FLOW_SDC) \
+  tools/tools.mk $(LAYOUT_HOOKS)
+define layout_stage
+$(FLOW_BUILD)/$(1).stamp: $(3) FORCE
+	@$$(call stamp,$$@,$(2) $(STAGE_INPUTS) $(3),$(FLOW_THREADS))
+$(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).stamp | $(4)
+	@echo "flow: $(1)"
+	$$(call layout,$(2),$(FLOW_BUILD)/$(1).log)
+endef
+$(eval $(call layout_stage,1_floorplan,flow/floorplan.tcl,$(SYNTH_DIR)/synth.stamp,$(SYNTH_NETLIST)))
+$(eval $(call layout_stage,2_scan,flow/scan_swap.tcl,$(FLOW_BUILD)/1_floorplan.stamp,$(FLOW_BUILD)/1_floorplan.odb))
+$(eval $(call layout_stage,3_taps,flow/taps.tcl,$(FLOW_BUILD)/2_scan.stamp,$(FLOW_BUILD)/2_scan.odb))
+$(eval $(call layout_stage,4_pdn,flow/pdn.tcl,$(FLOW_BUILD)/3_taps.stamp,$(FLOW_BUILD)/3_taps.odb))
+$(eval $(call layout_stage,5_global,flow/global_place.tcl,$(FLOW_BUILD)/4_pdn.stamp,$(FLOW_BUILD)/4_pdn.odb))
+$(eval $(call layout_stage,6_stitch,flow/scan_stitch.tcl,$(FLOW_BUILD)/5_global.stamp,$(FLOW_BUILD)/5_global.odb))
+$(eval $(call layout_stage,7_detail,flow/detail_place.tcl,$(FLOW_BUILD)/6_stitch.stamp,$(FLOW_BUILD)/6_stitch.odb))
+$(eval $(call layout_stage,8_report,flow/report_placed.tcl,$(FLOW_BUILD)/7_detail.stamp,$(FLOW_BUILD)/7_detail.odb))
 
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
 scan: $(FLOW_BUILD)/2_scan.odb
@@ -62,16 +85,16 @@ pdn: $(FLOW_BUILD)/4_pdn.odb
 place: $(FLOW_BUILD)/5_global.odb
 stitch: $(FLOW_BUILD)/6_stitch.odb
 detail: $(FLOW_BUILD)/7_detail.odb
-report: $(FLOW_BUILD)/reports/placed_summary.txt
+report: $(FLOW_BUILD)/8_report.odb
+	@cat $(FLOW_BUILD)/reports/placed_summary.txt
 layout: report images check-floorplan
 
 # Run one stage again with all after it: make redo-pdn
-STAGES := floorplan scan taps pdn global stitch detail
+STAGES := floorplan scan taps pdn global stitch detail report
 redo-%:
 	@stage=$$(echo $(STAGES) | tr ' ' '\n' | grep -n -x '$*' | cut -d: -f1); \
 	test -n "$$stage" || { echo "redo: stages are $(STAGES)"; exit 1; }; \
-	for number in $$(seq $$stage 7); do rm -f $(FLOW_BUILD)/$${number}_*.odb; done
-	rm -f $(FLOW_BUILD)/reports/placed_summary.txt
+	for number in $$(seq $$stage 8); do rm -f $(FLOW_BUILD)/$${number}_*.odb; done
 	$(MAKE) report
 
 # Pictures of the placed layout, its cell density and its routing congestion
@@ -81,6 +104,116 @@ $(FLOW_BUILD)/7_detail.png: $(FLOW_BUILD)/7_detail.odb flow/image.tcl flow/rules
 	IMAGE_DEF=$(FLOW_BUILD)/7_detail.def IMAGE_BASE=$(CURDIR)/$(FLOW_BUILD)/7_detail \
 	  $(call picture,flow/image.tcl,$(FLOW_BUILD)/image.log)
 
+# Flow checks
+# The flow runs through detailed placement, so that the chains are stitched
+# and every cell is legal. The constraints of every mode are then read on the
+# placed design, and the SRAMs and supplies are checked once.
+CHECK_STAGE := 7_detail
+check_flow = $(call layout_run,flow/check_flow.tcl,$(1)); status=$$?; \
+  grep -E '^(PASS|FAIL|  |check:)' $(1); exit $$status
+SIGNOFF_MODES = $(shell python3 -c 'import tomllib; modes = tomllib.load(open("$(SIGNOFF_CONFIG)", "rb")).get("mode", []); \
+  print(" ".join(m["name"] + "=" + ",".join(m["sdc"]) for m in modes))' 2>/dev/null)
+
+ci-flow: $(FLOW_BUILD)/$(CHECK_STAGE).odb
+	@$(MAKE) --no-print-directory flow-checks
+
+flow-checks:
+	@test -n "$(SIGNOFF_MODES)" || { echo "check: no modes read from $(SIGNOFF_CONFIG)"; exit 1; }
+	@echo "check: SRAMs and supplies of $(CHECK_STAGE)"
+	@(CHECK_INPUT=$(FLOW_BUILD)/$(CHECK_STAGE).odb $(call check_flow,$(FLOW_BUILD)/check_layout.log))
+	@for mode in $(SIGNOFF_MODES); do \
+	  echo "check: constraints of mode $${mode%%=*}"; \
+	  (CHECK_INPUT=$(FLOW_BUILD)/$(CHECK_STAGE).odb CHECK_MODE=$${mode%%=*} CHECK_SDC=$${mode#*=} \
+	    $(call check_flow,$(FLOW_BUILD)/check_$${mode%%=*}.log)) || exit 1; \
+	done
+
+# Each flow check must refuse a missing layout and fail on its bad input
+TEST_DIR := $(FLOW_BUILD)/tests
+expect_failure = echo "test: $(1)"; ( $(2) ) > /dev/null; status=$$?; \
+  if [ $$status -eq 0 ]; then echo "test: the check passed, log in $(3)"; exit 1; fi; \
+  for pattern in $(4); do grep -q -- "$$pattern" $(3) || { echo "test: no '$$pattern' in $(3)"; exit 1; }; done
+
+test-check-flow: $(FLOW_BUILD)/$(CHECK_STAGE).odb
+	@mkdir -p $(TEST_DIR)
+	@$(call expect_failure,a missing layout must fail the check, \
+	  CHECK_INPUT=tests/cases/no_such_layout.odb $(call check_flow,$(TEST_DIR)/missing.log), \
+	  $(TEST_DIR)/missing.log,"^FAIL input")
+	@$(call expect_failure,port budgets left out must leave endpoints untimed, \
+	  CHECK_INPUT=$(FLOW_BUILD)/$(CHECK_STAGE).odb CHECK_MODE=untimed \
+	  CHECK_SDC="constraints/drivers.sdc tests/cases/untimed.sdc" $(call check_flow,$(TEST_DIR)/untimed.log), \
+	  $(TEST_DIR)/untimed.log,"^FAIL endpoints-untimed" "^PASS constraints-untimed")
+	@$(call expect_failure,a constraint on a port that does not exist must fail, \
+	  CHECK_INPUT=$(FLOW_BUILD)/$(CHECK_STAGE).odb CHECK_MODE=unmatched \
+	  CHECK_SDC="constraints/drivers.sdc constraints/func.sdc tests/cases/unmatched.sdc" \
+	  $(call check_flow,$(TEST_DIR)/unmatched.log), \
+	  $(TEST_DIR)/unmatched.log,"^FAIL constraints-unmatched" "plane4_data")
+	@$(call expect_failure,illegal SRAMs must fail, \
+	  CHECK_INPUT=tests/cases/macros_bad.def CHECK_ITEMS=macros $(call check_flow,$(TEST_DIR)/macros.log), \
+	  $(TEST_DIR)/macros.log,"^FAIL macros" "u_turned is turned" "u_outside leaves" "u_off_grid lies off" \
+	  "u_legal overlaps u_overlap" "u_loose is placed" "check_placement")
+	@$(call expect_failure,unconnected supplies must fail, \
+	  CHECK_INPUT=tests/cases/supply_bad.def CHECK_ITEMS=supplies $(call check_flow,$(TEST_DIR)/supplies.log), \
+	  $(TEST_DIR)/supplies.log,"^FAIL supplies" "u_third/VDD is unconnected" "check_power_grid VSS")
+	@echo "test: every flow check failed on its bad input"
+
+# Netlist of the last stage, written from its database
+NETLIST_DIR := $(FLOW_BUILD)/netlist
+NETLIST := $(NETLIST_DIR)/$(CHECK_STAGE).functional.v
+
+netlist: $(NETLIST)
+
+$(NETLIST): $(FLOW_BUILD)/$(CHECK_STAGE).odb flow/netlist.tcl
+	@mkdir -p $(NETLIST_DIR)
+	NETLIST_STAGE=$(CHECK_STAGE) NETLIST_DIR=$(NETLIST_DIR) SCAN_OUTPUTS="$(SCAN_OUTPUTS)" \
+	  $(call layout,flow/netlist.tcl,$(NETLIST_DIR)/netlist.log)
+
+# Equivalence of the placed netlist and the RTL
+EQUIV_DIR := $(FLOW_BUILD)/equiv
+EQUIV_BUDGET_S := 1800
+EQUIV_INPUTS := $(RTL_FILES) tools/equiv.sh tools/tools.mk flow/config.mk \
+  $(FLOW_BUILD)/$(CHECK_STAGE).stamp flow/netlist.tcl
+
+$(FLOW_BUILD)/equiv.stamp: $(FLOW_BUILD)/$(CHECK_STAGE).stamp FORCE
+	@$(call stamp,$@,$(EQUIV_INPUTS),$(CLOCK_PORTS) $(SCAN_HOLD) $(SCAN_OUTPUTS))
+
+equiv: $(FLOW_BUILD)/equiv.pass
+
+$(FLOW_BUILD)/equiv.pass: $(FLOW_BUILD)/equiv.stamp $(NETLIST)
+	@rm -f $@
+	@$(call equivalence,$(EQUIV_DIR)/placed,$(NETLIST))
+	@cp $(FLOW_BUILD)/equiv.stamp $@
+
+# The proof must fail on a netlist with two outputs swapped
+test-equiv: $(NETLIST)
+	@echo "test: a netlist with two outputs swapped must fail the proof"
+	@mkdir -p $(TEST_DIR)
+	@sed -f tests/cases/equiv_fault.sed $(NETLIST) > $(TEST_DIR)/equiv_fault.v
+	@! cmp -s $(NETLIST) $(TEST_DIR)/equiv_fault.v || { echo "test: the fault matched no output"; exit 1; }
+	@diff $(NETLIST) $(TEST_DIR)/equiv_fault.v | grep '^[<>]' | head -n 2
+	@$(call equivalence,$(EQUIV_DIR)/fault,$(TEST_DIR)/equiv_fault.v); status=$$?; \
+	if [ $$status -ne 1 ]; then echo "test: the proof ended with $$status, not 1 (not equivalent)"; exit 1; fi
+	@echo "test: the proof failed as it should"
+
+# Early sign-off on the placed DEF
+SIGNOFF_EARLY_DIR := build/signoff_early
+EARLY_INPUTS := signoff/*.toml design.json constraints/*.sdc $(FLOW_BUILD)/$(CHECK_STAGE).stamp
+
+$(FLOW_BUILD)/early.stamp: $(FLOW_BUILD)/$(CHECK_STAGE).stamp FORCE
+	@$(call stamp,$@,$(EARLY_INPUTS),"$$(signoff --version 2>&1)")
+
+early: $(FLOW_BUILD)/early.pass
+
+$(FLOW_BUILD)/early.pass: $(FLOW_BUILD)/early.stamp | $(FLOW_BUILD)/$(CHECK_STAGE).odb
+	@rm -f $@
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/$(CHECK_STAGE).def --out $(SIGNOFF_EARLY_DIR)
+	@cp $(FLOW_BUILD)/early.stamp $@
+
+# Sign-off checks that CI runs on every landing
+CI_SIGNOFF_CHECKS ?= lock,design,bench
+
+signoff-ci:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out build/signoff_ci
+
 # Floorplan and scan targets, on the placed design and the floorplan it grew from
 check-floorplan: $(FLOW_BUILD)/4_pdn.odb $(FLOW_BUILD)/7_detail.odb
 	CHECK_DEF=$(FLOW_BUILD)/7_detail.def CHECK_FLOORPLAN_DEF=$(FLOW_BUILD)/4_pdn.def \
@@ -89,18 +222,41 @@ check-floorplan: $(FLOW_BUILD)/4_pdn.odb $(FLOW_BUILD)/7_detail.odb
 
 # The check must refuse a missing layout and a layout that breaks the floorplan
 test-check-floorplan:
+	@mkdir -p $(TEST_DIR)
 	@echo "test: a missing layout must fail the check"
-	@! CHECK_DEF=tests/cases/no_such_layout.def $(call layout_run,flow/check_floorplan.tcl,$(FLOW_BUILD)/check_missing.log)
-	@grep 'cannot read' $(FLOW_BUILD)/check_missing.log
+	@! CHECK_DEF=tests/cases/no_such_layout.def $(call layout_run,flow/check_floorplan.tcl,$(TEST_DIR)/floorplan_missing.log)
+	@grep 'cannot read' $(TEST_DIR)/floorplan_missing.log
 	@echo "test: a layout that breaks the floorplan must fail the check"
-	@! CHECK_DEF=tests/cases/floorplan_bad.def CHECK_FLOORPLAN_DEF=tests/cases/floorplan_bad.def $(call layout_run,flow/check_floorplan.tcl,$(FLOW_BUILD)/check_bad.log)
-	@grep -E '^FAIL' $(FLOW_BUILD)/check_bad.log
+	@! CHECK_DEF=tests/cases/floorplan_bad.def CHECK_FLOORPLAN_DEF=tests/cases/floorplan_bad.def \
+	  $(call layout_run,flow/check_floorplan.tcl,$(TEST_DIR)/floorplan_bad.log)
+	@grep -E '^FAIL' $(TEST_DIR)/floorplan_bad.log
 	@for item in utilization macros pins reserved; do \
-	  grep -q "^FAIL $$item" $(FLOW_BUILD)/check_bad.log || { echo "test: no failure of $$item"; exit 1; }; done
+	  grep -q "^FAIL $$item" $(TEST_DIR)/floorplan_bad.log || { echo "test: no failure of $$item"; exit 1; }; done
 	@echo "test: the check failed as it should"
+
+# Continuous integration
+# Every step runs, each in its own make, and any failure fails the build.
+CI_STEPS := signoff-ci ci-flow equiv early check-floorplan test-check-floorplan test-check-flow test-equiv
+
+ci:
+	@passed=0; failed=0; failures=""; start=$$(date +%s); \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; step_start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "ci: $$step passed in $$(( $$(date +%s) - step_start )) s"; \
+	  else \
+	    failed=$$((failed + 1)); failures="$$failures $$step"; echo "ci: $$step FAILED in $$(( $$(date +%s) - step_start )) s"; \
+	  fi; \
+	done; \
+	echo "ci: $$(( $$(date +%s) - start )) s in all$${failures:+, failed:$$failures}"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+FORCE:
 
 tool-versions:
 	@$(TOOL_VERSIONS)
 
 clean-flow:
-	rm -rf $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.def $(FLOW_BUILD)/*.log $(FLOW_BUILD)/*.png $(FLOW_BUILD)/reports
+	rm -rf $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.def $(FLOW_BUILD)/*.log $(FLOW_BUILD)/*.png $(FLOW_BUILD)/*.stamp \
+	  $(FLOW_BUILD)/*.pass $(FLOW_BUILD)/reports $(FLOW_BUILD)/netlist $(TEST_DIR)

@@ -410,13 +410,57 @@ if {[llength $rows] == 0 || ![string is integer -strict $padding_sites]} {
 }
 
 # Check the scan chains from scan_in to scan_out
+# A chain may pass buffers and inverters that repair puts on its nets, so
+# the search follows them from each net to the next scan input or port.
+proc repeater {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+proc scan_loads {net} {
+  set found {}
+  set nets [list $net]
+  for {set depth 0} {$depth < 32 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach current $nets {
+      foreach bterm [$current getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+          lappend found $bterm
+        }
+      }
+      foreach iterm [$current getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          lappend found $iterm
+        } elseif {[repeater $inst]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
 proc next_scan_input {net} {
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      return $iterm
+  foreach load [scan_loads $net] {
+    if {[string match *ITerm* $load]} {
+      return $load
     }
   }
   return ""
+}
+proc reaches_scan_out {net} {
+  foreach load [scan_loads $net] {
+    if {[string match *BTerm* $load]} {
+      return 1
+    }
+  }
+  return 0
 }
 set scan_flops 0
 foreach inst $cells {
@@ -446,14 +490,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
       break
     }
   }
-  set ends_at_port 0
-  if {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      if {[string match scan_out* [$bterm getName]]} {
-        set ends_at_port 1
-      }
-    }
-  }
+  set ends_at_port [expr {$net ne "NULL" && [reaches_scan_out $net]}]
   if {$length == 0} {
     lappend chain_faults "scan_in\[$chain\] reaches no scan flop"
   } elseif {!$ends_at_port} {

@@ -54,18 +54,20 @@ proc load_stage {stage} {
   uplevel #0 [list source $::flow_dir/rules.tcl]
 }
 
+source $flow_dir/checks.tcl
+
 # Read constraints and wire values
 # The functional constraints carry the uncertainty and the on-chip variation.
 proc read_timing {} {
-  set ::sdc_unmatched 0
-  foreach sdc $::env(FLOW_SDC) {
-    with_output_to_variable sdc_messages {
-      read_sdc $sdc
-    }
-    puts -nonewline $sdc_messages
-    incr ::sdc_unmatched [regexp -all -line {not found|matches nothing|no such} $sdc_messages]
-  }
+  set ::sdc_faults [read_constraints $::env(FLOW_SDC)]
   source $::platform/setRC.tcl
+}
+
+# Give M8 and M9 resistance for the grid checks
+# The kit's setRC.tcl leaves them out, which stops the analysis.
+proc set_grid_resistance {} {
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
 proc save_stage {stage} {
@@ -110,68 +112,21 @@ proc scan_stitched {} {
 
 # Check what a placed stage must hold
 # Every endpoint is timed, every constraint names something, every SRAM
-# stands legally and every supply pin is on its net.
-proc check_placed_design {} {
-  set failures {}
-  if {$::sdc_unmatched > 0} {
-    lappend failures "$::sdc_unmatched constraints match nothing"
-  }
-  with_output_to_variable setup_messages {
-    check_setup -verbose -unconstrained_endpoints -no_clock
-  }
-  set unconstrained 0
-  set open_scan_inputs 0
-  foreach line [split $setup_messages "\n"] {
-    if {![regexp {^\s+(\S+)$} $line -> pin_name]} {
-      continue
-    }
-    if {[string match */SI $pin_name] && ![scan_stitched]} {
-      incr open_scan_inputs
-    } else {
-      incr unconstrained
-    }
-  }
-  if {$unconstrained > 0} {
-    lappend failures "$unconstrained unconstrained endpoints or unclocked registers"
-  }
-  if {$open_scan_inputs > 0} {
+# stands legally and every supply pin is on its rail.
+proc check_placed_design {{legalized 1}} {
+  set failures $::sdc_faults
+  if {[scan_stitched]} {
+    set untimed [untimed_pins]
+  } else {
+    set untimed [untimed_pins open_scan_inputs]
     puts "check: $open_scan_inputs scan inputs stay open until the chains are stitched"
   }
-  set core [[block] getCoreArea]
-  set macros {}
-  foreach inst [[block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      lappend macros $inst
-    }
-    foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-        lappend failures "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
-      }
-    }
+  if {[llength $untimed] > 0} {
+    lappend failures "[llength $untimed] untimed endpoints or unclocked registers, such as [lrange $untimed 0 4]"
   }
-  foreach macro $macros {
-    set box [$macro getBBox]
-    if {[$macro getOrient] ni {R0 MX MY R180}} {
-      lappend failures "SRAM [$macro getName] is turned [$macro getOrient]"
-    }
-    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-      lappend failures "SRAM [$macro getName] leaves the core"
-    }
-    if {[$macro getPlacementStatus] ni {FIRM LOCKED COVER}} {
-      lappend failures "SRAM [$macro getName] is not fixed"
-    }
-    foreach other $macros {
-      if {$other eq $macro} {
-        continue
-      }
-      set other_box [$other getBBox]
-      if {[$box xMin] < [$other_box xMax] && [$box xMax] > [$other_box xMin] && [$box yMin] < [$other_box yMax] && [$box yMax] > [$other_box yMin]} {
-        lappend failures "SRAM [$macro getName] overlaps [$other getName]"
-      }
-    }
-  }
+  lappend failures {*}[macro_faults $legalized] {*}[supply_faults $legalized]
   if {[llength $failures] > 0} {
     error "check: [join [lrange $failures 0 9] {; }]"
   }
-  puts "check: every endpoint timed, every constraint matched, [llength $macros] SRAMs legal, every supply pin connected"
+  puts "check: every endpoint timed, every constraint matched, every SRAM legal, every supply pin on its rail"
 }

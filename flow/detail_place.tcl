@@ -1,11 +1,25 @@
-# Detailed placement
+# Detailed placement and repair
 
 source [file join [file dirname [info script]] common.tcl]
 load_stage 6_stitch
 set_dont_use $flow_dont_use
 
-# Legalize, then improve wire length and timing within the rows
+# Repair slew, load and fanout on placed wires
+# Stitching adds a scan input to every flop output and long nets to the scan
+# outputs, after the placer's own repair. The scan enable is held by case
+# analysis in the functional mode, so its ports are named for buffering too.
+estimate_parasitics -placement
+repair_design -case_ports
+
+# Legalize
 detailed_placement
+
+# Repair setup on the legal placement
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+detailed_placement
+
+# Improve wire length and timing within the rows
 improve_placement -random_seed 1
 optimize_mirroring
 check_placement -verbose

@@ -10,7 +10,7 @@ set placement_density 0.60
 global_placement -timing_driven -density $placement_density
 
 global_connect
-check_placed_design
+check_placed_design 0
 report_design_area
 
 save_stage 5_global

@@ -108,10 +108,8 @@ if {$clashes > 0} {
 }
 puts "pdn: $checked grid shapes on [join $reserved_layers { and }], none on a reserved track"
 
-# Give M8 and M9 resistance for drop analysis
-# The kit's setRC.tcl leaves them out, which stops the analysis.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
+# Check that each grid holds together
+set_grid_resistance
 check_power_grid -net VDD
 check_power_grid -net VSS
 

@@ -14,6 +14,39 @@ report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -
 report_checks -path_delay max -group_path_count 200 -format end -digits 1 > $reports/placed_setup_ends.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/placed_limits.rpt
 
+# List the worst paths with their depth
+# Depth counts every cell after the startpoint and, apart, the cells that
+# are neither buffers nor inverters, which is what the RTL can shorten.
+proc write_paths {channel title path_ends} {
+  puts $channel "$title"
+  puts $channel [format "%9s %6s %6s  %s" slack_ps cells logic "startpoint -> endpoint"]
+  foreach path_end $path_ends {
+    set cells 0
+    set logic 0
+    set pins [[$path_end path] pins]
+    set start [lindex $pins 0]
+    set start_cell [expr {[$start is_top_level_port] ? "" : [get_full_name [get_cells -of_objects $start]]}]
+    foreach pin $pins {
+      if {![$pin is_driver] || [$pin is_top_level_port] || [get_full_name [get_cells -of_objects $pin]] eq $start_cell} {
+        continue
+      }
+      incr cells
+      if {![regexp {^(BUF|INV|HB)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+        incr logic
+      }
+    }
+    puts $channel [format "%9.1f %6d %6d  %s -> %s" [expr {[$path_end slack] * 1e12}] $cells $logic \
+      [get_full_name [$path_end startpoint]] [get_full_name [$path_end endpoint]]]
+  }
+  puts $channel ""
+}
+set paths [open $reports/placed_paths.txt w]
+write_paths $paths "Worst paths" [find_timing_paths -path_delay max -group_path_count 40 -sort_by_slack]
+write_paths $paths "Worst paths between registers" \
+  [find_timing_paths -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+     -group_path_count 40 -sort_by_slack]
+close $paths
+
 # Count cells, SLVT share and utilization
 set cells 0
 set slvt 0

@@ -69,8 +69,7 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 }
 dict set chains $axi_chain [order_chain $axi_flops]
 
-# Join the ports to a net of their own, freeing the scan outputs from the ties
-# that hold them before stitching
+# Join the ports to a net of their own
 proc port_net {name} {
   set port [[block] findBTerm $name]
   if {$port eq "NULL"} {
@@ -84,6 +83,8 @@ proc port_net {name} {
   return $net
 }
 
+# Free a scan output from the tie and buffers that hold it low before
+# stitching, removing each once nothing else reads it
 proc free_scan_output {name} {
   set port [[block] findBTerm $name]
   set net [$port getNet]
@@ -91,12 +92,24 @@ proc free_scan_output {name} {
     return
   }
   $port disconnect
-  if {[$net getITermCount] == 1 && [$net getBTermCount] == 0} {
-    set tie [[$net getFirstOutput] getInst]
-    if {[string match TIE* [[$tie getMaster] getName]]} {
-      odb::dbInst_destroy $tie
+  while {$net ne "NULL" && [$net getBTermCount] == 0 && [$net getITermCount] <= 1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
       odb::dbNet_destroy $net
+      return
     }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match TIE* $master]} {
+      set input_net NULL
+    } elseif {[string match BUF* $master]} {
+      set input_net [[$cell findITerm A] getNet]
+    } else {
+      return
+    }
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $net
+    set net $input_net
   }
 }
 
@@ -122,5 +135,5 @@ dict for {chain flops} $chains {
   puts "scan: chain $chain holds [llength $flops] flops"
 }
 
-check_placed_design
+check_placed_design 0
 save_stage 6_stitch
