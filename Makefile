@@ -260,3 +260,9 @@ tool-versions:
 clean-flow:
 	rm -rf $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.def $(FLOW_BUILD)/*.log $(FLOW_BUILD)/*.png $(FLOW_BUILD)/*.stamp \
 	  $(FLOW_BUILD)/*.pass $(FLOW_BUILD)/reports $(FLOW_BUILD)/netlist $(TEST_DIR)
+
+# Murphi models of the context protocol and pipeline, outside CI
+.PHONY: model
+model:
+	@command -v rumur >/dev/null || { apt-get update -q && apt-get install -y -q rumur; }
+	$(MAKE) -C model
