@@ -31,10 +31,14 @@ gui::set_display_controls "Layers/M9" visible false
 gui::set_display_controls "Blockages/*" visible false
 save_image -area $view -width 1600 $image_base.png
 
+# Draw a small copy for the documents
+save_image -area $view -width 640 $image_base.small.png
+
 # Draw the cell density over the same view
 gui::set_heatmap Placement rebuild
 gui::set_display_controls "Heat Maps/Placement Density" visible true
 save_image -area $view -width 1600 $image_base.density.png
+save_image -area $view -width 640 $image_base.density.small.png
 gui::set_display_controls "Heat Maps/Placement Density" visible false
 
 # Route globally under the rule script's layers and draw the congestion
@@ -44,3 +48,4 @@ global_route -allow_congestion
 gui::set_heatmap Routing rebuild
 gui::set_display_controls "Heat Maps/Routing Congestion" visible true
 save_image -area $view -width 1600 $image_base.congestion.png
+save_image -area $view -width 640 $image_base.congestion.small.png
