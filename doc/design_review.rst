@@ -4,14 +4,23 @@ Barbet-HDC design review
 
 The plan of Barbet-HDC was reviewed against the requirements before design
 work started, by readers who had no part in it and who worked concrete cases
-through it. Rows 1 to 12 come from that review and rows 13 to 17 from a
-second reading of the plan. Each fix is now part of the specification. A row
-stays open until the test or run that covers it has passed, and rows covered
-by a layout stage stay open until that stage is run.
+through it. Rows 1 to 12 come from that review, rows 13 to 17 from a second
+reading of the plan, and rows 18 and 19 from the protocol model. Each fix is
+now part of the specification. A row stays open until the test or run that
+covers it has passed, and rows covered by a layout stage stay open until that
+stage is run.
 
-The testbench runs are named workload, latency, traffic, resync, axi, resets,
-formats and ties. The Murphi models are the protocol model and the pipeline
-model.
+Testbench runs are named by their plusargs, as the bench is run with them
+(``+test=workload``, ``+test=latency``, ``+test=traffic +seed=1``,
+``+test=traffic +part=planes``, ``+test=resync``, ``+test=axi``,
+``+test=ties``, ``+test=resets +part=core``, ``+test=resets +part=axi``,
+``+test=resets +part=both +seed=3``, ``+test=formats`` and
+``+test=traffic +seed=2``). The protocol model and the pipeline model are the
+Murphi models run by ``make model``. The layout runs are named by their
+stage. Rows 8, 9 and 10 were judged at placement run P3, whose
+global route has no overflow, uses 20.3% of the routing resources and is
+hottest at 124% at (168, 140) um, in the corridor. Detailed routing must
+still confirm them.
 
 .. list-table::
    :header-rows: 1
@@ -33,9 +42,9 @@ model.
      - An idle timer per plane. A plane empty for T cycles is idle and is
        not waited for until its next beat 0. Latency counts from the cycle in
        which the rule allows the cell to issue.
-     - latency run, and traffic run with one plane idle (rate of the other
-       three) and with a late plane
-     - open until these runs pass
+     - ``+test=latency``, and ``+test=traffic +part=planes`` (one plane
+       idle, a late plane)
+     - open
    * - 2
      - Cell A of context 5 reads in cycle 2k and writes in 2k+3. An AXI state
        write in the next slot also writes in 2k+3 on the single-port macro,
@@ -47,9 +56,9 @@ model.
        forwarding from the cell ahead and to the cell behind. Template writes
        collect in a lane staging register and commit whole lanes, with no
        read-modify-write.
-     - pipeline model, and axi run with state writes in traffic, a refresh then
-       an AXI write, an AXI write then a cell, same and other bank
-     - open until both pass
+     - pipeline model, and ``+test=axi`` (state writes in traffic, a refresh
+       then an AXI write, an AXI write then a cell, same and other bank)
+     - open
    * - 3
      - Four full planes use every slot. A 16-word template download took 16
        slots, about four per AXI write, and the block ran near 410 Mcells/s
@@ -58,9 +67,9 @@ model.
      - Lane commits use free template write cycles, and edit-table and
        register writes go to flops, so neither takes a slot. Only state
        accesses, template reads and hold writes take one.
-     - workload run with a template download mid-run, printing at least
-       550 Mcells/s
-     - open until the run passes
+     - ``+test=workload`` with a template download mid-run, printing at
+       least 550 Mcells/s
+     - open
    * - 4
      - ``rst_core_n`` alone after the AXI side has flipped its request clears
        the core copy, so the AXI side sees request equal to acknowledge and
@@ -71,10 +80,9 @@ model.
      - Each domain samples the other's reset. Either reset clears both
        toggles and their copies, the AXI readies are low while either is in
        effect, and a cut access ends with SLVERR and is never replayed.
-     - resets run (each reset alone in each cycle of an AXI transfer, an
-       access in the first cycle after each reset, both at minimum length
-       from a random start state), and protocol model
-     - open until both pass
+     - ``+test=resets +part=core``, ``+test=resets +part=axi`` and
+       ``+test=resets +part=both +seed=3``, and protocol model
+     - open
    * - 5
      - ``rst_core_n`` clears the in-sync bitmap while the expected sequences
        survive in SRAM. The next cell of context 5 carries exactly the
@@ -83,9 +91,8 @@ model.
      - high
      - A normal cell of a context that is out of sync for any reason is
        dropped and sets the request bit of its context.
-     - resets run (core reset mid-traffic, then requests for every context
-       seen and a refresh restoring each), resync run and protocol model
-     - open until these pass
+     - ``+test=resets +part=core``, ``+test=resync`` and protocol model
+     - open
    * - 6
      - The plane port had no framing. With beats 0 to 3 accepted when
        ``rst_core_n`` is asserted, the fabric's beat 4 is taken as a beat 0
@@ -95,9 +102,9 @@ model.
      - ``planeN_last`` marks beat 7. After a core reset each plane discards
        beats up to and including the next last beat, and a cell whose last
        beat is not its eighth is dropped and counted.
-     - resets run (core reset in each beat of a cell on each plane, then
-       clean traffic), and formats run (framing errors)
-     - open until both pass
+     - ``+test=resets +part=core`` (core reset in each beat of a cell on
+       each plane), and ``+test=formats`` (framing errors)
+     - open
    * - 7
      - ``scan_en`` held at 0 in ``func`` and at 1 in ``shift`` fails the
        check that an inserted enable may not be constant in every mode, and
@@ -106,8 +113,9 @@ model.
      - high
      - ``shift`` leaves ``scan_en`` free and times it as an input within the
        4 ns shift budget, and ``func`` holds it at 0.
-     - sign-off timing in both modes, and the early sign-off check in CI
-     - open until the sign-off run, a later layout stage
+     - sign-off timing in both modes, a later layout stage, and the early
+       sign-off check in CI
+     - open
    * - 8
      - A channel of 15 to 20 um beside one plane SRAM row (46.8 um) holds
        about 750 um2 after keep-outs, while the write queue, row packer and
@@ -119,8 +127,9 @@ model.
        each column serves both planes. The specification derives the 30 um
        channel at about 37% with its multiplexers and hold buffers (Sizes and
        margins).
-     - floorplan derivation, and first global placement density map
-     - open until the density map, a later layout stage
+     - floorplan derivation and placement run P3 (density and
+       global route), covered at placement, then detailed routing
+     - open
    * - 9
      - Only M6 crosses a macro eastward. Per SRAM row, 548 free M6 tracks
        met 544 signals of plane read data (99%, 132% after the router's
@@ -129,8 +138,9 @@ model.
      - Each channel selects the row being read, so one 512-bit row per
        column crosses. The east column then carries about 860 signals on
        2,193 free tracks (39%).
-     - global route congestion report of the first layout
-     - open until that report, a later layout stage
+     - global route of placement run P3, then the M6 use over
+       the east column in detailed routing
+     - open
    * - 10
      - The egress realignment rotates over 128 byte lanes spread along the
        east edge. In a 40 um strip its seven stages need 2,032 vertical
@@ -139,8 +149,9 @@ model.
      - high
      - An egress strip of about 75 um (60%), or the 64- and 32-byte stages
        placed further west.
-     - global route congestion report, and the layout picture
-     - open until the report, a later layout stage
+     - global route of placement run P3 and its layout
+       picture, covered at placement, then detailed routing
+     - open
    * - 11
      - With the trunk defined as the clock nets whose loads are all buffers,
        all intermediate tree levels below the egress tap and all clock gate
@@ -151,8 +162,9 @@ model.
        the buffers that the trunk script places to each tap buffer's input,
        and named. The clock ports are on M6, and the via stacks at a trunk
        net's own pins are not counted as wire.
-     - routed-design check, seen to fail once on a bad input
-     - open until the routed design, a later layout stage
+     - routed-design check on the routed design, a later layout stage,
+       seen to fail once on a bad input
+     - open
    * - 12
      - The template row carries 24 mW of SRAM estimate over about 12,900
        um2 (1.86 W/mm2). With one source point per bump, the static drop
@@ -160,8 +172,9 @@ model.
      - medium
      - Each bump is given as source points along the M9 straps under its
        16 um pad.
-     - IR run with bump sources, on the workload's power
-     - open until the IR run, a later layout stage
+     - IR run with bump sources on the power of ``+test=workload``, a later
+       layout stage
+     - open
    * - 13
      - Planes 0 and 1 each hold a complete head with timestamp 100, and
        planes 2 and 3 hold timestamp 101. Neither of the first two is later
@@ -171,8 +184,9 @@ model.
      - A head issues when no other head comes before it and each empty
        plane is idle. Equal timestamps go lower plane first, and the
        reference model uses the same order.
-     - ties run and traffic run
-     - open until both pass
+     - ``+test=ties``, ``+test=traffic +seed=1`` and
+       ``+test=traffic +seed=2``
+     - open
    * - 14
      - Two-beat cells issue in cycles 0, 2, 4 and 6 and ``egress_ready``
        falls when the first beat appears in cycle 8. Three more cells (six
@@ -184,8 +198,9 @@ model.
      - One registered stall freezes all pipeline stages, the slot phase and
        the SRAM read enables together. SRAM data is captured in the cycle
        after each read, and the skid buffer is sized for the stall's delay.
-     - traffic run with egress backpressure, and pipeline model with the stall
-     - open until both pass
+     - ``+test=traffic +seed=1`` and ``+test=traffic +seed=2`` (egress
+       backpressure), and pipeline model with the stall
+     - open
    * - 15
      - After ``rst_core_n`` alone, contexts recover by resync and refresh
        without software, and the next normal cell leaves with a header from
@@ -196,9 +211,9 @@ model.
      - ``CLASS_VALID`` holds a valid bit per class, cleared by the core
        reset. Software clears the bit, writes the entries and sets it last.
        Normal cells of an invalid class are dropped and counted.
-     - resets run (core reset, refresh, then DROP_CLASS until the bit is
-       set), and axi run (class change under traffic)
-     - open until both pass
+     - ``+test=resets +part=core`` (DROP_CLASS until the bit is set again),
+       and ``+test=axi`` (class change under traffic)
+     - open
    * - 16
      - Software loads the template lanes and state of context 5 after reset,
        but only a refresh sets the in-sync bit, so the first normal cell is
@@ -209,8 +224,8 @@ model.
      - A ``HOLD`` register (context and valid). Cells of the held context,
        refreshes included, are dropped without a request, and releasing the
        hold after the template and state are written sets the in-sync bit.
-     - axi run (install under traffic), and protocol model
-     - open until both pass
+     - ``+test=axi`` (install under traffic), and protocol model
+     - open
    * - 17
      - A 150-byte cell has sent its first beat when ``rst_core_n`` is asserted
        alone, and its second beat is lost. The first cell after the reset is a
@@ -221,8 +236,31 @@ model.
      - ``egress_first`` marks the first beat of each cell, and the receiver
        discards any open cell when it sees it. The testbench receiver keeps
        running through the reset.
-     - resets run
-     - open until the run passes
+     - ``+test=resets +part=core``
+     - open
+   * - 18
+     - Software has set ``HOLD`` on context 1 for an install. ``rst_core_n``
+       comes between two accesses and clears ``HOLD``. A refresh brings
+       context 1 back into sync, then the late ``STATE`` write lands and
+       resets the expected sequence, so the next cell is accepted with a
+       sequence that the refresh had already used (seeded run P1).
+     - high
+     - A ``STATE`` write or lane commit takes effect only for the held
+       context, and otherwise changes nothing and ends with SLVERR.
+     - protocol model, and the directed test ``write_after_core_reset``
+       for ``+test=resets +part=core``
+     - open
+   * - 19
+     - Context 1 is in sync. Its ``HOLD`` set completes in the core after
+       ``rst_axi_n`` cut its response, and software then installs context 0.
+       The hold moves to context 0, and context 1, no longer held but still
+       in sync, accepts its next cell without a refresh (seeded run P2).
+     - high
+     - Setting ``HOLD`` clears the in-sync bit of its context, so a hold
+       that is moved or lost leaves the context to a refresh.
+     - protocol model, and the directed test ``hold_replaced`` for
+       ``+test=resets +part=axi``
+     - open
 
 The review also recomputed the following and found them sound: the beat-0
 fields total 128 bits, an egress cell takes one or two beats with a 7-bit

@@ -85,11 +85,17 @@ Software sequences
 ==================
 
 The slave serves writes in the order issued and answers each one after it has
-taken effect, so you can issue the writes of a sequence back to back and wait
-only for the last response.
+taken effect, so you can issue the writes of a sequence back to back. You
+must still check every response. A SLVERR means that a core reset cut the
+access, whose outcome is then unknown, or that a ``STATE`` write or lane
+commit found its context not held. Either way the sequence must be started
+again from its first step.
 
 After a core reset
 ------------------
+
+You learn of a core reset from a SLVERR or by reading ``CLASS_VALID`` and
+``HOLD``, which it clears.
 
 1. Write ``SKEW_TIMEOUT`` and ``RESYNC_INTERVAL`` if the reset values (16 and
    64 cycles) do not suit.
@@ -111,7 +117,17 @@ To load context c from software instead of waiting for a refresh cell:
 4. Write ``HOLD`` with bit 31 clear. Context c is now in sync, and its next
    cell is checked against the state word written in step 2.
 
-Only one context can be held at a time.
+Only one context can be held at a time. Step 1 takes c out of sync, and a
+``STATE`` write or lane commit to a context that is not held ends with SLVERR
+and changes nothing. If you move ``HOLD`` to another context before step 4,
+c stays out of sync until a refresh cell arrives.
+
+After an AXI reset
+------------------
+
+``HOLD`` keeps its value through ``rst_axi_n``. Read it, and if it is valid,
+finish the install of its context or release it, because cells of that
+context are dropped without a resync request until then.
 
 Changing a format class
 -----------------------

@@ -161,8 +161,9 @@ Handshakes
 
 A transfer takes place at a clock edge that samples valid and ready both
 high. The block holds its own outputs (data and side signals) stable while
-its valid is high and ready is low. It does not require the same of its
-inputs, since it only samples them at a transfer.
+its valid is high and ready is low, except that ``rst_core_n`` withdraws a
+beat on the egress bus or a request on ``resync_*`` (see Resets). It does not
+require the same of its inputs, since it only samples them at a transfer.
 
 On a plane, a cell is eight transfers with ``planeN_last`` on the eighth.
 Beats may have gaps between them. On the egress bus, ``egress_valid`` may
@@ -214,7 +215,8 @@ ignored. Bits not listed in a register read as 0 and ignore writes.
      - ``HOLD``
      - RW
      - 0
-     - Bit 31 valid, bits 8:0 context. A write takes a slot.
+     - Bit 31 valid, bits 8:0 context. A write takes a slot. Kept through
+       ``rst_axi_n``.
    * - 0x0100 + 4i
      - ``COUNTER[i]``
      - RO, write clears
@@ -225,19 +227,21 @@ ignored. Bits not listed in a register read as 0 and ignore writes.
      - RW
      - kept
      - c = 0 to 511. State word of context c. Reads and writes take a slot.
+       A write needs ``HOLD`` on c.
    * - 0x2000 + 32k + 4e
      - ``EDIT[k][e]``
      - RW
      - none
      - k = 0 to 15, e = 0 to 7. Entry e of class k. Entries with e of E or
-       more read 0 and ignore writes.
+       more read 0 and ignore writes. A read waits for a cycle in which no
+       cell uses the class select.
    * - 0x8000 + 64c + 16l + 4w
      - ``TEMPLATE[c][l][w]``
      - RW
      - kept
      - c = 0 to 511, l = 0 to 3, w = 0 to 3. A write goes to the staging
-       register, and a write with w = 3 commits the lane. A read takes a
-       slot.
+       register, and a write with w = 3 commits the lane, which needs
+       ``HOLD`` on c. A read takes a slot.
 
 Other addresses are unmapped. The state word and edit entry fields are
 given in the specification (Context state and templates, and Edits).
@@ -266,7 +270,14 @@ The staging register holds four 32-bit words and keeps no address. A write to
 is 3, the whole staging register is then committed to lane l of context c,
 taken from this write's address, in the first template write cycle of that
 bank that no refresh uses. The write response is sent after the lane is
-written. The staging register is cleared by ``rst_core_n``.
+written. A commit never uses a read cycle, and a run of refresh cells of the
+same bank can delay it without bound. The staging register is cleared by
+``rst_core_n``.
+
+A commit takes effect only while ``HOLD`` holds context c. Otherwise the
+lane is not written and the write of word 3 ends with SLVERR. The same holds
+for a ``STATE`` write. ``STATE`` and ``TEMPLATE`` reads are served for any
+context.
 
 To load a lane, you write words 0, 1 and 2 and then word 3 of the same lane.
 
@@ -278,18 +289,25 @@ sequence-check cycle of that slot. While ``HOLD`` is valid, every later cell
 of the held context, refresh cells included, is dropped as DROP_HELD and sets
 no request bit.
 
+A write that sets valid clears the in-sync bit of its context in that slot.
 When a write turns valid from 1 to 0, the context held until then is
 released. Its in-sync bit is set and its request bit cleared in that slot. A
 write that leaves valid at 1 with another context moves the hold without
-releasing the old context, whose in-sync bit is left as it is. A write of
-valid 0 while nothing is held changes nothing else. A ``HOLD`` read takes no
-slot.
+releasing the old context, which stays out of sync until a refresh or its own
+hold and release. A write of valid 0 while nothing is held changes nothing. A
+``HOLD`` read takes no slot.
+
+``HOLD`` is cleared by ``rst_core_n`` and kept through ``rst_axi_n``. After
+an AXI reset you must read ``HOLD`` and finish or release the install that
+was under way, because cells of the held context are dropped without a
+request until then.
 
 Counters
 --------
 
 The counters are 32 bits wide, wrap, and are cleared by ``rst_core_n`` and
-by a write. An increment in the cycle of a clear is lost. A read while
+by a write. An increment in the cycle of a clear is counted, so the counter
+then reads 1. A read while
 cells are in flight returns a value between the counts before and after
 those cells, so a testbench compares counters when the block is idle.
 
@@ -346,7 +364,8 @@ Responses
      - An access to a mapped address that completes
    * - SLVERR
      - 0b10
-     - An access cut by ``rst_core_n``
+     - An access cut by ``rst_core_n``, and a ``STATE`` write or lane commit
+       to a context that ``HOLD`` does not hold
    * - DECERR
      - 0b11
      - An access to an unmapped address
@@ -354,7 +373,12 @@ Responses
 A read that ends with SLVERR or DECERR returns 0. EXOKAY is not used.
 
 A response is sent once the access has taken effect in the core, so the
-cells issued after the response see its effect.
+cells issued after the response see its effect. With the slave idle,
+``axi_bvalid`` rises 3 ``clk_axi`` cycles after the handshake that completes
+the write address and data, and ``axi_rvalid`` 3 ``clk_axi`` cycles after
+the read address handshake. ``STATE`` accesses, ``TEMPLATE`` reads, commits
+and ``HOLD`` writes add the wait for their slot or write cycle, and
+edit-table reads the wait for their table cycle.
 
 .. list-table::
    :header-rows: 1
@@ -372,6 +396,8 @@ cells issued after the response see its effect.
      - The staging register is written
    * - ``TEMPLATE`` write, word 3
      - The lane is committed
+   * - ``EDIT`` read
+     - Its entry has been read
    * - Any other write
      - Its register or counter is written
 
@@ -389,7 +415,8 @@ counts as a read, so a write goes first.
 
 A request crosses to ``clk_core`` as a toggle with its address, data and
 strobes held, and the core answers with an acknowledge toggle with the read
-data and response held.
+data and response held. An access has started once the core has copied its
+address, data and strobes into its own registers.
 
 
 Resets
@@ -397,8 +424,9 @@ Resets
 
 A reset is in effect at each edge of its clock that samples it low. The AXI
 side sees ``rst_core_n`` in effect at the ``clk_axi`` edges that sample it
-low, and the core sees ``rst_axi_n`` in effect at the ``clk_core`` edges that
-sample it low. The outputs below are flops.
+low. The core takes ``rst_axi_n`` from a ``clk_axi`` register and sees it in
+effect from the ``clk_core`` edge after each ``clk_axi`` edge that samples it
+low, with the request toggle already cleared. The outputs below are flops.
 
 .. list-table::
    :header-rows: 1
@@ -429,12 +457,17 @@ and what each reset clears.
   and not yet answered when it sees ``rst_core_n`` in effect is cut. Once
   its address and data are both held, it is answered with SLVERR, even
   while ``rst_core_n`` is still asserted, and it is not performed after the
-  reset. A cut write may or may not have taken effect before the reset.
+  reset. A cut access may or may not have taken effect before the reset, so
+  this SLVERR means that the outcome is unknown. ``HOLD`` and
+  ``CLASS_VALID`` are cleared, so later ``STATE`` writes and commits end with
+  SLVERR until ``HOLD`` is set again, and normal cells are dropped as
+  DROP_CLASS until you set ``CLASS_VALID`` again.
 
 ``rst_axi_n`` alone during an AXI access
   The access gets no response. If the core had started it, it completes in
   the core and its response is discarded, and otherwise it is dropped. The
-  AXI master must be reset together with ``rst_axi_n``.
+  AXI master must be reset together with ``rst_axi_n``. ``HOLD`` keeps its
+  value.
 
 ``rst_core_n`` alone during a cell on plane N
   All cells not fully sent on the egress bus are lost, whatever their
@@ -487,7 +520,9 @@ cell, so the outcome is always that of the two requests served one after the
 other in slot order. An access that needs a slot takes the next slot
 boundary after its request reaches the core, ahead of any cell. Which cells
 fall before it depends on the AXI request delay given in the specification's
-stage table.
+stage table. A ``STATE`` write meets cells of its context only while
+``HOLD`` holds that context, so the cells in the rows after s are dropped as
+DROP_HELD and only read the word.
 
 .. list-table:: Cases
    :header-rows: 1
@@ -505,11 +540,18 @@ stage table.
    * - A cell, then a refresh of its context
      - The cell is judged on the old state. The refresh then sets the new
        state and template.
-   * - ``STATE`` write against a cell
-     - Slot order, as in the table above. A full-strobe write replaces the
-       word whatever the earlier cell did. A partial write keeps the bytes
-       that the earlier cell left, such as an advanced expected sequence.
-       The write changes no in-sync bit.
+   * - ``STATE`` write against a cell, context held
+     - Slot order, as in the table above. Only cells in slots before the
+       ``HOLD`` write can change the word. A full-strobe write replaces the
+       word whatever such a cell did, and a partial write keeps the bytes
+       that it left, such as an advanced expected sequence. The write changes
+       no in-sync bit, and the cells after the ``HOLD`` write are dropped as
+       DROP_HELD.
+   * - ``STATE`` write against a cell, context not held
+     - The write changes nothing and ends with SLVERR. The cells of the
+       context are judged and write back as if the write had not come. This
+       is also what a write sees after a core reset has cleared ``HOLD``
+       between two accesses of an install.
    * - ``STATE`` read against a cell
      - Returns the word left by all earlier slots and by no later one.
    * - ``TEMPLATE`` read against a cell or refresh
@@ -517,19 +559,23 @@ stage table.
        refresh one slot ahead, and by all commits whose write cycle came
        before its read cycle.
    * - Template commit against a cell
-     - A commit in W(j) is seen by the cells and reads of slot j+1 and
-       later, and not by those of slot j or earlier. A cell reads its four
-       lanes at once, so it cannot see part of a lane. It can see some lanes
-       new and others old while a template is loaded, which is why an
-       install uses ``HOLD``.
+     - A commit to a context not held writes nothing and ends with SLVERR.
+       A commit to the held context in W(j) is seen by the reads of slot
+       j+1 and later, and not by those of slot j or earlier. The cells of
+       slots after the ``HOLD`` write are dropped as DROP_HELD, so no cell
+       is sent with some lanes new and others old.
    * - Template commit against a refresh of the same bank
      - The refresh takes the write cycle and the commit waits for the next
-       free one. The later write decides the lane.
+       free write cycle of the bank, never a read cycle. Refresh cells of
+       that bank in every slot delay it without bound. A refresh of the held
+       context itself is dropped as DROP_HELD and writes nothing.
    * - ``HOLD`` against cells in flight
      - Cells in slots before the ``HOLD`` write are handled as if no hold
        existed, even where they finish after it. Cells in later slots are
-       dropped as DROP_HELD. After a release, later cells see the context in
-       sync with the state word as written.
+       dropped as DROP_HELD. Setting the hold clears the in-sync bit, so a
+       hold that is moved or cleared by a core reset leaves the context to a
+       refresh. After a release, later cells see the context in sync with
+       the state word as written.
    * - Edit-table or ``CLASS_VALID`` write against cells of the class
      - Each cell uses the entries and valid bit as they stand in its edit
        sample cycle, so it sees each 32-bit write wholly or not at all.
@@ -556,9 +602,13 @@ stage table.
        later timestamp wait for its cell. Cells already issued are not
        recalled.
    * - Equal timestamps
-     - The head on the lower plane number issues first.
+     - The head on the lower plane number issues first. Cells of one context
+       on two planes with equal timestamps are therefore taken in plane
+       order. Where that reverses their sequence, the cell taken first is
+       dropped as DROP_GAP, the other as DROP_STALE, and the context
+       resyncs.
    * - Counter increment and clear in one cycle
-     - The clear wins and the increment is lost.
+     - The clear and the increment both act, and the counter reads 1.
    * - A read and a write both waiting on AXI
      - The kind other than the last served goes first.
    * - Write address and write data

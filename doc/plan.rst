@@ -10,8 +10,9 @@ and payload on a 1024-bit egress bus. The chip carries eight slices, 4.5 Tb/s
 in all.
 
 The block is hardened as one flat level, ``barbet_hdc``, on ASAP7 at 1.1 GHz
-(SS, 0.63 V, 100 C). It holds about 50,000 standard cells (estimate) and 18
-SRAM macros. Its ports and registers, and the outcome wherever two requests
+(SS, 0.63 V, 100 C). It holds 18 SRAM macros and, at the first synthesis,
+63,447 standard cells against the 50,000 of the first estimate (see Sizes and
+margins). Its ports and registers, and the outcome wherever two requests
 meet on one address or resource, are given in the Barbet-HDC interface
 document.
 
@@ -48,7 +49,8 @@ document.
    * - Header assembly
      - ``hdc_assemble``
      - Prepends the edited header, realigns the payload with a seven-stage
-       byte shifter, and holds the egress output register and skid buffer.
+       byte shifter, and holds the egress buffer (output register and one
+       skid entry).
    * - Control
      - ``hdc_axi_slave``, ``hdc_csr``
      - AXI4-Lite slave in ``clk_axi``, registers and counters in
@@ -58,9 +60,10 @@ document.
        ``hdc_clock_gate``
      - The SRAM macros and clock gates are instantiated only inside these.
 
-E, the number of edits per format class, is the parameter ``EDITS``. Six are
-planned and four to eight are allowed. It is set after the first synthesis to
-bring the cell count nearest 50,000, and software reads it from ``PARAMS``.
+E, the number of edits per format class, is the parameter ``EDITS``. It may
+be 4 to 8 and is 4 by default, the value that brings the cell count of the
+first synthesis nearest 50,000 (see Sizes and margins). Software reads it from
+``PARAMS``.
 
 
 Cell formats
@@ -297,9 +300,10 @@ Class valid bits
 ``CLASS_VALID`` holds one valid bit per class and is cleared by
 ``rst_core_n``. Edit entries have no reset, and their value after power-up is
 guarded by the valid bit. A cell samples its class valid bit and all E
-entries of its class in one cycle, so it uses each entry either before or
-after any register write. To change a class, you clear its valid bit, write
-its entries, and set the bit again.
+entries of its class in one cycle, the edit sample cycle (I+2 in the stage
+table), so it uses each entry either before or after any register write. To
+change a class, you clear its valid bit, write its entries, and set the bit
+again.
 
 
 Per-cell rules
@@ -315,15 +319,18 @@ For a normal cell of context c:
    refresh cells as well.
 2. If c is held (``HOLD`` valid with context c), the cell is dropped as
    DROP_HELD and no request bit is set.
-3. If L is above 112, or the state word's H is outside 14 to 64, the cell is
-   dropped as DROP_LENGTH.
+3. If L is above 112, the cell is dropped as DROP_LENGTH.
 4. If c is not in sync, the cell is dropped as DROP_STALE and the request
-   bit of c is set.
-5. If the sequence differs from the expected sequence, the cell is dropped
+   bit of c is set. This rule comes before the check of the state word,
+   because the state word of a context that was never refreshed or written
+   is undefined, and such a context must still raise its request.
+5. If the state word's H is outside 14 to 64, the cell is dropped as
+   DROP_LENGTH.
+6. If the sequence differs from the expected sequence, the cell is dropped
    as DROP_GAP, the in-sync bit of c is cleared and its request bit is set.
-6. Otherwise the cell is accepted, and its state word is written back with
+7. Otherwise the cell is accepted, and its state word is written back with
    the expected sequence set to sequence+1 modulo 2^16.
-7. In the delta engine, an accepted cell whose class valid bit is 0 is
+8. In the delta engine, an accepted cell whose class valid bit is 0 is
    dropped as DROP_CLASS. Its expected sequence has already advanced. The
    other accepted cells are edited and sent.
 
@@ -358,7 +365,9 @@ entry), so it does not issue. After an early last beat, the next beat is a beat
 next beat with ``planeN_last``, and these beats are not counted.
 
 ``planeN_ready`` is low when the plane buffer holds 32 cells or the write
-queue is full. Reads of the plane buffer take priority over the write queue,
+queue is full. A cell holds its place in the plane buffer from its beat 0
+until its row 1 is read, which a stall can delay for many cycles after the
+cell issues. Reads of the plane buffer take priority over the write queue,
 and plane writes continue while the pipeline is stalled.
 
 
@@ -384,10 +393,17 @@ block whose other planes are idle therefore issues as soon as it reaches the
 head, and an idle plane costs one wait of at most ``SKEW_TIMEOUT``, not one
 per cell.
 
-Two heads with equal timestamps issue lower plane first. A plane that comes
-back after going idle takes part in the order again from its next beat 0, and
-cells that issued while it was idle are not recalled, so they can leave ahead
-of an earlier timestamp on that plane.
+The rule is evaluated on the plane state of the previous cycle, and the pick
+is registered. A beat 0 sampled at edge e takes part in the pick registered at
+edge e+2.
+
+Two heads with equal timestamps issue lower plane first. Cells of one context
+that wait on two planes with equal timestamps are therefore taken in plane
+order, not in sequence order. Where that reverses them, the cell taken first
+is dropped as DROP_GAP, the other as DROP_STALE, and the context resyncs. A
+plane that comes back after going idle takes part in the order again from its
+next beat 0, and cells that issued while it was idle are not recalled, so
+they can leave ahead of an earlier timestamp on that plane.
 
 
 Resync requests
@@ -411,6 +427,10 @@ If a request is accepted at ``clk_core`` edge a, the next request's
 ``resync_valid`` is first sampled high at an edge b with b-a of at least
 ``RESYNC_INTERVAL``. Within one pass the contexts of the requests increase.
 
+A request bit is set or cleared one cycle after the sequence check that
+decides it. Only the scan reads the request bitmap, so only the position at
+which the scan first sees the change depends on this cycle.
+
 
 Pipeline
 ========
@@ -426,11 +446,13 @@ writes them in the write cycle of slot s+1.
 
 The cell of slot s+1 reads its context before the cell of slot s has written
 it. When the contexts match, it takes the state word and template from the
-forwarding registers instead of the SRAM data. The cell of slot s+2 reads
-after that write and needs no forward. The in-sync and request bitmaps are
-flops and are updated in the sequence-check cycle, so the next cell sees the
-new bits. The state forward between back-to-back cells of one context is a
-one-cycle path and has no multicycle exception.
+forwarding registers instead of the SRAM data. The forwarding registers serve
+only the slot right behind their writer. The cell of slot s+2 reads after
+that write and takes the SRAM data, because a lane commit can change the
+template SRAM between slots. The in-sync bitmap is held in flops and updated
+in the sequence-check cycle, so the next cell sees the new bit. The state
+forward between back-to-back cells of one context is a one-cycle path and has
+no multicycle exception.
 
 The plane buffer is read two rows per cell, row 0 then row 1, in consecutive
 cycles. SRAM read data is captured in the cycle after each read, whether or
@@ -445,19 +467,38 @@ read cycle of its slot, writes (if it writes) in the write cycle of the next
 slot, takes forwarded data from the cell ahead, and forwards to the cell
 behind, as a cell of the same context would. A ``STATE`` write with partial
 byte strobes merges its strobed bytes into the word read in its own slot,
-forwarded data included. A ``HOLD`` write takes effect in the sequence-check
-cycle of its slot.
+forwarded data included. ``STATE`` and ``TEMPLATE`` reads are served for any
+context.
+
+A ``STATE`` write takes effect only when ``HOLD`` holds its context. For any
+other context it changes nothing and ends with SLVERR. A core reset clears
+``HOLD`` without software seeing it, and without this rule a late write could
+land on a context that a refresh had brought back into sync, so that a later
+cell would be accepted with a sequence that the refresh had already used.
+
+A ``HOLD`` write takes effect in the sequence-check cycle of its slot.
+Setting ``HOLD`` clears the in-sync bit of its context in that slot. Moving
+``HOLD`` to another context does not release the old one, which stays out of
+sync until a refresh or its own hold and release. Releasing ``HOLD`` sets the
+in-sync bit of the held context and clears its request bit, and a release
+while nothing is held does nothing.
 
 Template lane commits
 ---------------------
 
 Template writes from AXI collect in a 128-bit staging register. The write of
 word 3 commits the staged lane in the first template write cycle of that bank
-that no refresh uses, so a commit costs no slot. A cell or template read sees
-the committed lane when its read cycle comes after the commit's write cycle.
+that no refresh uses, so a commit costs no slot. A commit never uses a read
+cycle, and a run of refresh cells of the same bank can delay it without
+bound. A cell or template read sees the committed lane when its read cycle
+comes after the commit's write cycle. Like a ``STATE`` write, a commit takes
+effect only for the context that ``HOLD`` holds, and otherwise changes
+nothing and ends with SLVERR.
+
 The other register writes (edit table, ``CLASS_VALID``, ``SKEW_TIMEOUT``,
 ``RESYNC_INTERVAL`` and counter clears) go to flops, take effect in one
-cycle and take no slot.
+cycle and take no slot. An edit-table read waits for a cycle in which no cell
+uses the class select of the table, and takes no slot.
 
 Stall
 -----
@@ -466,49 +507,55 @@ One registered stall signal freezes all pipeline stages, the slot phase and
 the SRAM read enables together. Data that an SRAM returns for a read issued
 before the freeze is captured in the cycle after the read and held. Template
 commits and slot accesses wait while the stall is asserted, and plane writes
-go on. The stall is set by the egress skid buffer, which holds at least as
-many beats as can reach it after it asks for the stall, so that no beat is
-lost. With ``egress_ready`` high the stall stays deasserted.
+go on.
 
-Planned schedule
-----------------
+The egress buffer is the output register and one skid entry. The stall is
+set at the edge at which the skid entry fills, so the frozen pipeline pushes
+no beat while the entry is full, and it clears at the edge at which the entry
+empties. With ``egress_ready`` high the stall stays deasserted.
 
-The cycles below are counted from the pick of a cell at the head of its
-plane, with nothing contending.
+Stage table
+-----------
 
-.. list-table::
+The table gives the cycle schedule of the RTL. Cycle I is the issue cycle of
+a cell, which is the read cycle of its slot. In cycle I-1 the resequencer
+evaluates its rule on the plane state of the previous cycle and registers the
+pick.
+
+.. list-table:: Stage table
    :header-rows: 1
    :widths: 12 88
 
    * - Cycle
      - Work
-   * - 0
-     - Pick from the descriptor flops. Plane read of row 0, state and
-       template reads issued.
-   * - 1
-     - Row 0, state word and template return. Plane read of row 1.
-   * - 2
-     - Sequence check with forwarding, per-cell rules.
-   * - 3
-     - State and template written (write cycle of the next slot). Delta
-       engine, first stage.
-   * - 4
-     - Delta engine, second stage.
-   * - 5, 6
-     - Header assembly and byte shifter.
-   * - 8
-     - First egress beat valid.
+   * - I
+     - Pick. Plane read of row 0, state and template SRAM reads.
+   * - I+1
+     - SRAM data captured, whatever the stall. Plane read of row 1.
+   * - I+2
+     - Sequence check and per-cell rules, with the state and template
+       forwards. The class valid bit and the edit entries of the class are
+       sampled (edit sample cycle). The payload bytes of row 0 are held.
+   * - I+3
+     - State and template SRAM writes (write cycle of the next slot). Delta
+       engine: delta positions, field windows and operands. Payload rotated
+       by 64, 32, 16 and 8 bytes.
+   * - I+4
+     - Delta adders, checksum terms, per-edit and pair sums.
+   * - I+5
+     - Checksum totals in carry-save form. Payload rotated by 4, 2 and 1
+       bytes, header mask and framing.
+   * - I+6
+     - End-around-carry add, write-back of the edited fields, header merge.
+       First beat pushed into the egress buffer.
+   * - I+7
+     - ``egress_valid`` with the first beat.
+   * - I+8
+     - Second beat, for a cell of two beats.
 
-This leaves three of the twelve cycles for wire stages across the die. The
-implementation may spend them, and lists the stages it adds in the stage
-table.
-
-Stage table
------------
-
-This section is completed from the RTL of the pipeline. The stage table and
-the figures below are entered when that RTL is built, and until then no
-value is given for them.
+The planned schedule left three of the twelve cycles for wire stages across
+the die. The RTL spends one of them on the depth of the delta engine, and two
+remain.
 
 .. list-table:: Figures taken from the RTL
    :header-rows: 1
@@ -520,25 +567,26 @@ value is given for them.
    * - D
      - ``clk_core`` edges from t8 (defined under Latency) until the cell is
        complete at the head of an empty plane buffer
-     - from the RTL
+     - 2
    * - Descriptor delay
-     - Edges from the beat-0 handshake until the pick sees the descriptor
-     - from the RTL
+     - Edges from the beat-0 handshake until the registered pick can take
+       the descriptor into account
+     - 2
    * - Edit sample cycle
      - Cycle of the cell's path in which its class valid bit and edit
        entries are sampled
-     - from the RTL
+     - I+2
    * - AXI request delay
      - ``clk_core`` edges from the AXI handshake that completes an access to
-       its slot request or commit request
-     - from the RTL
+       its slot request or commit request, with the slave idle
+     - 4
    * - Stall delay and skid depth
-     - Cycles from the skid buffer's request to the freeze, and its depth
-       in beats
-     - from the RTL
+     - Cycles from the filling of the skid entry to the freeze, and the
+       beats that the egress buffer holds
+     - 0, and 2 (output register and one skid entry)
    * - Latency
      - As defined below, at most 12
-     - from the RTL and the latency run
+     - 9 in the best slot phase, 10 in the worst
 
 Latency
 -------
@@ -553,6 +601,12 @@ for the next slot boundary and must be at most 12 in either slot phase, as
 the admission accounting of the egress buffer assumes. The latency run
 prints the largest value it sees as ``FIGURE latency_cycles``.
 
+In the RTL the cell is complete at its head at edge t8+2. The pick that
+takes it is registered at edge t8+3, which starts cycle I when that cycle is
+a read cycle and one cycle later when it is not, and ``egress_valid`` is
+first sampled high at edge I+8. The latency is therefore 9 in the best slot
+phase and 10 in the worst.
+
 Rate
 ----
 
@@ -561,8 +615,9 @@ With all four planes full the block issues one cell per slot, 550 Mcells/s at
 leave the rate unchanged. Each ``STATE`` access, ``TEMPLATE`` read and
 ``HOLD`` write costs one slot, and dropped cells take their slot as well. The
 workload run counts the cells whose first egress beat is accepted over a
-steady window of n cycles and prints 1100 times that count, divided by n, as
-``FIGURE mcells_per_s``. It must be at least 550.
+steady window of n cycles of period P (in ns, the ``+period_ns`` of the run)
+and prints 1000 times that count, divided by n times P, as
+``FIGURE mcells_per_s`` (550.05 at one cell per slot and P = 0.909). It must be at least 550.
 
 
 Resets
@@ -570,28 +625,42 @@ Resets
 
 Both resets are synchronous and active low, so all flops can be scan flops
 (the ASAP7 scan flop has no asynchronous reset). The flops of each domain
-take its reset input directly as a synchronous reset, and the flops of the
-other domain that must react to it sample it too, which is a timed path
-because the clocks are synchronous. The handshake outputs are flops, since
+take its reset input directly as a synchronous reset. The AXI side samples
+``rst_core_n`` directly, which is a timed path because the clocks are
+synchronous. The core takes ``rst_axi_n`` from a ``clk_axi`` register, which
+delays its view of the reset by one ``clk_axi`` edge. It acts at the first
+``clk_core`` edge after the slave has, and it then already sees the request
+toggle that the reset cleared. Each domain acts on the other's reset at the
+first edge at which it sees it, ahead of any toggle compare, and clears its
+own toggle and copy then. The handshake outputs are flops, since
 the port budgets leave no time for a path from a reset input to an output.
 No port accepts a transfer while the logic behind it is in reset. The exact edges at the ports are given under Resets in the interface
 document.
 
 ``rst_core_n`` alone clears the pipeline, the plane buffers (empty), the
-descriptor FIFOs and idle timers, the in-sync and request bitmaps, the request
-scan, the counters, ``SKEW_TIMEOUT``, ``RESYNC_INTERVAL``, ``CLASS_VALID``,
-``HOLD``, the template staging register and the core copies of the toggles.
-Edit entries and SRAM contents are kept, so all contexts start out of sync
-and is brought back by a refresh or a hold release. An AXI access cut by the
-reset ends with SLVERR and is never replayed. After the reset each plane
-finds the next cell boundary from ``planeN_last``, and a cell cut on the
-egress bus is left open for the receiver (see Resets in the interface
-document).
+descriptor FIFOs and idle timers, the in-sync and request bitmaps, the
+request scan, the counters, ``SKEW_TIMEOUT``, ``RESYNC_INTERVAL``,
+``CLASS_VALID``, ``HOLD``, the template staging register and the core copies
+of the toggles. Edit entries and SRAM contents are kept, so all contexts
+start out of sync and each is brought back by a refresh or a hold release.
+Normal cells are dropped as DROP_CLASS until software sets ``CLASS_VALID``
+again. An AXI access cut by the reset ends with SLVERR, even while the reset
+lasts, and is never replayed. It may or may not have taken effect before the
+reset, so SLVERR after a core reset means that the outcome is unknown.
+Software learns of a core reset only from SLVERR or by reading
+``CLASS_VALID`` and ``HOLD``. After the reset each plane finds the next cell
+boundary from ``planeN_last``, and a cell cut on the egress bus is left open
+for the receiver (see Resets in the interface document).
 
 ``rst_axi_n`` alone clears the AXI slave, both toggles and their copies. An
-access that the core has already started completes in the core and its
-response is discarded, and an access not yet started is dropped. Cells keep
-flowing.
+access has started once the core has copied its address, data and strobes
+into its own registers, at an edge at which it did not yet see the reset. A
+started access completes in the core, its response is discarded and the
+acknowledge toggle does not change, and an access not yet started is
+dropped. The core takes no new request until the started one has finished.
+Cells keep flowing. ``HOLD`` survives the reset, so after it software must
+read ``HOLD`` and finish or release an install that was under way, because
+cells of the held context are dropped without a request until then.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
@@ -610,11 +679,12 @@ flowing.
        leave the same again for the reset fanout and the port delay.
    * - ``rst_axi_n``
      - 4 ``clk_axi`` cycles
-     - The AXI slave is cleared at one ``clk_axi`` edge. The core needs two
-       ``clk_core`` edges, the first to clear its toggle copies and the
-       second to see them cleared. The 4 ``clk_axi`` cycles (8 ``clk_core``
-       cycles) leave the rest for the reset fanout and for the AXI master,
-       which shares this reset.
+     - The AXI slave is cleared at one ``clk_axi`` edge. Through its
+       register the core sees the reset from the next ``clk_core`` edge and
+       needs two ``clk_core`` edges, the first to clear its toggle copies and
+       the second to see them cleared. The 4 ``clk_axi`` cycles (8
+       ``clk_core`` cycles) leave the rest for the reset fanout and for the
+       AXI master, which shares this reset.
 
 Both resets may be asserted together, in either order, and released in
 either order.
@@ -748,8 +818,8 @@ Sizes and margins
 =================
 
 Each figure below is derived by hand from the LEF views, the kit's track and
-RC data and the register counts of the architecture. Until the runs named in
-each subsection exist, the figures here are estimates.
+RC data and the register counts of the architecture, and is an estimate
+unless a run is named with it.
 
 Macros
 ------
@@ -811,8 +881,19 @@ their strips. The register inventory below comes to about 24,800 scan flops,
 9,050 um2 without padding, and with a logic allowance of about 2,500 um2 the
 estimate moves to a core of about 303 by 222 um (aspect ratio 1.36). Below
 A = 11,870 um2 the arrangement, not the area, sets the width, and the plane
-channels are then narrowed to hold 54%. The area from the first synthesis
-replaces this estimate in the table below.
+channels are then narrowed to hold 54%.
+
+Synthesis run S2 counted 63,447 cells
+at E = 4, 69,879 at E = 6 and 76,893 at E = 8, so E is set to 4, the value
+nearest 50,000. The count stays above the 50,000 of the first estimate
+because of the 1024-bit egress datapath with its skid entry and the four
+32-entry descriptor FIFOs. At E = 4 the area is 34,344 um2, of which 23,834.8
+um2 are SRAMs, so A is about 10,509 um2 before the scan-flop swap. Synthesis
+counts the SRAMs by their library area, 552 um2 less than the LEF outlines
+above, and the floorplan uses the LEF figure. Placement run P3
+sized the die at 305.5 by 224.1 um (aspect ratio 1.36), at 54.0% utilization
+in the floorplan and 54.8% after placement. Its core, 303.4 um wide, is set by
+the area and is just wider than the 302.4 um that the arrangement needs.
 
 .. list-table:: Die
    :header-rows: 1
@@ -830,10 +911,10 @@ replaces this estimate in the table below.
      - about 11,550
      - 303 x 222
      - 53% at 30 um channels
-   * - First synthesis
-     - entered from the run
-     - entered from the run
-     - 54%
+   * - First synthesis, E = 4
+     - 10,509 before the scan-flop swap
+     - 303.4 x 221.9 (die 305.5 x 224.1)
+     - 54.0%, 54.8% after placement
 
 Regions
 -------
@@ -892,8 +973,15 @@ about 62%, so with the delta engine's logic (about 1,200 um2 estimated) it
 passes 70%. It opens on the east plane channel to the west and on the egress
 strip to the east, which have about 1,600 um2 and 7,000 um2 to spare at 70%,
 and placement spreads the descriptor FIFOs into the first and the last stage
-of the delta engine into the second. The first global placement density map
-checks this. The egress strip is sized by vertical tracks, not by area.
+of the delta engine into the second. The egress strip is sized by vertical
+tracks, not by area.
+
+Placement run P3 checks these regions and the track budgets
+below at the density and global-route congestion of the placed design. The
+global route has no overflow and uses 20.3% of the routing resources, and its
+hottest spot is 124% at (168, 140) um, in the corridor. Detailed routing
+must still confirm the plane channels, the M6 crossings and the shifter
+tracks.
 
 M6 over the plane columns
 -------------------------
@@ -1031,34 +1119,157 @@ is an estimate because it rests on the typical-only SRAM models.
 Protocol model findings
 =======================
 
-The context protocol and the context pipeline are model-checked in Murphi
-before the RTL of the context store and the resync logic is written. Both
-models run with ``make model``, outside CI, at the smallest size at which
-requests collide, and the fields of idle entries are left undefined.
+The context protocol and the context pipeline were model-checked in Murphi
+before the RTL of the context store and the resync logic was written. Both
+models run with ``make model``, outside CI, on four threads with a limit of
+300 s, at the smallest size at which requests collide, with the fields of
+idle entries left undefined.
 
-The protocol model treats the fabric cells (normal and refresh, with sequence
-numbers) of each context, the resync requests, the AXI state, template and
-hold updates, and both resets as messages. A message that a state does not
-expect is an error. It checks that:
+.. list-table:: Model runs
+   :header-rows: 1
+   :widths: 14 38 16 12 20
 
-* No normal cell leaves out of sequence, or from a context that is out of
-  sync or held.
-* A cell leaves with the template and state of the last refresh or the last
-  completed install of its context.
-* Every out-of-sync context that receives a cell gets a request until a
-  refresh or a hold release arrives.
-* An AXI access cut by a reset gets SLVERR or no response, and is never
-  performed after the reset.
-* No reachable state leaves a message that cannot be taken (deadlock).
+   * - Model
+     - Size
+     - States
+     - Time
+     - Result
+   * - Protocol
+     - 2 contexts, sequence numbers modulo 2, 2 edit entries, at most 2
+       resets per run
+     - 6,107,240
+     - 105 s
+     - no error
+   * - Pipeline
+     - 2 contexts in one bank, 2 template lanes, sequence numbers modulo 2,
+       2 byte strobes
+     - 20,158,176
+     - 111 s
+     - no error
 
-The pipeline model steps the slot phase cycle by cycle with the state and
-template SRAMs, the forwarding registers, the AXI slot accesses, the template
-lane commits, the refresh writes and the stall, and with no other stall or
-bypass. It checks that each read by a cell or an AXI access returns the value
-of the last write before it in slot order, that no SRAM sees two accesses in
-one cycle, that a commit does not share a write cycle with a refresh of its
-bank, and that no write is lost across a stall.
+The times are from one ``make model`` run with other jobs on the machine,
+and the protocol time includes its liveness proof.
 
-The sizes of the models, their run times, what each leaves out, and the
-points their writer had to decide are entered here with the model results.
-Each counterexample that a model finds becomes a testbench test.
+The protocol model treats every cell and access as a message that the core
+handles at once. It holds the expected sequence, state word, one template
+lane, in-sync and request bits of each context, ``HOLD``, ``CLASS_VALID``
+with one class, and the request and acknowledge toggles of the AXI crossing.
+Software runs an edit-table update and a template install, and both resets
+are explored alone, together and one during the other. The model checks that
+no normal cell is accepted out of sequence or from a broken stream, that
+none is sent with a mixed template or a half-written class, that a stale
+context keeps its request bit until a refresh or a release, that the core
+never runs an access that nobody issued or runs one twice, that AXI never
+gets OKAY for an access that the core did not run, and that every context and
+every access can always return to service. It leaves out the
+planes, the resequencer and timestamps (any sequence number may follow any
+other, so every loss and reordering within a context is still covered),
+payloads and lengths, reserved kinds, the scan order and interval, the
+counters, AXI reads and arbitration, the staging words before a commit and
+the timing of a slot.
+
+The pipeline model steps the slot phase cycle by cycle with the state SRAM
+and two template lane SRAMs of one bank, the in-sync bitmap, ``HOLD``, the
+forwarding registers, the SRAM outputs, the two slots in flight, the lane
+commits and the registered stall, and compares every result with an atomic
+reference in slot order. It checks that every read returns the value of the
+last write before it in slot order, that no SRAM is asked for two accesses
+in one cycle and that no captured value is an undefined SRAM output. It
+leaves out the second bank, the request bitmap and the scan, the delta
+engine, the egress buffer, the plane SRAMs, both resets and the toggle
+crossing, and checks no liveness beyond deadlock.
+
+The models could pass only after the following decisions, which are now
+rules of this specification and of the interface document:
+
+* A ``STATE`` write or lane commit takes effect only for the held context,
+  and otherwise ends with SLVERR (Slot accesses from AXI).
+* Setting ``HOLD`` clears the in-sync bit of its context, and a release
+  while nothing is held does nothing (Slot accesses from AXI).
+* ``HOLD`` survives ``rst_axi_n``, an access has started once the core has
+  copied it, each domain acts on the other's reset before any toggle
+  compare, and SLVERR after a core reset means that the outcome is unknown
+  (Resets).
+* The forwarding registers serve only the slot right behind their writer,
+  SRAM data is captured in the cycle after the read whatever the stall, and
+  a lane commit uses only a free write cycle of its bank (Pipeline).
+* A request presented on ``resync_*`` is withdrawn by a core reset.
+
+The first version of the protocol model, with two planes, timestamps and
+sequence numbers modulo 4, found two counterexamples (C1 and C2). In both,
+two cells of one context with equal timestamps leave in plane order, not in
+sequence order, and enough cells are lost that the short sequence number
+wraps, so an old or out-of-order cell is accepted. Neither is a fault at 16
+bits, but the sequence check is modulo 2^16, so the block cannot see a run
+of lost and overtaken cells of one context that is a multiple of 65,536 long.
+That version ran past 15 minutes at sequence numbers modulo 8 and was cut
+down to the present model.
+
+Each model was also changed in a copy to see it fail, and every copy failed
+within seconds: accepting writes to a context not held (P1), keeping the
+in-sync bit at a hold (P2), acknowledging an access cut by ``rst_axi_n``
+(P3), ignoring ``rst_core_n`` on the AXI side (P4), a stale cell without a
+request (P5), taking a request during ``rst_axi_n`` (P6), no state forward
+(Q1), a template forward kept past its slot (Q2), capture only when the slot
+moves (Q3) and a commit in a read cycle (Q4).
+
+.. list-table:: Directed tests derived from the models
+   :header-rows: 1
+   :widths: 30 52 18
+
+   * - Test
+     - Expected outcome
+     - From
+   * - ``equal_timestamp_refresh``
+     - A refresh on plane 1 and the next cell on plane 0 with equal
+       timestamps. The cell is dropped as DROP_GAP with a request, the
+       refresh is sent, and the next cell is dropped and requested again.
+     - C2
+   * - ``equal_timestamp_cells``
+     - Cells n on plane 1 and n+1 on plane 0 with equal timestamps. Cell n+1
+       is dropped as DROP_GAP and cell n as DROP_STALE, with one request per
+       pass until a refresh.
+     - C1
+   * - ``sequence_wrap``
+     - A context expecting 0xFFFF takes 0xFFFF, 0x0000 and 0x0001.
+     - C1, C2
+   * - ``write_after_core_reset``
+     - After a core reset and a refresh, a ``STATE`` write and a lane commit
+       of the context end with SLVERR and change nothing.
+     - P1
+   * - ``hold_replaced``
+     - ``HOLD`` reads valid after ``rst_axi_n``. After it moves to another
+       context, the old context drops its next cell as DROP_STALE with a
+       request.
+     - P2
+   * - ``release_without_hold``
+     - A release after a core reset ends OKAY and changes nothing.
+     - Release rule
+   * - ``axi_reset_each_cycle``
+     - ``rst_axi_n`` in each cycle of a ``STATE`` write, a lane commit and a
+       ``HOLD`` set. Each access is done once or not at all, and the next
+       access gets its own response.
+     - P3, P6
+   * - ``core_reset_each_cycle``
+     - ``rst_core_n`` in each cycle of a ``STATE`` write. It ends with
+       SLVERR and is never run after the reset.
+     - P4
+   * - ``class_valid_after_core_reset``
+     - Normal cells are dropped as DROP_CLASS until ``CLASS_VALID`` is set
+       again.
+     - CLASS_VALID rule
+   * - ``forward_after_commit``
+     - A template read and a cell after a commit behind a refresh see the
+       committed lane.
+     - Q2
+   * - ``stall_after_read``
+     - A stall starting in each cycle after a read leaves the sequence check
+       and the read value right.
+     - Q3
+   * - ``commit_under_load``
+     - Lane commits complete under cells of the same bank, with and without
+       stalls, and after a run of refresh cells.
+     - Q4
+   * - ``resync_withdrawn``
+     - ``resync_valid`` falls during a core reset without ``resync_ready``.
+     - Withdrawal rule
