@@ -151,12 +151,14 @@ module barbet_hdc #(
   logic [31:0]  slot_wdata;
   logic [3:0]   slot_wstrb;
   logic         slot_done;
+  logic         slot_error;
   logic [31:0]  slot_rdata;
   logic         commit_request;
   logic [8:0]   commit_context;
   logic [1:0]   commit_lane;
   logic [127:0] commit_data;
   logic         commit_done;
+  logic         commit_error;
   logic         hold_valid;
   logic [8:0]   hold_context;
   logic [127:0] beat0;
@@ -199,12 +201,14 @@ module barbet_hdc #(
     .slot_wdata           (slot_wdata),
     .slot_wstrb           (slot_wstrb),
     .slot_done            (slot_done),
+    .slot_error           (slot_error),
     .slot_rdata           (slot_rdata),
     .commit_request       (commit_request),
     .commit_context       (commit_context),
     .commit_lane          (commit_lane),
     .commit_data          (commit_data),
     .commit_done          (commit_done),
+    .commit_error         (commit_error),
     .hold_valid           (hold_valid),
     .hold_context         (hold_context),
     .beat0                (beat0),
@@ -402,12 +406,14 @@ module barbet_hdc #(
     .slot_wdata           (slot_wdata),
     .slot_wstrb           (slot_wstrb),
     .slot_done            (slot_done),
+    .slot_error           (slot_error),
     .slot_rdata           (slot_rdata),
     .commit_request       (commit_request),
     .commit_context       (commit_context),
     .commit_lane          (commit_lane),
     .commit_data          (commit_data),
     .commit_done          (commit_done),
+    .commit_error         (commit_error),
     .hold_valid           (hold_valid),
     .hold_context         (hold_context),
     .table_write          (table_write),

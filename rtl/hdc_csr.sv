@@ -28,12 +28,14 @@ module hdc_csr #(
   output logic [31:0]  slot_wdata,
   output logic [3:0]   slot_wstrb,
   input  logic         slot_done,
+  input  logic         slot_error,
   input  logic [31:0]  slot_rdata,
   output logic         commit_request,
   output logic [8:0]   commit_context,
   output logic [1:0]   commit_lane,
   output logic [127:0] commit_data,
   input  logic         commit_done,
+  input  logic         commit_error,
   input  logic         hold_valid,
   input  logic [8:0]   hold_context,
   output logic         table_write,
@@ -51,6 +53,7 @@ module hdc_csr #(
 
   localparam logic [31:0] IDENTITY = 32'h4844_4301;
   localparam logic [1:0] RESPONSE_OKAY = 2'b00;
+  localparam logic [1:0] RESPONSE_SLVERR = 2'b10;
   localparam logic [1:0] RESPONSE_DECERR = 2'b11;
   localparam logic [1:0] SLOT_STATE_READ = 2'd0;
   localparam logic [1:0] SLOT_STATE_WRITE = 2'd1;
@@ -233,6 +236,9 @@ module hdc_csr #(
   end
 
   // Answer on the acknowledge toggle
+  logic refused;
+
+  assign refused = (slot_request && slot_done && slot_error) || (commit_request && commit_done && commit_error);
   assign finish = (decoding && !(mapped && (needs_slot || needs_commit || needs_table))) || (slot_request && slot_done) || (commit_request && commit_done) || (table_request && table_read_done);
 
   always_ff @(posedge clk_core) begin
@@ -246,6 +252,8 @@ module hdc_csr #(
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       acknowledge_response <= RESPONSE_OKAY;
+    end else if (refused) begin
+      acknowledge_response <= RESPONSE_SLVERR;
     end else if (finish) begin
       acknowledge_response <= mapped ? RESPONSE_OKAY : RESPONSE_DECERR;
     end

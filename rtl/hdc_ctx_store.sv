@@ -17,12 +17,14 @@ module hdc_ctx_store (
   input  logic [31:0]  slot_wdata,
   input  logic [3:0]   slot_wstrb,
   output logic         slot_done,
+  output logic         slot_error,
   output logic [31:0]  slot_rdata,
   input  logic         commit_request,
   input  logic [8:0]   commit_context,
   input  logic [1:0]   commit_lane,
   input  logic [127:0] commit_data,
   output logic         commit_done,
+  output logic         commit_error,
   output logic         hold_valid,
   output logic [8:0]   hold_context,
   // Timestamp, context and kind of beat 0 come from the descriptor instead
@@ -190,6 +192,13 @@ module hdc_ctx_store (
   // In-sync bitmap
   logic [511:0] in_sync;
 
+  // Take a HOLD write's context from its bytes merged into the held one
+  logic       stage1_hold_write;
+  logic [8:0] hold_merged_context;
+
+  assign stage1_hold_write = stage1_software && stage1_kind == SLOT_HOLD_WRITE;
+  assign hold_merged_context = 9'(merge_bytes({23'd0, hold_context}, slot_wdata, slot_wstrb));
+
   // Stage 2 registers, lookups made a cycle ahead of the check
   logic       stage2_valid;
   logic       stage2_software;
@@ -212,7 +221,7 @@ module hdc_ctx_store (
     if (run && stage1_valid) begin
       stage2_software <= stage1_software;
       stage2_kind <= stage1_kind;
-      stage2_context <= stage1_context;
+      stage2_context <= stage1_hold_write ? hold_merged_context : stage1_context;
       stage2_in_sync <= in_sync[stage1_context];
       stage2_held <= hold_valid && hold_context == stage1_context;
       stage2_state_hit <= forward_valid && forward_context == stage1_context;
@@ -278,20 +287,23 @@ module hdc_ctx_store (
   // Decode software slots
   logic software;
   logic state_write;
+  logic state_write_held;
+  logic state_write_refused;
   logic hold_write;
   logic [31:0] hold_word;
-  // Bits 30 to 9 of the hold register read as zero
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0] hold_next;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic hold_next_valid;
+  logic hold_set;
   logic hold_release;
 
   assign software = stage2_valid && stage2_software;
   assign state_write = software && stage2_kind == SLOT_STATE_WRITE;
+  assign state_write_held = state_write && stage2_held;
+  assign state_write_refused = state_write && !stage2_held;
   assign hold_write = software && stage2_kind == SLOT_HOLD_WRITE;
   assign hold_word = {hold_valid, 22'd0, hold_context};
-  assign hold_next = merge_bytes(hold_word, slot_wdata, slot_wstrb);
-  assign hold_release = hold_write && hold_valid && !hold_next[31];
+  assign hold_next_valid = slot_wstrb[3] ? slot_wdata[31] : hold_valid;
+  assign hold_set = hold_write && hold_next_valid;
+  assign hold_release = hold_write && hold_valid && !hold_next_valid;
 
   // Form the new state word
   logic [15:0] next_sequence;
@@ -299,7 +311,7 @@ module hdc_ctx_store (
   logic        write_state;
 
   assign next_sequence = sequence_number + 16'd1;
-  assign write_state = accept_normal || accept_refresh || state_write;
+  assign write_state = accept_normal || accept_refresh || state_write_held;
 
   always_comb begin
     if (state_write) begin
@@ -335,7 +347,7 @@ module hdc_ctx_store (
       if (accept_refresh) begin
         in_sync[stage2_context] <= 1'b1;
       end
-      if (drop_gap) begin
+      if (drop_gap || hold_set) begin
         in_sync[stage2_context] <= 1'b0;
       end
       if (hold_release) begin
@@ -345,13 +357,14 @@ module hdc_ctx_store (
   end
 
   // Update the hold register
+  // A release while nothing is held leaves the register as it is, context bits included.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_valid <= 1'b0;
       hold_context <= 9'd0;
-    end else if (run && hold_write) begin
-      hold_valid <= hold_next[31];
-      hold_context <= hold_next[8:0];
+    end else if (run && (hold_set || hold_release)) begin
+      hold_valid <= hold_next_valid;
+      hold_context <= stage2_context;
     end
   end
 
@@ -413,6 +426,7 @@ module hdc_ctx_store (
   logic       stage3_send;
   logic       stage3_refresh;
   logic       stage3_state_write;
+  logic       stage3_state_refused;
   logic [8:0] stage3_context;
   logic [31:0] stage3_state;
   logic [6:0] stage3_header_length;
@@ -425,12 +439,14 @@ module hdc_ctx_store (
       stage3_write_template <= 1'b0;
       stage3_send <= 1'b0;
       stage3_state_write <= 1'b0;
+      stage3_state_refused <= 1'b0;
     end else if (run) begin
       stage3_valid <= stage2_valid;
       stage3_write_state <= write_state;
       stage3_write_template <= accept_refresh;
       stage3_send <= accept_normal || accept_refresh;
       stage3_state_write <= state_write;
+      stage3_state_refused <= state_write_refused;
     end
   end
 
@@ -445,11 +461,14 @@ module hdc_ctx_store (
   end
 
   // Answer software slots after the read, or after the state write
+  // A STATE write to a context that is not held is refused at the same point.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_done <= 1'b0;
+      slot_error <= 1'b0;
     end else begin
       slot_done <= run && ((software && !state_write) || stage3_state_write);
+      slot_error <= run && stage3_state_refused;
     end
   end
 
@@ -497,20 +516,37 @@ module hdc_ctx_store (
   assign send_header_length = stage3_header_length;
   assign send_payload_length = stage3_payload_length;
 
+  // Match a lane commit against HOLD a cycle ahead
+  // The match is registered to keep it off the macro enables. It is valid from
+  // the first cycle of a commit request, because the commit context is held
+  // from the cycle before the request rises and HOLD cannot change while a
+  // commit waits (the registers serve one access at a time).
+  logic commit_held;
+
+  always_ff @(posedge clk) begin
+    commit_held <= hold_valid && hold_context == commit_context;
+  end
+
   // Commit a staged template lane in a write cycle that no refresh uses on its bank
   logic commit_wait;
+  logic commit_start;
+  logic commit_refuse;
   logic refresh_write;
 
   assign refresh_write = run && stage3_write_template;
-  assign commit_write = run && write_phase && commit_request && !commit_wait && !(refresh_write && stage3_context[8] == commit_context[8]);
+  assign commit_start = run && write_phase && commit_request && !commit_wait;
+  assign commit_write = commit_start && commit_held && !(refresh_write && stage3_context[8] == commit_context[8]);
+  assign commit_refuse = commit_start && !commit_held;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       commit_done <= 1'b0;
+      commit_error <= 1'b0;
       commit_wait <= 1'b0;
     end else begin
-      commit_done <= commit_write;
-      commit_wait <= commit_write || commit_done;
+      commit_done <= commit_write || commit_refuse;
+      commit_error <= commit_refuse;
+      commit_wait <= commit_write || commit_refuse || commit_done;
     end
   end
 
@@ -571,6 +607,9 @@ module hdc_ctx_store (
     if (rst_n) begin
       assert (!(slot_start && (state_write_now || refresh_write || commit_write)));
       assert (!(stage3_valid && run && !write_phase));
+      if (commit_start) begin
+        assert (commit_held == (hold_valid && hold_context == commit_context));
+      end
       if (run && stage2_valid && forward_valid && forward_context == stage2_context) begin
         assert (stage2_state_hit);
       end
