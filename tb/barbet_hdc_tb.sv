@@ -12,6 +12,7 @@ module barbet_hdc_tb;
   localparam int AXI_RESET_CYCLES = 4;
   localparam int RATE_LIMIT = 550;
   localparam int RATE_WINDOW = 4000;
+  localparam int RESPONSE_CYCLES = 3;
 
   // Bench limits
   localparam int ERROR_PRINT_LIMIT = 40;
@@ -135,6 +136,8 @@ module barbet_hdc_tb;
   hdc_ref_model model;
   int edits = 0;
   int trace_context = -1;
+  longint trace_from = -1;
+  longint trace_to = -1;
   bit normal_only = 0;
   int egress_override = -1;
   int plane_override = -1;
@@ -144,6 +147,7 @@ module barbet_hdc_tb;
   bit core_low_at [8] = '{default: 0};
   bit axi_low_at [8] = '{default: 0};
   bit reset_done = 0;
+  longint core_low_edge = -1000;
   bit judge_reset_edges = 1;
   int core_resets = 0;
 
@@ -167,6 +171,7 @@ module barbet_hdc_tb;
   bit touched_state [CONTEXTS] = '{default: 0};
   bit touched_template [CONTEXTS] = '{default: 0};
   longint cells_processed = 0;
+  longint last_issue_edge = 0;
   longint cells_matched = 0;
 
   // Races between cells of one context and AXI accesses
@@ -188,6 +193,7 @@ module barbet_hdc_tb;
   int egress_ready_percent = 100;
   bit egress_hold_low = 0;
   bit egress_stall_second_beat = 0;
+  longint egress_accept_edge = -1;
   bit egress_open = 0;
   int egress_beats = 0;
   bit [7:0] egress_bytes [$];
@@ -213,6 +219,9 @@ module barbet_hdc_tb;
   longint request_edge [CONTEXTS] = '{default: 0};
   longint resync_sent_edge [CONTEXTS] = '{default: 0};
   bit resync_previous_stalled = 0;
+  bit resync_logging = 0;
+  int resync_log_context [$];
+  int resync_log_pass [$];
   logic [15:0] resync_previous_data = '0;
 
   // AXI monitor
@@ -314,11 +323,15 @@ module barbet_hdc_tb;
 
   function automatic bit [77:0] random_delta(hdc_random source = null);
     bit [31:0] high;
+    bit [31:0] middle;
+    bit [31:0] low;
     if (source == null) begin
       source = rng;
     end
     high = source.next();
-    return {high[13:0], source.next(), source.next()};
+    middle = source.next();
+    low = source.next();
+    return {high[13:0], middle, low};
   endfunction
 
   // Cells made outside the test thread draw from that thread's own generator
@@ -410,10 +423,28 @@ module barbet_hdc_tb;
           end
         end
       end
-      return $sformatf("\n    it carries the payload of %s, which the model %s; header length seen %0d, %0d payload bytes differ (cell bytes %0d to %0d)",
-                       candidate.describe(), candidate.outcome, start, wrong, first_wrong, last_wrong);
+      return $sformatf("\n    it carries the payload of %s, which the model %s; header length seen %0d, %0d payload bytes differ (cell bytes %0d to %0d)%s",
+                       candidate.describe(), candidate.outcome, start, wrong, first_wrong, last_wrong,
+                       identify_range(bytes, start - 16, first_wrong, last_wrong));
     end
     return "\n    its payload matches no recent cell";
+  endfunction
+
+  // Name a recent cell whose own bytes fill the damaged range at the same cell positions
+  function automatic string identify_range(bit [7:0] bytes [$], int offset, int first_byte, int last_byte);
+    if (first_byte < 0) begin
+      return "";
+    end
+    for (int i = recent_cells.size() - 1; i >= 0; i--) begin
+      bit same = 1;
+      for (int k = first_byte; k <= last_byte && same; k++) begin
+        same = (bytes[offset + k] == recent_cells[i].data[k]);
+      end
+      if (same) begin
+        return $sformatf("\n    cell bytes %0d to %0d are those of %s", first_byte, last_byte, recent_cells[i].describe());
+      end
+    end
+    return "";
   endfunction
 
   function automatic void choose_context(int c);
@@ -430,19 +461,26 @@ module barbet_hdc_tb;
   function automatic void core_edge();
     longint e = edge_count;
     bit low = (rst_core_n !== 1'b1);
-    bit in_effect = (e >= 1) && core_low_at[(e - 1) % 8];
-    bit quiet = (e >= 2) && core_low_at[(e - 2) % 8];
     bit axi_edge = (clk_axi === 1'b1);
-    core_low_at[e % 8] = low;
 
+    // Values sampled at edge e belong to the cycle that started at edge e-1
+    bit in_effect = (e >= 1) && core_low_at[(e - 1) % 8];
+    core_low_at[e % 8] = low;
+    if (low) begin
+      core_low_edge = e;
+    end
+
+    if (e >= trace_from && e <= trace_to) begin
+      trace_ports(e);
+    end
     if (axi_edge) begin
       axi_edge_checks(e);
     end
     for (int p = 0; p < 4; p++) begin
-      plane_monitor(p, e, in_effect, quiet);
+      plane_monitor(p, e, in_effect);
     end
-    egress_monitor(e, in_effect, quiet);
-    resync_monitor(e, in_effect, quiet);
+    egress_monitor(e, in_effect);
+    resync_monitor(e, in_effect);
 
     // Apply a core reset at its first edge in effect
     if (in_effect && !((e >= 2) && core_low_at[(e - 2) % 8])) begin
@@ -471,6 +509,25 @@ module barbet_hdc_tb;
     edge_count <= e + 1;
   endfunction
 
+  // Print the ports as this edge samples them
+  function automatic void trace_ports(longint e);
+    string text = $sformatf("%9d  ports: rst %b%b", e, rst_core_n, rst_axi_n);
+    for (int p = 0; p < 4; p++) begin
+      string beat = "--";
+      if (plane_valid[p] && plane_current[p] != null) begin
+        beat = $sformatf("%0d.%0d", plane_current[p].serial, plane_beat[p]);
+      end
+      text = {text, $sformatf(" | p%0d %b%b%b %s", p, plane_valid[p], plane_ready[p], plane_last[p], beat)};
+    end
+    text = {text, $sformatf(" | eg %b%b f%b l%b e%0d %h", egress_valid, egress_ready, egress_first, egress_last,
+                            egress_empty, egress_data[31:0])};
+    text = {text, $sformatf(" | rs %b%b %0d.%0d", resync_valid, resync_ready, resync_data[15:9], resync_data[8:0])};
+    text = {text, $sformatf(" | axi aw%b%b w%b%b b%b%b ar%b%b r%b%b", axi_awvalid, axi_awready, axi_wvalid,
+                            axi_wready, axi_bvalid, axi_bready, axi_arvalid, axi_arready, axi_rvalid,
+                            axi_rready)};
+    $display("%s", text);
+  endfunction
+
   function automatic void finish_now();
     $display("BENCH FAIL: %0d errors in run %s", errors, test_name);
     $fatal(1, "bench failed");
@@ -478,11 +535,11 @@ module barbet_hdc_tb;
 
   // Plane driver and monitor
 
-  function automatic void plane_monitor(int p, longint e, bit in_effect, bit quiet);
+  function automatic void plane_monitor(int p, longint e, bit in_effect);
     if (reset_done && plane_ready[p] !== 1'b0 && plane_ready[p] !== 1'b1) begin
       fail($sformatf("plane%0d_ready is unknown", p));
     end
-    if (judge_reset_edges && quiet && plane_ready[p] === 1'b1) begin
+    if (judge_reset_edges && in_effect && plane_ready[p] === 1'b1) begin
       fail_once("plane ready in reset", $sformatf("plane%0d_ready high in a cycle of rst_core_n", p));
     end
     if (plane_valid[p] && plane_ready[p] === 1'b1) begin
@@ -616,6 +673,7 @@ module barbet_hdc_tb;
     result = model.process_cell(fabric_cell);
     fabric_cell.outcome = result.describe();
     cells_processed++;
+    last_issue_edge = edge_count;
     if (c == trace_context) begin
       note($sformatf("context %0d: %s, %s, expected sequence now %0d", c, fabric_cell.describe(),
                      result.describe(), model.state[c][15:0]));
@@ -665,17 +723,17 @@ module barbet_hdc_tb;
 
   // Egress receiver
 
-  function automatic void egress_monitor(longint e, bit in_effect, bit quiet);
+  function automatic void egress_monitor(longint e, bit in_effect);
     bit valid_known = (egress_valid === 1'b0 || egress_valid === 1'b1);
     if (reset_done && !valid_known) begin
       fail("egress_valid is unknown");
     end
-    if (judge_reset_edges && quiet && egress_valid === 1'b1) begin
+    if (judge_reset_edges && in_effect && egress_valid === 1'b1) begin
       fail_once("egress valid in reset", "egress_valid high in a cycle of rst_core_n");
     end
 
     // Check that a stalled beat is held
-    if (egress_previous_stalled && !in_effect && !quiet) begin
+    if (egress_previous_stalled && !in_effect) begin
       if (egress_valid !== 1'b1) begin
         fail("egress_valid fell before the beat was accepted");
       end else if (egress_data !== egress_previous_data ||
@@ -888,19 +946,22 @@ module barbet_hdc_tb;
     if (egress_stall_second_beat && egress_open && egress_beats == 1) begin
       ready = 0;
     end
+    if (edge_count + 1 == egress_accept_edge) begin
+      ready = 1;
+    end
     egress_ready <= ready;
   endfunction
 
   // Resync sink
 
-  function automatic void resync_monitor(longint e, bit in_effect, bit quiet);
+  function automatic void resync_monitor(longint e, bit in_effect);
     if (reset_done && resync_valid !== 1'b0 && resync_valid !== 1'b1) begin
       fail("resync_valid is unknown");
     end
-    if (judge_reset_edges && quiet && resync_valid === 1'b1) begin
+    if (judge_reset_edges && in_effect && resync_valid === 1'b1) begin
       fail_once("resync valid in reset", "resync_valid high in a cycle of rst_core_n");
     end
-    if (resync_previous_stalled && !in_effect && !quiet) begin
+    if (resync_previous_stalled && !in_effect) begin
       if (resync_valid !== 1'b1 || resync_data !== resync_previous_data) begin
         fail("resync request changed before it was accepted");
       end
@@ -942,6 +1003,10 @@ module barbet_hdc_tb;
     resync_sent_edge[c] = e;
     resync_last_accept = e;
     resync_waiting_rise = 1;
+    if (resync_logging) begin
+      resync_log_context.push_back(c);
+      resync_log_pass.push_back(pass);
+    end
 
     // Answer with a refresh, as the fabric does
     if (auto_refresh) begin
@@ -956,9 +1021,10 @@ module barbet_hdc_tb;
 
   // AXI monitor
 
+  // Values sampled at a clk_axi edge belong to the cycle that started at the previous one, two core edges back
   function automatic void axi_edge_checks(longint e);
-    bit core_seen = (e >= 3) && core_low_at[(e - 3) % 8];
-    bit axi_seen = (e >= 4) && axi_low_at[(e - 4) % 8];
+    bit core_seen = (e >= 2) && core_low_at[(e - 2) % 8];
+    bit axi_seen = (e >= 2) && axi_low_at[(e - 2) % 8];
     axi_low_at[e % 8] = (rst_axi_n !== 1'b1);
 
     if (reset_done) begin
@@ -975,8 +1041,7 @@ module barbet_hdc_tb;
       fail_once("axi valid in reset", "AXI response valid in a cycle of rst_axi_n");
     end
 
-    // Hold stalled responses, unless the master has been reset since
-    axi_seen = axi_seen || ((e >= 2) && axi_low_at[(e - 2) % 8]);
+    // Hold stalled responses, unless the slave has been reset since
     if (axi_b_stalled && !axi_seen && (axi_bvalid !== 1'b1 || axi_bresp !== axi_b_previous)) begin
       fail("write response changed before it was accepted");
     end
@@ -1019,9 +1084,33 @@ module barbet_hdc_tb;
 
   // AXI master
 
-  task automatic axi_write_raw(input bit [15:0] address, input bit [31:0] data,
-                               input bit [3:0] strobes, output bit [1:0] response,
-                               output bit done);
+  // Check the response delay of an access that waits for no slot, write cycle or table cycle, where a valid
+  // that rises at the third clk_axi edge after the handshake is first sampled high at the fourth
+  function automatic void check_response_delay(bit [15:0] address, bit write, int cycles, bit contended);
+    bit waits = (address >= ADDR_STATE && address < ADDR_EDIT) || address[15:2] == ADDR_HOLD[15:2];
+    if (write) begin
+      waits = waits || (address >= ADDR_TEMPLATE && address[3:2] == 2'd3);
+    end else begin
+      waits = waits || address >= ADDR_TEMPLATE || (address >= ADDR_EDIT && address < ADDR_EDIT + 16'h0200);
+    end
+    if (waits || contended || edge_count - core_low_edge < 64) begin
+      return;
+    end
+    if (cycles != RESPONSE_CYCLES + 1) begin
+      string what = "read";
+      if (write) begin
+        what = "write";
+      end
+      fail($sformatf("%s of 0x%04x: response valid first sampled %0d clk_axi edges after its handshake, expected %0d",
+                     what, address, cycles, RESPONSE_CYCLES + 1));
+    end
+  endfunction
+
+  task automatic serve_write(input bit [15:0] address, input bit [31:0] data,
+                             input bit [3:0] strobes, output bit [1:0] response,
+                             output bit done);
+    bit first_seen = 0;
+    bit contended = 0;
     bit address_done = 0;
     bit data_done = 0;
     int address_at = 0;
@@ -1066,6 +1155,7 @@ module barbet_hdc_tb;
     axi_awvalid = 1'b0;
     axi_wvalid = 1'b0;
     axi_writes_open++;
+    contended = read_job;
 
     // Take the response
     cycle = 0;
@@ -1076,6 +1166,10 @@ module barbet_hdc_tb;
       if (rst_axi_n !== 1'b1) begin
         axi_master_idle();
         return;
+      end
+      if (axi_bvalid === 1'b1 && !first_seen) begin
+        first_seen = 1;
+        check_response_delay(address, 1, cycle + 1, contended);
       end
       if (axi_bvalid === 1'b1 && axi_bready === 1'b1) begin
         response = axi_bresp;
@@ -1093,8 +1187,10 @@ module barbet_hdc_tb;
     end
   endtask
 
-  task automatic axi_read_raw(input bit [15:0] address, output bit [31:0] data,
-                              output bit [1:0] response, output bit done);
+  task automatic serve_read(input bit [15:0] address, output bit [31:0] data,
+                            output bit [1:0] response, output bit done);
+    bit first_seen = 0;
+    bit contended = 0;
     int response_at = 0;
     int cycle = 0;
     done = 0;
@@ -1127,6 +1223,7 @@ module barbet_hdc_tb;
       end
     end
     axi_reads_open++;
+    contended = write_job;
 
     // Take the data
     cycle = 0;
@@ -1137,6 +1234,10 @@ module barbet_hdc_tb;
       if (rst_axi_n !== 1'b1) begin
         axi_master_idle();
         return;
+      end
+      if (axi_rvalid === 1'b1 && !first_seen) begin
+        first_seen = 1;
+        check_response_delay(address, 0, cycle + 1, contended);
       end
       if (axi_rvalid === 1'b1 && axi_rready === 1'b1) begin
         data = axi_rdata;
@@ -1157,6 +1258,59 @@ module barbet_hdc_tb;
         return;
       end
     end
+  endtask
+
+  // Run every access through one process per direction, so that the simulator builds the access code once
+  bit write_job = 0;
+  bit [15:0] write_job_address;
+  bit [31:0] write_job_data;
+  bit [3:0] write_job_strobes;
+  bit [1:0] write_job_response;
+  bit write_job_done;
+  bit read_job = 0;
+  bit [15:0] read_job_address;
+  bit [31:0] read_job_data;
+  bit [1:0] read_job_response;
+  bit read_job_done;
+
+  initial begin
+    forever begin
+      wait (write_job);
+      serve_write(write_job_address, write_job_data, write_job_strobes, write_job_response, write_job_done);
+      write_job = 0;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (read_job);
+      serve_read(read_job_address, read_job_data, read_job_response, read_job_done);
+      read_job = 0;
+    end
+  end
+
+  task automatic axi_write_raw(input bit [15:0] address, input bit [31:0] data,
+                               input bit [3:0] strobes, output bit [1:0] response,
+                               output bit done);
+    wait (!write_job);
+    write_job_address = address;
+    write_job_data = data;
+    write_job_strobes = strobes;
+    write_job = 1;
+    wait (!write_job);
+    response = write_job_response;
+    done = write_job_done;
+  endtask
+
+  task automatic axi_read_raw(input bit [15:0] address, output bit [31:0] data,
+                              output bit [1:0] response, output bit done);
+    wait (!read_job);
+    read_job_address = address;
+    read_job = 1;
+    wait (!read_job);
+    data = read_job_data;
+    response = read_job_response;
+    done = read_job_done;
   endtask
 
   task automatic axi_master_idle();
@@ -1226,10 +1380,13 @@ module barbet_hdc_tb;
     return expected.size() > 0 || (egress_open && !egress_reset_since_open) || egress_valid === 1'b1;
   endfunction
 
+  // Wait out the skew timeout of each plane in turn after the last cell issued, since a complete head can
+  // wait for three planes that go empty one after another, and a dropped cell leaves nothing to wait for
   task automatic wait_drain(string what, int limit = 30000);
     int quiet = 0;
+    int settle = QUIET_CYCLES + ((model == null) ? 0 : 3 * (int'(model.skew_timeout) + 2));
     longint start = edge_count;
-    while (quiet < QUIET_CYCLES) begin
+    while (quiet < QUIET_CYCLES || edge_count - last_issue_edge < settle) begin
       @(negedge clk_core);
       quiet = traffic_busy() ? 0 : quiet + 1;
       if (edge_count - start > limit) begin
@@ -1378,6 +1535,8 @@ module barbet_hdc_tb;
     void'($value$plusargs("part=%s", part_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("trace=%d", trace_context));
+    void'($value$plusargs("trace_from=%d", trace_from));
+    void'($value$plusargs("trace_to=%d", trace_to));
     normal_only = $test$plusargs("normal_only");
     void'($value$plusargs("egress_percent=%d", egress_override));
     void'($value$plusargs("plane_percent=%d", plane_override));
@@ -1433,8 +1592,9 @@ module barbet_hdc_tb;
     if (errors == 0) begin
       $display("BENCH PASS");
       $finish;
+    end else begin
+      finish_now();
     end
-    finish_now();
   endtask
 
   // Races between one context's cells and AXI accesses
@@ -1598,6 +1758,7 @@ module barbet_hdc_tb;
     longint window_start = 0;
     longint download_start = 0;
     longint download_end = 0;
+    int lane;
     real rate;
     watchdog_limit = 60000;
     void'($value$plusargs("cells=%d", per_plane));
@@ -1622,28 +1783,33 @@ module barbet_hdc_tb;
     end
     note($sformatf("%0d cells queued on four planes", 4 * per_plane + contexts.size()));
 
+    // Hold the first spare context ahead of the window, since a hold write takes a slot and a commit needs it
     fork
       begin
-        wait_core(600);
+        wait_core(100);
+        reg_write(ADDR_HOLD, 32'h8000_0000 | spare[0]);
+        wait_core(500);
         download_start = edge_count;
-        foreach (spare[i]) begin
+        for (int round = 0; round < 8; round++) begin
           for (int lane = 0; lane < 4; lane++) begin
             for (int word = 0; word < 4; word++) begin
-              reg_write(ADDR_TEMPLATE + 16'(64 * spare[i] + 16 * lane + 4 * word), rng.next());
+              reg_write(ADDR_TEMPLATE + 16'(64 * spare[0] + 16 * lane + 4 * word), rng.next());
             end
           end
         end
         download_end = edge_count;
-        note($sformatf("template download of %0d contexts took cycles %0d to %0d", spare.size(),
+        note($sformatf("eight template downloads of context %0d took cycles %0d to %0d", spare[0],
                        download_start, download_end));
       end
       begin
         wait_core(400);
         window_count = egress_first_beats;
         window_start = edge_count;
+        $display("FIGURE window_start_ns %0.3f", $realtime);
         note("rate window opens");
         wait_core(RATE_WINDOW);
         window_count = egress_first_beats - window_count;
+        $display("FIGURE window_end_ns %0.3f", $realtime);
         note($sformatf("rate window closes, %0d cells in %0d cycles", window_count, RATE_WINDOW));
       end
     join
@@ -1659,16 +1825,22 @@ module barbet_hdc_tb;
     wait_drain("workload stream", 60000);
     check_counters("after the stream");
 
-    // Install the downloaded templates and use them
+    // Install templates under hold and use them
     foreach (spare[i]) begin
       int c = spare[i];
       fabric_header_length[c] = rng.range(14, 64);
       fabric_class[c] = rng.below(CLASSES);
-      reg_write(ADDR_HOLD, 32'h8000_0000 | c);
+      if (i > 0) begin
+        reg_write(ADDR_HOLD, 32'h8000_0000 | c);
+        for (int word = 0; word < 16; word++) begin
+          reg_write(ADDR_TEMPLATE + 16'(64 * c + 4 * word), rng.next());
+        end
+      end
       reg_write(ADDR_STATE + 16'(4 * c), {5'(rng.next()), 4'(fabric_class[c]),
                                           7'(fabric_header_length[c]), fabric_sequence[c]});
       reg_write(ADDR_HOLD, c);
-      reg_check(ADDR_TEMPLATE + 16'(64 * c + 16 * rng.below(4) + 4 * rng.below(4)));
+      lane = rng.below(4);
+      reg_check(ADDR_TEMPLATE + 16'(64 * c + 16 * lane + 4 * rng.below(4)));
     end
     for (int i = 0; i < 64; i++) begin
       send(i % 4, normal_cell(spare[i % spare.size()]));
@@ -1747,11 +1919,15 @@ module barbet_hdc_tb;
     end else if (pick < 9) begin
       fabric_cell = refresh_cell(c);
     end else if (pick < 11) begin
-      fabric_cell = new_cell(rng.range(2, 3), c, fabric_sequence[c], rng.below(128), random_delta());
+      int kind = rng.range(2, 3);
+      int length = rng.below(128);
+      fabric_cell = new_cell(kind, c, fabric_sequence[c], length, random_delta());
     end else if (pick < 12) begin
-      fabric_cell = new_cell(KIND_NORMAL, c, fabric_sequence[c], rng.range(113, 127), random_delta());
+      int length = rng.range(113, 127);
+      fabric_cell = new_cell(KIND_NORMAL, c, fabric_sequence[c], length, random_delta());
     end else if (pick < 13) begin
-      fabric_cell = refresh_cell(c, rng.chance(50) ? rng.range(0, 13) : rng.range(65, 127), -1, 0);
+      int header_length = rng.chance(50) ? rng.range(0, 13) : rng.range(65, 127);
+      fabric_cell = refresh_cell(c, header_length, -1, 0);
     end else if (pick < 15) begin
       fabric_cell = normal_cell(c);
       fabric_cell.framing = rng.range(1, 8);
@@ -1777,8 +1953,10 @@ module barbet_hdc_tb;
   // Stir the planes and the egress while queued traffic runs
   task automatic stir_traffic(int rounds, bit backpressure);
     for (int round = 0; round < rounds && traffic_busy(); round++) begin
+      int p;
       wait_core(rng.range(40, 120));
-      plane_pause[rng.below(4)] = rng.range(1, int'(model.skew_timeout) / 2);
+      p = rng.below(4);
+      plane_pause[p] = rng.range(1, int'(model.skew_timeout) / 2);
       if (backpressure && rng.chance(30)) begin
         egress_hold_low = 1;
         wait_core(rng.range(30, 150));
@@ -1836,6 +2014,32 @@ module barbet_hdc_tb;
   endtask
 
   // Plane idle, late and skewed
+
+  // Hold the egress while two full planes fill, in each phase, so that the stall catches a picked cell before its row 1 is read
+  task automatic stall_before_row1(int first_context, int second_context);
+    for (int phase = 0; phase < 8; phase++) begin
+      longint first = egress_first_beats;
+      longint start = edge_count;
+      for (int i = 0; i < 40; i++) begin
+        send(0, normal_cell(first_context));
+        send(1, normal_cell(second_context));
+      end
+      while (egress_first_beats < first + 8 && edge_count - start < 400) begin
+        wait_core(1);
+      end
+      wait_core(phase);
+      egress_hold_low = 1;
+      start = edge_count;
+      while (plane_ready[1:0] !== 2'b00 && edge_count - start < 600) begin
+        wait_core(1);
+      end
+      wait_core(24);
+      egress_hold_low = 0;
+      note($sformatf("phase %0d: egress_ready low from edge %0d to %0d while planes 0 and 1 filled", phase,
+                     start + 1, edge_count));
+      wait_drain("planes filled behind a stall");
+    end
+  endtask
 
   task automatic run_planes();
     int contexts [$];
@@ -1900,7 +2104,8 @@ module barbet_hdc_tb;
         plane_pause[p] = rng.range(0, 4);
       end
       for (int i = 0; i < 160; i++) begin
-        send(rng.below(4), normal_cell(contexts[rng.below(contexts.size())]));
+        int p = rng.below(4);
+        send(p, normal_cell(contexts[rng.below(contexts.size())]));
       end
       stir_traffic(30, 0);
       wait_drain("skewed planes");
@@ -1924,10 +2129,54 @@ module barbet_hdc_tb;
       plane_percent[p] = 100;
     end
     reg_write(ADDR_SKEW_TIMEOUT, 16);
+    stall_before_row1(contexts[0], contexts[1]);
     check_counters("end");
   endtask
 
   // Gaps, stale contexts and resync
+
+  // Leave two contexts stale with nothing to answer them, and follow their requests over four passes
+  task automatic pass_count_steps(int low_context, int high_context);
+    longint start;
+    resync_log_context.delete();
+    resync_log_pass.delete();
+    auto_refresh = 0;
+    resync_ready_percent = 100;
+    fabric_sequence[low_context] += 16'd3;
+    fabric_sequence[high_context] += 16'd3;
+    send(0, normal_cell(low_context));
+    send(1, normal_cell(high_context));
+    wait_drain("two gaps");
+    resync_logging = 1;
+    start = edge_count;
+    while (resync_log_context.size() < 8 && edge_count - start < 8 * CONTEXTS) begin
+      wait_core(16);
+    end
+    resync_logging = 0;
+    if (resync_log_context.size() < 8) begin
+      fail($sformatf("two stale contexts got %0d requests in %0d cycles", resync_log_context.size(), 8 * CONTEXTS));
+      resync_log_context.delete();
+    end
+    for (int i = 1; i < resync_log_context.size(); i++) begin
+      int step = (resync_log_context[i - 1] == high_context) ? 1 : 0;
+      if (resync_log_context[i] == resync_log_context[i - 1] ||
+          (resync_log_context[i] != low_context && resync_log_context[i] != high_context) ||
+          resync_log_pass[i] != (resync_log_pass[i - 1] + step) % 128) begin
+        fail($sformatf("resync request %0d is context %0d in pass %0d after context %0d in pass %0d", i,
+                       resync_log_context[i], resync_log_pass[i], resync_log_context[i - 1],
+                       resync_log_pass[i - 1]));
+      end
+    end
+    if (resync_log_context.size() > 0) begin
+      note($sformatf("contexts %0d and %0d requested in passes %0d to %0d", low_context, high_context,
+                     resync_log_pass[0], resync_log_pass[resync_log_pass.size() - 1]));
+    end
+    send(2, refresh_cell(low_context));
+    send(3, refresh_cell(high_context));
+    wait_drain("stale pair refreshed");
+    resync_ready_percent = 60;
+    auto_refresh = 1;
+  endtask
 
   task automatic run_resync();
     int contexts [$];
@@ -1955,7 +2204,8 @@ module barbet_hdc_tb;
     end
     for (int round = 0; round < 2; round++) begin
       foreach (contexts[i]) begin
-        send(rng.below(4), normal_cell(contexts[i]));
+        int p = rng.below(4);
+        send(p, normal_cell(contexts[i]));
       end
     end
     wait_drain("gaps");
@@ -1991,6 +2241,7 @@ module barbet_hdc_tb;
     end
     wait_drain("restored");
     check_counters("restored");
+    pass_count_steps(contexts[3], contexts[contexts.size() - 3]);
 
     // A refresh racing a gap, in both orders and with equal timestamps
     for (int round = 0; round < 8; round++) begin
@@ -2160,24 +2411,62 @@ module barbet_hdc_tb;
     reg_check(ADDR_HOLD);
     reg_write(ADDR_HOLD, 32'h0000_01FB);
     reg_check(ADDR_HOLD);
+
+    // Write a state word and a lane under hold, then try both unheld and with another context held
+    reg_write(ADDR_HOLD, 32'h8000_01F9);
+    reg_write(ADDR_STATE + 16'(4 * 'h1F9), rng.next());
+    for (int word = 0; word < 4; word++) begin
+      reg_write(ADDR_TEMPLATE + 16'(64 * 'h1F9 + 16 + 4 * word), rng.next());
+    end
+    reg_write(ADDR_HOLD, 32'h0000_01F9);
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      reg_write(ADDR_STATE + 16'(4 * 'h1F9), rng.next());
+      for (int word = 0; word < 4; word++) begin
+        reg_write(ADDR_TEMPLATE + 16'(64 * 'h1F9 + 16 + 4 * word), rng.next());
+      end
+      reg_check(ADDR_STATE + 16'(4 * 'h1F9));
+      for (int word = 0; word < 4; word++) begin
+        reg_check(ADDR_TEMPLATE + 16'(64 * 'h1F9 + 16 + 4 * word));
+      end
+      reg_write(ADDR_HOLD, 32'h8000_01FA);
+    end
+    reg_write(ADDR_HOLD, 32'h0000_01FA);
     reg_write(ADDR_SKEW_TIMEOUT, 16);
     reg_write(ADDR_RESYNC_INTERVAL, 64);
     note("register map checked");
   endtask
 
-  task automatic race_iteration(int kind, int offset, int c);
-    string names [6] = '{"partial state write", "full state write", "state read",
-                         "template read against a refresh", "lane commit",
-                         "partial state write against a refresh"};
+  // A write kind sets HOLD on the context first, since state writes and commits need it, and releases it
+  // after. With a filler context, its cells fill the egress first and egress_ready is held low across the access.
+  task automatic race_iteration(int kind, int offset, int c, int filler = -1);
+    string names [7] = '{"hold and partial state write", "hold and full state write", "state read",
+                         "template read against a refresh", "hold and lane commit",
+                         "hold and partial state write against a refresh",
+                         "hold and lane commit against a refresh"};
+    bit writes = (kind != 2 && kind != 3);
     hdc_cell first;
     hdc_cell second;
     int lane = rng.below(4);
+    int word = rng.below(4);
+    int hold_cycles = rng.range(20, 70);
+    bit [4:0] flags = 5'(rng.next());
+    bit [3:0] format = 4'(rng.below(CLASSES));
+    bit [6:0] header_length = 7'(rng.range(14, 64));
+    bit [15:0] state_top = {flags, format, header_length};
+    int plane;
     choose_context(c);
-    send(rng.below(4), refresh_cell(c));
+    plane = rng.below(4);
+    send(plane, refresh_cell(c));
     wait_drain("race setup");
-    first = (kind == 3 || kind == 5) ? refresh_cell(c) : normal_cell(c);
+    first = (kind == 3 || kind == 5 || kind == 6) ? refresh_cell(c) : normal_cell(c);
     second = normal_cell(c);
     race_begin(c);
+    if (filler >= 0) begin
+      egress_hold_low = 1;
+      for (int i = 0; i < 6; i++) begin
+        send(2 + i % 2, normal_cell(filler, 112));
+      end
+    end
     fork
       begin
         wait_core(offset);
@@ -2185,41 +2474,55 @@ module barbet_hdc_tb;
         send(1, second);
       end
       begin
+        wait_core(12 + hold_cycles);
+        egress_hold_low = 0;
+      end
+      begin
         wait_core(12);
         @(posedge clk_axi);
+        if (writes) begin
+          race_write(0, ADDR_HOLD, 32'h8000_0000 | c);
+        end
         case (kind)
-          0, 5: race_write(0, ADDR_STATE + 16'(4 * c),
-                           {5'(rng.next()), 4'(rng.below(CLASSES)), 7'(rng.range(14, 64)), 16'h0}, 4'b1100);
-          1: race_write(0, ADDR_STATE + 16'(4 * c),
-                        {5'(rng.next()), 4'(rng.below(CLASSES)), 7'(rng.range(14, 64)),
-                         first.sequence_number() + 16'd2});
+          0, 5: race_write(1, ADDR_STATE + 16'(4 * c), {state_top, 16'h0}, 4'b1100);
+          1: race_write(1, ADDR_STATE + 16'(4 * c), {state_top, first.sequence_number() + 16'd2});
           2: race_read(0, ADDR_STATE + 16'(4 * c));
-          3: race_read(0, ADDR_TEMPLATE + 16'(64 * c + 16 * lane + 4 * rng.below(4)));
-          4: begin
-            for (int word = 0; word < 4; word++) begin
-              race_write(0, ADDR_TEMPLATE + 16'(64 * c + 16 * lane + 4 * word), rng.next());
+          3: race_read(0, ADDR_TEMPLATE + 16'(64 * c + 16 * lane + 4 * word));
+          default: begin
+            for (int index = 0; index < 4; index++) begin
+              race_write(1, ADDR_TEMPLATE + 16'(64 * c + 16 * lane + 4 * index), rng.next());
             end
           end
         endcase
       end
     join
-    race_end($sformatf("%s, cells %0d cycles after the access", names[kind], offset - 12));
+    race_end($sformatf("%s, cells %0d cycles after the access%s", names[kind], offset - 12,
+                       (filler >= 0) ? $sformatf(", egress held until %0d cycles after it", hold_cycles) : ""));
+
+    // Read back what the write left, and release the context
+    if (writes) begin
+      reg_check((kind == 4 || kind == 6) ? ADDR_TEMPLATE + 16'(64 * c + 16 * lane + 4 * word) : ADDR_STATE + 16'(4 * c));
+      reg_write(ADDR_HOLD, c);
+    end
   endtask
 
-  // Accesses to the other bank or another address of the bank while cells run
+  // Accesses to the other bank or another context of the bank while a refresh and a cell run
   task automatic neighbour_iteration(int offset, int c, int other);
     int lane = rng.below(4);
+    int plane;
     bit [31:0] values [5];
     foreach (values[i]) begin
       values[i] = rng.next();
     end
     choose_context(c);
-    send(rng.below(4), refresh_cell(c));
+    plane = rng.below(4);
+    send(plane, refresh_cell(c));
+    reg_write(ADDR_HOLD, 32'h8000_0000 | other);
     wait_drain("neighbour setup");
     fork
       begin
         wait_core(offset);
-        send(0, normal_cell(c));
+        send(0, refresh_cell(c));
         send(1, normal_cell(c));
       end
       begin
@@ -2234,6 +2537,7 @@ module barbet_hdc_tb;
       end
     join
     wait_drain("neighbour");
+    reg_write(ADDR_HOLD, other);
   endtask
 
   // Change the entries of a class in use, guarded by its valid bit
@@ -2311,9 +2615,12 @@ module barbet_hdc_tb;
     fabric_sequence[c]--;
     wait_drain("held during install");
 
-    // Move the hold away and back, then release
+    // Move the hold away, which leaves the context out of sync, then back, and release
     reg_write(ADDR_HOLD, 32'h8000_0000 | other);
     reg_check(ADDR_HOLD);
+    send(0, normal_cell(c));
+    fabric_sequence[c]--;
+    wait_drain("hold moved away");
     reg_write(ADDR_HOLD, 32'h8000_0000 | c);
     reg_write(ADDR_HOLD, c);
     reg_check(ADDR_HOLD);
@@ -2361,20 +2668,36 @@ module barbet_hdc_tb;
       case (rng.below(7))
         0: begin
           bit [3:0] strobes = written[c] ? 4'(rng.next()) : 4'hF;
+          bit hold = rng.chance(75);
+          if (hold) begin
+            reg_write(ADDR_HOLD, 32'h8000_0000 | c);
+          end
           reg_write(ADDR_STATE + 16'(4 * c), rng.next(), strobes);
-          written[c] = 1;
+          if (hold) begin
+            reg_write(ADDR_HOLD, c);
+            written[c] = 1;
+          end
         end
         1: reg_check(ADDR_STATE + 16'(4 * c));
         2: begin
           int lane = rng.below(4);
+          bit hold = rng.chance(75);
+          if (hold) begin
+            reg_write(ADDR_HOLD, 32'h8000_0000 | c);
+          end
           for (int word = 0; word < 4; word++) begin
             reg_write(ADDR_TEMPLATE + 16'(64 * c + 16 * lane + 4 * word), rng.next());
+          end
+          if (hold) begin
+            reg_write(ADDR_HOLD, c);
           end
         end
         3: reg_check(ADDR_TEMPLATE + 16'(64 * c + 4 * rng.below(16)));
         4: begin
+          int e;
           reg_write(ADDR_CLASS_VALID, {16'd0, model.class_valid & ~(16'd1 << k)});
-          reg_write(ADDR_EDIT + 16'(32 * k + 4 * rng.below(edits)), random_entry(0, 0));
+          e = rng.below(edits);
+          reg_write(ADDR_EDIT + 16'(32 * k + 4 * e), random_entry(0, 0));
           reg_write(ADDR_CLASS_VALID, {16'd0, model.class_valid | (16'd1 << k)});
         end
         5: reg_check(rng.chance(50) ? ADDR_CLASS_VALID : ADDR_RESYNC_INTERVAL);
@@ -2395,14 +2718,21 @@ module barbet_hdc_tb;
     reg_write(ADDR_COUNTER + 16'(4 * CELLS_OUT), 32'h0, 4'b0001);
     reg_write(ADDR_COUNTER + 16'(4 * REFRESH_OK), 32'hFFFF_FFFF, 4'b0000);
     check_counters("counter clear");
+    clear_against_increment(traffic[0]);
 
     // Each access against two cells of its context, over every slot offset
-    for (int kind = 0; kind < 6; kind++) begin
+    for (int kind = 0; kind < 7; kind++) begin
       for (int offset = 0; offset < 20; offset++) begin
         race_iteration(kind, offset, (offset % 2) ? idle[0] : idle[1]);
       end
     end
     note("state, template and commit collisions done");
+    for (int kind = 0; kind < 7; kind++) begin
+      for (int offset = 0; offset < 20; offset += 5) begin
+        race_iteration(kind, offset, (offset % 2) ? idle[0] : idle[1], traffic[kind % traffic.size()]);
+      end
+    end
+    note("slot accesses and commits while the egress stalls done");
     for (int offset = 0; offset < 20; offset += 2) begin
       neighbour_iteration(offset, idle[2], offset % 4 == 0 ? idle[2] ^ 256 : idle[2] ^ 1);
     end
@@ -2411,6 +2741,63 @@ module barbet_hdc_tb;
     class_race(idle[4], 14);
     hold_install(idle[5], idle[6]);
     check_counters("end");
+  endtask
+
+  // Clear CELLS_OUT while one held beat is accepted at each edge around the clear, from a count of two or more
+  task automatic clear_against_increment(int c);
+    int values [$];
+    int rise = -1;
+    bit saved = axi_random_timing;
+    string text = "";
+    axi_random_timing = 0;
+    for (int offset = 0; offset < 28; offset++) begin
+      bit [31:0] data;
+      bit [1:0] response;
+      bit done;
+      longint start;
+      send(0, normal_cell(c, 0));
+      send(1, normal_cell(c, 0));
+      wait_drain("counter preload");
+      egress_hold_low = 1;
+      send(2, normal_cell(c, 8));
+      start = edge_count;
+      while (egress_valid !== 1'b1 && edge_count - start < 200) begin
+        wait_core(1);
+      end
+      wait_core(4);
+      @(posedge clk_axi);
+      drive_phase();
+      egress_accept_edge = edge_count + 1 + offset;
+      axi_write_raw(ADDR_COUNTER + 16'(4 * CELLS_OUT), 32'h0, 4'hF, response, done);
+      while (edge_count <= egress_accept_edge) begin
+        wait_core(1);
+      end
+      egress_hold_low = 0;
+      egress_accept_edge = -1;
+      wait_drain("counter clear");
+      axi_read_raw(ADDR_COUNTER + 16'(4 * CELLS_OUT), data, response, done);
+      if (!done || response != RESP_OKAY || data > 1) begin
+        fail($sformatf("CELLS_OUT reads %0d after a clear with one cell accepted %0d edges after the write began",
+                       data, offset + 1));
+      end
+      values.push_back(int'(data));
+      text = {text, $sformatf("%0d", data)};
+      model.counter[CELLS_OUT] = data;
+    end
+    foreach (values[i]) begin
+      if (rise < 0 && values[i] == 1) begin
+        rise = i;
+      end
+      if (rise >= 0 && values[i] != 1) begin
+        rise = -2;
+        break;
+      end
+    end
+    if (rise <= 0) begin
+      fail($sformatf("CELLS_OUT after a clear, by edge of the accepted beat, reads %s; expected zeros and then ones", text));
+    end
+    axi_random_timing = saved;
+    note($sformatf("counter clear against an increment: %s", text));
   endtask
 
   // Equal timestamps
@@ -2538,13 +2925,15 @@ module barbet_hdc_tb;
     note("reserved kinds and length errors sent");
 
     // Header lengths out of range in the state word
-    reg_write(ADDR_STATE + 16'(4 * bad_context), {9'd0, 7'd13, fabric_sequence[bad_context]});
     reg_write(ADDR_HOLD, 32'h8000_0000 | bad_context);
+    reg_write(ADDR_STATE + 16'(4 * bad_context), {9'd0, 7'd13, fabric_sequence[bad_context]});
     reg_write(ADDR_HOLD, bad_context);
     send(0, normal_cell(bad_context));
     fabric_sequence[bad_context]--;
     wait_drain("state length 13");
+    reg_write(ADDR_HOLD, 32'h8000_0000 | bad_context);
     reg_write(ADDR_STATE + 16'(4 * bad_context), {9'd0, 7'd65, fabric_sequence[bad_context]});
+    reg_write(ADDR_HOLD, bad_context);
     send(1, normal_cell(bad_context));
     fabric_sequence[bad_context]--;
     wait_drain("state length 65");
@@ -2660,8 +3049,10 @@ module barbet_hdc_tb;
     repeat (CORE_RESET_CYCLES) @(posedge clk_core);
     drive_phase();
     rst_core_n = 1'b1;
+    reg_write(ADDR_HOLD, 32'h8000_0000 | c);
     reg_write(ADDR_STATE + 16'(4 * c), value);
     reg_check(ADDR_STATE + 16'(4 * c));
+    reg_write(ADDR_HOLD, c);
     note("AXI accesses started in the first cycle after rst_core_n");
     recover_after_core_reset(contexts);
   endtask
@@ -2759,7 +3150,10 @@ module barbet_hdc_tb;
                             delay, kind == 0 ? "state write" : kind == 1 ? "lane commit" :
                             kind == 2 ? "state read" : "template read");
 
-    // Stage words 0 to 2 uncut, so that only the commit is at stake
+    // Hold the context and stage words 0 to 2 uncut, so that only the write or commit is at stake
+    if (kind < 2 && !model.held(c)) begin
+      reg_write(ADDR_HOLD, 32'h8000_0000 | c);
+    end
     if (kind == 1) begin
       for (int word = 0; word < 3; word++) begin
         reg_write(ADDR_TEMPLATE + 16'(64 * c + 16 * lane + 4 * word), rng.next());
@@ -2835,7 +3229,9 @@ module barbet_hdc_tb;
       contexts.push_back(316 + i);
     end
     refresh_contexts(contexts);
+    reg_write(ADDR_HOLD, 32'h8000_0000 | target_state);
     reg_write(ADDR_STATE + 16'(4 * target_state), rng.next());
+    reg_write(ADDR_HOLD, 32'h8000_0000 | target_template);
     for (int word = 0; word < 16; word++) begin
       reg_write(ADDR_TEMPLATE + 16'(64 * target_template + 4 * word), rng.next());
     end
@@ -2845,6 +3241,9 @@ module barbet_hdc_tb;
       bit [1:0] response;
       bit done;
       longint start;
+      if (kind < 2) begin
+        reg_write(ADDR_HOLD, 32'h8000_0000 | (kind == 0 ? target_state : target_template));
+      end
       @(posedge clk_axi);
       start = edge_count;
       target_access(kind, kind == 0 || kind == 2 ? target_state : target_template, 1, model.state[target_state],
@@ -2887,7 +3286,7 @@ module barbet_hdc_tb;
     check_counters("end");
   endtask
 
-  // After rst_axi_n a read goes ahead of a write waiting with it
+  // After rst_axi_n a write goes ahead of a read waiting with it
   task automatic arbitration_after_axi_reset();
     bit [31:0] read_value;
     bit [1:0] read_response;
@@ -2895,6 +3294,7 @@ module barbet_hdc_tb;
     bit read_done;
     bit write_done;
     bit [31:0] old_value = model.state[202];
+    reg_write(ADDR_HOLD, 32'h8000_0000 | 202);
     reg_write(ADDR_STATE + 16'(4 * 202), old_value);
     axi_reset_pulse();
     fork
@@ -2902,10 +3302,12 @@ module barbet_hdc_tb;
       axi_read_raw(ADDR_STATE + 16'(4 * 202), read_value, read_response, read_done);
     join
     void'(model.write(ADDR_STATE + 16'(4 * 202), ~old_value, 4'hF));
-    if (read_value != old_value) begin
-      fail("after rst_axi_n a write went ahead of a read waiting with it");
+    if (!read_done || !write_done || read_value != ~old_value) begin
+      fail($sformatf("after rst_axi_n a read went ahead of a write waiting with it (read 0x%08x, written 0x%08x)",
+                     read_value, ~old_value));
     end
-    note("read first after rst_axi_n");
+    reg_write(ADDR_HOLD, 202);
+    note("write first after rst_axi_n");
   endtask
 
   // Both resets at their minimum length from traffic in flight
@@ -2922,6 +3324,7 @@ module barbet_hdc_tb;
       end
     end
     refresh_contexts(contexts);
+    reg_write(ADDR_HOLD, 32'h8000_0000 | target);
     reg_write(ADDR_STATE + 16'(4 * target), rng.next());
     auto_refresh = 1;
     axi_random_timing = 1;
@@ -2935,6 +3338,9 @@ module barbet_hdc_tb;
           bit done;
           bit [7:0] unused [16];
           wait_core(rng.range(100, 400));
+          if (!model.held(target)) begin
+            reg_write(ADDR_HOLD, 32'h8000_0000 | target);
+          end
           void'(model.write(ADDR_STATE + 16'(4 * target), value, 4'hF));
           @(posedge clk_axi);
           fork

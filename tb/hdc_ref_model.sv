@@ -549,6 +549,10 @@ package hdc_ref_pkg;
       return value;
     endfunction
 
+    function bit held(int c);
+      return hold_valid && hold_context == c[8:0];
+    endfunction
+
     function bit [1:0] write(bit [15:0] address, bit [31:0] data, bit [3:0] strobes);
       address[1:0] = 0;
       if (!mapped(address)) begin
@@ -570,9 +574,12 @@ package hdc_ref_pkg;
         counter[(address - ADDR_COUNTER) / 4] = 0;
       end
 
-      // Write a state word
+      // Write a state word, only while the context is held
       if (address >= ADDR_STATE && address < ADDR_STATE + 4 * CONTEXTS) begin
         int c = (address - ADDR_STATE) / 4;
+        if (!held(c)) begin
+          return RESP_SLVERR;
+        end
         state[c] = merge(state[c], data, strobes);
         if (strobes == 4'hF) begin
           state_unknown[c] = 0;
@@ -592,12 +599,15 @@ package hdc_ref_pkg;
         end
       end
 
-      // Stage a template word, and commit the lane on word 3
+      // Stage a template word, and commit the lane on word 3 while the context is held
       if (address >= ADDR_TEMPLATE) begin
         int c = (address - ADDR_TEMPLATE) / 64;
         int lane = ((address - ADDR_TEMPLATE) % 64) / 16;
         int word = ((address - ADDR_TEMPLATE) % 16) / 4;
         staging[word] = merge(staging[word], data, strobes);
+        if (word == 3 && !held(c)) begin
+          return RESP_SLVERR;
+        end
         if (word == 3) begin
           for (int w = 0; w < 4; w++) begin
             for (int b = 0; b < 4; b++) begin
@@ -610,11 +620,17 @@ package hdc_ref_pkg;
       return RESP_OKAY;
     endfunction
 
-    // Release the held context when valid falls, and move the hold otherwise
+    // Setting the hold takes its context out of sync, and a release puts the held context back in sync
     function void write_hold(bit [31:0] value);
+      if (!hold_valid && !value[31]) begin
+        return;
+      end
       if (hold_valid && !value[31]) begin
         in_sync[hold_context] = 1;
         request[hold_context] = 0;
+      end
+      if (value[31]) begin
+        in_sync[value[8:0]] = 0;
       end
       hold_valid = value[31];
       hold_context = value[8:0];
