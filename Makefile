@@ -19,7 +19,7 @@ export PLATFORM_DIR FLOW_THREADS FLOW_BUILD
 export FLOW_TOP := $(TOP)
 export FLOW_SDC
 
-.PHONY: all synth floorplan scan taps pdn place stitch detail report images layout netlist \
+.PHONY: all synth floorplan scan taps pdn place stitch detail report trunk cts route images layout netlist \
         ci ci-flow flow-checks equiv early signoff-ci check-floorplan \
         test-check-floorplan test-check-flow test-equiv tool-versions clean-flow FORCE
 
@@ -78,6 +78,13 @@ $(eval $(call layout_stage,6_stitch,flow/scan_stitch.tcl,$(FLOW_BUILD)/5_global.
 $(eval $(call layout_stage,7_detail,flow/detail_place.tcl,$(FLOW_BUILD)/6_stitch.stamp,$(FLOW_BUILD)/6_stitch.odb))
 $(eval $(call layout_stage,8_report,flow/report_placed.tcl,$(FLOW_BUILD)/7_detail.stamp,$(FLOW_BUILD)/7_detail.odb))
 
+# Clock trunks, trees and routing, after the placed stages
+# Each reads the modes of the sign-off configuration for its repairs.
+export FLOW_MODES = $(SIGNOFF_MODES)
+$(eval $(call layout_stage,9_trunk,flow/trunk.tcl,$(FLOW_BUILD)/7_detail.stamp,$(FLOW_BUILD)/7_detail.odb))
+$(eval $(call layout_stage,10_cts,flow/cts.tcl,$(FLOW_BUILD)/9_trunk.stamp,$(FLOW_BUILD)/9_trunk.odb))
+$(eval $(call layout_stage,11_route,flow/route.tcl,$(FLOW_BUILD)/10_cts.stamp,$(FLOW_BUILD)/10_cts.odb))
+
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
 scan: $(FLOW_BUILD)/2_scan.odb
 taps: $(FLOW_BUILD)/3_taps.odb
@@ -87,6 +94,10 @@ stitch: $(FLOW_BUILD)/6_stitch.odb
 detail: $(FLOW_BUILD)/7_detail.odb
 report: $(FLOW_BUILD)/8_report.odb
 	@cat $(FLOW_BUILD)/reports/placed_summary.txt
+trunk: $(FLOW_BUILD)/9_trunk.odb
+cts: $(FLOW_BUILD)/10_cts.odb
+	@cat $(FLOW_BUILD)/reports/cts_repaired_figures.txt
+route: $(FLOW_BUILD)/11_route.odb
 layout: report images check-floorplan
 
 # Run one stage again with all after it: make redo-pdn

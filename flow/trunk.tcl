@@ -1,0 +1,169 @@
+# Clock trunks
+
+source [file join [file dirname [info script]] common.tcl]
+load_stage 7_detail
+
+set trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set tap_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+
+# Find the tap points from the SRAMs
+# The plane channels lie east of each plane column, the context store
+# between the state SRAMs, the delta engine in the corridor east of the first
+# template pair, and the egress strip east of the last template lane.
+proc sram_boxes {master_name} {
+  set boxes {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      set box [$inst getBBox]
+      lappend boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+    }
+  }
+  return $boxes
+}
+proc extent {boxes index pick} {
+  return [tcl::mathfunc::$pick {*}[lmap box $boxes {lindex $box $index}]]
+}
+set plane_boxes [sram_boxes fakeram7_64x256]
+set template_boxes [sram_boxes fakeram_256x128]
+set state_boxes [sram_boxes fakeram7_256x32]
+set core [[block] getCoreArea]
+set core_east [microns [$core xMax]]
+set core_north [microns [$core yMax]]
+set middle [expr {([extent $state_boxes 1 min] + [extent $state_boxes 3 max]) / 2}]
+
+set west_column [lsearch -all -inline -index 0 -real $plane_boxes [extent $plane_boxes 0 min]]
+set west_column_east [extent $west_column 2 max]
+set east_column_west [extent [lsearch -all -inline -not -index 0 -real $plane_boxes [extent $plane_boxes 0 min]] 0 min]
+set east_column_east [extent $plane_boxes 2 max]
+set corridor_west [extent $template_boxes 0 min]
+set egress_west [extent $template_boxes 2 max]
+set plane_north [extent $plane_boxes 3 max]
+set plane_south [extent $plane_boxes 1 min]
+
+set plane_west_x [expr {($west_column_east + $east_column_west) / 2}]
+set plane_east_x [expr {($east_column_east + $corridor_west) / 2}]
+set context_x [expr {([extent $state_boxes 2 min] + [extent $state_boxes 0 max]) / 2}]
+set delta_x [expr {($egress_west + [extent $state_boxes 2 max]) / 2}]
+set egress_x [expr {($egress_west + $core_east) / 2}]
+set control_y [expr {($plane_north + $core_north) / 2}]
+set south_y [expr {$plane_south / 2}]
+
+# Name the trunk nodes of each clock
+# Each node is a trunk buffer at {x y} driven by its parent node; the root
+# stands beside the clock port. Every trunk buffer stands at most about 110 um
+# from its parent, so the M6 and M7 segments keep their slew without repeaters.
+set trunks [dict create]
+dict set trunks clk_core nodes [list \
+  root  {} 2.0 2.5 \
+  south root $plane_west_x $south_y \
+  west  south $plane_west_x $middle \
+  north west [expr {$plane_west_x + 6.0}] $control_y \
+  east  west $plane_east_x $middle \
+  delta east $delta_x $middle]
+dict set trunks clk_core taps [list \
+  plane_west west $plane_west_x [expr {$middle + 2.0}] \
+  plane_east east $plane_east_x [expr {$middle + 2.0}] \
+  context east $context_x $middle \
+  control north [expr {$plane_west_x + 14.0}] $control_y \
+  delta delta $delta_x [expr {$middle + 2.0}] \
+  egress_south delta $egress_x [expr {$middle / 2}] \
+  egress_north delta $egress_x [expr {($middle + $core_north) / 2}]]
+dict set trunks clk_axi nodes [list \
+  root  {} 2.0 3.5 \
+  south root [expr {$plane_west_x + 2.0}] [expr {$south_y + 1.0}] \
+  west  south [expr {$plane_west_x + 2.0}] [expr {$middle - 4.0}] \
+  north west [expr {$plane_west_x + 8.0}] [expr {$control_y - 2.0}]]
+dict set trunks clk_axi taps [list control north [expr {$plane_west_x + 20.0}] $control_y]
+
+proc place_buffer {master name x y} {
+  set inst [odb::dbInst_create [block] $master $name]
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc new_net {name} {
+  set net [odb::dbNet_create [block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# Take a sink at its clock pin, which on an SRAM lies on the pin edge
+proc sink_location {iterm} {
+  set box [$iterm getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Build each trunk and move the sinks to the nearest tap
+# The port net feeds the root buffer. Each node's output net, up to the
+# inputs of the tap buffers, is named <clock>_trunk_<node>; the tap buffers
+# drive <clock>_tap_<tap>, on which the tree is built.
+set trunk_names {}
+set tap_names {}
+dict for {clock trunk} $trunks {
+  set port_net [[block] findNet $clock]
+  if {$port_net eq "NULL"} {
+    error "trunk: no net $clock"
+  }
+  set sinks [$port_net getITerms]
+  set node_net [dict create]
+  foreach {node parent x y} [dict get $trunk nodes] {
+    set buffer [place_buffer $::trunk_master ${clock}_trunk_buffer_$node $x $y]
+    set input [expr {$parent eq "" ? $port_net : [dict get $node_net $parent]}]
+    [$buffer findITerm A] connect $input
+    set net [new_net ${clock}_trunk_$node]
+    [$buffer findITerm Y] connect $net
+    dict set node_net $node $net
+    lappend trunk_names ${clock}_trunk_$node
+  }
+  set tap_points {}
+  foreach {tap node x y} [dict get $trunk taps] {
+    set buffer [place_buffer $::tap_master ${clock}_tap_buffer_$tap $x $y]
+    [$buffer findITerm A] connect [dict get $node_net $node]
+    set net [new_net ${clock}_tap_$tap]
+    [$buffer findITerm Y] connect $net
+    lappend tap_points [list $net $x $y]
+    lappend tap_names ${clock}_tap_$tap
+  }
+  set moved [dict create]
+  foreach sink $sinks {
+    lassign [sink_location $sink] sink_x sink_y
+    set best ""
+    foreach point $tap_points {
+      lassign $point net x y
+      set distance [expr {hypot($sink_x - $x, $sink_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    $sink disconnect
+    $sink connect $best
+    dict incr moved [$best getName]
+  }
+  dict for {name count} $moved {
+    puts "trunk: $count sinks on $name"
+  }
+}
+
+# Legalize the new buffers and fix them
+# The buffers were dropped at their nominal points, so only they move here.
+detailed_placement
+foreach name [concat $trunk_names $tap_names] {
+  regsub {_(trunk|tap)_} $name {_\1_buffer_} buffer_name
+  set inst [[block] findInst $buffer_name]
+  $inst setPlacementStatus FIRM
+  lassign [$inst getLocation] x y
+  puts [format "trunk: %-34s at %7.2f %7.2f" $buffer_name [microns $x] [microns $y]]
+}
+set_dont_touch [get_nets $trunk_names]
+check_placement -verbose
+
+# Hold the trunk nets and the port nets to M6 and M7
+# The port nets are trunk too, but keep the port's name, so the rules'
+# name pattern does not find them.
+hold_net_layers $clock_trunk_layers [concat $trunk_names [dict keys $trunks]]
+puts "trunk: [llength $trunk_names] trunk nets, [llength $tap_names] tap nets"
+
+global_connect
+save_stage 9_trunk
