@@ -66,8 +66,17 @@ Area is the die's.
      - 0
      - not run
      - 68,470
+   * - C1
+     - commit 050986e, EDITS = 4
+     - clock tree and global route
+     - -65.9 (tree), -90.7 (global route)
+     - -12,914
+     - -1.8 (FF), -47.4 (global route)
+     - 0
+     - not reached
+     - 68,470
 
 A record of each run, under the run's name and title, gives its cause and
 fix: S1, first synthesis of the whole block; P1, first placement; P2, repair
 after scan stitching; S2, synthesis after the delta rework; P3, placement of
-the committed RTL.
+the committed RTL; C1, first clock tree and routing trial.
