@@ -2,6 +2,9 @@
 
 TOP := barbet_hdc
 RESETS := rst_core_n rst_axi_n
+# Installed flow, where the environment does not name it
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 # Pin the thread count, so that runs repeat

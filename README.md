@@ -1,0 +1,68 @@
+# Barbet-HDC
+
+Barbet-HDC is the header decompressor of one fabric egress slice. It takes
+128-byte cells from four fabric planes, merges them back into timestamp
+order, looks up each cell's context among 512, rebuilds its 14-to-64-byte
+header from a stored template and the cell's delta fields, and sends header
+and payload on a 1024-bit egress bus, one cell every two cycles at 1.1 GHz.
+Software loads templates, the edit table and the control registers over
+AXI4-Lite. The block is hardened as one flat level, `barbet_hdc`, on ASAP7
+with 18 SRAM macros.
+
+![Placed layout, run P3](runs/p3_placed.png)
+
+The specification is `doc/plan.rst`, the ports and registers are in
+`doc/interface.rst`, the review table is `doc/design_review.rst`, and the
+notes for chip integration are in `doc/integration.rst`. The run records are
+in `runs/`.
+
+## Status
+
+The figures below come from commit 050986e (RTL) and the runs named. The
+block is **not signed off**: the flow stops at detailed placement, and the
+clock tree, routing, GDS and the whole sign-off run have not been done.
+
+| Target | Limit | Measured | Run | State |
+|---|---|---|---|---|
+| Setup at SS | >= 0 ps | +44.1 ps, ideal clocks, at placement | P3 | open until sign-off |
+| Hold at SS and FF | >= 0 ps | +0.2 ps at SS, ideal clocks, at placement | P3 | open until sign-off |
+| Throughput | >= 550 Mcells/s | see the bench results below | `+test=workload` | open |
+| Latency | <= 12 cycles | see the bench results below | `+test=latency` | open |
+| Port budgets | planes 410, egress 365, resync 410, AXI 900 ps | in the SDC, early sign-off passes | early | open until sign-off |
+| Insertion delay, skew | <= 350 ps, <= 80 ps | no clock tree yet | none | open |
+| SLVT share | <= 28% of cells | 6.1% after placement | P3 | open until the final netlist |
+| Static IR drop | <= 3% per rail | not run | none | open |
+| Routed-design counts | 0, 0, 0 | not routed | none | open |
+| Utilization at floorplan | 54% | 54.0% | P3 | closed |
+| Aspect ratio | <= 1.5 | 1.36 (305.5 by 224.1 um) | P3 | closed |
+| Cells | about 50,000 (limit 100,000) | 63,447 at EDITS = 4 | S2 | closed within the limit |
+
+## Building and testing
+
+The test command, which CI runs, is
+
+    make ci
+
+It runs the sign-off command's lock, design and bench checks, the flow
+through global placement and stitching with its constraint, macro and
+supply checks, the equivalence proof of the placed netlist against the RTL,
+the early sign-off on the placed layout and the floorplan check, and ends
+with a line that counts the steps passed and failed. Other targets:
+
+| Target | Does |
+|---|---|
+| `make synth` | synthesis |
+| `make layout` | floorplan to detailed placement, pictures and the floorplan check |
+| `make bench` | every testbench run in both simulators |
+| `make reset-check` | four-state check that no control output is unknown after reset |
+| `make equiv` | equivalence of the placed netlist and the RTL |
+| `make early` | early sign-off on the placed layout |
+| `make model` | the Murphi models (outside CI) |
+
+## Tools
+
+The project needs the sign-off command `signoff`, which judges the block
+against the specification's limits in `signoff/barbet_hdc.limits.toml`.
+Only its verdict SIGNOFF PASS counts as signed off. Open items stand in
+`signoff/pending`. The synthesis, layout, simulation and equivalence tools,
+their versions and the steps each one runs are described in `tools/`.
