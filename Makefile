@@ -220,7 +220,7 @@ $(FLOW_BUILD)/early.pass: $(FLOW_BUILD)/early.stamp | $(FLOW_BUILD)/$(CHECK_STAG
 	@cp $(FLOW_BUILD)/early.stamp $@
 
 # Sign-off checks that CI runs on every landing
-CI_SIGNOFF_CHECKS ?= lock,design,bench
+CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
 
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out build/signoff_ci

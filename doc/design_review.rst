@@ -8,7 +8,7 @@ through it. Rows 1 to 12 come from that review, rows 13 to 17 from a second
 reading of the plan, and rows 18 and 19 from the protocol model. Each fix is
 now part of the specification. A row stays open until the test or run that
 covers it has passed, and rows covered by a layout stage stay open until that
-stage is run.
+stage is run. A closed row names the RTL commit on which its runs passed.
 
 Testbench runs are named by their plusargs, as the bench is run with them
 (``+test=workload``, ``+test=latency``, ``+test=traffic +seed=1``,
@@ -44,7 +44,7 @@ still confirm them.
        which the rule allows the cell to issue.
      - ``+test=latency``, and ``+test=traffic +part=planes`` (one plane
        idle, a late plane)
-     - open
+     - closed: its runs pass on RTL commit 9f024f3
    * - 2
      - Cell A of context 5 reads in cycle 2k and writes in 2k+3. An AXI state
        write in the next slot also writes in 2k+3 on the single-port macro,
@@ -58,7 +58,7 @@ still confirm them.
        read-modify-write.
      - pipeline model, and ``+test=axi`` (state writes in traffic, a refresh
        then an AXI write, an AXI write then a cell, same and other bank)
-     - open
+     - closed: its runs pass on RTL commit 9f024f3
    * - 3
      - Four full planes use every slot. A 16-word template download took 16
        slots, about four per AXI write, and the block ran near 410 Mcells/s
@@ -69,7 +69,7 @@ still confirm them.
        accesses, template reads and hold writes take one.
      - ``+test=workload`` with a template download mid-run, printing at
        least 550 Mcells/s
-     - open
+     - closed: its runs pass on RTL commit 9f024f3
    * - 4
      - ``rst_core_n`` alone after the AXI side has flipped its request clears
        the core copy, so the AXI side sees request equal to acknowledge and
@@ -82,7 +82,7 @@ still confirm them.
        effect, and a cut access ends with SLVERR and is never replayed.
      - ``+test=resets +part=core``, ``+test=resets +part=axi`` and
        ``+test=resets +part=both +seed=3``, and protocol model
-     - open
+     - closed: its runs pass on RTL commit 9f024f3
    * - 5
      - ``rst_core_n`` clears the in-sync bitmap while the expected sequences
        survive in SRAM. The next cell of context 5 carries exactly the
@@ -92,7 +92,7 @@ still confirm them.
      - A normal cell of a context that is out of sync for any reason is
        dropped and sets the request bit of its context.
      - ``+test=resets +part=core``, ``+test=resync`` and protocol model
-     - open
+     - closed: its runs pass on RTL commit 9f024f3
    * - 6
      - The plane port had no framing. With beats 0 to 3 accepted when
        ``rst_core_n`` is asserted, the fabric's beat 4 is taken as a beat 0
@@ -104,7 +104,7 @@ still confirm them.
        beat is not its eighth is dropped and counted.
      - ``+test=resets +part=core`` (core reset in each beat of a cell on
        each plane), and ``+test=formats`` (framing errors)
-     - open
+     - closed: its runs pass on RTL commit 9f024f3
    * - 7
      - ``scan_en`` held at 0 in ``func`` and at 1 in ``shift`` fails the
        check that an inserted enable may not be constant in every mode, and
@@ -186,7 +186,7 @@ still confirm them.
        reference model uses the same order.
      - ``+test=ties``, ``+test=traffic +seed=1`` and
        ``+test=traffic +seed=2``
-     - open
+     - closed: its runs pass on RTL commit 9f024f3
    * - 14
      - Two-beat cells issue in cycles 0, 2, 4 and 6 and ``egress_ready``
        falls when the first beat appears in cycle 8. Three more cells (six
@@ -200,7 +200,7 @@ still confirm them.
        after each read, and the skid buffer is sized for the stall's delay.
      - ``+test=traffic +seed=1`` and ``+test=traffic +seed=2`` (egress
        backpressure), and pipeline model with the stall
-     - open
+     - closed: its runs pass on RTL commit 9f024f3
    * - 15
      - After ``rst_core_n`` alone, contexts recover by resync and refresh
        without software, and the next normal cell leaves with a header from
@@ -213,7 +213,7 @@ still confirm them.
        Normal cells of an invalid class are dropped and counted.
      - ``+test=resets +part=core`` (DROP_CLASS until the bit is set again),
        and ``+test=axi`` (class change under traffic)
-     - open
+     - closed: its runs pass on RTL commit 9f024f3
    * - 16
      - Software loads the template lanes and state of context 5 after reset,
        but only a refresh sets the in-sync bit, so the first normal cell is
@@ -225,7 +225,7 @@ still confirm them.
        refreshes included, are dropped without a request, and releasing the
        hold after the template and state are written sets the in-sync bit.
      - ``+test=axi`` (install under traffic), and protocol model
-     - open
+     - closed: its runs pass on RTL commit 9f024f3
    * - 17
      - A 150-byte cell has sent its first beat when ``rst_core_n`` is asserted
        alone, and its second beat is lost. The first cell after the reset is a
@@ -237,7 +237,7 @@ still confirm them.
        discards any open cell when it sees it. The testbench receiver keeps
        running through the reset.
      - ``+test=resets +part=core``
-     - open
+     - closed: its runs pass on RTL commit 9f024f3
    * - 18
      - Software has set ``HOLD`` on context 1 for an install. ``rst_core_n``
        comes between two accesses and clears ``HOLD``. A refresh brings
