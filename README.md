@@ -18,24 +18,30 @@ in `runs/`.
 
 ## Status
 
-The figures below come from commit 050986e (RTL) and the runs named. The
-block is **not signed off**: the flow stops at detailed placement, and the
-clock tree, routing, GDS and the whole sign-off run have not been done.
+The figures below come from the runs named: the layout runs on RTL commit
+050986e, the testbench and coverage on RTL commit 9f024f3 (which adds the
+HOLD rules of the protocol model). The block is **not signed off**. The
+placed flow is closed, and the clock tree, routing, GDS and the whole
+sign-off run are open: the first clock tree and routing trial (C1) missed
+insertion delay, skew and setup and stopped in detailed routing.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Setup at SS | >= 0 ps | +44.1 ps, ideal clocks, at placement | P3 | open until sign-off |
 | Hold at SS and FF | >= 0 ps | +0.2 ps at SS, ideal clocks, at placement | P3 | open until sign-off |
-| Throughput | >= 550 Mcells/s | see the bench results below | `+test=workload` | open |
-| Latency | <= 12 cycles | see the bench results below | `+test=latency` | open |
+| Throughput | >= 550 Mcells/s | 550.05 Mcells/s, RTL | `+test=workload` | closed on RTL, open until gate simulation |
+| Latency | <= 12 cycles | 10 cycles, worst slot phase, RTL | `+test=latency` | closed on RTL |
 | Port budgets | planes 410, egress 365, resync 410, AXI 900 ps | in the SDC, early sign-off passes | early | open until sign-off |
-| Insertion delay, skew | <= 350 ps, <= 80 ps | no clock tree yet | none | open |
+| Insertion delay, skew | <= 350 ps, <= 80 ps | 490 to 577 ps, 179 ps (`clk_core`) | C1 | open |
 | SLVT share | <= 28% of cells | 6.1% after placement | P3 | open until the final netlist |
 | Static IR drop | <= 3% per rail | not run | none | open |
 | Routed-design counts | 0, 0, 0 | not routed | none | open |
 | Utilization at floorplan | 54% | 54.0% | P3 | closed |
 | Aspect ratio | <= 1.5 | 1.36 (305.5 by 224.1 um) | P3 | closed |
 | Cells | about 50,000 (limit 100,000) | 63,447 at EDITS = 4 | S2 | closed within the limit |
+| Testbench | twelve runs pass | 12 of 12, 6.0 s | sign-off bench check | closed |
+| Coverage | 90% of lines and branches | 100% lines, 99.6% branches | sign-off coverage check | closed |
+| Mutants | 85% of 30, 70% of 20 in control | 76.7%, 90% | sign-off mutant check | open |
 
 ## Building and testing
 
