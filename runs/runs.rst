@@ -79,4 +79,5 @@ Area is the die's.
 A record of each run, under the run's name and title, gives its cause and
 fix: S1, first synthesis of the whole block; P1, first placement; P2, repair
 after scan stitching; S2, synthesis after the delta rework; P3, placement of
-the committed RTL; C1, first clock tree and routing trial.
+the committed RTL; C1, first clock tree and routing trial; F1, functional and early sign-off
+checks.
