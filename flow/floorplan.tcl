@@ -11,10 +11,6 @@ proc snap {value step} {
   return [expr {round($value / $step) * $step}]
 }
 
-proc snap_down {value step} {
-  return [expr {floor($value / $step + 1e-9) * $step}]
-}
-
 proc master_area {master} {
   return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
@@ -89,12 +85,53 @@ if {[llength $plane_srams] != 8 || [llength $template_srams] != 8 || [llength $s
   error "floorplan: expected 8 plane, 8 template and 2 state SRAMs, found [llength $plane_srams], [llength $template_srams] and [llength $state_srams]"
 }
 
-proc place_sram {name x y orientation} {
+# Put every SRAM on a row that brings its pins onto M4 tracks
+# The pins lie on a 0.048 um grid on M4, while rows step 0.27 um, so on most
+# rows every pin falls between two tracks and the router finds no access
+# point. One row in eight fits, and a flipped SRAM needs a row four away from
+# the one that fits it upright. The search runs up or down from the row given
+# and returns the top of the SRAM.
+set m4_tracks [[[block] findTrackGrid [$tech findLayer M4]] getGridY]
+set m4_first [lindex $m4_tracks 0]
+set m4_pitch [expr {[lindex $m4_tracks 1] - $m4_first}]
+
+proc pin_offset {master orientation} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    return [expr {$orientation in {R180 MX} ? [$master getHeight] - $centre : $centre}]
+  }
+  error "floorplan: [$master getName] has no signal pin"
+}
+
+proc place_sram {name x y orientation direction} {
+  set master [[[block] findInst $name] getMaster]
+  set offset [pin_offset $master $orientation]
+  set row [dbu $::row_height]
+  set origin [dbu $::core_margin]
+  if {$direction eq "up"} {
+    set index [expr {int(ceil($y / $::row_height - 1e-6))}]
+    set step 1
+  } else {
+    set index [expr {int(floor($y / $::row_height + 1e-6))}]
+    set step -1
+  }
+  set tries 0
+  while {($origin + $index * $row + $offset - $::m4_first) % $::m4_pitch != 0} {
+    incr index $step
+    if {[incr tries] > $::m4_pitch} {
+      error "floorplan: no row puts the pins of $name on M4 tracks"
+    }
+  }
   set x [expr {$::core_margin + [snap $x $::site_width]}]
-  set y [expr {$::core_margin + [snap_down $y $::row_height]}]
+  set y [expr {$::core_margin + $index * $::row_height}]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
   [[block] findInst $name] setPlacementStatus FIRM
   puts [format "floorplan: %-8s %s at %.3f %.3f" $orientation $name $x $y]
+  return [expr {$index * $::row_height + [microns [$master getHeight]]}]
 }
 
 # Place the plane buffers in two columns, pin edges east
@@ -116,17 +153,24 @@ set pair_space [expr {$egress_west - $corridor_west - $template_room}]
 if {$pair_space < 0} {
   error [format "floorplan: templates short of %.1f um between the plane channels and the egress strip" [expr {-$pair_space}]]
 }
+
+# Stack each column from the south strip
+# Each SRAM goes on the first fitting row above the one below it. The gaps of
+# 1.8 um between them are not counted in the core height, so the column
+# starts 1.08 um lower and leaves a control strip of 16.4 um rather than 20.
 for {set plane 0} {$plane < 4} {incr plane} {
   set x [expr {$west_strip + ($plane / 2) * ($plane_width + $plane_channel)}]
-  set y [expr {$south_strip + 2 * ($plane % 2) * $plane_pitch}]
-  place_sram [lindex $plane_srams [expr {2 * $plane}]] $x $y R180
-  place_sram [lindex $plane_srams [expr {2 * $plane + 1}]] $x [expr {$y + $plane_pitch}] MY
+  if {$plane % 2 == 0} {
+    set top [place_sram [lindex $plane_srams [expr {2 * $plane}]] $x $south_strip R180 down]
+  } else {
+    set top [place_sram [lindex $plane_srams [expr {2 * $plane}]] $x $top R180 up]
+  }
+  set top [place_sram [lindex $plane_srams [expr {2 * $plane + 1}]] $x $top MY up]
 }
 
 # Place the template banks in facing pairs around the corridor
 # Bank 0 lies along the south edge and bank 1 along the north edge, lanes
 # from west to east, with the lane channels between the facing pin edges.
-set corridor_height [expr {$core_height - 2 * $template_height}]
 for {set lane 0} {$lane < 8} {incr lane} {
   set bank [expr {$lane / 4}]
   set pair [expr {($lane % 4) / 2}]
@@ -136,18 +180,26 @@ for {set lane 0} {$lane < 8} {incr lane} {
   if {$bank == 0} {
     set y 0.0
     set orientation [expr {$side == 0 ? "MY" : "R0"}]
+    set direction up
   } else {
     set y [expr {$core_height - $template_height}]
     set orientation [expr {$side == 0 ? "R180" : "MX"}]
+    set direction down
   }
-  place_sram [lindex $template_srams $lane] $x $y $orientation
+  set top [place_sram [lindex $template_srams $lane] $x $y $orientation $direction]
+  if {$bank == 0} {
+    set corridor_south $top
+  } else {
+    set corridor_north [expr {$top - $template_height}]
+  }
 }
+set corridor_height [expr {$corridor_north - $corridor_south}]
 
 # Place the state pair facing at the corridor's west end
 set state_channel 8.0
 set state_y [expr {($core_height - $state_height) / 2}]
-place_sram [lindex $state_srams 0] [expr {$corridor_west + 2.0}] $state_y MY
-place_sram [lindex $state_srams 1] [expr {$corridor_west + 2.0 + $state_width + $state_channel}] $state_y R0
+place_sram [lindex $state_srams 0] [expr {$corridor_west + 2.0}] $state_y MY down
+place_sram [lindex $state_srams 1] [expr {$corridor_west + 2.0 + $state_width + $state_channel}] $state_y R0 down
 puts [format "floorplan: plane channels %.1f um, lane channels %.1f um, space between pairs %.1f um, corridor %.1f um, egress strip %.1f um" \
   $plane_channel $lane_channel $pair_space $corridor_height $egress_strip]
 
