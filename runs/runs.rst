@@ -75,9 +75,18 @@ Area is the die's.
      - 0
      - not reached
      - 68,470
+   * - R1
+     - commit 9f024f3, floorplan of 3f2d620
+     - detailed route
+     - -44.6 (extracted)
+     - -1,635
+     - -5.2 (SS), -13.6 (FF)
+     - 0
+     - 0
+     - 68,470
 
 A record of each run, under the run's name and title, gives its cause and
 fix: S1, first synthesis of the whole block; P1, first placement; P2, repair
 after scan stitching; S2, synthesis after the delta rework; P3, placement of
 the committed RTL; C1, first clock tree and routing trial; F1, functional and early sign-off
-checks.
+checks; R1, first routed layout.
