@@ -21,21 +21,23 @@ in `runs/`.
 The figures below come from the runs named: the layout runs on RTL commit
 050986e, the testbench and coverage on RTL commit 9f024f3 (which adds the
 HOLD rules of the protocol model). The block is **not signed off**. The
-placed flow is closed, and the clock tree, routing, GDS and the whole
-sign-off run are open: the first clock tree and routing trial (C1) missed
-insertion delay, skew and setup and stopped in detailed routing.
+placed flow is closed. The flow reaches detailed routing with no router
+violation (R1, with the floorplan of commit 3f2d620), but the clock tree
+misses its insertion delay and skew limits and routed setup and hold miss
+by tens of picoseconds. GDS, the hand-off views and the whole sign-off run
+are open.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup at SS | >= 0 ps | +44.1 ps, ideal clocks, at placement | P3 | open until sign-off |
-| Hold at SS and FF | >= 0 ps | +0.2 ps at SS, ideal clocks, at placement | P3 | open until sign-off |
+| Setup at SS | >= 0 ps | +44.1 ps placed, ideal clocks; -44.6 ps routed, extracted | P3, R1 | open |
+| Hold at SS and FF | >= 0 ps | -5.2 ps at SS, -13.6 ps at FF, routed, extracted | R1 | open |
 | Throughput | >= 550 Mcells/s | 550.05 Mcells/s, RTL | `+test=workload` | closed on RTL, open until gate simulation |
 | Latency | <= 12 cycles | 10 cycles, worst slot phase, RTL | `+test=latency` | closed on RTL |
 | Port budgets | planes 410, egress 365, resync 410, AXI 900 ps | in the SDC, early sign-off passes | early | open until sign-off |
 | Insertion delay, skew | <= 350 ps, <= 80 ps | 490 to 577 ps, 179 ps (`clk_core`) | C1 | open |
 | SLVT share | <= 28% of cells | 6.1% after placement | P3 | open until the final netlist |
 | Static IR drop | <= 3% per rail | not run | none | open |
-| Routed-design counts | 0, 0, 0 | not routed | none | open |
+| Routed-design counts | 0, 0, 0 | not measured (router violations 0, antennas 0) | R1 | open |
 | Utilization at floorplan | 54% | 54.0% | P3 | closed |
 | Aspect ratio | <= 1.5 | 1.36 (305.5 by 224.1 um) | P3 | closed |
 | Cells | about 50,000 (limit 100,000) | 63,447 at EDITS = 4 | S2 | closed within the limit |
