@@ -21,7 +21,8 @@ export FLOW_SDC
 
 .PHONY: all synth floorplan scan taps pdn place stitch detail report trunk cts route images layout netlist \
         ci ci-flow flow-checks equiv early signoff-ci check-floorplan \
-        test-check-floorplan test-check-flow test-equiv tool-versions clean-flow FORCE
+        test-check-floorplan test-check-flow test-equiv tool-versions clean-flow FORCE \
+        check-routed test-check-routed check-clocks test-check-clocks
 
 all: layout
 
@@ -244,6 +245,53 @@ test-check-floorplan:
 	@for item in utilization macros pins reserved; do \
 	  grep -q "^FAIL $$item" $(TEST_DIR)/floorplan_bad.log || { echo "test: no failure of $$item"; exit 1; }; done
 	@echo "test: the check failed as it should"
+
+# Routed-design counts and clock tree figures, on the routed database
+ROUTED_STAGE := 11_route
+check_routed = CHECK_CLOCKS="$(CLOCK_PORTS)" $(call layout_run,flow/check_routed.tcl,$(1)); status=$$?; \
+  grep -E '^(PASS|FAIL|count|check|  )' $(1); exit $$status
+
+check-routed: $(FLOW_BUILD)/$(ROUTED_STAGE).odb
+	@(CHECK_INPUT=$(FLOW_BUILD)/$(ROUTED_STAGE).odb $(call check_routed,$(FLOW_BUILD)/check_routed.log))
+
+# The check must refuse a missing layout and count every fault of the bad case
+test-check-routed:
+	@mkdir -p $(TEST_DIR)
+	@$(call expect_failure,a missing layout must fail the routed check, \
+	  CHECK_INPUT=tests/cases/no_such_layout.odb $(call check_routed,$(TEST_DIR)/routed_missing.log), \
+	  $(TEST_DIR)/routed_missing.log,"^FAIL input")
+	@$(call expect_failure,trunk wire on M3 and signal wire on a reserved track and an unpadded flop must fail, \
+	  CHECK_INPUT=tests/cases/routed_bad.def CHECK_CLOCKS=clk_core $(call layout_run,flow/check_routed.tcl,$(TEST_DIR)/routed_bad.log), \
+	  $(TEST_DIR)/routed_bad.log,"^FAIL trunk-layers: 2 " "clk_core_trunk_root wire M3" \
+	  "^FAIL reserved-tracks: 1 " "data wire M6" "^FAIL padding: 1 " "flop_tight .* beside inverter_tight")
+	@echo "test: the routed check failed as it should"
+
+CLOCK_CORNERS := ss tt ff
+CLOCK_MODES = $(SIGNOFF_MODES)
+report_clocks = $(call layout_run,flow/report_clocks.tcl,$(1)); status=$$?; \
+  grep -E '^(PASS|FAIL|clock|slew|check|  )' $(1); exit $$status
+
+# Each corner and mode is timed in a session of its own
+check-clocks: $(FLOW_BUILD)/$(ROUTED_STAGE).odb
+	@test -n "$(CLOCK_MODES)" || { echo "check: no modes read from $(SIGNOFF_CONFIG)"; exit 1; }
+	@failed=0; for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
+	  echo "check: clocks of mode $${mode%%=*} at $$corner"; \
+	  (CHECK_INPUT=$(FLOW_BUILD)/$(ROUTED_STAGE).odb CHECK_MODE=$${mode%%=*} CHECK_SDC=$${mode#*=} CHECK_CORNER=$$corner \
+	    CHECK_CLOCKS="$(CLOCK_PORTS)" $(call report_clocks,$(FLOW_BUILD)/clocks_$${mode%%=*}_$$corner.log)) || failed=1; \
+	done; done; exit $$failed
+
+# The report must refuse a missing layout and constraints that leave a clock out
+test-check-clocks: $(FLOW_BUILD)/$(ROUTED_STAGE).odb
+	@mkdir -p $(TEST_DIR)
+	@$(call expect_failure,a missing layout must fail the clock report, \
+	  CHECK_INPUT=tests/cases/no_such_layout.odb CHECK_MODE=func CHECK_SDC="constraints/drivers.sdc constraints/func.sdc" \
+	  CHECK_CORNER=ss CHECK_CLOCKS="$(CLOCK_PORTS)" $(call report_clocks,$(TEST_DIR)/clocks_missing.log), \
+	  $(TEST_DIR)/clocks_missing.log,"^FAIL input")
+	@$(call expect_failure,constraints without clk_axi must fail the clock report, \
+	  CHECK_INPUT=$(FLOW_BUILD)/$(ROUTED_STAGE).odb CHECK_MODE=one_clock CHECK_SDC=tests/cases/one_clock.sdc \
+	  CHECK_CORNER=ss CHECK_CLOCKS="$(CLOCK_PORTS)" $(call report_clocks,$(TEST_DIR)/clocks_one.log), \
+	  $(TEST_DIR)/clocks_one.log,"^FAIL clock-clk_axi" "^clock clk_core ss")
+	@echo "test: the clock report failed as it should"
 
 # Continuous integration
 # Every step runs, each in its own make, and any failure fails the build.

@@ -1,0 +1,354 @@
+# Routed design check
+
+set platform $::env(PLATFORM_DIR)
+set flow_dir [file dirname [info script]]
+set input $::env(CHECK_INPUT)
+set clock_ports [regexp -all -inline {\S+} $::env(CHECK_CLOCKS)]
+set failures 0
+set items 0
+
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+  source $::env(FLOW_HOOKS)
+}
+
+proc item {name faults detail} {
+  incr ::items
+  if {[llength $faults] == 0} {
+    puts "PASS $name: 0 $detail"
+    return
+  }
+  incr ::failures
+  puts "FAIL $name: [llength $faults] $detail"
+  foreach fault [lrange $faults 0 9] {
+    puts "  $fault"
+  }
+  if {[llength $faults] > 10} {
+    puts "  and [expr {[llength $faults] - 10}] more"
+  }
+}
+
+proc finish {} {
+  puts "check: $::items items, $::failures failed, on $::input"
+  exit [expr {$::failures > 0 || $::items < 4 ? 1 : 0}]
+}
+
+# Read the layout, a database or a DEF
+if {![file readable $input]} {
+  item input [list "cannot read $input"] "faults in the input"
+  finish
+}
+if {[file extension $input] eq ".odb"} {
+  set failed [catch {read_db $input} error]
+} else {
+  set failed [catch {
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt {R L SL} {
+      read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach master {fakeram7_64x256 fakeram_256x128 fakeram7_256x32} {
+      read_lef $platform/lef/$master.lef
+    }
+    read_def $input
+  } error]
+}
+if {$failed || [ord::get_db_block] eq "NULL"} {
+  item input [list "cannot read $input: $error"] "faults in the input"
+  finish
+}
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# Take the reserved tracks and padded masters from the rules
+if {[catch {source $flow_dir/rules.tcl} error]} {
+  item input [list "the rules do not apply to $input: $error"] "faults in the input"
+  finish
+}
+set dbu [$block getDbUnitsPerMicron]
+proc microns {value} {
+  return [format %.3f [expr {double($value) / $::dbu}]]
+}
+proc box_text {layer box} {
+  lassign $box x0 y0 x1 y1
+  return "$layer ([microns $x0] [microns $y0]) ([microns $x1] [microns $y1])"
+}
+
+# List the shapes of a net's wire as {layer xmin ymin xmax ymax is_via}
+# A via gives one shape for each of its layers, moved from its own origin.
+proc wire_shapes {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set shapes {}
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    if {![$shape isVia]} {
+      lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] 0]
+      continue
+    }
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} {
+      set via [$shape getVia]
+    }
+    set via_box [$via getBBox]
+    set dx [expr {[$shape xMin] - [$via_box xMin]}]
+    set dy [expr {[$shape yMin] - [$via_box yMin]}]
+    foreach box [$via getBoxes] {
+      lappend shapes [list [[$box getTechLayer] getName] [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
+                        [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}] 1]
+    }
+  }
+  return $shapes
+}
+
+proc overlaps {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 && $ax1 > $bx0 && $ay0 < $by1 && $ay1 > $by0}]
+}
+proc inside {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 >= $bx0 && $ay0 >= $by0 && $ax1 <= $bx1 && $ay1 <= $by1}]
+}
+
+# Trace the trunk nets from each clock port
+# A trunk runs from the port through the trunk buffers to the inputs of the
+# tap buffers, so its nets are the port net and each trunk buffer's output.
+set trunk_faults {}
+set trunk_nets {}
+foreach port $clock_ports {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    lappend trunk_faults "no net on clock port $port"
+    continue
+  }
+  set pending [list [$bterm getNet]]
+  set taps 0
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend trunk_nets $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set name [[$iterm getInst] getName]
+      if {[string match ${port}_trunk_buffer_* $name]} {
+        set output [[[$iterm getInst] findITerm Y] getNet]
+        if {$output eq "NULL"} {
+          lappend trunk_faults "$name drives no net"
+        } else {
+          lappend pending $output
+        }
+      } elseif {[string match ${port}_tap_buffer_* $name]} {
+        incr taps
+      } else {
+        lappend trunk_faults "[$net getName] drives $name/[[$iterm getMTerm] getName], which is no trunk or tap buffer"
+      }
+    }
+  }
+  if {$taps == 0} {
+    lappend trunk_faults "no tap buffer below clock port $port"
+  }
+}
+
+# Match the traced nets with the names that the rules hold to the trunk layers
+set traced_names [lmap net $trunk_nets {$net getName}]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[string match $clock_trunk_pattern $name] && $name ni $traced_names} {
+    lappend trunk_faults "$name is named as trunk but is not reached from a clock port"
+  }
+}
+foreach name $traced_names {
+  if {$name ni $clock_ports && ![string match $clock_trunk_pattern $name]} {
+    lappend trunk_faults "$name is traced as trunk but not named as trunk"
+  }
+}
+item trunk-nets $trunk_faults "faults in the trunk nets"
+if {[llength $trunk_faults] > 0} {
+  finish
+}
+puts "check: [llength $trunk_nets] trunk nets: [join $traced_names { }]"
+
+# Count trunk wire below the trunk layers
+# The via stack down to each of the net's own pins is allowed. It may step
+# sideways to the nearest free trunk track, up to two pitches away because
+# every fourth track is reserved, so a shape below the trunk layers passes
+# when it lies within two trunk pitches of a pin of the net. Every other
+# wire or via shape there counts.
+set trunk_bottom [[$tech findLayer [lindex [split $clock_trunk_layers -] 0]] getRoutingLevel]
+set stack_reach [expr {2 * [[$tech findLayer [lindex [split $clock_trunk_layers -] 0]] getPitch]}]
+set low_shapes {}
+set low_length 0
+set unrouted {}
+foreach net $trunk_nets {
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+    continue
+  }
+  set pin_boxes {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set pin_windows [lmap box $pin_boxes {
+    lassign $box x0 y0 x1 y1
+    list [expr {$x0 - $stack_reach}] [expr {$y0 - $stack_reach}] [expr {$x1 + $stack_reach}] [expr {$y1 + $stack_reach}]
+  }]
+  foreach shape [wire_shapes $net] {
+    lassign $shape layer_name x0 y0 x1 y1 is_via
+    set layer [$tech findLayer $layer_name]
+    if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] >= $trunk_bottom} {
+      continue
+    }
+    set box [list $x0 $y0 $x1 $y1]
+    set at_pin 0
+    foreach window $pin_windows {
+      if {[inside $box $window]} {
+        set at_pin 1
+        break
+      }
+    }
+    if {!$at_pin} {
+      lappend low_shapes "[$net getName] [expr {$is_via ? {via} : {wire}}] [box_text $layer_name $box]"
+      if {!$is_via} {
+        incr low_length [expr {max($x1 - $x0, $y1 - $y0)}]
+      }
+    }
+  }
+}
+item routed-trunk [lmap name $unrouted {list $name is not routed}] "trunk nets without a wire"
+puts "count trunk-below-[lindex [split $clock_trunk_layers -] 0]: [llength $low_shapes] shapes, [microns $low_length] um"
+item trunk-layers $low_shapes "trunk shapes below [lindex [split $clock_trunk_layers -] 0] away from the net's pins"
+
+# Find the reserved track bands
+set bands {}
+foreach layer_name $reserved_layers {
+  set layer [$tech findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  set half_width [expr {[$layer getWidth] / 2}]
+  set die [$block getDieArea]
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    set tracks [$grid getGridY]
+  } else {
+    set tracks [$grid getGridX]
+  }
+  for {set index 0} {$index < [llength $tracks]} {incr index $reserved_period} {
+    dict lappend bands $layer_name [expr {[lindex $tracks $index] - $half_width}] [expr {[lindex $tracks $index] + $half_width}]
+  }
+}
+
+# Count signal and clock shapes on reserved tracks
+# The band of a track is its wire width about the centre line, as the rules
+# block it, so a shape on the neighbouring track does not touch it.
+set start [clock seconds]
+set reserved_shapes {}
+set signal_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK RESET SCAN TIEOFF ANALOG}} {
+    continue
+  }
+  incr signal_nets
+  foreach shape [wire_shapes $net] {
+    lassign $shape layer_name x0 y0 x1 y1 is_via
+    if {![dict exists $bands $layer_name]} {
+      continue
+    }
+    if {[[$tech findLayer $layer_name] getDirection] eq "HORIZONTAL"} {
+      set low $y0
+      set high $y1
+    } else {
+      set low $x0
+      set high $x1
+    }
+    foreach {band_low band_high} [dict get $bands $layer_name] {
+      if {$low < $band_high && $high > $band_low} {
+        lappend reserved_shapes "[$net getName] [expr {$is_via ? {via} : {wire}}] [box_text $layer_name [list $x0 $y0 $x1 $y1]]"
+        break
+      }
+    }
+  }
+}
+puts "check: $signal_nets signal and clock nets read in [expr {[clock seconds] - $start}] s"
+puts "count reserved-track-shapes: [llength $reserved_shapes]"
+item reserved-tracks $reserved_shapes "signal or clock shapes on reserved [join $reserved_layers { and }] tracks"
+
+# Count padded cells with a neighbour within the padding
+# The kit gives its fill and decap cells the filler class (CORE SPACER), and
+# only those may stand in the padding. Taps, logic and SRAMs may not.
+set rows [$block getRows]
+if {[llength $rows] == 0} {
+  item padding [list "no rows in $input"] "faults in the input"
+  finish
+}
+set site_width [[[lindex $rows 0] getSite] getWidth]
+set padding [expr {$padding_sites * $site_width}]
+set row_cells [dict create]
+set tall_cells {}
+set row_height [[[lindex $rows 0] getSite] getHeight]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER" || ![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set entry [list [$box xMin] [$box xMax] [$inst getName] [$master getName] [$box yMin] [$box yMax]]
+  if {[$box getDY] > $row_height} {
+    lappend tall_cells $entry
+  } else {
+    dict lappend row_cells [$box yMin] $entry
+  }
+}
+set padded_set [dict create]
+foreach name $padded_masters {
+  dict set padded_set $name 1
+}
+set padded_count 0
+set padding_faults {}
+dict for {row_y cells} $row_cells {
+  set cells [lsort -integer -index 0 $cells]
+  set count [llength $cells]
+  for {set index 0} {$index < $count} {incr index} {
+    lassign [lindex $cells $index] x0 x1 name master y0 y1
+    if {![dict exists $padded_set $master]} {
+      continue
+    }
+    incr padded_count
+    set window [list [expr {$x0 - $padding}] $y0 [expr {$x1 + $padding}] $y1]
+    set near {}
+    for {set other [expr {$index - 1}]} {$other >= 0} {incr other -1} {
+      set neighbour [lindex $cells $other]
+      if {[lindex $neighbour 1] <= [lindex $window 0]} {
+        break
+      }
+      lappend near [lindex $neighbour 2]
+    }
+    for {set other [expr {$index + 1}]} {$other < $count} {incr other} {
+      set neighbour [lindex $cells $other]
+      if {[lindex $neighbour 0] >= [lindex $window 2]} {
+        break
+      }
+      lappend near [lindex $neighbour 2]
+    }
+    foreach tall $tall_cells {
+      if {[overlaps $window [list [lindex $tall 0] [lindex $tall 4] [lindex $tall 1] [lindex $tall 5]]]} {
+        lappend near [lindex $tall 2]
+      }
+    }
+    if {[llength $near] > 0} {
+      lappend padding_faults "$name ($master) at [microns $x0] [microns $y0] beside [join $near {, }]"
+    }
+  }
+}
+puts "check: $padded_count padded cells of [llength $padded_masters] padded masters"
+puts "count missing-padding: [llength $padding_faults]"
+item padding $padding_faults "padded cells with a cell other than filler within $padding_sites site"
+finish
