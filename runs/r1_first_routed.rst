@@ -55,5 +55,31 @@ because the gates' clock pins arrive far earlier than the registers that
 launch their enables. The clock tree still misses the insertion delay and
 skew limits as in run C1 (``clk_core`` setup skew 303 ps).
 
-Not run: the routed-design counts, the GDS, the sign-off timing on this
-layout, and any ECO.
+The project's routed-design check (``make check-routed``) then read 0 on
+all three counts: no trunk wire below M6 on the 12 trunk nets, no block
+shape on a reserved M6 or M7 track over 91,967 nets, and no padded cell of
+44,683 with a neighbour other than filler within one site (decap cells
+count as filler, as the kit's LEF classes them). The clock report
+(``make check-clocks``), with extracted wires, read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS insertion / skew (ps)
+     - TT (ps)
+     - FF (ps)
+   * - clk_core (20,022 sinks, 18 SRAMs)
+     - 561.4 / 112.6
+     - 405.9 / 83.8
+     - 318.0 / 67.9
+   * - clk_axi (115 sinks)
+     - 484.3 / 18.5
+     - 350.7 / 12.9
+     - 274.7 / 9.6
+
+Both clocks miss the 350 ps insertion limit at SS and ``clk_core`` misses
+the 80 ps skew limit. The constraints set no slew limit on clock paths, so
+no clock slew was read.
+
+Not run: the GDS, the sign-off timing on this layout, and any ECO.

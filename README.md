@@ -34,10 +34,10 @@ are open.
 | Throughput | >= 550 Mcells/s | 550.05 Mcells/s, RTL | `+test=workload` | closed on RTL, open until gate simulation |
 | Latency | <= 12 cycles | 10 cycles, worst slot phase, RTL | `+test=latency` | closed on RTL |
 | Port budgets | planes 410, egress 365, resync 410, AXI 900 ps | in the SDC, early sign-off passes | early | open until sign-off |
-| Insertion delay, skew | <= 350 ps, <= 80 ps | 490 to 577 ps, 179 ps (`clk_core`) | C1 | open |
+| Insertion delay, skew | <= 350 ps, <= 80 ps | 561.4 ps, 112.6 ps (`clk_core` at SS) | R1 | open |
 | SLVT share | <= 28% of cells | 6.1% after placement | P3 | open until the final netlist |
 | Static IR drop | <= 3% per rail | not run | none | open |
-| Routed-design counts | 0, 0, 0 | not measured (router violations 0, antennas 0) | R1 | open |
+| Routed-design counts | 0, 0, 0 | 0, 0, 0 (router violations 0, antennas 0) | R1 | open until the final layout |
 | Utilization at floorplan | 54% | 54.0% | P3 | closed |
 | Aspect ratio | <= 1.5 | 1.36 (305.5 by 224.1 um) | P3 | closed |
 | Cells | about 50,000 (limit 100,000) | 63,447 at EDITS = 4 | S2 | closed within the limit |
@@ -66,6 +66,8 @@ with a line that counts the steps passed and failed. Other targets:
 | `make equiv` | equivalence of the placed netlist and the RTL |
 | `make early` | early sign-off on the placed layout |
 | `make model` | the Murphi models (outside CI) |
+| `make route` | trunk, clock tree and routing after placement (outside CI) |
+| `make check-routed`, `make check-clocks` | routed-design counts, and insertion delay and skew at every corner |
 
 ## Tools
 
