@@ -17,10 +17,10 @@ Testbench runs are named by their plusargs, as the bench is run with them
 ``+test=resets +part=both +seed=3``, ``+test=formats`` and
 ``+test=traffic +seed=2``). The protocol model and the pipeline model are the
 Murphi models run by ``make model``. The layout runs are named by their
-stage. Rows 8, 9 and 10 were judged at placement run P3, whose
-global route has no overflow, uses 20.3% of the routing resources and is
-hottest at 124% at (168, 140) um, in the corridor. Detailed routing must
-still confirm them.
+stage and run record. Rows 8, 9 and 10 were judged at placement run P3,
+whose global route has no overflow, uses 20.2% of the routing resources and
+is hottest at 119% at (162, 87) um, in the corridor, and detailed routing
+in run R1 ended with no violation.
 
 .. list-table::
    :header-rows: 1
@@ -129,7 +129,7 @@ still confirm them.
        margins).
      - floorplan derivation and placement run P3 (density and
        global route), covered at placement, then detailed routing
-     - open
+     - closed: placed in run P3 and routed with no router violation in run R1
    * - 9
      - Only M6 crosses a macro eastward. Per SRAM row, 548 free M6 tracks
        met 544 signals of plane read data (99%, 132% after the router's
@@ -140,7 +140,7 @@ still confirm them.
        2,193 free tracks (39%).
      - global route of placement run P3, then the M6 use over
        the east column in detailed routing
-     - open
+     - closed: routed with no router violation in run R1
    * - 10
      - The egress realignment rotates over 128 byte lanes spread along the
        east edge. In a 40 um strip its seven stages need 2,032 vertical
@@ -151,7 +151,7 @@ still confirm them.
        placed further west.
      - global route of placement run P3 and its layout
        picture, covered at placement, then detailed routing
-     - open
+     - closed: placed in run P3 and routed with no router violation in run R1
    * - 11
      - With the trunk defined as the clock nets whose loads are all buffers,
        all intermediate tree levels below the egress tap and all clock gate
@@ -164,7 +164,7 @@ still confirm them.
        net's own pins are not counted as wire.
      - routed-design check on the routed design, a later layout stage,
        seen to fail once on a bad input
-     - open
+     - closed: the routed-design check reads 0 on run R1 and fails on its bad input
    * - 12
      - The template row carries 24 mW of SRAM estimate over about 12,900
        um2 (1.86 W/mm2). With one source point per bump, the static drop
