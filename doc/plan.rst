@@ -966,6 +966,12 @@ and up to five hold buffers on each of its 1,056 SRAM inputs (about 310 um2),
 which bring it to about 37%. At 70% a channel would need about 18 um, so the
 30 um channels have room to spare.
 
+The floorplan places every SRAM on a row where its M4 pins fall on the M4
+tracks, which only one row in eight allows. That opens gaps of 1.8 um in the
+plane columns and narrows the corridor from 53.9 um to 51.0 um and the
+control strip from 20.2 um to 16.4 um, below the 20 um sized above. Run R1
+placed and routed the block on that floorplan with no router violation.
+
 The corridor holds the most. Its space is the 91 um by 50 um between the
 template rows, less the state pair (about 1,320 um2 with keep-outs), plus the
 four lane channels (8 um by 84 um after keep-outs). Its registers alone fill
