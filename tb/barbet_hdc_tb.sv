@@ -232,6 +232,8 @@ module barbet_hdc_tb;
   logic [1:0] axi_b_previous = '0;
   logic [33:0] axi_r_previous = '0;
   bit axi_random_timing = 0;
+  longint write_valid_edge = -1;
+  int cut_writes_late = 0;
 
   // Background feed
   bit feed_running = 0;
@@ -273,6 +275,27 @@ module barbet_hdc_tb;
 
   function automatic void note(string message);
     $display("%9d  %s: %s", edge_count, test_name, message);
+  endfunction
+
+  // Directed tests
+
+  function automatic void directed_done(string name, int errors_before);
+    if (errors == errors_before) begin
+      note($sformatf("directed test %s passed", name));
+    end else begin
+      note($sformatf("directed test %s failed with %0d errors", name, errors - errors_before));
+    end
+  endfunction
+
+  // Check that the model judged a cell as the test intends, where "sent" matches any sent cell
+  function automatic void expect_outcome(hdc_cell fabric_cell, string outcome, string what);
+    string seen = fabric_cell.outcome;
+    if (outcome == "sent" && seen.len() >= 4 && seen.substr(0, 3) == "sent") begin
+      return;
+    end
+    if (seen != outcome) begin
+      fail($sformatf("%s: %s was %s, expected %s", what, fabric_cell.describe(), seen, outcome));
+    end
   endfunction
 
   function automatic string bytes_text(bit [7:0] bytes [$], int from, int count);
@@ -1119,6 +1142,7 @@ module barbet_hdc_tb;
     int cycle = 0;
     done = 0;
     response = 2'b00;
+    write_valid_edge = -1;
     if (axi_random_timing) begin
       address_at = axi_rng.chance(50) ? 0 : axi_rng.range(0, 3);
       data_at = axi_rng.chance(50) ? 0 : axi_rng.range(0, 3);
@@ -1169,6 +1193,7 @@ module barbet_hdc_tb;
       end
       if (axi_bvalid === 1'b1 && !first_seen) begin
         first_seen = 1;
+        write_valid_edge = edge_count;
         check_response_delay(address, 1, cycle + 1, contended);
       end
       if (axi_bvalid === 1'b1 && axi_bready === 1'b1) begin
@@ -1363,6 +1388,28 @@ module barbet_hdc_tb;
   task automatic reg_check(bit [15:0] address);
     bit [31:0] data;
     reg_read(address, data);
+  endtask
+
+  // Write and require a given response from both the block and the model
+  task automatic write_expect(bit [15:0] address, bit [31:0] data, bit [1:0] wanted, string what);
+    bit [1:0] response;
+    bit done;
+    bit [1:0] predicted;
+    axi_write_raw(address, data, 4'hF, response, done);
+    predicted = model.write(address, data, 4'hF);
+    if (!done || response != wanted || predicted != wanted) begin
+      fail($sformatf("%s: write of 0x%04x %s with response %0d, model %0d, expected %0d", what, address,
+                     done ? "ended" : "did not end", response, predicted, wanted));
+    end
+  endtask
+
+  // Read HOLD and require a value
+  task automatic hold_expect(bit [31:0] wanted, string what);
+    bit [31:0] data;
+    reg_read(ADDR_HOLD, data);
+    if (data != wanted) begin
+      fail($sformatf("%s: HOLD reads 0x%08x, expected 0x%08x", what, data, wanted));
+    end
   endtask
 
   // Waits
@@ -2130,7 +2177,34 @@ module barbet_hdc_tb;
     end
     reg_write(ADDR_SKEW_TIMEOUT, 16);
     stall_before_row1(contexts[0], contexts[1]);
+    for (int p = 0; p < 4; p++) begin
+      empty_not_idle(p, contexts[2 * p], contexts[2 * p + 1]);
+    end
     check_counters("end");
+  endtask
+
+  // Let plane p go empty, then start an earlier cell on it before SKEW_TIMEOUT has passed, so that a later
+  // cell complete on the next plane must wait for it
+  task automatic empty_not_idle(int p, int c, int other);
+    int errors_before = errors;
+    int q = (p + 1) % 4;
+    longint start = edge_count;
+    hdc_cell first = normal_cell(c);
+    hdc_cell earlier = normal_cell(c);
+    hdc_cell later = normal_cell(other);
+    reg_write(ADDR_SKEW_TIMEOUT, 80);
+    send(p, first);
+    while (!first.arrived && edge_count - start < 1000) begin
+      wait_core(1);
+    end
+    plane_pause[p] = 30;
+    send(p, earlier);
+    send(q, later);
+    wait_drain("empty_not_idle");
+    expect_outcome(earlier, "sent", "empty_not_idle");
+    expect_outcome(later, "sent", "empty_not_idle");
+    reg_write(ADDR_SKEW_TIMEOUT, 16);
+    directed_done($sformatf("empty_not_idle on plane %0d", p), errors_before);
   endtask
 
   // Gaps, stale contexts and resync
@@ -2316,7 +2390,60 @@ module barbet_hdc_tb;
       send(i % 4, normal_cell(contexts[i]));
     end
     wait_drain("restored after reset");
+    check_counters("restored after reset");
+    resync_withdrawn(contexts[7]);
     check_counters("end");
+  endtask
+
+  // A request held by resync_ready low when rst_core_n comes
+  task automatic resync_withdrawn(int c);
+    int errors_before = errors;
+    longint start;
+    hdc_cell stale;
+    auto_refresh = 0;
+    resync_hold = 1;
+    fabric_sequence[c] += 16'd3;
+    send(0, normal_cell(c));
+    wait_drain("resync_withdrawn gap");
+    start = edge_count;
+    while (!(resync_valid === 1'b1 && int'(resync_data[8:0]) == c) && edge_count - start < 4 * CONTEXTS) begin
+      wait_core(1);
+    end
+    if (resync_valid !== 1'b1 || int'(resync_data[8:0]) != c) begin
+      fail($sformatf("resync_withdrawn: no request presented for context %0d", c));
+    end
+    wait_core(6);
+
+    // Reset with the request still presented
+    @(posedge clk_core);
+    drive_phase();
+    rst_core_n = 1'b0;
+    repeat (2) @(posedge clk_core);
+    drive_phase();
+    if (resync_valid !== 1'b0) begin
+      fail("resync_withdrawn: resync_valid still high in the core reset");
+    end
+    repeat (CORE_RESET_CYCLES - 2) @(posedge clk_core);
+    drive_phase();
+    rst_core_n = 1'b1;
+    resync_hold = 0;
+
+    // No request until the next cell of the context
+    wait_core(200);
+    if (model.counter[RESYNC_SENT] != 0) begin
+      fail($sformatf("resync_withdrawn: %0d requests sent after the reset with no cell", model.counter[RESYNC_SENT]));
+    end
+    reg_write(ADDR_CLASS_VALID, 32'hFFFF);
+    absorb_discards(c ^ 1);
+    stale = normal_cell(c);
+    send(1, stale);
+    wait_drain("resync_withdrawn cell");
+    expect_outcome(stale, "dropped as DROP_STALE", "resync_withdrawn");
+    check_requests("resync_withdrawn");
+    send(2, refresh_cell(c));
+    send(3, normal_cell(c));
+    wait_drain("resync_withdrawn restored");
+    directed_done("resync_withdrawn", errors_before);
   endtask
 
   // AXI accesses, alone and against cells
@@ -2401,6 +2528,21 @@ module barbet_hdc_tb;
     end
     reg_write(ADDR_EDIT + 16'(32 * 5), 32'hFFFF_FFFF);
     reg_check(ADDR_EDIT + 16'(32 * 5));
+
+    // Every entry of every class, with each bit written as 1 and as 0
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int k = 0; k < CLASSES; k++) begin
+        for (int e = 0; e < edits; e++) begin
+          bit [31:0] pattern = {12'hABC, 4'(k), 4'(e), 4'(k + e), 8'h5A};
+          reg_write(ADDR_EDIT + 16'(32 * k + 4 * e), pass == 0 ? pattern : ~pattern);
+        end
+      end
+      for (int k = 0; k < CLASSES; k++) begin
+        for (int e = 0; e < edits; e++) begin
+          reg_check(ADDR_EDIT + 16'(32 * k + 4 * e));
+        end
+      end
+    end
 
     // Hold set, moved and released on contexts without cells
     reg_write(ADDR_HOLD, 32'h8000_01F9);
@@ -2740,7 +2882,152 @@ module barbet_hdc_tb;
     class_race(idle[3], 15);
     class_race(idle[4], 14);
     hold_install(idle[5], idle[6]);
+    check_counters("hold install");
+    forward_after_commit(idle[7]);
+    stall_after_read(idle[8], traffic[1]);
+    begin
+      int load [$];
+      foreach (traffic[i]) begin
+        if (traffic[i][8] == idle[9][8]) begin
+          load.push_back(traffic[i]);
+        end
+      end
+      for (int i = 10; load.size() < 4 && i < idle.size(); i++) begin
+        if (idle[i][8] == idle[9][8]) begin
+          load.push_back(idle[i]);
+        end
+      end
+      commit_under_load(idle[9], load);
+    end
     check_counters("end");
+  endtask
+
+  // Refresh, HOLD set, commit of lane 0, read of lane 0, release and a cell, one after the other
+  task automatic forward_after_commit(int c);
+    int errors_before = errors;
+    longint first_before = egress_first_beats;
+    longint start = edge_count;
+    hdc_cell fresh;
+    hdc_cell next_cell;
+    choose_context(c);
+    fresh = refresh_cell(c);
+    send(0, fresh);
+    while (egress_first_beats == first_before && edge_count - start < 300) begin
+      wait_core(1);
+    end
+    reg_write(ADDR_HOLD, 32'h8000_0000 | c);
+    for (int word = 0; word < 4; word++) begin
+      reg_write(ADDR_TEMPLATE + 16'(64 * c + 4 * word), rng.next());
+    end
+    for (int word = 0; word < 4; word++) begin
+      reg_check(ADDR_TEMPLATE + 16'(64 * c + 4 * word));
+    end
+    reg_write(ADDR_HOLD, c);
+    next_cell = normal_cell(c);
+    send(1, next_cell);
+    wait_drain("forward_after_commit");
+    expect_outcome(fresh, "sent", "forward_after_commit");
+    expect_outcome(next_cell, "sent", "forward_after_commit");
+    directed_done("forward_after_commit", errors_before);
+  endtask
+
+  // A cell, then a state read of its context among filler cells, with egress_ready low from each cycle in turn.
+  // The stall start steps one core cycle at a time across the whole window in which the read and the next
+  // cell of the context can take their slots, so one start falls in the cycle after each read cycle in either
+  // slot phase. Holds of 5 and 6 cycles alternate, to vary the slot phase against clk_axi between rounds.
+  task automatic stall_after_read(int c, int filler);
+    int errors_before = errors;
+    bit saved = axi_random_timing;
+    axi_random_timing = 0;
+    choose_context(c);
+    send(0, refresh_cell(c));
+    wait_drain("stall_after_read setup");
+    for (int delay = 8; delay <= 12; delay += 2) begin
+      for (int stall_start = 0; stall_start < 16; stall_start++) begin
+        hdc_cell first;
+        hdc_cell second;
+        race_begin(c);
+        for (int i = 0; i < 6; i++) begin
+          send(1 + i % 3, normal_cell(filler, 112));
+        end
+        fork
+          begin
+            wait_core(12);
+            first = normal_cell(c);
+            send(0, first);
+            for (int i = 0; i < 3; i++) begin
+              send(1 + i, normal_cell(filler, 112));
+            end
+            second = normal_cell(c);
+            send(0, second);
+          end
+          begin
+            wait_core(12 + delay + stall_start);
+            egress_hold_low = 1;
+            wait_core(5 + (stall_start + delay / 2) % 2);
+            egress_hold_low = 0;
+          end
+          begin
+            wait_core(12 + delay);
+            @(posedge clk_axi);
+            race_read(0, ADDR_STATE + 16'(4 * c));
+          end
+        join
+        race_end($sformatf("stall_after_read, read %0d cycles after the cells, egress_ready low %0d cycles after the read",
+                           delay, stall_start));
+      end
+    end
+    axi_random_timing = saved;
+    note("stall_after_read: egress_ready fell in each of the 16 cycles after 48 state reads");
+    directed_done("stall_after_read", errors_before);
+  endtask
+
+  // Lane commits while cells of the same bank fill every slot, with and without stalls, and under refresh cells
+  task automatic commit_under_load(int h, int load [$]);
+    int errors_before = errors;
+    hdc_cell cells [$];
+    string names [3] = '{"normal cells", "normal cells with egress_ready at 50 percent", "refresh cells"};
+    refresh_contexts(load);
+    reg_write(ADDR_HOLD, 32'h8000_0000 | h);
+    fabric_header_length[h] = rng.range(14, 64);
+    fabric_class[h] = rng.below(8);
+    fabric_sequence[h] = 16'(rng.next());
+    reg_write(ADDR_STATE + 16'(4 * h), {5'd0, 4'(fabric_class[h]), 7'(fabric_header_length[h]), fabric_sequence[h]});
+    for (int round = 0; round < 3; round++) begin
+      longint start;
+      int queued;
+      egress_ready_percent = (round == 1) ? 50 : 100;
+      for (int i = 0; i < (round == 2 ? 120 : 240); i++) begin
+        int c = load[i % load.size()];
+        send(i % 4, round == 2 ? refresh_cell(c) : normal_cell(c));
+      end
+      wait_core(40);
+      start = edge_count;
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int word = 0; word < 4; word++) begin
+          reg_write(ADDR_TEMPLATE + 16'(64 * h + 16 * lane + 4 * word), rng.next());
+        end
+        reg_check(ADDR_TEMPLATE + 16'(64 * h + 16 * lane + 4 * rng.below(4)));
+      end
+      queued = plane_queue[0].size() + plane_queue[1].size() + plane_queue[2].size() + plane_queue[3].size();
+      note($sformatf("commit_under_load: four lanes committed under %s in cycles %0d to %0d, %0d cells still queued",
+                     names[round], start, edge_count, queued));
+      if (queued == 0 && round < 2) begin
+        fail($sformatf("commit_under_load: the %s ran out before the last commit", names[round]));
+      end
+      wait_drain("commit_under_load");
+    end
+    egress_ready_percent = 100;
+    reg_write(ADDR_HOLD, h);
+    for (int i = 0; i < 4; i++) begin
+      cells.push_back(normal_cell(h));
+      send(i, cells[i]);
+    end
+    wait_drain("commit_under_load release");
+    foreach (cells[i]) begin
+      expect_outcome(cells[i], "sent", "commit_under_load");
+    end
+    directed_done("commit_under_load", errors_before);
   endtask
 
   // Clear CELLS_OUT while one held beat is accepted at each edge around the clear, from a count of two or more
@@ -2866,7 +3153,115 @@ module barbet_hdc_tb;
       wait_drain("equal heads apart", 4000);
     end
     next_timestamp = base + 16'd60;
+    check_counters("rounds");
+    equal_timestamp_refresh(78);
+    equal_timestamp_cells(79);
     check_counters("end");
+  endtask
+
+  // Refresh on plane 1 and the next cell on plane 0 with one timestamp, so the cell goes first and gaps
+  task automatic equal_timestamp_refresh(int c);
+    int errors_before = errors;
+    bit [15:0] time_value;
+    hdc_cell fresh;
+    hdc_cell early;
+    hdc_cell later [2];
+    int one [$];
+    one.push_back(c);
+    refresh_contexts(one);
+    send(0, normal_cell(c));
+    wait_drain("equal_timestamp_refresh setup");
+    time_value = next_timestamp;
+    fresh = cell_at(time_value, refresh_cell(c));
+    early = cell_at(time_value, normal_cell(c));
+    next_timestamp = time_value + 16'd1;
+    later[0] = normal_cell(c);
+    later[1] = normal_cell(c);
+    send(1, fresh);
+    send(0, early);
+    send(0, later[0]);
+    send(0, later[1]);
+    wait_drain("equal_timestamp_refresh");
+    if (fresh.arrival_edge != early.arrival_edge) begin
+      fail("equal_timestamp_refresh: the refresh and the cell did not complete in one cycle");
+    end
+    expect_outcome(early, "dropped as DROP_GAP", "equal_timestamp_refresh");
+    expect_outcome(fresh, "sent", "equal_timestamp_refresh");
+    expect_outcome(later[0], "dropped as DROP_GAP", "equal_timestamp_refresh");
+    expect_outcome(later[1], "dropped as DROP_STALE", "equal_timestamp_refresh");
+    check_requests("equal_timestamp_refresh");
+    check_counters("equal_timestamp_refresh");
+
+    // Restore the context
+    send(1, refresh_cell(c));
+    send(2, normal_cell(c));
+    wait_drain("equal_timestamp_refresh restored");
+    directed_done("equal_timestamp_refresh", errors_before);
+  endtask
+
+  // Cells n on plane 1 and n+1 on plane 0 with one timestamp, then requests on each pass until a refresh
+  task automatic equal_timestamp_cells(int c);
+    int errors_before = errors;
+    int passes [$];
+    longint start;
+    bit [15:0] time_value;
+    hdc_cell older;
+    hdc_cell newer;
+    hdc_cell after [4];
+    int one [$];
+    one.push_back(c);
+    refresh_contexts(one);
+    send(0, normal_cell(c));
+    wait_drain("equal_timestamp_cells setup");
+    time_value = next_timestamp;
+    older = cell_at(time_value, normal_cell(c));
+    newer = cell_at(time_value, normal_cell(c));
+    next_timestamp = time_value + 16'd1;
+    resync_log_context.delete();
+    resync_log_pass.delete();
+    resync_logging = 1;
+    send(1, older);
+    send(0, newer);
+    wait_drain("equal_timestamp_cells");
+    expect_outcome(newer, "dropped as DROP_GAP", "equal_timestamp_cells");
+    expect_outcome(older, "dropped as DROP_STALE", "equal_timestamp_cells");
+
+    // Follow three requests, one for each scan pass
+    start = edge_count;
+    while (passes.size() < 3 && edge_count - start < 8 * CONTEXTS) begin
+      wait_core(8);
+      while (resync_log_context.size() > 0) begin
+        int logged = resync_log_context.pop_front();
+        int pass = resync_log_pass.pop_front();
+        if (logged == c) begin
+          passes.push_back(pass);
+        end
+      end
+    end
+    resync_logging = 0;
+    if (passes.size() < 3) begin
+      fail($sformatf("equal_timestamp_cells: context %0d requested %0d times in %0d cycles", c, passes.size(),
+                     8 * CONTEXTS));
+    end
+    for (int i = 1; i < passes.size(); i++) begin
+      if (passes[i] != (passes[i - 1] + 1) % 128) begin
+        fail($sformatf("equal_timestamp_cells: requests in passes %0d and %0d", passes[i - 1], passes[i]));
+      end
+    end
+
+    // Refresh, then normal traffic
+    send(2, refresh_cell(c));
+    foreach (after[i]) begin
+      after[i] = normal_cell(c);
+      send(i % 4, after[i]);
+    end
+    wait_drain("equal_timestamp_cells refreshed");
+    foreach (after[i]) begin
+      expect_outcome(after[i], "sent", "equal_timestamp_cells");
+    end
+    note($sformatf("context %0d requested in passes %0d to %0d before its refresh", c,
+                   passes.size() > 0 ? passes[0] : -1, passes.size() > 0 ? passes[passes.size() - 1] : -1));
+    directed_done("equal_timestamp_cells", errors_before);
   endtask
 
   // Formats and lengths
@@ -2899,12 +3294,21 @@ module barbet_hdc_tb;
     note("payloads of 0 to 112 bytes sent with headers of 14 and 64 bytes");
 
     // Sequence wrap
-    fabric_sequence[short_context] = 16'hFFFE;
-    send(0, refresh_cell(short_context, 14, 1, 10));
-    send(1, normal_cell(short_context));
-    send(2, normal_cell(short_context));
-    send(3, normal_cell(short_context));
-    wait_drain("sequence wrap");
+    begin
+      int errors_before = errors;
+      hdc_cell wrapped [3];
+      fabric_sequence[short_context] = 16'hFFFE;
+      send(0, refresh_cell(short_context, 14, 1, 10));
+      foreach (wrapped[i]) begin
+        wrapped[i] = normal_cell(short_context);
+        send(i + 1, wrapped[i]);
+      end
+      wait_drain("sequence wrap");
+      foreach (wrapped[i]) begin
+        expect_outcome(wrapped[i], "sent", "sequence_wrap");
+      end
+      directed_done("sequence_wrap", errors_before);
+    end
 
     // Reserved kinds and length errors
     for (int p = 0; p < 4; p++) begin
@@ -2959,7 +3363,217 @@ module barbet_hdc_tb;
     reg_write(ADDR_CLASS_VALID, 32'hFFFF);
     send(2, normal_cell(short_context));
     wait_drain("class valid again");
+    check_counters("formats");
+    hold_partial_strobes(short_context, 32'h8000_01F9);
+    edit_corners();
+    counter_clear(short_context);
     check_counters("end");
+  endtask
+
+  // Move HOLD with a write of byte 0 alone, so the held context keeps bit 8 of the old one, and release it
+  // with a write of byte 3 alone
+  task automatic hold_partial_strobes(int base, bit [31:0] first_hold);
+    int errors_before = errors;
+    int target = int'(first_hold[8]) * 256 + base % 256;
+    int other = target ^ 256;
+    int pair [$];
+    hdc_cell cells [$];
+    pair.push_back(target);
+    pair.push_back(other);
+    refresh_contexts(pair);
+    reg_write(ADDR_HOLD, first_hold);
+    reg_write(ADDR_HOLD, 32'(base % 256), 4'b0001);
+    hold_expect(32'h8000_0000 | target, "hold_partial_strobes move");
+    cells.push_back(normal_cell(target));
+    cells.push_back(normal_cell(other));
+    fabric_sequence[target]--;
+    send(0, cells[0]);
+    send(1, cells[1]);
+    wait_drain("hold_partial_strobes held");
+    expect_outcome(cells[0], "dropped as DROP_HELD", "hold_partial_strobes");
+    expect_outcome(cells[1], "sent", "hold_partial_strobes");
+    reg_write(ADDR_HOLD, 32'h0000_0000, 4'b1000);
+    hold_expect(target, "hold_partial_strobes release");
+    cells.push_back(normal_cell(target));
+    cells.push_back(normal_cell(other));
+    send(2, cells[2]);
+    send(3, cells[3]);
+    wait_drain("hold_partial_strobes released");
+    expect_outcome(cells[2], "sent", "hold_partial_strobes");
+    expect_outcome(cells[3], "sent", "hold_partial_strobes");
+    directed_done("hold_partial_strobes", errors_before);
+  endtask
+
+  // Edit classes built for one case each, run as a refresh with a chosen template and one normal cell
+  bit [31:0] corner_entries [$][MAX_EDITS];
+  bit [7:0] corner_template [$][64];
+  bit [77:0] corner_delta [$];
+
+  function automatic bit [31:0] edit_entry_value(int kind, int width, int offset, bit coverage, bit [7:0] adjust = 0);
+    return {12'd0, adjust, coverage, 6'(offset), 2'(width - 1), 3'(kind)};
+  endfunction
+
+  function automatic void corner_add(bit [31:0] entries [MAX_EDITS], bit [7:0] template_value [64], bit [77:0] delta);
+    corner_entries.push_back(entries);
+    corner_template.push_back(template_value);
+    corner_delta.push_back(delta);
+  endfunction
+
+  // Run the queued cases in rounds of 16, one class and one context each
+  task automatic corner_run(string what);
+    int errors_before = errors;
+    int count = corner_entries.size();
+    for (int first = 0; first < count; first += CLASSES) begin
+      hdc_cell cells [$];
+      reg_write(ADDR_CLASS_VALID, 32'h0);
+      for (int k = 0; k < CLASSES && first + k < count; k++) begin
+        for (int e = 0; e < edits; e++) begin
+          reg_write(ADDR_EDIT + 16'(32 * k + 4 * e), corner_entries[first + k][e]);
+        end
+      end
+      reg_write(ADDR_CLASS_VALID, 32'hFFFF);
+      for (int k = 0; k < CLASSES && first + k < count; k++) begin
+        int c = 320 + k;
+        hdc_cell fresh;
+        fabric_header_length[c] = 64;
+        fabric_class[c] = k;
+        fresh = refresh_cell(c, 64, k, rng.below(49));
+        for (int b = 0; b < 64; b++) begin
+          fresh.data[16 + b] = corner_template[first + k][b];
+        end
+        send(k % 4, fresh);
+        cells.push_back(new_cell(KIND_NORMAL, c, fabric_sequence[c]++, rng.below(113), corner_delta[first + k]));
+        send(k % 4, cells[k]);
+      end
+      wait_drain(what);
+      foreach (cells[i]) begin
+        expect_outcome(cells[i], "sent", what);
+      end
+    end
+    note($sformatf("%s: %0d cases", what, count));
+    corner_entries.delete();
+    corner_template.delete();
+    corner_delta.delete();
+    directed_done(what, errors_before);
+  endtask
+
+  function automatic void random_template(ref bit [7:0] template_value [64]);
+    for (int b = 0; b < 64; b++) begin
+      template_value[b] = 8'(rng.range(1, 254));
+    end
+  endfunction
+
+  task automatic edit_corners();
+    bit [15:0] zero_sets [8][3] = '{'{16'hFFFF, 16'h0000, 16'h0000}, '{16'hFFFF, 16'hFFFF, 16'h0000},
+                                    '{16'h0000, 16'hFFFF, 16'h0000}, '{16'h0000, 16'h0000, 16'h0000},
+                                    '{16'hFFFF, 16'h1234, 16'h1234}, '{16'hFFFF, 16'hFFFF, 16'hFFFF},
+                                    '{16'hFFFF, 16'h0000, 16'hFFFF}, '{16'h1234, 16'hEDCB, 16'h0000}};
+
+    // Covered increments that end at byte 62, 63, 64 or 65, at every edit index, with a checksum
+    for (int index = 0; index < edits; index++) begin
+      for (int width = 1; width <= 4; width++) begin
+        for (int last = 62; last <= 65; last++) begin
+          bit [31:0] entries [MAX_EDITS];
+          bit [7:0] template_value [64];
+          bit [77:0] delta = random_delta();
+          int offset = last - width + 1;
+          if (offset > 63) begin
+            continue;
+          end
+          random_template(template_value);
+          if ((width + last) % 3 == 0) begin
+            for (int b = offset; b < 64; b++) begin
+              template_value[b] = 8'hFF;
+            end
+          end
+          foreach (entries[e]) begin
+            entries[e] = edit_entry_value(0, 1, 4 * e, 1);
+          end
+          entries[index] = edit_entry_value(EDIT_INCREMENT, width, offset, 1);
+          entries[(index + 1) % edits] = edit_entry_value(EDIT_CHECKSUM, 2, 2 * ((index + width) % 8), 0);
+          delta[7:0] = 8'(rng.range(1, 255));
+          corner_add(entries, template_value, delta);
+        end
+      end
+    end
+    corner_run("edit_field_end");
+
+    // Checksums whose result is 0x0000 or 0xFFFF, from covered fields that sum to zero or to negative zero
+    for (int index = 0; index < edits; index++) begin
+      foreach (zero_sets[z]) begin
+        for (int shape = 0; shape < 2; shape++) begin
+          bit [31:0] entries [MAX_EDITS];
+          bit [7:0] template_value [64];
+          bit [77:0] delta = 0;
+          int field = 10 + shape;
+          int checksum_at = 2 * (13 + index);
+          int width = shape == 0 ? 2 : 4;
+          random_template(template_value);
+          template_value[checksum_at] = zero_sets[z][0][15:8];
+          template_value[checksum_at + 1] = zero_sets[z][0][7:0];
+          if (shape == 0) begin
+            template_value[field] = zero_sets[z][1][15:8];
+            template_value[field + 1] = zero_sets[z][1][7:0];
+            delta[15:0] = zero_sets[z][2];
+          end else begin
+            // Split the old sum over two words at an odd offset, with the same ones' complement total
+            bit [15:0] part = 16'(rng.next());
+            bit [16:0] rest = {1'b0, zero_sets[z][1]} + {1'b0, ~part};
+            bit [15:0] second = rest[15:0] + 16'(rest[16]);
+            if (zero_sets[z][1] == 16'h0000) begin
+              part = 0;
+              second = 0;
+            end
+            template_value[field] = part[15:8];
+            template_value[field + 1] = part[7:0];
+            template_value[field + 2] = second[15:8];
+            template_value[field + 3] = second[7:0];
+            delta[31:16] = 0;
+            delta[15:0] = zero_sets[z][2];
+          end
+          foreach (entries[e]) begin
+            entries[e] = edit_entry_value(0, 1, 4 * e, 1);
+          end
+          entries[index] = edit_entry_value(EDIT_REPLACE, width, field, 1);
+          entries[(index + 1) % edits] = edit_entry_value(EDIT_CHECKSUM, 2, checksum_at, 1);
+          corner_add(entries, template_value, delta);
+        end
+      end
+    end
+    corner_run("checksum_zero");
+  endtask
+
+  // Make every counter non-zero, then clear each in turn and read all of them back
+  task automatic counter_clear(int c);
+    int errors_before = errors;
+    hdc_cell held;
+    int one [$];
+    one.push_back(c);
+    reg_write(ADDR_HOLD, 32'h8000_0000 | 31);
+    held = normal_cell(31);
+    fabric_sequence[31]--;
+    send(0, held);
+    wait_drain("counter_clear held");
+    expect_outcome(held, "dropped as DROP_HELD", "counter_clear");
+    reg_write(ADDR_HOLD, 31);
+    fabric_sequence[c] += 16'd2;
+    send(1, normal_cell(c));
+    send(2, normal_cell(c));
+    wait_drain("counter_clear events");
+    check_requests("counter_clear");
+    wait_drain("counter_clear refresh");
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (model.counter[i] == 0) begin
+        fail($sformatf("counter_clear: counter %s is still 0 before the clears", counter_name(i)));
+      end
+    end
+    check_counters("counter_clear before");
+    reg_write(ADDR_COUNTER, 32'hFFFF_FFFF, 4'b0000);
+    for (int i = COUNTERS - 1; i >= 0; i--) begin
+      reg_write(ADDR_COUNTER + 16'(4 * i), rng.next(), 4'(1 << (i % 4)));
+      check_counters($sformatf("counter_clear %s", counter_name(i)));
+    end
+    directed_done("counter_clear", errors_before);
   endtask
 
   // Resets
@@ -3076,7 +3690,139 @@ module barbet_hdc_tb;
     egress_cut(contexts[0], contexts[1]);
     egress_reset_after_first(contexts);
     access_after_core_reset(contexts[2] ^ 1, contexts);
+    check_counters("accesses after core resets");
+    write_after_core_reset(contexts[4]);
+    release_without_hold(0);
+    class_valid_after_core_reset(contexts);
     check_counters("end");
+  endtask
+
+  // Send a cell to discard on every plane after a core reset
+  function automatic void absorb_discards(int c);
+    for (int p = 0; p < 4; p++) begin
+      send(p, new_cell(2, c, 0, 0, random_delta()));
+    end
+  endfunction
+
+  // HOLD cleared by a core reset in the middle of an install, then a refresh and the late writes of the install
+  task automatic write_after_core_reset(int c);
+    int errors_before = errors;
+    int lane = 0;
+    bit [31:0] late_state;
+    hdc_cell fresh;
+    hdc_cell cells [3];
+    choose_context(c);
+    send(0, refresh_cell(c));
+    wait_drain("write_after_core_reset setup");
+    reg_write(ADDR_HOLD, 32'h8000_0000 | c);
+    reg_write(ADDR_STATE + 16'(4 * c), {5'd0, 4'(fabric_class[c]), 7'(fabric_header_length[c]),
+                                        fabric_sequence[c] + 16'h0100});
+    core_reset_pulse();
+    hold_expect(32'h0, "write_after_core_reset");
+    reg_write(ADDR_CLASS_VALID, 32'hFFFF);
+
+    // Refresh brings the context back into sync
+    absorb_discards(c ^ 1);
+    fresh = refresh_cell(c);
+    send(1, fresh);
+    wait_drain("write_after_core_reset refresh");
+    expect_outcome(fresh, "sent", "write_after_core_reset");
+
+    // The late state write and lane commit change nothing
+    late_state = {5'h1F, 4'(fabric_class[c] + 1), 7'(14 + (fabric_header_length[c] - 13) % 51),
+                  fabric_sequence[c] + 16'h1234};
+    write_expect(ADDR_STATE + 16'(4 * c), late_state, RESP_SLVERR, "write_after_core_reset state");
+    for (int word = 0; word < 4; word++) begin
+      write_expect(ADDR_TEMPLATE + 16'(64 * c + 16 * lane + 4 * word), ~rng.next(),
+                   word == 3 ? RESP_SLVERR : RESP_OKAY, "write_after_core_reset commit");
+    end
+    reg_check(ADDR_STATE + 16'(4 * c));
+    for (int word = 0; word < 4; word++) begin
+      reg_check(ADDR_TEMPLATE + 16'(64 * c + 16 * lane + 4 * word));
+    end
+
+    // Normal cells carry the refresh's template and sequence
+    foreach (cells[i]) begin
+      cells[i] = normal_cell(c);
+      send(i, cells[i]);
+    end
+    wait_drain("write_after_core_reset cells");
+    foreach (cells[i]) begin
+      expect_outcome(cells[i], "sent", "write_after_core_reset");
+    end
+    check_counters("write_after_core_reset");
+    directed_done("write_after_core_reset", errors_before);
+  endtask
+
+  // A release after a core reset has cleared HOLD
+  task automatic release_without_hold(int c);
+    int errors_before = errors;
+    hdc_cell stale;
+    choose_context(c);
+    send(0, refresh_cell(c));
+    wait_drain("release_without_hold setup");
+    reg_write(ADDR_HOLD, 32'h8000_0000 | c);
+    core_reset_pulse();
+    write_expect(ADDR_HOLD, c, RESP_OKAY, "release_without_hold");
+    hold_expect(32'h0, "release_without_hold");
+    reg_write(ADDR_CLASS_VALID, 32'hFFFF);
+    absorb_discards(c ^ 1);
+    stale = normal_cell(c);
+    send(2, stale);
+    wait_drain("release_without_hold cell");
+    expect_outcome(stale, "dropped as DROP_STALE", "release_without_hold");
+    if (!model.request[c]) begin
+      fail($sformatf("release_without_hold: context %0d has no request", c));
+    end
+    check_requests("release_without_hold");
+    check_counters("release_without_hold");
+    send(3, refresh_cell(c));
+    send(0, normal_cell(c));
+    wait_drain("release_without_hold restored");
+    directed_done("release_without_hold", errors_before);
+  endtask
+
+  // Traffic through a core reset with no access outstanding, then CLASS_VALID set again
+  task automatic class_valid_after_core_reset(int contexts [$]);
+    int errors_before = errors;
+    hdc_cell held_back [$];
+    hdc_cell restored [$];
+    for (int i = 0; i < 48; i++) begin
+      send(i % 4, normal_cell(contexts[i % contexts.size()]));
+    end
+    wait_core(60);
+    core_reset_pulse();
+    wait_drain("class_valid_after_core_reset traffic");
+    reg_check(ADDR_CLASS_VALID);
+    hold_expect(32'h0, "class_valid_after_core_reset");
+    if (model.class_valid != 0) begin
+      fail("class_valid_after_core_reset: the model keeps CLASS_VALID through the reset");
+    end
+
+    // Cells of contexts back in sync are dropped while their class is not valid
+    absorb_discards(contexts[0]);
+    refresh_contexts(contexts, 0);
+    for (int i = 0; i < 8; i++) begin
+      held_back.push_back(normal_cell(contexts[i % contexts.size()]));
+      send(i % 4, held_back[i]);
+    end
+    wait_drain("class_valid_after_core_reset dropped");
+    foreach (held_back[i]) begin
+      expect_outcome(held_back[i], "dropped as DROP_CLASS", "class_valid_after_core_reset");
+    end
+    check_counters("class_valid_after_core_reset");
+
+    // Set the classes again, and cells are sent with their edits
+    reg_write(ADDR_CLASS_VALID, 32'hFFFF);
+    for (int i = 0; i < 8; i++) begin
+      restored.push_back(normal_cell(contexts[i % contexts.size()]));
+      send(i % 4, restored[i]);
+    end
+    wait_drain("class_valid_after_core_reset restored");
+    foreach (restored[i]) begin
+      expect_outcome(restored[i], "sent", "class_valid_after_core_reset");
+    end
+    directed_done("class_valid_after_core_reset", errors_before);
   endtask
 
   // Reset while the second beat is offered and may still be taken
@@ -3095,7 +3841,7 @@ module barbet_hdc_tb;
 
   // AXI accesses cut by a reset
 
-  // Make one access of the given kind, where kinds 0 and 1 write and the others read
+  // Make one access of the given kind, where kinds 0, 1 and 4 write and the others read
   task automatic target_access(int kind, int c, int lane, bit [31:0] value, output bit [1:0] response,
                                output bit done);
     bit [31:0] data;
@@ -3103,6 +3849,7 @@ module barbet_hdc_tb;
       0: axi_write_raw(ADDR_STATE + 16'(4 * c), value, 4'hF, response, done);
       1: axi_write_raw(ADDR_TEMPLATE + 16'(64 * c + 16 * lane + 12), value, 4'hF, response, done);
       2: axi_read_raw(ADDR_STATE + 16'(4 * c), data, response, done);
+      4: axi_write_raw(ADDR_HOLD, 32'h8000_0000 | c, 4'hF, response, done);
       default: axi_read_raw(ADDR_TEMPLATE + 16'(64 * c + 16 * lane), data, response, done);
     endcase
   endtask
@@ -3136,6 +3883,18 @@ module barbet_hdc_tb;
       for (int b = 0; b < 16; b++) begin
         model.template_bytes[c][16 * lane + b] = seen[b];
       end
+    end else if (kind == 4) begin
+      bit [31:0] wanted = 32'h8000_0000 | c;
+      bit [31:0] previous = 32'h8000_0000 | (c ^ 1);
+      axi_read_raw(ADDR_HOLD, data, response, done);
+      if (!done || response != RESP_OKAY) begin
+        fail($sformatf("%s: HOLD read back failed", what));
+      end else if (data != wanted && (must_be_new || data != previous)) begin
+        fail($sformatf("%s: HOLD reads 0x%08x, expected 0x%08x%s", what, data, wanted,
+                       must_be_new ? "" : $sformatf(" or 0x%08x", previous)));
+      end else if (data == wanted) begin
+        model.write_hold(wanted);
+      end
     end
   endtask
 
@@ -3148,7 +3907,8 @@ module barbet_hdc_tb;
     bit done;
     string what = $sformatf("%s reset %0d AXI cycles into a %s", axi_side ? "rst_axi_n" : "rst_core_n",
                             delay, kind == 0 ? "state write" : kind == 1 ? "lane commit" :
-                            kind == 2 ? "state read" : "template read");
+                            kind == 2 ? "state read" : kind == 3 ? "template read" : "HOLD set");
+    longint reset_edge = -1;
 
     // Hold the context and stage words 0 to 2 uncut, so that only the write or commit is at stake
     if (kind < 2 && !model.held(c)) begin
@@ -3158,6 +3918,11 @@ module barbet_hdc_tb;
       for (int word = 0; word < 3; word++) begin
         reg_write(ADDR_TEMPLATE + 16'(64 * c + 16 * lane + 4 * word), rng.next());
       end
+    end
+
+    // Hold the neighbour context, so that a HOLD set that lands moves the hold
+    if (kind == 4) begin
+      reg_write(ADDR_HOLD, 32'h8000_0000 | (c ^ 1));
     end
     for (int b = 0; b < 16; b++) begin
       old_lane[b] = model.template_bytes[c][16 * lane + b];
@@ -3184,6 +3949,7 @@ module barbet_hdc_tb;
         end else begin
           drive_phase();
           rst_core_n = 1'b0;
+          reset_edge = edge_count;
           repeat (CORE_RESET_CYCLES) @(posedge clk_core);
           drive_phase();
           rst_core_n = 1'b1;
@@ -3199,6 +3965,13 @@ module barbet_hdc_tb;
         fail($sformatf("%s: no response", what));
       end else if (response != RESP_OKAY && response != RESP_SLVERR) begin
         fail($sformatf("%s: response %0d", what, response));
+      end else if (kind < 2 && write_valid_edge >= reset_edge + 2 && response == RESP_OKAY) begin
+        // A write not answered when the slave saw the reset is cut, and HOLD is gone after it
+        fail($sformatf("%s: OKAY raised at edge %0d, after the reset took effect at edge %0d", what,
+                       write_valid_edge, reset_edge));
+      end
+      if (kind < 2 && write_valid_edge >= reset_edge + 2) begin
+        cut_writes_late++;
       end
       adopt_target(kind, c, lane, old_state, old_lane, new_lane, done && response == RESP_OKAY, what);
     end
@@ -3221,7 +3994,9 @@ module barbet_hdc_tb;
     int contexts [$];
     int target_state = 201;
     int target_template = 457;
-    int lengths [4];
+    int target_hold = 203;
+    int lengths [5];
+    int errors_before;
     watchdog_limit = 250000;
     program_classes(1);
     for (int i = 0; i < 6; i++) begin
@@ -3237,7 +4012,7 @@ module barbet_hdc_tb;
     end
 
     // Time each kind of access uncut
-    for (int kind = 0; kind < 4; kind++) begin
+    for (int kind = 0; kind < 5; kind++) begin
       bit [1:0] response;
       bit done;
       longint start;
@@ -3246,7 +4021,8 @@ module barbet_hdc_tb;
       end
       @(posedge clk_axi);
       start = edge_count;
-      target_access(kind, kind == 0 || kind == 2 ? target_state : target_template, 1, model.state[target_state],
+      target_access(kind, kind == 4 ? target_hold : kind == 0 || kind == 2 ? target_state : target_template, 1,
+                    model.state[target_state],
                     response, done);
       lengths[kind] = int'((edge_count - start) / 2);
       if (kind == 0) begin
@@ -3255,16 +4031,21 @@ module barbet_hdc_tb;
       if (kind == 1) begin
         void'(model.write(ADDR_TEMPLATE + 16'(64 * target_template + 16 + 12), model.state[target_state], 4'hF));
       end
+      if (kind == 4) begin
+        void'(model.write(ADDR_HOLD, 32'h8000_0000 | target_hold, 4'hF));
+      end
       note($sformatf("access kind %0d takes %0d AXI cycles", kind, lengths[kind]));
     end
 
     // rst_axi_n in each cycle of each kind of access, with cells flowing
+    errors_before = errors;
     fork
       feed_traffic(contexts);
       begin
-        for (int kind = 0; kind < 4; kind++) begin
+        for (int kind = 0; kind < 5; kind++) begin
           for (int delay = 0; delay <= lengths[kind] + 1; delay++) begin
-            cut_access(1, kind, delay, kind == 0 || kind == 2 ? target_state : target_template, delay % 4);
+            cut_access(1, kind, delay, kind == 4 ? target_hold : kind == 0 || kind == 2 ? target_state :
+                       target_template, delay % 4);
           end
         end
         arbitration_after_axi_reset();
@@ -3272,18 +4053,83 @@ module barbet_hdc_tb;
       end
     join
     wait_drain("traffic through AXI resets");
-    note("rst_axi_n in every cycle of state, commit and read accesses");
+    note("rst_axi_n in every cycle of state, commit, HOLD and read accesses");
+    directed_done("axi_reset_each_cycle", errors_before);
     check_counters("after AXI resets");
 
     // rst_core_n in each cycle of each kind of access
     for (int kind = 0; kind < 4; kind++) begin
+      errors_before = errors;
       for (int delay = 0; delay <= lengths[kind] + 1; delay++) begin
         cut_access(0, kind, delay, kind == 0 || kind == 2 ? target_state : target_template, delay % 4);
+      end
+      if (kind == 0) begin
+        note($sformatf("core_reset_each_cycle: %0d of %0d state writes were answered after the reset took effect, each with SLVERR",
+                       cut_writes_late, lengths[0] + 2));
+        directed_done("core_reset_each_cycle", errors_before);
       end
     end
     note("rst_core_n in every cycle of state, commit and read accesses");
     recover_after_core_reset(contexts);
+    check_counters("after core resets");
+    hold_replaced(1, 0);
     check_counters("end");
+  endtask
+
+  // HOLD kept through rst_axi_n, then moved to another context
+  task automatic hold_replaced(int a, int b);
+    int errors_before = errors;
+    int pair [$];
+    int lane = 2;
+    hdc_cell stale;
+    hdc_cell held;
+    hdc_cell again;
+    hdc_cell released;
+    pair.push_back(a);
+    pair.push_back(b);
+    refresh_contexts(pair);
+    send(0, normal_cell(a));
+    send(1, normal_cell(b));
+    wait_drain("hold_replaced setup");
+
+    // Install on a, cut by an AXI reset between two accesses
+    reg_write(ADDR_HOLD, 32'h8000_0000 | a);
+    for (int word = 0; word < 4; word++) begin
+      reg_write(ADDR_TEMPLATE + 16'(64 * a + 16 * lane + 4 * word), rng.next());
+    end
+    axi_reset_pulse();
+    hold_expect(32'h8000_0000 | a, "hold_replaced after rst_axi_n");
+
+    // Move the hold to b
+    reg_write(ADDR_HOLD, 32'h8000_0000 | b);
+    hold_expect(32'h8000_0000 | b, "hold_replaced");
+    stale = normal_cell(a);
+    held = normal_cell(b);
+    fabric_sequence[b]--;
+    send(0, stale);
+    send(1, held);
+    wait_drain("hold_replaced cells");
+    expect_outcome(stale, "dropped as DROP_STALE", "hold_replaced");
+    expect_outcome(held, "dropped as DROP_HELD", "hold_replaced");
+    if (!model.request[a] || model.request[b]) begin
+      fail($sformatf("hold_replaced: request bits %0d on context %0d and %0d on context %0d", model.request[a], a,
+                     model.request[b], b));
+    end
+    check_requests("hold_replaced");
+
+    // A refresh restores a, and a release restores b
+    send(2, refresh_cell(a));
+    again = normal_cell(a);
+    send(3, again);
+    wait_drain("hold_replaced refresh");
+    reg_write(ADDR_HOLD, b);
+    released = normal_cell(b);
+    send(0, released);
+    wait_drain("hold_replaced release");
+    expect_outcome(again, "sent", "hold_replaced");
+    expect_outcome(released, "sent", "hold_replaced");
+    check_counters("hold_replaced");
+    directed_done("hold_replaced", errors_before);
   endtask
 
   // After rst_axi_n a write goes ahead of a read waiting with it
