@@ -27,7 +27,27 @@ Seven of the thirty mutants drawn over all modules survived, in the delta
 engine (four), the context store's HOLD strobe merge, the reset of
 ``egress_empty`` and the counter clear's address, and two of the twenty in
 control logic, in the idle timer of plane 3 and the AXI slave's request
-kind under ``rst_axi_n``. Each needs a better test. The early check on the
+kind under ``rst_axi_n``. New bench cases (HOLD writes with partial strobes,
+edit fields ending at bytes 62 to 65, checksum results of 0x0000 and
+0xFFFF, each counter cleared with the others non-zero, read-back of every
+edit entry, a plane that refills before its idle timeout) then caught seven
+of them:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 12 s
+   PASS  bench        16 of 16 items passed, 83 s
+   FAIL  mutants      2 of 3 items passed, 290 s
+           fail pending/*: nothing fails under the pending row barbet_hdc:mutants: remove the row
+           note: survivor 6 (all): rtl/hdc_assemble.sv:310 ... u_assemble.egress_empty
+           note: survivor 106 (control): rtl/hdc_axi_slave.sv:138 ... u_axi_slave.request_write
+
+That is 29 of 30 and 19 of 20 in control logic, and the pending row was
+removed. Two survivors remain. The reset of ``egress_empty`` shows only
+while ``egress_valid`` is low, where the specification defines no value, and
+the request kind that ``rst_axi_n`` leaves in the AXI slave is overwritten
+by the next access at the same edge as its toggle, so no port shows it.
+The early check on the
 placed layout passed every item it judges, in both modes:
 
 .. code-block:: text

@@ -19,7 +19,7 @@ in `runs/`.
 ## Status
 
 The figures below come from the runs named: the layout runs on RTL commit
-050986e, the testbench and coverage on RTL commit 9f024f3 (which adds the
+050986e, the testbench, coverage and mutants on RTL commit 9f024f3 (which adds the
 HOLD rules of the protocol model). The block is **not signed off**. The
 placed flow is closed. The flow reaches detailed routing with no router
 violation (R1, with the floorplan of commit 3f2d620), but the clock tree
@@ -43,7 +43,7 @@ are open.
 | Cells | about 50,000 (limit 100,000) | 63,447 at EDITS = 4 | S2 | closed within the limit |
 | Testbench | twelve runs pass | 12 of 12, 6.0 s | sign-off bench check | closed |
 | Coverage | 90% of lines and branches | 100% lines, 99.6% branches | sign-off coverage check | closed |
-| Mutants | 85% of 30, 70% of 20 in control | 76.7%, 90% | sign-off mutant check | open |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95% (19 of 20) | sign-off mutant check | closed |
 
 ## Building and testing
 
