@@ -51,7 +51,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks, the flow
+It runs the sign-off command's lock, design, bench and mutant checks, the flow
 through global placement and stitching with its constraint, macro and
 supply checks, the equivalence proof of the placed netlist against the RTL,
 the early sign-off on the placed layout and the floorplan check, and ends
