@@ -19,7 +19,7 @@ export PLATFORM_DIR FLOW_THREADS FLOW_BUILD
 export FLOW_TOP := $(TOP)
 export FLOW_SDC
 
-.PHONY: all synth floorplan scan taps pdn place stitch detail report trunk cts route images layout netlist \
+.PHONY: all synth floorplan scan taps pdn place stitch detail report gates trunk cts route images layout netlist \
         ci ci-flow flow-checks equiv early signoff-ci check-floorplan \
         test-check-floorplan test-check-flow test-equiv tool-versions clean-flow FORCE \
         check-routed test-check-routed check-clocks test-check-clocks
@@ -82,9 +82,10 @@ $(eval $(call layout_stage,8_report,flow/report_placed.tcl,$(FLOW_BUILD)/7_detai
 # Clock trunks, trees and routing, after the placed stages
 # Each reads the modes of the sign-off configuration for its repairs.
 export FLOW_MODES = $(SIGNOFF_MODES)
-$(eval $(call layout_stage,9_trunk,flow/trunk.tcl,$(FLOW_BUILD)/7_detail.stamp,$(FLOW_BUILD)/7_detail.odb))
-$(eval $(call layout_stage,10_cts,flow/cts.tcl,$(FLOW_BUILD)/9_trunk.stamp,$(FLOW_BUILD)/9_trunk.odb))
-$(eval $(call layout_stage,11_route,flow/route.tcl,$(FLOW_BUILD)/10_cts.stamp,$(FLOW_BUILD)/10_cts.odb))
+$(eval $(call layout_stage,9_gates,flow/clock_gates.tcl,$(FLOW_BUILD)/7_detail.stamp,$(FLOW_BUILD)/7_detail.odb))
+$(eval $(call layout_stage,10_trunk,flow/trunk.tcl,$(FLOW_BUILD)/9_gates.stamp,$(FLOW_BUILD)/9_gates.odb))
+$(eval $(call layout_stage,11_cts,flow/cts.tcl,$(FLOW_BUILD)/10_trunk.stamp,$(FLOW_BUILD)/10_trunk.odb))
+$(eval $(call layout_stage,12_route,flow/route.tcl,$(FLOW_BUILD)/11_cts.stamp,$(FLOW_BUILD)/11_cts.odb))
 
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
 scan: $(FLOW_BUILD)/2_scan.odb
@@ -95,10 +96,11 @@ stitch: $(FLOW_BUILD)/6_stitch.odb
 detail: $(FLOW_BUILD)/7_detail.odb
 report: $(FLOW_BUILD)/8_report.odb
 	@cat $(FLOW_BUILD)/reports/placed_summary.txt
-trunk: $(FLOW_BUILD)/9_trunk.odb
-cts: $(FLOW_BUILD)/10_cts.odb
+gates: $(FLOW_BUILD)/9_gates.odb
+trunk: $(FLOW_BUILD)/10_trunk.odb
+cts: $(FLOW_BUILD)/11_cts.odb
 	@cat $(FLOW_BUILD)/reports/cts_repaired_figures.txt
-route: $(FLOW_BUILD)/11_route.odb
+route: $(FLOW_BUILD)/12_route.odb
 layout: report images check-floorplan
 
 # Run one stage again with all after it: make redo-pdn
@@ -247,7 +249,7 @@ test-check-floorplan:
 	@echo "test: the check failed as it should"
 
 # Routed-design counts and clock tree figures, on the routed database
-ROUTED_STAGE := 11_route
+ROUTED_STAGE := 12_route
 check_routed = CHECK_CLOCKS="$(CLOCK_PORTS)" $(call layout_run,flow/check_routed.tcl,$(1)); status=$$?; \
   grep -E '^(PASS|FAIL|count|check|  )' $(1); exit $$status
 
@@ -319,6 +321,9 @@ tool-versions:
 clean-flow:
 	rm -rf $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.def $(FLOW_BUILD)/*.log $(FLOW_BUILD)/*.png $(FLOW_BUILD)/*.stamp \
 	  $(FLOW_BUILD)/*.pass $(FLOW_BUILD)/reports $(FLOW_BUILD)/netlist $(TEST_DIR)
+
+# Later stages and hand-off views
+include $(filter-out flow/config.mk,$(sort $(wildcard flow/*.mk)))
 
 # Murphi models of the context protocol and pipeline, outside CI
 .PHONY: model

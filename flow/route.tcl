@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
-load_stage 10_cts
+load_stage 11_cts
 set_dont_use $flow_dont_use
 set reports $build/reports
 file mkdir $reports
@@ -35,4 +35,4 @@ filler_placement {FILLERx* DECAPx*}
 check_placement -verbose
 global_connect
 
-save_stage 11_route
+save_stage 12_route

@@ -1,10 +1,10 @@
 # Clock trunks
 
 source [file join [file dirname [info script]] common.tcl]
-load_stage 7_detail
+load_stage 9_gates
 
-set trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set tap_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set tap_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 
 # Find the tap points from the SRAMs
 # The plane channels lie east of each plane column, the context store
@@ -50,16 +50,20 @@ set south_y [expr {$plane_south / 2}]
 
 # Name the trunk nodes of each clock
 # Each node is a trunk buffer at {x y} driven by its parent node; the root
-# stands beside the clock port. Every trunk buffer stands at most about 110 um
-# from its parent, so the M6 and M7 segments keep their slew without repeaters.
+# stands beside the clock port. The east side, which holds the deepest trees,
+# is reached through the plane corridor in three stages from the root, and the
+# west side through the south channel. No trunk buffer stands more than about
+# 160 um of wire from its parent.
+set corridor_y [expr {$middle / 3}]
 set trunks [dict create]
 dict set trunks clk_core nodes [list \
   root  {} 2.0 2.5 \
   south root $plane_west_x $south_y \
   west  south $plane_west_x $middle \
   north west [expr {$plane_west_x + 6.0}] $control_y \
-  east  west $plane_east_x $middle \
-  delta east $delta_x $middle]
+  corridor root $plane_east_x $corridor_y \
+  east  corridor $plane_east_x $middle \
+  delta corridor $delta_x $middle]
 dict set trunks clk_core taps [list \
   plane_west west $plane_west_x [expr {$middle + 2.0}] \
   plane_east east $plane_east_x [expr {$middle + 2.0}] \
@@ -166,4 +170,4 @@ hold_net_layers $clock_trunk_layers [concat $trunk_names [dict keys $trunks]]
 puts "trunk: [llength $trunk_names] trunk nets, [llength $tap_names] tap nets"
 
 global_connect
-save_stage 9_trunk
+save_stage 10_trunk
