@@ -19,10 +19,10 @@ export PLATFORM_DIR FLOW_THREADS FLOW_BUILD
 export FLOW_TOP := $(TOP)
 export FLOW_SDC
 
-.PHONY: all synth floorplan scan taps pdn place stitch detail report gates trunk cts route images layout netlist \
+.PHONY: all synth floorplan scan taps pdn place stitch detail report gates trunk cts route eco images layout netlist \
         ci ci-flow flow-checks equiv early signoff-ci check-floorplan \
         test-check-floorplan test-check-flow test-equiv tool-versions clean-flow FORCE \
-        check-routed test-check-routed check-clocks test-check-clocks
+        check-routed test-check-routed check-clocks test-check-clocks ci-scan
 
 all: layout
 
@@ -86,6 +86,7 @@ $(eval $(call layout_stage,9_gates,flow/clock_gates.tcl,$(FLOW_BUILD)/7_detail.s
 $(eval $(call layout_stage,10_trunk,flow/trunk.tcl,$(FLOW_BUILD)/9_gates.stamp,$(FLOW_BUILD)/9_gates.odb))
 $(eval $(call layout_stage,11_cts,flow/cts.tcl,$(FLOW_BUILD)/10_trunk.stamp,$(FLOW_BUILD)/10_trunk.odb))
 $(eval $(call layout_stage,12_route,flow/route.tcl,$(FLOW_BUILD)/11_cts.stamp,$(FLOW_BUILD)/11_cts.odb))
+$(eval $(call layout_stage,13_eco,flow/eco.tcl,$(FLOW_BUILD)/12_route.stamp,$(FLOW_BUILD)/12_route.odb))
 
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
 scan: $(FLOW_BUILD)/2_scan.odb
@@ -101,6 +102,8 @@ trunk: $(FLOW_BUILD)/10_trunk.odb
 cts: $(FLOW_BUILD)/11_cts.odb
 	@cat $(FLOW_BUILD)/reports/cts_repaired_figures.txt
 route: $(FLOW_BUILD)/12_route.odb
+eco: $(FLOW_BUILD)/13_eco.odb
+	@cat $(FLOW_BUILD)/reports/eco_figures.txt
 layout: report images check-floorplan
 
 # Run one stage again with all after it: make redo-pdn
@@ -176,6 +179,10 @@ NETLIST := $(NETLIST_DIR)/$(CHECK_STAGE).functional.v
 
 netlist: $(NETLIST)
 
+# The netlist with its scan ports is written beside the functional copy
+$(NETLIST_DIR)/$(CHECK_STAGE).v: $(NETLIST)
+	@test -f $@ || { echo "netlist: $@ was not written"; exit 1; }
+
 $(NETLIST): $(FLOW_BUILD)/$(CHECK_STAGE).odb flow/netlist.tcl
 	@mkdir -p $(NETLIST_DIR)
 	NETLIST_STAGE=$(CHECK_STAGE) NETLIST_DIR=$(NETLIST_DIR) SCAN_OUTPUTS="$(SCAN_OUTPUTS)" \
@@ -223,7 +230,7 @@ $(FLOW_BUILD)/early.pass: $(FLOW_BUILD)/early.stamp | $(FLOW_BUILD)/$(CHECK_STAG
 	@cp $(FLOW_BUILD)/early.stamp $@
 
 # Sign-off checks that CI runs on every landing
-CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out build/signoff_ci
@@ -249,7 +256,7 @@ test-check-floorplan:
 	@echo "test: the check failed as it should"
 
 # Routed-design counts and clock tree figures, on the routed database
-ROUTED_STAGE := 12_route
+ROUTED_STAGE := 13_eco
 check_routed = CHECK_CLOCKS="$(CLOCK_PORTS)" $(call layout_run,flow/check_routed.tcl,$(1)); status=$$?; \
   grep -E '^(PASS|FAIL|count|check|  )' $(1); exit $$status
 
@@ -297,7 +304,12 @@ test-check-clocks: $(FLOW_BUILD)/$(ROUTED_STAGE).odb
 
 # Continuous integration
 # Every step runs, each in its own make, and any failure fails the build.
-CI_STEPS := signoff-ci ci-flow equiv early check-floorplan test-check-floorplan test-check-flow test-equiv
+CI_STEPS := signoff-ci ci-flow equiv early check-floorplan test-check-floorplan test-check-flow test-equiv \
+  ci-scan test-check-slvt test-check-utilization
+
+# Shift through the chains of the placed netlist, and see the shift fail on its bad inputs
+ci-scan: $(NETLIST_DIR)/$(CHECK_STAGE).v
+	@$(MAKE) --no-print-directory scan-shift test-scan-shift SCAN_NETLIST=$(NETLIST_DIR)/$(CHECK_STAGE).v
 
 ci:
 	@passed=0; failed=0; failures=""; start=$$(date +%s); \

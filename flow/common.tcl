@@ -56,6 +56,75 @@ proc load_stage {stage} {
 
 source $flow_dir/checks.tcl
 
+# Read every mode at the slow and the fast corner
+# The modes come from the sign-off configuration, and the constraints are
+# read with the tree built, so the port budgets count from the mean arrival
+# at the registers. The SRAMs have typical views only, used at both corners.
+proc read_scenes {} {
+  set slow_libraries {}
+  set fast_libraries {}
+  foreach vt {RVT LVT SLVT} {
+    foreach group $::cell_groups {
+      set slow $::platform/lib/NLDM/asap7sc7p5t_[format $group $vt]
+      set fast [string map {_SS_ _FF_} $slow]
+      if {![file readable $fast]} {
+        error "scenes: no fast-corner view $fast"
+      }
+      read_liberty $fast
+      lappend slow_libraries $slow
+      lappend fast_libraries $fast
+    }
+  }
+  foreach master $::sram_masters {
+    lappend slow_libraries $::platform/lib/NLDM/$master.lib
+    lappend fast_libraries $::platform/lib/NLDM/$master.lib
+  }
+  set ::clock_tree_built 1
+  set ::modes {}
+  foreach entry $::env(FLOW_MODES) {
+    lassign [split $entry =] mode files
+    foreach sdc [split $files ,] {
+      read_sdc -mode $mode $sdc
+    }
+    define_scene ${mode}_ss -mode $mode -liberty $slow_libraries
+    define_scene ${mode}_ff -mode $mode -liberty $fast_libraries
+    lappend ::modes $mode
+  }
+  source $::platform/setRC.tcl
+}
+
+# Count the markers of a routing check's report
+# The check writes one marker per violation, and an empty file when there is
+# none, so a missing file is an error rather than a zero.
+proc count_drc_markers {report} {
+  if {![file readable $report]} {
+    error "no routing check report $report"
+  }
+  set channel [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+
+# Write the slack of every scene and the clock latency and skew
+proc report_scenes {stage} {
+  set figures [open $::build/reports/${stage}_figures.txt w]
+  foreach mode $::modes {
+    foreach corner {ss ff} {
+      set scene ${mode}_$corner
+      set line [format "%-9s setup WNS %8.1f TNS %10.1f  hold WNS %8.1f TNS %10.1f" $scene \
+        [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+        [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+      puts $figures $line
+      puts "$stage: $line"
+    }
+  }
+  close $figures
+  report_clock_latency -digits 1 > $::build/reports/${stage}_latency.rpt
+  report_clock_skew -digits 1 >> $::build/reports/${stage}_latency.rpt
+  report_clock_skew -hold -digits 1 >> $::build/reports/${stage}_latency.rpt
+}
+
 # Read constraints and wire values
 # The functional constraints carry the uncertainty and the on-chip variation.
 proc read_timing {} {

@@ -210,64 +210,13 @@ estimate_parasitics -placement
 report_taps
 puts "cts: $delays delay buffers after early taps"
 
-# Read the fast corner beside the slow one
-set slow_libraries {}
-set fast_libraries {}
-foreach vt {RVT LVT SLVT} {
-  foreach group $cell_groups {
-    set slow $platform/lib/NLDM/asap7sc7p5t_[format $group $vt]
-    set fast [string map {_SS_ _FF_} $slow]
-    if {![file readable $fast]} {
-      error "cts: no fast-corner view $fast"
-    }
-    read_liberty $fast
-    lappend slow_libraries $slow
-    lappend fast_libraries $fast
-  }
-}
-foreach master $sram_masters {
-  lappend slow_libraries $platform/lib/NLDM/$master.lib
-  lappend fast_libraries $platform/lib/NLDM/$master.lib
-}
-
-# Read every mode with the tree built
-# The port budgets now count from the mean arrival at the registers, which
-# the constraints take from the built tree.
-set ::clock_tree_built 1
-set modes {}
-foreach entry $::env(FLOW_MODES) {
-  lassign [split $entry =] mode files
-  foreach sdc [split $files ,] {
-    read_sdc -mode $mode $sdc
-  }
-  define_scene ${mode}_ss -mode $mode -liberty $slow_libraries
-  define_scene ${mode}_ff -mode $mode -liberty $fast_libraries
-  lappend modes $mode
-}
-source $platform/setRC.tcl
+# Read every mode at both corners
+read_scenes
 set_wire_rc -clock -layer M5
-
-proc report_stage {stage} {
-  set figures [open $::reports/${stage}_figures.txt w]
-  foreach mode $::modes {
-    foreach corner {ss ff} {
-      set scene ${mode}_$corner
-      set line [format "%-9s setup WNS %8.1f TNS %10.1f  hold WNS %8.1f TNS %10.1f" $scene \
-        [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
-        [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
-      puts $figures $line
-      puts "$stage: $line"
-    }
-  }
-  close $figures
-  report_clock_latency -digits 1 > $::reports/${stage}_latency.rpt
-  report_clock_skew -digits 1 >> $::reports/${stage}_latency.rpt
-  report_clock_skew -hold -digits 1 >> $::reports/${stage}_latency.rpt
-}
 
 # Time the tree on placed wires
 estimate_parasitics -placement
-report_stage cts_tree
+report_scenes cts_tree
 
 # Repair setup, then hold at both corners in every mode
 # Hold is padded by 15 ps so that the extracted wires keep it, and the trunk
@@ -281,7 +230,7 @@ puts "cts: repair in [expr {[clock seconds] - $repair_start}] s"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-report_stage cts_repaired
+report_scenes cts_repaired
 
 global_connect
 save_stage 11_cts

@@ -7,7 +7,7 @@ set_dont_use $flow_dont_use
 set reports $build/reports
 file mkdir $reports
 hold_net_layers $clock_trunk_layers {clk_core clk_axi}
-set_wire_rc -clock -layer M5
+read_scenes
 
 # Route globally
 # Congestion is not allowed, so the stage stops on any overflow.
@@ -15,8 +15,18 @@ set route_start [clock seconds]
 global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 puts "route: global route in [expr {[clock seconds] - $route_start}] s"
 estimate_parasitics -global_routing
-puts [format "route: global routes, setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f" \
-  [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
+report_scenes route_global
+
+# Repair on the global routes
+# The repaired cells are legalized and their nets routed again before the
+# detailed route.
+global_route -start_incremental
+repair_timing -setup -skip_pin_swap -max_passes 10
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_scenes route_repaired
 
 # Repair antennas on the global routes
 repair_antennas
@@ -25,13 +35,11 @@ repair_antennas
 set route_start [clock seconds]
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 puts "route: detailed route in [expr {[clock seconds] - $route_start}] s"
-set violations [drt::check_drc -output_file $reports/route_drc_check.rpt]
-puts "route: $violations violations after detailed routing"
+drt::check_drc -output_file $reports/route_drc_check.rpt
+puts "route: [count_drc_markers $reports/route_drc_check.rpt] violations after detailed routing"
 set antennas [check_antennas -report_file $reports/route_antennas.rpt]
 puts "route: $antennas antenna violations"
 
-# Fill every row
-filler_placement {FILLERx* DECAPx*}
 check_placement -verbose
 global_connect
 
