@@ -4,3 +4,11 @@
 proc hold_net_layers {layers nets} {
   set_net_routing -layers $layers [get_nets $nets]
 }
+
+# Repair setup and hold on a routed layout
+# The router's own command repairs, routes and extracts in rounds, and undoes
+# a round that makes timing worse.
+proc repair_routed {rounds setup_margin hold_margin rules} {
+  repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules] -repair_args {-skip_pin_swap}
+}
