@@ -4,6 +4,12 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage 6_stitch
 set_dont_use $flow_dont_use
 
+# Buffer every port
+# Each port that switches gets a buffer of its own, so that the pin seen from
+# outside is one cell's, whatever logic stands behind it. Clock and constant
+# ports are left out.
+buffer_ports -inputs -outputs
+
 # Repair slew, load and fanout on placed wires
 # Stitching adds a scan input to every flop output and long nets to the scan
 # outputs, after the placer's own repair. The scan enable is held by case

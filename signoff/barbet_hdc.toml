@@ -42,6 +42,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the sixteen chains are stitched after the first global placement, so scan_in and scan_out are only joined in the layout"
 
+# Byte-address bits
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "the registers are 32-bit words and the interface specification ignores address bits 1:0, so these inputs are never read"
+
 # Power from the workload run
 [power]
 mode = "func"
