@@ -30,8 +30,11 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_connect -grid core -layers {M1 M2}
 
 # Straps on M5 over cells and SRAMs alike
+# The pitch of 2.048 um puts four straps of each net over the narrowest SRAM,
+# whose 4 mW otherwise reached the mesh through one or two straps and read a
+# static drop of 4.7% (sign-off run G1).
 set m5_width 0.12
-set m5_pitch [expr {21 * $reserved_step}]
+set m5_pitch [expr {8 * $reserved_step}]
 set m5_spacing [expr {$reserved_step - $m5_width}]
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch \
   -offset [strap_offset [expr {$first_free_centre + 4 * $reserved_step}]]
