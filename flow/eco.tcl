@@ -13,13 +13,14 @@ extract_parasitics -ext_model_file $extraction_rules
 report_scenes routed
 
 # Repair setup and hold on the extracted wires, routing each round
-# Sign-off extracts its own parasitics, so setup and hold keep 10 ps in hand
-# at both corners of every mode.
+# Sign-off extracts its own parasitics and read hold at FF 7 ps below this
+# extraction (run G1), so hold keeps 20 ps in hand and setup 10 ps, at both
+# corners of every mode.
 if {[info commands repair_routed] eq ""} {
   error "eco: no hook repairs a routed layout"
 }
 set repair_start [clock seconds]
-repair_routed 4 10 10 $extraction_rules
+repair_routed 4 10 20 $extraction_rules
 puts "eco: routed repair in [expr {[clock seconds] - $repair_start}] s"
 
 # Fill every row
