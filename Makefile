@@ -22,7 +22,7 @@ export FLOW_SDC
 .PHONY: all synth floorplan scan taps pdn place stitch detail report gates trunk cts route eco images layout netlist \
         ci ci-flow flow-checks equiv early signoff-ci check-floorplan \
         test-check-floorplan test-check-flow test-equiv tool-versions clean-flow FORCE \
-        check-routed test-check-routed check-clocks test-check-clocks ci-scan
+        check-routed test-check-routed check-clocks test-check-clocks ci-scan signoff signoff-run
 
 all: layout
 
@@ -305,7 +305,7 @@ test-check-clocks: $(FLOW_BUILD)/$(ROUTED_STAGE).odb
 # Continuous integration
 # Every step runs, each in its own make, and any failure fails the build.
 CI_STEPS := signoff-ci ci-flow equiv early check-floorplan test-check-floorplan test-check-flow test-equiv \
-  ci-scan test-check-slvt test-check-utilization
+  ci-scan test-check-slvt test-check-utilization test-check-abstract test-merge-gds
 
 # Shift through the chains of the placed netlist, and see the shift fail on its bad inputs
 ci-scan: $(NETLIST_DIR)/$(CHECK_STAGE).v
@@ -332,7 +332,36 @@ tool-versions:
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.def $(FLOW_BUILD)/*.log $(FLOW_BUILD)/*.png $(FLOW_BUILD)/*.stamp \
-	  $(FLOW_BUILD)/*.pass $(FLOW_BUILD)/reports $(FLOW_BUILD)/netlist $(TEST_DIR)
+	  $(FLOW_BUILD)/*.pass $(FLOW_BUILD)/reports $(FLOW_BUILD)/netlist $(TEST_DIR) \
+	  $(FLOW_BUILD)/final.* $(FLOW_BUILD)/views $(FLOW_BUILD)/scan
+
+# Sign-off
+# make signoff rebuilds the layout from the committed files to GDS and the
+# hand-off views, runs the sign-off command on it, and then the project's own
+# checks. Every step runs, and the target fails unless the command's verdict
+# is SIGNOFF PASS and every check passes. SIGNOFF_ARGS=--record renews the
+# figures in runs/signoff.csv.
+SIGNOFF_DIR := build/signoff
+SIGNOFF_STEPS := final views signoff-run check-routed check-clocks check-slvt check-utilization check-floorplan \
+  scan-shift reset-check
+
+SIGNOFF_ARGS ?=
+
+signoff-run: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds $(SYNTH_NETLIST)
+	@rm -f $(SIGNOFF_DIR).log
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_DIR).log
+	@tail -n 1 $(SIGNOFF_DIR).log | grep -q '^SIGNOFF PASS' \
+	  || { echo "signoff: the verdict is not SIGNOFF PASS, report in $(SIGNOFF_DIR)/report.json"; exit 1; }
+
+signoff:
+	@passed=0; failed=0; failures=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; echo "signoff: $$step FAILED"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed$${failures:+:$$failures}"; \
+	test $$failed -eq 0
 
 # Later stages and hand-off views
 include $(filter-out flow/config.mk,$(sort $(wildcard flow/*.mk)))

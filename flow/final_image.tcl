@@ -17,20 +17,25 @@ set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set view [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
 
-# Draw cells, SRAMs and the wires on M6 and M7
-# These carry the clock trunks and the rows read across the SRAMs, while the
-# lower layers and the power mesh would cover the whole die.
+# Draw the SRAMs and the routed clock network
+# The trunks, trees and regional gates show the clock structure, while the
+# signal wiring would cover the whole die.
 gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M6" visible true
-gui::set_display_controls "Layers/M7" visible true
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Layers/M1" visible false
+gui::set_display_controls "Layers/M8" visible false
+gui::set_display_controls "Layers/M9" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Nets/*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Nets/Clock" visible true
 gui::set_display_controls "Shape Types/Routing/*" visible true
 gui::set_display_controls "Misc/Instances/*" visible true
 gui::set_display_controls "Misc/Instances/Names" visible false
 save_image -area $view -width 1600 $image_base.png
 save_image -area $view -width 640 $image_base.small.png
+
+# Draw all signal and clock wiring on M2 to M7
+gui::set_display_controls "Nets/*" visible true
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+save_image -area $view -width 1600 $image_base.routing.png
