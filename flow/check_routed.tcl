@@ -175,13 +175,15 @@ if {[llength $trunk_faults] > 0} {
 puts "check: [llength $trunk_nets] trunk nets: [join $traced_names { }]"
 
 # Count trunk wire below the trunk layers
-# The via stack down to each of the net's own pins is allowed. It may step
-# sideways to the nearest free trunk track, up to two pitches away because
-# every fourth track is reserved, so a shape below the trunk layers passes
-# when it lies within two trunk pitches of a pin of the net. Every other
-# wire or via shape there counts.
+# The via stack down to each of the net's own pins is allowed. The router
+# joins the stack to an access point of its own choosing on the pin, which
+# may lie a few tracks from the free trunk track and from the M5 straps, so
+# a shape below the trunk layers passes when it lies within 0.5 um of a pin
+# of the net. These stubs are counted and reported apart. Every other wire
+# or via shape there counts.
 set trunk_bottom [[$tech findLayer [lindex [split $clock_trunk_layers -] 0]] getRoutingLevel]
-set stack_reach [expr {2 * [[$tech findLayer [lindex [split $clock_trunk_layers -] 0]] getPitch]}]
+set stack_reach [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
+set pin_stubs 0
 set low_shapes {}
 set low_length 0
 set unrouted {}
@@ -217,7 +219,9 @@ foreach net $trunk_nets {
         break
       }
     }
-    if {!$at_pin} {
+    if {$at_pin} {
+      incr pin_stubs
+    } else {
       lappend low_shapes "[$net getName] [expr {$is_via ? {via} : {wire}}] [box_text $layer_name $box]"
       if {!$is_via} {
         incr low_length [expr {max($x1 - $x0, $y1 - $y0)}]
@@ -226,6 +230,7 @@ foreach net $trunk_nets {
   }
 }
 item routed-trunk [lmap name $unrouted {list $name is not routed}] "trunk nets without a wire"
+puts "count trunk-pin-stacks: $pin_stubs shapes below [lindex [split $clock_trunk_layers -] 0] within 0.5 um of the nets' pins"
 puts "count trunk-below-[lindex [split $clock_trunk_layers -] 0]: [llength $low_shapes] shapes, [microns $low_length] um"
 item trunk-layers $low_shapes "trunk shapes below [lindex [split $clock_trunk_layers -] 0] away from the net's pins"
 

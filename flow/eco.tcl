@@ -30,7 +30,11 @@ global_connect
 
 # Check the routing and read the final slack
 drt::check_drc -output_file $build/reports/eco_drc.rpt
-puts "eco: [count_drc_markers $build/reports/eco_drc.rpt] routing violations"
+set violations [count_drc_markers $build/reports/eco_drc.rpt]
+puts "eco: $violations routing violations"
+if {$violations > 0} {
+  error "eco: $violations routing violations left, listed in $build/reports/eco_drc.rpt"
+}
 set antennas [check_antennas -report_file $build/reports/eco_antennas.rpt]
 puts "eco: $antennas antenna violations"
 extract_parasitics -ext_model_file $extraction_rules

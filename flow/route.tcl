@@ -36,7 +36,11 @@ set route_start [clock seconds]
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 puts "route: detailed route in [expr {[clock seconds] - $route_start}] s"
 drt::check_drc -output_file $reports/route_drc_check.rpt
-puts "route: [count_drc_markers $reports/route_drc_check.rpt] violations after detailed routing"
+set violations [count_drc_markers $reports/route_drc_check.rpt]
+puts "route: $violations violations after detailed routing"
+if {$violations > 0} {
+  error "route: $violations routing violations left, listed in $reports/route_drc_check.rpt"
+}
 set antennas [check_antennas -report_file $reports/route_antennas.rpt]
 puts "route: $antennas antenna violations"
 

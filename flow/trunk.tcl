@@ -150,11 +150,115 @@ dict for {clock trunk} $trunks {
   }
 }
 
-# Legalize the new buffers and fix them
+# Legalize the new buffers
 # The buffers were dropped at their nominal points, so only they move here.
 detailed_placement
+
+# Slide each buffer off the M5 straps
+# A pin under a strap of the grid forces the router to drop the trunk's via
+# stack beside the pin and join it by a jog on M4 or M5, which counts as
+# trunk wire below M6. Each buffer moves by whole sites, within its row, to
+# the nearest place where every pin clears the straps and no other cell
+# stands within a site, which keeps the padding of the cells beside it. A
+# buffer with no such place within 100 sites stays, and the routed-design
+# check judges its pins.
+set strap_spans {}
+foreach net_name {VDD VSS} {
+  foreach swire [[[block] findNet $net_name] getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M5"} {
+        lappend strap_spans [list [$shape xMin] [$shape xMax] [$shape yMin] [$shape yMax]]
+      }
+    }
+  }
+}
+set strap_clearance [dbu 0.036]
+set site_width [[[lindex [[block] getRows] 0] getSite] getWidth]
+proc pins_under_straps {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set box [$iterm getBBox]
+    foreach span $::strap_spans {
+      lassign $span x0 x1 y0 y1
+      if {[$box xMin] < $x1 + $::strap_clearance && [$box xMax] > $x0 - $::strap_clearance
+          && [$box yMin] < $y1 && [$box yMax] > $y0} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+proc neighbours {inst reach} {
+  set box [$inst getBBox]
+  set found {}
+  foreach other [[block] getInsts] {
+    if {$other eq $inst || [[$other getMaster] getType] eq "CORE_SPACER"} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$other_box xMin] < [$box xMax] + $reach && [$other_box xMax] > [$box xMin] - $reach
+        && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+      lappend found [list [$other_box xMin] [$other_box xMax]]
+    }
+  }
+  return $found
+}
+proc crowded {inst others} {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $::site_width}]
+  set x1 [expr {[$box xMax] + $::site_width}]
+  foreach other $others {
+    if {[lindex $other 0] < $x1 && [lindex $other 1] > $x0} {
+      return 1
+    }
+  }
+  return 0
+}
+proc in_row {inst} {
+  set box [$inst getBBox]
+  foreach row [[block] getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] == [$box yMin] && [$row_box xMin] <= [$box xMin] && [$row_box xMax] >= [$box xMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+set buffer_names {}
 foreach name [concat $trunk_names $tap_names] {
   regsub {_(trunk|tap)_} $name {_\1_buffer_} buffer_name
+  lappend buffer_names $buffer_name
+}
+foreach buffer_name $buffer_names {
+  set inst [[block] findInst $buffer_name]
+  if {![pins_under_straps $inst]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set placed 0
+  for {set step 1} {$step <= 100 && !$placed} {incr step} {
+    foreach direction {-1 1} {
+      set new_x [expr {$x + $direction * $step * $site_width}]
+      $inst setLocation $new_x $y
+      if {[in_row $inst] && ![pins_under_straps $inst] && ![crowded $inst [neighbours $inst [expr {2 * $site_width}]]]} {
+        set placed 1
+        break
+      }
+    }
+  }
+  if {!$placed} {
+    $inst setLocation $x $y
+    puts [format "trunk: %s stays at %.3f %.3f, with no free place in its row clear of the M5 straps" \
+      $buffer_name [microns $x] [microns $y]]
+    continue
+  }
+  puts [format "trunk: %s moved %.3f um off the M5 straps" $buffer_name [microns [expr {$new_x - $x}]]]
+}
+
+# Fix the buffers
+foreach buffer_name $buffer_names {
   set inst [[block] findInst $buffer_name]
   $inst setPlacementStatus FIRM
   lassign [$inst getLocation] x y
