@@ -71,6 +71,44 @@ apart. The block takes the whole 3% static IR drop limit from the bumps to
 its cells, so the chip's own drop up to the bumps is not part of it.
 
 
+Hand-off views
+==============
+
+``make views`` writes the views of the routed block into
+``build/flow/views``, and ``make final`` writes the GDS, the DEF and the
+netlist, with its scan chains stitched, beside them. The kit ships no
+layout of the SRAMs, so they stand in the GDS as empty cells of their LEF
+size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - File
+     - Contents
+   * - ``barbet_hdc.lef``
+     - Abstract with the pins, an obstruction over all block metal, and every
+       reserved M6 and M7 track left open
+   * - ``barbet_hdc_MODE_CORNER.lib``
+     - Timing model of ``func`` or ``shift`` at SS, TT or FF, each written in
+       a session with that corner alone loaded
+   * - ``barbet_hdc_CORNER.spef``
+     - Extracted parasitics at SS, TT and FF
+   * - ``barbet_hdc_MODE.sdc``
+     - Constraints of each mode as the block was timed, drivers included
+
+The timing models are written from the mode's constraints without the port
+drivers, so your own drivers and loads apply at the chip. ASAP7 has one set
+of extraction rules, so the three SPEF files differ only in rounding. The
+SRAMs have typical views only, and every figure that passes through them,
+such as a port path through an SRAM or the power, is an estimate. The
+models' area is that of the cells, not of the die.
+
+The mean clock arrival at the registers, which the port budgets count from,
+is about 290 ps at SS after the clock pin (sign-off run G2). Balance the
+chip's clocks to the block by this latency, which the timing models carry.
+
+
 Egress receiver
 ===============
 
@@ -149,38 +187,3 @@ Sixteen chains run from ``scan_in`` to ``scan_out`` while ``scan_en`` is
 high. Chains 0 to 14 are clocked by ``clk_core`` and chain 15 by
 ``clk_axi``, and no chain mixes clocks. Hold ``scan_en`` low in functional
 mode. It is also the test enable of the clock gates in the block.
-
-
-Hand-off views
-==============
-
-The views below are built by make from the routed block. Figures that rest
-on the SRAM models, which are typical-only and abstract, are marked as
-estimates in them.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 56 20
-
-   * - View
-     - Contents
-     - Status
-   * - GDS
-     - The routed block with the SRAM layouts merged
-     - not yet built
-   * - LEF abstract
-     - Pins, obstructions, and the reserved M6 and M7 tracks left open
-     - not yet built
-   * - Liberty
-     - One timing model per corner (SS, TT, FF), each written with only that
-       corner loaded
-     - not yet built
-   * - Netlist
-     - Verilog netlist with the scan chains stitched
-     - not yet built
-   * - SPEF
-     - Parasitics per corner
-     - not yet built
-   * - SDC
-     - Constraints of ``func`` and ``shift``
-     - not yet built

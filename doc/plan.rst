@@ -719,12 +719,19 @@ is 5% on cells and nets and 10% on the typical-only SRAM views.
 All flops are scan flops. Sixteen chains are stitched by placement, chains 0
 to 14 on ``clk_core`` and chain 15 on ``clk_axi``, so no chain mixes clocks.
 Wide register banks sit behind ``hdc_clock_gate``, an ASAP7 integrated clock
-gate whose test enable is ``scan_en``.
+gate whose test enable is ``scan_en``. In the layout, a gate whose flops
+number over 24 or span over 30 um is split into regional copies, one for
+each compact group of its flops, placed among them. Every copy shares the
+gate's clock, enable and test enable, so no clock tree stands behind a gate.
 
 A trunk of large buffers on M6 and M7 runs from the corner to tap points at
 the two plane channels, the context store, the delta engine, the control
-block and the egress strip, and clock-tree synthesis builds the trees on M2 to
-M5 below the taps. The trunk is defined by construction as the nets from each
+block and the north and south halves of the egress strip, and clock-tree
+synthesis builds the trees on M2 to M5 below the taps, with the clock gates
+as sinks. The trunk reaches the east side through the plane corridor and the
+west side through the south channel. Taps that the trunk reaches early are
+delayed after their tap buffer to the latest tap's median arrival, and each
+SRAM clock pin has a buffer of its own beside the nearest leaf buffer. The trunk is defined by construction as the nets from each
 clock port through the buffers that the trunk script places, up to the input
 of each tap buffer. The trunk script names these nets, and the routed-design
 check reads exactly that set. The clock ports are on M6, and the via stacks at
@@ -1055,12 +1062,15 @@ trunk and pin access. Placing the 64- and 32-byte stages further west leaves
 Clock insertion and skew
 ------------------------
 
-The farthest tap is in the egress strip, about 380 um of trunk from the
+The farthest tap is in the egress strip, about 430 um of trunk from the
 corner. A trunk segment of 100 um is a ``BUFx12f`` driving 100 um of M6
 (1.19 kohm and 17.6 fF from the kit's M6 RC of 11.9 ohm/um and 0.176 fF/um)
 and the next buffer. The SS library gives the buffer about 29 ps at 23 fF and
 20 ps input slew in LVT, and the wire adds about 11 ps, so a segment costs
-about 40 ps.
+about 40 ps. The trunk and tree buffers are SLVT, which is about 20% faster,
+and the route to the egress taps takes three segments of about 150 um.
+Behind each tap, the tree takes three buffer levels and a regional clock
+gate, about 30 ps each in SLVT.
 
 .. list-table:: Insertion delay budget at SS
    :header-rows: 1
@@ -1070,13 +1080,13 @@ about 40 ps.
      - Budget (ps)
      - Derivation
    * - Trunk to the farthest tap
-     - 160
-     - Four segments of about 40 ps
+     - 200
+     - Three segments of about 150 um and the tap's input
    * - Tree below a tap
-     - 160
-     - A clock gate and three buffer levels of about 40 ps
+     - 125
+     - Three buffer levels and a regional clock gate of about 30 ps
    * - Margin
-     - 30
+     - 25
      -
    * - Insertion delay
      - 350
@@ -1103,14 +1113,16 @@ about 40 ps.
      - Limit of the specification
 
 The 5% derate on the part of the tree that two registers do not share (at most
-about 16 ps) is taken by timing, not by this budget. These figures are
-estimates until the clock-tree run measures them.
+about 16 ps) is taken by timing, not by this budget. The routed layout of
+run R2 measures 339.4 ps of insertion delay and 48.5 ps of skew for
+``clk_core`` at SS, and 335.6 ps and 6.3 ps for ``clk_axi``.
 
 IR drop and bump feed
 ---------------------
 
-Static IR drop must be at most 3% per rail, 18.9 mV at 0.63 V. The block is
-one level fed directly from the chip's bumps, so it takes the whole 3%. Each
+Static IR drop must be at most 3% per rail. Sign-off judges it at the power
+analysis's typical corner, 21 mV at 0.7 V. The block is one level fed
+directly from the chip's bumps, so it takes the whole 3%. Each
 rail's bumps are 50 um apart, about 24 per rail on a 303 by 222 um core. Each
 bump is given to the IR analysis as source points along the M9 straps of its
 rail under its 16 um pad, not as a single point.
@@ -1119,7 +1131,12 @@ The SRAMs add 8 x 3 + 8 x 2.5 + 2 x 1 = 46 mW (estimates). The template rows
 carry 24 mW of that over 11,236 um2 of macros, about 2.1 W/mm2, and are the
 densest load. The standard-cell power comes from the workload run's activity.
 The drop is measured by the IR run with the bump sources above, and its figure
-is an estimate because it rests on the typical-only SRAM models.
+is an estimate because it rests on the typical-only SRAM models. The SRAMs
+draw 108 of the block's 145 mW in the workload, their Liberty power and the
+figures above together, and the drop is highest at the state SRAMs, the
+narrowest macros. M5 straps at a pitch of 2.048 um put four straps of each
+rail over them, and sign-off run G2 reads 2.90% on VDD and 2.39% on VSS,
+which leaves 0.1 point of the limit.
 
 
 Protocol model findings
