@@ -115,7 +115,9 @@ in run R1 ended with no violation.
        4 ns shift budget, and ``func`` holds it at 0.
      - sign-off timing in both modes, a later layout stage, and the early
        sign-off check in CI
-     - open
+     - closed: sign-off run G3 times ``shift`` with ``scan_en`` free (setup
+       +4.54 ns, hold +10.7 ps at FF) and its sdc and constrained checks pass,
+       on RTL commit 9f024f3
    * - 8
      - A channel of 15 to 20 um beside one plane SRAM row (46.8 um) holds
        about 750 um2 after keep-outs, while the write queue, row packer and
@@ -129,7 +131,8 @@ in run R1 ended with no violation.
        margins).
      - floorplan derivation and placement run P3 (density and
        global route), covered at placement, then detailed routing
-     - closed: placed in run P3 and routed with no router violation in run R1
+     - closed: placed in run P3 and routed with no router violation in runs
+       R1, R2 and R6, DRC clean in sign-off runs G1 and G3
    * - 9
      - Only M6 crosses a macro eastward. Per SRAM row, 548 free M6 tracks
        met 544 signals of plane read data (99%, 132% after the router's
@@ -140,7 +143,8 @@ in run R1 ended with no violation.
        2,193 free tracks (39%).
      - global route of placement run P3, then the M6 use over
        the east column in detailed routing
-     - closed: routed with no router violation in run R1
+     - closed: routed with no router violation in runs R1, R2 and R6, DRC
+       clean in sign-off runs G1 and G3
    * - 10
      - The egress realignment rotates over 128 byte lanes spread along the
        east edge. In a 40 um strip its seven stages need 2,032 vertical
@@ -151,7 +155,8 @@ in run R1 ended with no violation.
        placed further west.
      - global route of placement run P3 and its layout
        picture, covered at placement, then detailed routing
-     - closed: placed in run P3 and routed with no router violation in run R1
+     - closed: placed in run P3 and routed with no router violation in runs
+       R1, R2 and R6, DRC clean in sign-off runs G1 and G3
    * - 11
      - With the trunk defined as the clock nets whose loads are all buffers,
        all intermediate tree levels below the egress tap and all clock gate
@@ -164,7 +169,8 @@ in run R1 ended with no violation.
        net's own pins are not counted as wire.
      - routed-design check on the routed design, a later layout stage,
        seen to fail once on a bad input
-     - closed: the routed-design check reads 0 on run R1 and fails on its bad input
+     - closed: the routed-design check reads 0 on runs R1, R2 and R6 and
+       fails on its bad input
    * - 12
      - The template row carries 24 mW of SRAM estimate over about 12,900
        um2 (1.86 W/mm2). With one source point per bump, the static drop
@@ -174,7 +180,9 @@ in run R1 ended with no violation.
        16 um pad.
      - IR run with bump sources on the power of ``+test=workload``, a later
        layout stage
-     - open
+     - closed: sign-off run G3 reads 2.90% on VDD and 2.39% on VSS with the
+       bump sources, after the M5 straps were brought to 2.048 um (run G1
+       read 4.67%)
    * - 13
      - Planes 0 and 1 each hold a complete head with timestamp 100, and
        planes 2 and 3 hold timestamp 101. Neither of the first two is later
@@ -249,7 +257,7 @@ in run R1 ended with no violation.
        context, and otherwise changes nothing and ends with SLVERR.
      - protocol model, and the directed test ``write_after_core_reset``
        for ``+test=resets +part=core``
-     - open
+     - closed: its runs pass on RTL commit 9f024f3
    * - 19
      - Context 1 is in sync. Its ``HOLD`` set completes in the core after
        ``rst_axi_n`` cut its response, and software then installs context 0.
@@ -260,7 +268,7 @@ in run R1 ended with no violation.
        that is moved or lost leaves the context to a refresh.
      - protocol model, and the directed test ``hold_replaced`` for
        ``+test=resets +part=axi``
-     - open
+     - closed: its runs pass on RTL commit 9f024f3
 
 The review also recomputed the following and found them sound: the beat-0
 fields total 128 bits, an egress cell takes one or two beats with a 7-bit

@@ -105,7 +105,8 @@ such as a port path through an SRAM or the power, is an estimate. The
 models' area is that of the cells, not of the die.
 
 The mean clock arrival at the registers, which the port budgets count from,
-is about 290 ps at SS after the clock pin (sign-off run G2). Balance the
+is 282 ps for ``clk_core`` and 293 ps for ``clk_axi`` at SS after the clock
+pins (sign-off run G3). Balance the
 chip's clocks to the block by this latency, which the timing models carry.
 
 

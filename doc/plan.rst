@@ -1113,9 +1113,9 @@ gate, about 30 ps each in SLVT.
      - Limit of the specification
 
 The 5% derate on the part of the tree that two registers do not share (at most
-about 16 ps) is taken by timing, not by this budget. The routed layout of
-run R2 measures 339.4 ps of insertion delay and 48.5 ps of skew for
-``clk_core`` at SS, and 335.6 ps and 6.3 ps for ``clk_axi``.
+about 16 ps) is taken by timing, not by this budget. The final routed
+layout (run R6) measures 320.2 ps of insertion delay and 57.8 ps of skew
+for ``clk_core`` at SS, and 307.5 ps and 4.9 ps for ``clk_axi``.
 
 IR drop and bump feed
 ---------------------
@@ -1135,7 +1135,7 @@ is an estimate because it rests on the typical-only SRAM models. The SRAMs
 draw 108 of the block's 145 mW in the workload, their Liberty power and the
 figures above together, and the drop is highest at the state SRAMs, the
 narrowest macros. M5 straps at a pitch of 2.048 um put four straps of each
-rail over them, and sign-off run G2 reads 2.90% on VDD and 2.39% on VSS,
+rail over them, and sign-off run G3 reads 2.90% on VDD and 2.39% on VSS,
 which leaves 0.1 point of the limit.
 
 

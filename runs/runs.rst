@@ -84,9 +84,87 @@ Area is the die's.
      - 0
      - 0
      - 68,470
+   * - R2
+     - commit 9f024f3, flow of 146e505
+     - filled routed layout
+     - +21.5 (extracted)
+     - 0
+     - +18.8 (SS), +10.3 (FF)
+     - 0
+     - 0
+     - 68,482
+   * - G1
+     - commit 9f024f3, layout R2
+     - whole sign-off, SIGNOFF FAIL
+     - +33.3 (sign-off)
+     - 0
+     - +3.3 (FF, sign-off)
+     - 0
+     - 0 (deck)
+     - 68,482
+   * - R3
+     - commit 9f024f3, flow of 8f410af
+     - filled routed layout, partial sign-off
+     - +14.6 (extracted)
+     - 0
+     - +25.9 (SS), +10.1 (FF)
+     - 0
+     - 0
+     - 68,482
+   * - R4
+     - commit 9f024f3, flow of 6593ac8
+     - filled routed layout
+     - +14.6 (extracted)
+     - 0
+     - +39.6 (SS), +19.8 (FF)
+     - 0
+     - 0
+     - 68,482
+   * - G2
+     - commit 9f024f3, layout R4
+     - whole sign-off, SIGNOFF PASS
+     - +19.1 (sign-off)
+     - 0
+     - +10.5 (FF, sign-off)
+     - 0
+     - 0 (deck)
+     - 68,482
+   * - R5
+     - commit 9f024f3, buffers moved across rows
+     - detailed route, 44 violations left
+     - not read
+     - not read
+     - not read
+     - 0
+     - 44
+     - 68,482
+   * - R6
+     - commit 9f024f3, flow of 6888e00
+     - filled routed layout
+     - +23.6 (extracted)
+     - 0
+     - +42.6 (SS), +19.8 (FF)
+     - 0
+     - 0
+     - 68,482
+   * - G3
+     - commit 9f024f3, layout R6
+     - whole sign-off, SIGNOFF PASS
+     - +40.3 (sign-off)
+     - 0
+     - +10.7 (FF, sign-off)
+     - 0
+     - 0 (deck)
+     - 68,482
 
 A record of each run, under the run's name and title, gives its cause and
 fix: S1, first synthesis of the whole block; P1, first placement; P2, repair
 after scan stitching; S2, synthesis after the delta rework; P3, placement of
 the committed RTL; C1, first clock tree and routing trial; F1, functional and early sign-off
-checks; R1, first routed layout.
+checks; R1, first routed layout; R2, regional clock gates and the routed
+repair; G1, first whole sign-off run; R3 and R4, port buffers, M5 straps and
+the hold margin; R5 and R6, trunk pin stacks; G3, sign-off of the final
+layout. Run G2 is described with R3 and R4 and in G3. The figures of the
+last whole sign-off run stand in ``runs/signoff.csv``, written by the
+sign-off command (``make signoff SIGNOFF_ARGS=--record``), against which
+each later run checks its own.
