@@ -59,6 +59,12 @@ The project's checks in the same run read:
     scan: all 16 chains passed, 20101 flops
     sim: reset check PASS
 
+The same ``make signoff``, without ``--record``, then ran in a fresh clone
+of commit dc14954 with an empty build folder. It rebuilt the same layout
+(the routed repair read the same slacks to the tenth of a picosecond), and
+ended in 32 minutes with SIGNOFF PASS, 29 checks passed, the record check
+among them, and the project's ten steps passed.
+
 The clock figures of the project's check and of sign-off differ in what
 they take: the check reads the latest and earliest late arrival over every
 register and SRAM clock pin, while sign-off reports its own skew figure.

@@ -20,8 +20,9 @@ notes for chip integration, with the hand-off views, are in
 
 The block is **signed off** on the layout of run R6: the sign-off command
 gave SIGNOFF PASS in both modes at SS, TT and FF (run G3, flow of commit
-6888e00), and every check of the project's own passes in `make signoff`.
-No item is pending in `signoff/pending`.
+6888e00), and every check of the project's own passes in `make signoff`,
+which also passed from a fresh clone of commit dc14954. No item is pending
+in `signoff/pending`.
 
 The RTL is frozen at commit 9f024f3, the last commit that changed `rtl/`.
 The layout and sign-off runs since then called for no RTL change. From now
@@ -95,8 +96,8 @@ and failed. Other targets:
 | `make model` | the Murphi models (outside CI) |
 
 The block is one level, so no timing is run across a hierarchy. A whole
-`make signoff` takes about 40 minutes on 8 threads, most of it in the
-sign-off command, and needs about 30 GB of memory.
+`make signoff` from a fresh clone takes about 32 minutes on 8 threads,
+two thirds of it in the sign-off command, and needs about 30 GB of memory.
 
 ## Tools
 
