@@ -99,3 +99,8 @@ min = 550
 [[goal]]
 figure = "bench_latency_cycles"
 max = 12
+
+# Outline at RTL freeze: standard cells after the scan-flop swap and the 18 SRAMs at 54% of the core, 305.5 by 224.1 um die.
+[[goal]]
+figure = "die_area_um2"
+max = 68500
