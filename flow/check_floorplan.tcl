@@ -159,34 +159,60 @@ foreach inst $macros {
   }
 }
 
-# Templates and state SRAMs stand in facing pairs: pins east, then pins west
-# across a channel of at most 30 um
+# Templates stand in facing pairs: pins east, then pins west across a
+# channel of at most 30 um
 set pair_channel_max 30.0
-foreach master_name {fakeram_256x128 fakeram7_256x32} {
-  set partnered [dict create]
-  foreach west $macros {
-    if {[[$west getMaster] getName] ne $master_name || [pin_edge $west] ne "east"} {
+set partnered [dict create]
+foreach west $macros {
+  if {[[$west getMaster] getName] ne "fakeram_256x128" || [pin_edge $west] ne "east"} {
+    continue
+  }
+  foreach east $macros {
+    if {[[$east getMaster] getName] ne "fakeram_256x128" || [pin_edge $east] ne "west"} {
       continue
     }
-    foreach east $macros {
-      if {[[$east getMaster] getName] ne $master_name || [pin_edge $east] ne "west"} {
-        continue
-      }
-      set gap [microns [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
-      if {$gap > 0 && $gap <= $pair_channel_max && [[$east getBBox] yMin] == [[$west getBBox] yMin]} {
-        dict set partnered [$west getName] 1
-        dict set partnered [$east getName] 1
-      }
-    }
-  }
-  foreach inst $macros {
-    if {[[$inst getMaster] getName] eq $master_name && ![dict exists $partnered [$inst getName]]} {
-      lappend macro_faults "[$inst getName] faces no partner"
+    set gap [microns [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
+    if {$gap > 0 && $gap <= $pair_channel_max && [[$east getBBox] yMin] == [[$west getBBox] yMin]} {
+      dict set partnered [$west getName] 1
+      dict set partnered [$east getName] 1
     }
   }
 }
+foreach inst $macros {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128" && ![dict exists $partnered [$inst getName]]} {
+    lappend macro_faults "[$inst getName] faces no partner"
+  }
+}
+
+# Each state SRAM heads a template row: pins west, its back edge within 4 um
+# of a template lane and its height within that lane's
+set state_gap_max [expr {round(4.0 * $dbu)}]
+foreach state $macros {
+  if {[[$state getMaster] getName] ne "fakeram7_256x32"} {
+    continue
+  }
+  if {[pin_edge $state] ne "west"} {
+    lappend macro_faults "state SRAM [$state getName] has its pins [pin_edge $state]"
+    continue
+  }
+  set box [$state getBBox]
+  set heads 0
+  foreach lane $macros {
+    if {[[$lane getMaster] getName] ne "fakeram_256x128"} {
+      continue
+    }
+    set lane_box [$lane getBBox]
+    set gap [expr {[$lane_box xMin] - [$box xMax]}]
+    if {$gap > 0 && $gap <= $state_gap_max && [$box yMin] >= [$lane_box yMin] && [$box yMax] <= [$lane_box yMax]} {
+      set heads 1
+    }
+  }
+  if {!$heads} {
+    lappend macro_faults "state SRAM [$state getName] heads no template row"
+  }
+}
 item macros [expr {[llength $macro_faults] == 0}] \
-  [expr {[llength $macro_faults] == 0 ? "[llength $macros] SRAMs in R0, MX, MY or R180, plane pins east, templates and state in facing pairs" : [join [lrange $macro_faults 0 5] {; }]}]
+  [expr {[llength $macro_faults] == 0 ? "[llength $macros] SRAMs in R0, MX, MY or R180, plane pins east, templates in facing pairs, state SRAMs heading the template rows" : [join [lrange $macro_faults 0 5] {; }]}]
 
 # Check keep-outs: no row within two microns of an SRAM
 set keep_out [expr {round(2.0 * $dbu)}]

@@ -139,7 +139,6 @@ proc place_sram {name x y orientation direction} {
 # each plane's pair stacked from the south. The lower SRAM of a pair is
 # flipped so that both address and control pin groups meet at the seam.
 set west_strip 10.0
-set egress_strip 75.0
 set template_width [microns [[[ord::get_db] findMaster fakeram_256x128] getWidth]]
 set template_height [microns [[[ord::get_db] findMaster fakeram_256x128] getHeight]]
 set state_width [microns [[[ord::get_db] findMaster fakeram7_256x32] getWidth]]
@@ -148,10 +147,18 @@ set lane_channel 12.0
 set template_room [expr {4 * $template_width + 2 * $lane_channel}]
 set plane_channel 30.0
 set corridor_west [expr {$west_strip + 2 * ($plane_width + $plane_channel)}]
-set egress_west [expr {$core_width - $egress_strip}]
-set pair_space [expr {$egress_west - $corridor_west - $template_room}]
-if {$pair_space < 0} {
-  error [format "floorplan: templates short of %.1f um between the plane channels and the egress strip" [expr {-$pair_space}]]
+
+# Give the egress strip what the SRAM rows leave
+# Each template row starts with its state SRAM, whose blank east edge stands
+# 2 um from the first lane. The back edges of the two pairs stand 1 um apart.
+set state_space 2.0
+set pair_space 1.0
+set template_west [expr {$corridor_west + $state_width + $state_space}]
+set egress_west [expr {$template_west + $template_room + $pair_space}]
+set egress_strip [expr {$core_width - $egress_west}]
+set egress_strip_min 60.0
+if {$egress_strip < $egress_strip_min} {
+  error [format "floorplan: egress strip of %.1f um is under %.1f um" $egress_strip $egress_strip_min]
 }
 
 # Stack each column from the south strip
@@ -175,7 +182,7 @@ for {set lane 0} {$lane < 8} {incr lane} {
   set bank [expr {$lane / 4}]
   set pair [expr {($lane % 4) / 2}]
   set side [expr {$lane % 2}]
-  set x [expr {$corridor_west + $pair * (2 * $template_width + $lane_channel + $pair_space) \
+  set x [expr {$template_west + $pair * (2 * $template_width + $lane_channel + $pair_space) \
                  + $side * ($template_width + $lane_channel)}]
   if {$bank == 0} {
     set y 0.0
@@ -195,11 +202,13 @@ for {set lane 0} {$lane < 8} {incr lane} {
 }
 set corridor_height [expr {$corridor_north - $corridor_south}]
 
-# Place the state pair facing at the corridor's west end
-set state_channel 8.0
-set state_y [expr {($core_height - $state_height) / 2}]
-place_sram [lindex $state_srams 0] [expr {$corridor_west + 2.0}] $state_y MY down
-place_sram [lindex $state_srams 1] [expr {$corridor_west + 2.0 + $state_width + $state_channel}] $state_y R0 down
+# Place each state SRAM at the west end of its template row
+# Bank 0 stands under the corridor's south edge and bank 1 over its north
+# edge, pins west towards the plane channel, so that the corridor's full
+# height stays open to the eastward data flow. Standing in the corridor, the
+# pair left only M6 to the flow across 42 of its 51 um (runs R3 to R6).
+place_sram [lindex $state_srams 0] $corridor_west [expr {$corridor_south - $state_height}] R0 down
+place_sram [lindex $state_srams 1] $corridor_west $corridor_north MX up
 puts [format "floorplan: plane channels %.1f um, lane channels %.1f um, space between pairs %.1f um, corridor %.1f um, egress strip %.1f um" \
   $plane_channel $lane_channel $pair_space $corridor_height $egress_strip]
 
