@@ -16,13 +16,18 @@ RTL_FILES := $(sort $(wildcard rtl/*.sv))
 endif
 
 export PLATFORM_DIR FLOW_THREADS FLOW_BUILD
+
+# Another global placement draw: make FLOW_PLACE_SEED=2
+FLOW_PLACE_SEED ?=
+export FLOW_PLACE_SEED
 export FLOW_TOP := $(TOP)
 export FLOW_SDC
 
 .PHONY: all synth floorplan scan taps pdn place stitch detail report gates trunk cts route eco images layout netlist \
         ci ci-flow flow-checks equiv early signoff-ci check-floorplan \
         test-check-floorplan test-check-flow test-equiv tool-versions clean-flow FORCE \
-        check-routed test-check-routed check-clocks test-check-clocks ci-scan signoff signoff-run
+        check-routed test-check-routed check-clocks test-check-clocks ci-scan signoff signoff-run \
+        bumps check-bumps test-check-bumps
 
 all: layout
 
@@ -65,7 +70,7 @@ STAGE_INPUTS := flow/common.tcl flow/checks.tcl flow/rules.tcl flow/config.mk $(
   tools/tools.mk $(LAYOUT_HOOKS)
 define layout_stage
 $(FLOW_BUILD)/$(1).stamp: $(3) FORCE
-	@$$(call stamp,$$@,$(2) $(STAGE_INPUTS) $(3),$(FLOW_THREADS))
+	@$$(call stamp,$$@,$(2) $(STAGE_INPUTS) $(3),$(FLOW_THREADS) $(FLOW_PLACE_SEED))
 $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).stamp | $(4)
 	@echo "flow: $(1)"
 	$$(call layout,$(2),$(FLOW_BUILD)/$(1).log)
@@ -229,6 +234,33 @@ $(FLOW_BUILD)/early.pass: $(FLOW_BUILD)/early.stamp | $(FLOW_BUILD)/$(CHECK_STAG
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/$(CHECK_STAGE).def --out $(SIGNOFF_EARLY_DIR)
 	@cp $(FLOW_BUILD)/early.stamp $@
 
+# Bump feed points of the sign-off configuration
+# The committed points must equal those written from the power grid stage,
+# so that the static drop is judged at the bumps of this die and M9 mesh.
+# make bumps writes them again after the die or the mesh has moved.
+BUMPS_FILE ?= signoff/barbet_hdc.bumps.toml
+BUILT_BUMPS := $(FLOW_BUILD)/bumps.toml
+
+$(BUILT_BUMPS): $(FLOW_BUILD)/4_pdn.odb signoff/bump_sources.tcl
+	tclsh signoff/bump_sources.tcl $(FLOW_BUILD)/4_pdn.def $@
+
+bumps: $(BUILT_BUMPS)
+	cp $(BUILT_BUMPS) signoff/barbet_hdc.bumps.toml
+
+check-bumps: $(BUILT_BUMPS)
+	@echo "check: bump feed points of $(BUMPS_FILE) against $(BUILT_BUMPS)"
+	@if cmp -s $(BUMPS_FILE) $(BUILT_BUMPS); then echo "PASS bumps: $(BUMPS_FILE) holds the points of 4_pdn.def"; \
+	else echo "FAIL bumps: $(BUMPS_FILE) differs from the points of 4_pdn.def (make bumps writes them)"; \
+	  diff $(BUMPS_FILE) $(BUILT_BUMPS) | head -n 6; exit 1; fi
+
+# The check must fail on the points of an earlier, wider die
+test-check-bumps: $(BUILT_BUMPS)
+	@mkdir -p $(TEST_DIR)
+	@$(call expect_failure,points with pads past the east edge must fail the check, \
+	  $(MAKE) --no-print-directory check-bumps BUMPS_FILE=tests/cases/bumps_stale.toml > $(TEST_DIR)/bumps_stale.log 2>&1, \
+	  $(TEST_DIR)/bumps_stale.log,"^FAIL bumps" "300.800")
+	@echo "test: the bump check failed as it should"
+
 # Sign-off checks that CI runs on every landing
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 
@@ -305,7 +337,8 @@ test-check-clocks: $(FLOW_BUILD)/$(ROUTED_STAGE).odb
 # Continuous integration
 # Every step runs, each in its own make, and any failure fails the build.
 CI_STEPS := signoff-ci ci-flow equiv early check-floorplan test-check-floorplan test-check-flow test-equiv \
-  ci-scan test-check-slvt test-check-utilization test-check-abstract test-merge-gds
+  check-bumps test-check-bumps ci-scan test-check-slvt test-check-utilization test-report-cells test-check-abstract \
+  test-merge-gds
 
 # Shift through the chains of the placed netlist, and see the shift fail on its bad inputs
 ci-scan: $(NETLIST_DIR)/$(CHECK_STAGE).v
@@ -342,7 +375,7 @@ clean-flow:
 # is SIGNOFF PASS and every check passes. SIGNOFF_ARGS=--record renews the
 # figures in runs/signoff.csv.
 SIGNOFF_DIR := build/signoff
-SIGNOFF_STEPS := final views signoff-run check-routed check-clocks check-slvt check-utilization check-floorplan \
+SIGNOFF_STEPS := final views check-bumps signoff-run check-routed check-clocks check-slvt check-utilization check-floorplan \
   scan-shift reset-check
 
 SIGNOFF_ARGS ?=

@@ -6,8 +6,15 @@ set_dont_use $flow_dont_use
 
 # Spread the cells by timing
 # The target density leaves the padding of scan flops and wide gates room.
+# FLOW_PLACE_SEED draws another placement, to see that routing does not
+# hinge on one draw.
 set placement_density 0.60
-global_placement -timing_driven -density $placement_density
+set placement_seed 1
+if {[info exists ::env(FLOW_PLACE_SEED)] && $::env(FLOW_PLACE_SEED) ne ""} {
+  set placement_seed $::env(FLOW_PLACE_SEED)
+}
+puts "place: seed $placement_seed"
+global_placement -timing_driven -density $placement_density -random_seed $placement_seed
 
 global_connect
 check_placed_design 0

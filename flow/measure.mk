@@ -1,6 +1,6 @@
 # Threshold share and utilization of the routed layout
 
-.PHONY: check-slvt check-utilization test-check-slvt test-check-utilization
+.PHONY: check-slvt check-utilization test-check-slvt test-check-utilization report-cells test-report-cells
 
 # The core was sized for the cells after the scan-flop swap, so the floorplan
 # is measured in the first database that holds the scan flops.
@@ -54,3 +54,27 @@ test-check-utilization:
 	  $(TEST_DIR)/utilization_moved.log,"^FAIL floorplan-utilization: the core of utilization_bad.def" \
 	  "^FAIL utilization: 12065.2% in slvt_bad.def. so cells overlap")
 	@echo "test: the utilization check failed as it should"
+
+# Standard cells by kind, stage by stage, from the synthesized netlist to the routed layout
+# The report reads every stage's database in one session, so it follows the
+# chain of stages that feeds the routed layout and leaves the placed report out.
+CELL_STAGES := 1_floorplan 2_scan 3_taps 4_pdn 5_global 6_stitch 7_detail 9_gates 10_trunk 11_cts 12_route \
+  $(ROUTED_STAGE)
+report_cells = $(call layout_run,flow/count_cells.tcl,$(1)); status=$$?; \
+  grep -E '^(PASS|FAIL|cells |table|  )' $(1); exit $$status
+
+report-cells: $(FLOW_BUILD)/$(ROUTED_STAGE).odb
+	@(CELLS_INPUTS="$(SYNTH_NETLIST) $(foreach stage,$(CELL_STAGES),$(FLOW_BUILD)/$(stage).odb)" \
+	  $(call report_cells,$(FLOW_BUILD)/report_cells.log))
+
+# The report must refuse a missing database and a cell that no stage names
+test-report-cells:
+	@mkdir -p $(TEST_DIR)
+	@$(call expect_failure,a missing database must fail the cell report, \
+	  CELLS_INPUTS="$(SYNTH_NETLIST) tests/cases/no_such_layout.odb" $(call report_cells,$(TEST_DIR)/cells_missing.log), \
+	  $(TEST_DIR)/cells_missing.log,"^FAIL input: cannot read tests/cases/no_such_layout.odb")
+	@$(call expect_failure,cells of no known kind must fail the cell report, \
+	  CELLS_INPUTS="tests/cases/slvt_bad.def tests/cases/cells_unknown.def" \
+	  $(call report_cells,$(TEST_DIR)/cells_unknown.log), \
+	  $(TEST_DIR)/cells_unknown.log,"^FAIL kinds: 2 cells of cells_unknown have no kind" "rebuffer5" "mystery_buffer")
+	@echo "test: the cell report failed as it should"

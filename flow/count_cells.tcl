@@ -1,0 +1,253 @@
+# Cells by kind and stage
+
+set platform $::env(PLATFORM_DIR)
+set top $::env(FLOW_TOP)
+set inputs $::env(CELLS_INPUTS)
+set failures 0
+
+proc fail {item detail} {
+  incr ::failures
+  puts "FAIL $item: $detail"
+}
+
+# Refuse a missing input before any counting
+foreach input $inputs {
+  if {![file readable $input]} {
+    fail input "cannot read $input"
+  }
+}
+if {[llength $inputs] < 2} {
+  fail input "[llength $inputs] inputs, at least a netlist and one layout needed"
+}
+if {$failures > 0} {
+  exit 1
+}
+
+# Name the repair that adds buffers of generic names in each stage
+# The placer's and the router's repairs name their buffers alike, so the
+# stage that added a buffer tells placement repair from setup repair.
+set repair_kinds {
+  5_global {placement repair}
+  7_detail {placement repair}
+  11_cts {setup repair}
+  12_route {setup repair}
+  13_eco {setup repair}
+}
+
+# Read the technology and cells for a netlist or a DEF
+proc read_libraries {} {
+  read_lef $::platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $::platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach master {fakeram7_64x256 fakeram_256x128 fakeram7_256x32} {
+    read_lef $::platform/lef/$master.lef
+  }
+}
+
+proc read_input {input} {
+  switch -- [file extension $input] {
+    .odb {
+      read_db $input
+    }
+    .def {
+      read_libraries
+      read_def $input
+    }
+    .v {
+      read_libraries
+      read_verilog $input
+      link_design $::top
+    }
+    default {
+      error "no reader for $input"
+    }
+  }
+}
+
+# Sort a master into standard cell, fill, tap or SRAM by its LEF class
+# Fill and decap are CORE SPACER and the taps and end caps WELLTAP in the kit.
+proc cell_class {master} {
+  if {[$master isBlock]} {
+    return sram
+  }
+  switch -- [$master getType] {
+    CORE_SPACER { return fill }
+    CORE_WELLTAP { return tap }
+  }
+  return cell
+}
+
+# Tell the kind of a standard cell that a stage added, from its name and master
+proc added_kind {stage name master} {
+  if {[string match TIE* $master]} {
+    return {tie cell}
+  }
+  if {[regexp {^hold\d+$} $name]} {
+    return {hold buffer}
+  }
+  if {[regexp {^(input|output)\d+$} $name]} {
+    return {port buffer}
+  }
+  if {[regexp {^(rebuffer|load_slew)\d+$} $name]} {
+    if {[dict exists $::repair_kinds $stage]} {
+      return [dict get $::repair_kinds $stage]
+    }
+    return ""
+  }
+  if {[string match ICG* $master] && [regexp {_region\d+$} $name]} {
+    return {regional clock gate}
+  }
+  if {[regexp {^clk_[a-z]+_tap_buffer_[a-z_]+_delay\d*$} $name]} {
+    return {tap delay buffer}
+  }
+  if {[regexp {^clk_[a-z]+_(trunk|tap)_buffer_[a-z_]+$} $name]} {
+    return {trunk buffer}
+  }
+  if {[string match BUF* $master] && [string match clkbuf_* $name]} {
+    return {tree buffer}
+  }
+  if {[string match BUF* $master] && [string match *_clock_buffer $name]} {
+    return {SRAM clock buffer}
+  }
+  return ""
+}
+
+set kinds {synthesis {port buffer} {placement repair} {tie cell} {regional clock gate} {trunk buffer}
+  {tap delay buffer} {tree buffer} {SRAM clock buffer} {setup repair} {hold buffer}}
+
+# Walk the inputs in flow order
+# Each standard cell carries the kind of the stage that added it, so the
+# cells of the last input can be told by where they came from.
+set origin [dict create]
+set previous [dict create]
+set rows [dict create]
+set stage_names {}
+set first 1
+foreach input $inputs {
+  set stage [file rootname [file tail $input]]
+  puts "cells: reading $input"
+  if {[catch {read_input $input} error] || [ord::get_db_block] eq "NULL"} {
+    fail input "cannot read $input: $error"
+    exit 1
+  }
+  set current [dict create]
+  set classes [dict create cell 0 fill 0 tap 0 sram 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set class [cell_class $master]
+    dict incr classes $class
+    if {$class eq "cell"} {
+      dict set current [$inst getName] [$master getName]
+    }
+  }
+  set cells [dict get $classes cell]
+  if {$cells == 0} {
+    fail input "no standard cells in $input"
+    exit 1
+  }
+
+  set added [dict create]
+  set removed [dict create]
+  set swapped 0
+  set resized 0
+  set unknown {}
+  if {$first} {
+    dict for {name master} $current {
+      dict set origin $name synthesis
+    }
+    dict set added synthesis $cells
+  } else {
+    dict for {name master} $previous {
+      if {![dict exists $current $name]} {
+        dict incr removed [dict get $origin $name]
+        dict unset origin $name
+      }
+    }
+    dict for {name master} $current {
+      if {[dict exists $previous $name]} {
+        set old_master [dict get $previous $name]
+        if {[string match DFF* $old_master] && [string match SDF* $master]} {
+          incr swapped
+        } elseif {$old_master ne $master} {
+          incr resized
+        }
+        continue
+      }
+      set kind [added_kind $stage $name $master]
+      if {$kind eq ""} {
+        lappend unknown "$name ($master)"
+        continue
+      }
+      dict set origin $name $kind
+      dict incr added $kind
+    }
+  }
+  if {[llength $unknown] > 0} {
+    fail kinds "[llength $unknown] cells of $stage have no kind, such as [join [lrange $unknown 0 4] {, }]"
+    exit 1
+  }
+
+  # Report the stage
+  set change [expr {$first ? 0 : $cells - [dict size $previous]}]
+  puts [format "cells %-11s %6d standard cells (%+d), %d taps, %d fill and decap, %d SRAMs" $stage $cells $change \
+    [dict get $classes tap] [dict get $classes fill] [dict get $classes sram]]
+  foreach kind $kinds {
+    set plus [expr {[dict exists $added $kind] ? [dict get $added $kind] : 0}]
+    set minus [expr {[dict exists $removed $kind] ? [dict get $removed $kind] : 0}]
+    if {$plus > 0 || $minus > 0} {
+      puts [format "  %-20s %+6d %6d added %6d removed" $kind [expr {$plus - $minus}] $plus $minus]
+    }
+    if {!$first} {
+      dict set rows $kind $stage [expr {$plus - $minus}]
+    }
+  }
+  if {$swapped > 0} {
+    puts [format "  %-20s %6d flops, same names" "scan flop swap" $swapped]
+  }
+  if {$resized > 0} {
+    puts [format "  %-20s %6d cells" "resized" $resized]
+  }
+  if {!$first} {
+    lappend stage_names $stage
+  }
+
+  set previous $current
+  set first 0
+  ord::clear
+}
+
+# Tabulate the net change of each kind by stage
+# The last column counts the cells of the last input by the kind that added
+# them, and must sum to its standard cells.
+set final [dict create]
+dict for {name kind} $origin {
+  dict incr final $kind
+}
+set line [format "table %-20s" kind]
+foreach stage $stage_names {
+  append line [format %10s $stage]
+}
+puts "$line[format %10s final]"
+set total 0
+foreach kind $kinds {
+  set line [format "table %-20s" $kind]
+  foreach stage $stage_names {
+    set value [expr {[dict exists $rows $kind $stage] ? [dict get $rows $kind $stage] : 0}]
+    if {$value == 0} {
+      append line [format %10s .]
+    } else {
+      append line [format %+10d $value]
+    }
+  }
+  set count [expr {[dict exists $final $kind] ? [dict get $final $kind] : 0}]
+  append line [format %10d $count]
+  puts $line
+  incr total $count
+}
+puts [format "table %-20s%s%10d" total [string repeat " " [expr {10 * [llength $stage_names]}]] $total]
+if {$total != [dict size $previous]} {
+  fail total "the kinds sum to $total, the last input holds [dict size $previous] standard cells"
+  exit 1
+}
+puts "PASS cells: [dict size $previous] standard cells of [lindex $stage_names end] classified"
