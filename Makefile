@@ -305,6 +305,11 @@ test-check-routed:
 	  CHECK_INPUT=tests/cases/routed_bad.def CHECK_CLOCKS=clk_core $(call layout_run,flow/check_routed.tcl,$(TEST_DIR)/routed_bad.log), \
 	  $(TEST_DIR)/routed_bad.log,"^FAIL trunk-layers: 2 " "clk_core_trunk_root wire M3" \
 	  "^FAIL reserved-tracks: 1 " "data wire M6" "^FAIL padding: 1 " "flop_tight .* beside inverter_tight")
+	@$(call expect_failure,a trunk jog on M4 beside a pin and a via stack that reaches no pin must fail, \
+	  CHECK_INPUT=tests/cases/routed_jog_bad.def CHECK_CLOCKS=clk_core $(call layout_run,flow/check_routed.tcl,$(TEST_DIR)/routed_jog.log), \
+	  $(TEST_DIR)/routed_jog.log,"^FAIL trunk-layers: 2 " "clk_core_trunk_root wire M4 .* nearest pin clk_core_tap_buffer_east/A" \
+	  "clk_core_trunk_root pad M5 .* reaches no pin" "^count trunk-wire-segments-M4: 1 segments" \
+	  "^count trunk-via-landings-M2: 7 shapes" "^PASS reserved-tracks" "^PASS padding")
 	@echo "test: the routed check failed as it should"
 
 CLOCK_CORNERS := ss tt ff

@@ -108,10 +108,116 @@ proc overlaps {a b} {
   lassign $b bx0 by0 bx1 by1
   return [expr {$ax0 < $bx1 && $ax1 > $bx0 && $ay0 < $by1 && $ay1 > $by0}]
 }
-proc inside {a b} {
+proc touches {a b} {
   lassign $a ax0 ay0 ax1 ay1
   lassign $b bx0 by0 bx1 by1
-  return [expr {$ax0 >= $bx0 && $ay0 >= $by0 && $ax1 <= $bx1 && $ay1 <= $by1}]
+  return [expr {$ax0 <= $bx1 && $ax1 >= $bx0 && $ay0 <= $by1 && $ay1 >= $by0}]
+}
+
+# Tell whether a box lies wholly within the union of others
+proc covered {box others} {
+  set pieces [list $box]
+  foreach other $others {
+    lassign $other bx0 by0 bx1 by1
+    set left {}
+    foreach piece $pieces {
+      if {![overlaps $piece $other]} {
+        lappend left $piece
+        continue
+      }
+      lassign $piece x0 y0 x1 y1
+      if {$x0 < $bx0} {
+        lappend left [list $x0 $y0 $bx0 $y1]
+      }
+      if {$x1 > $bx1} {
+        lappend left [list $bx1 $y0 $x1 $y1]
+      }
+      set middle_x0 [expr {max($x0, $bx0)}]
+      set middle_x1 [expr {min($x1, $bx1)}]
+      if {$y0 < $by0} {
+        lappend left [list $middle_x0 $y0 $middle_x1 $by0]
+      }
+      if {$y1 > $by1} {
+        lappend left [list $middle_x0 $by1 $middle_x1 $y1]
+      }
+    }
+    set pieces $left
+  }
+  return [expr {[llength $pieces] == 0}]
+}
+
+# List a net's routing below a level as {kind layer box length via}
+# The kind is pad for the layer shape of a via, patch for a rectangle that the
+# router adds, and segment for a path between two points. A pad carries the
+# index of its via, so that the pads of one via can be joined. The length is
+# the centre line of a segment and the long side of a pad or patch.
+foreach name {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT ITERM BTERM RULE END_DECODE} {
+  dict set wire_codes [set ::odb::dbWireDecoder_$name] $name
+}
+proc routing_below {net level} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set shapes {}
+  set layer NULL
+  set point {}
+  set vias 0
+  while {1} {
+    set code [dict get $::wire_codes [$decoder next]]
+    if {$code eq "END_DECODE"} {
+      break
+    }
+    switch $code {
+      PATH - JUNCTION - SHORT - VWIRE {
+        set layer [$decoder getLayer]
+        set point {}
+      }
+      POINT - POINT_EXT {
+        set next [$decoder getPoint]
+        set half_width [expr {[$layer getWidth] / 2}]
+        if {[llength $next] < 3} {
+          lappend next $half_width
+        }
+        if {[llength $point] > 0 && [$layer getRoutingLevel] < $level} {
+          lassign $point x0 y0 extension0
+          lassign $next x1 y1 extension1
+          if {$x0 > $x1 || $y0 > $y1} {
+            lassign [list $x1 $y1 $extension1 $x0 $y0 $extension0] x0 y0 extension0 x1 y1 extension1
+          }
+          if {$x0 == $x1} {
+            set box [list [expr {$x0 - $half_width}] [expr {$y0 - $extension0}] [expr {$x1 + $half_width}] [expr {$y1 + $extension1}]]
+          } else {
+            set box [list [expr {$x0 - $extension0}] [expr {$y0 - $half_width}] [expr {$x1 + $extension1}] [expr {$y1 + $half_width}]]
+          }
+          lappend shapes [list segment [$layer getName] $box [expr {abs($x1 - $x0) + abs($y1 - $y0)}] {}]
+        }
+        set point $next
+      }
+      VIA - TECH_VIA {
+        set via [expr {$code eq "VIA" ? [$decoder getVia] : [$decoder getTechVia]}]
+        lassign $point x y
+        incr vias
+        foreach box [$via getBoxes] {
+          set box_layer [$box getTechLayer]
+          if {[$box_layer getType] ne "ROUTING" || [$box_layer getRoutingLevel] >= $level} {
+            continue
+          }
+          lappend shapes [list pad [$box_layer getName] \
+            [list [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]] \
+            [expr {max([$box getDX], [$box getDY])}] $vias]
+        }
+        set layer [$decoder getLayer]
+      }
+      RECT {
+        if {[$layer getRoutingLevel] < $level} {
+          lassign $point x y
+          lassign [$decoder getRect] x0 y0 x1 y1
+          lappend shapes [list patch [$layer getName] [list [expr {$x0 + $x}] [expr {$y0 + $y}] [expr {$x1 + $x}] [expr {$y1 + $y}]] \
+            [expr {max($x1 - $x0, $y1 - $y0)}] {}]
+        }
+      }
+    }
+  }
+  return $shapes
 }
 
 # Trace the trunk nets from each clock port
@@ -174,16 +280,50 @@ if {[llength $trunk_faults] > 0} {
 }
 puts "check: [llength $trunk_nets] trunk nets: [join $traced_names { }]"
 
-# Count trunk wire below the trunk layers
-# The via stack down to each of the net's own pins is allowed. The router
-# joins the stack to an access point of its own choosing on the pin, which
-# may lie a few tracks from the free trunk track and from the M5 straps, so
-# a shape below the trunk layers passes when it lies within 0.5 um of a pin
-# of the net. These stubs are counted and reported apart. Every other wire
-# or via shape there counts.
-set trunk_bottom [[$tech findLayer [lindex [split $clock_trunk_layers -] 0]] getRoutingLevel]
-set stack_reach [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
-set pin_stubs 0
+# Split trunk routing below the trunk layers into via stacks and wire
+# A via stack down to a pin of the net is allowed, as its pads and the
+# router's patches on them. A path segment that lies wholly within the pads
+# of the vias on its layer only joins two vias of one stack whose centres sit
+# on different track grids, so it belongs to the stack. Every other segment
+# is wire and counts, however short and however close to a pin it lies, as
+# does a stack that reaches no pin of the net.
+set trunk_bottom_name [lindex [split $clock_trunk_layers -] 0]
+set trunk_bottom [[$tech findLayer $trunk_bottom_name] getRoutingLevel]
+set low_layers {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] < $trunk_bottom} {
+    lappend low_layers [$layer getName]
+  }
+}
+foreach kind {landing wire} {
+  foreach layer_name $low_layers {
+    dict set tallies $kind $layer_name {0 0}
+  }
+}
+proc tally {kind layer_name length} {
+  lassign [dict get $::tallies $kind $layer_name] count total
+  dict set ::tallies $kind $layer_name [list [incr count] [expr {$total + $length}]]
+}
+proc group_root {index} {
+  while {$::group($index) != $index} {
+    set index $::group($index)
+  }
+  return $index
+}
+proc nearest_pin {box pins} {
+  set best ""
+  foreach pin $pins {
+    lassign $pin name pin_box
+    lassign $box x0 y0 x1 y1
+    lassign $pin_box px0 py0 px1 py1
+    set distance [expr {max(0, $px0 - $x1, $x0 - $px1) + max(0, $py0 - $y1, $y0 - $py1)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  return $best
+}
 set low_shapes {}
 set low_length 0
 set unrouted {}
@@ -192,47 +332,107 @@ foreach net $trunk_nets {
     lappend unrouted [$net getName]
     continue
   }
-  set pin_boxes {}
+  set pins {}
   foreach iterm [$net getITerms] {
     set box [$iterm getBBox]
-    lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set pin_layers {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach pin_shape [$mpin getGeometry] {
+        lappend pin_layers [[$pin_shape getTechLayer] getName]
+      }
+    }
+    lappend pins [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] \
+      [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [lsort -unique $pin_layers]]
   }
-  foreach bterm [$net getBTerms] {
-    set box [$bterm getBBox]
-    lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set shapes [routing_below $net $trunk_bottom]
+  set shape_count [llength $shapes]
+
+  # Sort the shapes into stack and wire
+  set pads [dict create]
+  foreach shape $shapes {
+    lassign $shape kind layer_name box
+    if {$kind eq "pad"} {
+      dict lappend pads $layer_name $box
+    }
   }
-  set pin_windows [lmap box $pin_boxes {
-    lassign $box x0 y0 x1 y1
-    list [expr {$x0 - $stack_reach}] [expr {$y0 - $stack_reach}] [expr {$x1 + $stack_reach}] [expr {$y1 + $stack_reach}]
-  }]
-  foreach shape [wire_shapes $net] {
-    lassign $shape layer_name x0 y0 x1 y1 is_via
-    set layer [$tech findLayer $layer_name]
-    if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] >= $trunk_bottom} {
+  set stack {}
+  foreach shape $shapes {
+    lassign $shape kind layer_name box
+    set layer_pads [expr {[dict exists $pads $layer_name] ? [dict get $pads $layer_name] : {}}]
+    switch $kind {
+      pad {
+        lappend stack 1
+      }
+      patch {
+        set on_pad 0
+        foreach pad $layer_pads {
+          if {[touches $box $pad]} {
+            set on_pad 1
+          }
+        }
+        lappend stack $on_pad
+      }
+      segment {
+        lappend stack [covered $box $layer_pads]
+      }
+    }
+  }
+
+  # Join touching shapes on a layer and the pads of each via
+  for {set index 0} {$index < $shape_count} {incr index} {
+    set group($index) $index
+  }
+  for {set first 0} {$first < $shape_count} {incr first} {
+    lassign [lindex $shapes $first] kind layer_name box length via
+    for {set second [expr {$first + 1}]} {$second < $shape_count} {incr second} {
+      lassign [lindex $shapes $second] other_kind other_layer other_box other_length other_via
+      if {($via ne "" && $via eq $other_via) || ($layer_name eq $other_layer && [touches $box $other_box])} {
+        set group([group_root $second]) [group_root $first]
+      }
+    }
+  }
+  set at_pin {}
+  for {set index 0} {$index < $shape_count} {incr index} {
+    lassign [lindex $shapes $index] kind layer_name box
+    foreach pin $pins {
+      lassign $pin name pin_box pin_layers
+      if {$layer_name in $pin_layers && [touches $box $pin_box]} {
+        dict set at_pin [group_root $index] 1
+      }
+    }
+  }
+
+  # Tally the stacks and list the wire
+  for {set index 0} {$index < $shape_count} {incr index} {
+    lassign [lindex $shapes $index] kind layer_name box length
+    set pin [nearest_pin $box $pins]
+    if {![lindex $stack $index]} {
+      tally wire $layer_name $length
+      incr low_length $length
+      lappend low_shapes "[$net getName] wire [box_text $layer_name $box] [microns $length] um, nearest pin $pin"
       continue
     }
-    set box [list $x0 $y0 $x1 $y1]
-    set at_pin 0
-    foreach window $pin_windows {
-      if {[inside $box $window]} {
-        set at_pin 1
-        break
-      }
-    }
-    if {$at_pin} {
-      incr pin_stubs
-    } else {
-      lappend low_shapes "[$net getName] [expr {$is_via ? {via} : {wire}}] [box_text $layer_name $box]"
-      if {!$is_via} {
-        incr low_length [expr {max($x1 - $x0, $y1 - $y0)}]
-      }
+    tally landing $layer_name $length
+    if {![dict exists $at_pin [group_root $index]]} {
+      lappend low_shapes "[$net getName] $kind [box_text $layer_name $box] in a stack that reaches no pin, nearest pin $pin"
     }
   }
+  array unset group
 }
 item routed-trunk [lmap name $unrouted {list $name is not routed}] "trunk nets without a wire"
-puts "count trunk-pin-stacks: $pin_stubs shapes below [lindex [split $clock_trunk_layers -] 0] within 0.5 um of the nets' pins"
-puts "count trunk-below-[lindex [split $clock_trunk_layers -] 0]: [llength $low_shapes] shapes, [microns $low_length] um"
-item trunk-layers $low_shapes "trunk shapes below [lindex [split $clock_trunk_layers -] 0] away from the net's pins"
+foreach {kind name unit} {landing via-landings shapes wire wire-segments segments} {
+  set count 0
+  set length 0
+  dict for {layer_name entry} [dict get $tallies $kind] {
+    lassign $entry layer_count layer_length
+    puts "count trunk-$name-$layer_name: $layer_count $unit, [microns $layer_length] um"
+    incr count $layer_count
+    incr length $layer_length
+  }
+  puts "count trunk-$name: $count $unit, [microns $length] um below $trunk_bottom_name"
+}
+puts "count trunk-below-$trunk_bottom_name: [llength $low_shapes] shapes, [microns $low_length] um"
+item trunk-layers $low_shapes "trunk wire segments below $trunk_bottom_name or stacks that reach no pin"
 
 # Find the reserved track bands
 set bands {}

@@ -154,36 +154,49 @@ dict for {clock trunk} $trunks {
 # The buffers were dropped at their nominal points, so only they move here.
 detailed_placement
 
-# Slide each buffer off the M5 straps
-# A pin under a strap of the grid forces the router to drop the trunk's via
-# stack beside the pin and join it by a jog on M4 or M5, which counts as
-# trunk wire below M6. Each buffer moves by whole sites, within its row, to
-# the nearest place where every pin clears the straps and no other cell
-# stands within a site, which keeps the padding of the cells beside it. A
-# buffer with no such place within 100 sites stays, and the routed-design
-# check judges its pins.
-set strap_spans {}
-foreach net_name {VDD VSS} {
-  foreach swire [[[block] findNet $net_name] getSWires] {
+# Slide each buffer clear of the grid straps
+# Metal beside an M5 strap must keep the kit's wide-metal spacing (0.072 um),
+# so the M5 track over a pin that close to a strap is closed to the trunk's
+# via stack, and the router reaches the next track by a jog on M4, which is
+# trunk wire below M6. Each strap below the trunk layers therefore keeps out
+# that spacing, one track and half a wire from every pin of a trunk or tap
+# buffer, because the router may enter a pin anywhere along it. A buffer
+# moves by whole sites within its row to the nearest place clear of the
+# keep-outs with a free site to each neighbour, which keeps their padding,
+# and stays where it is if there is none within 100 sites.
+set trunk_level [[[ord::get_db_tech] findLayer [lindex [split $clock_trunk_layers -] 0]] getRoutingLevel]
+set strap_keepouts {}
+foreach net [[block] getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
     foreach shape [$swire getWires] {
-      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M5"} {
-        lappend strap_spans [list [$shape xMin] [$shape xMax] [$shape yMin] [$shape yMax]]
+      if {[$shape isVia] || [$shape getWireShapeType] ne "STRIPE"} {
+        continue
       }
+      set layer [$shape getTechLayer]
+      if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] >= $trunk_level} {
+        continue
+      }
+      set width [expr {min([$shape getDX], [$shape getDY])}]
+      set keepout [expr {[$layer getSpacing $width] + [$layer getPitch] + [$layer getWidth] / 2}]
+      lappend strap_keepouts [list [expr {[$shape xMin] - $keepout}] [expr {[$shape yMin] - $keepout}] \
+        [expr {[$shape xMax] + $keepout}] [expr {[$shape yMax] + $keepout}]]
     }
   }
 }
-set strap_clearance [dbu 0.036]
+puts "trunk: [llength $strap_keepouts] straps below the trunk layers"
 set site_width [[[lindex [[block] getRows] 0] getSite] getWidth]
-proc pins_under_straps {inst} {
+proc pins_near_straps {inst} {
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
       continue
     }
     set box [$iterm getBBox]
-    foreach span $::strap_spans {
-      lassign $span x0 x1 y0 y1
-      if {[$box xMin] < $x1 + $::strap_clearance && [$box xMax] > $x0 - $::strap_clearance
-          && [$box yMin] < $y1 && [$box yMax] > $y0} {
+    foreach keepout $::strap_keepouts {
+      lassign $keepout x0 y0 x1 y1
+      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
         return 1
       }
     }
@@ -233,7 +246,7 @@ foreach name [concat $trunk_names $tap_names] {
 }
 foreach buffer_name $buffer_names {
   set inst [[block] findInst $buffer_name]
-  if {![pins_under_straps $inst]} {
+  if {![pins_near_straps $inst]} {
     continue
   }
   lassign [$inst getLocation] x y
@@ -242,7 +255,7 @@ foreach buffer_name $buffer_names {
     foreach direction {-1 1} {
       set new_x [expr {$x + $direction * $step * $site_width}]
       $inst setLocation $new_x $y
-      if {[in_row $inst] && ![pins_under_straps $inst] && ![crowded $inst [neighbours $inst [expr {2 * $site_width}]]]} {
+      if {[in_row $inst] && ![pins_near_straps $inst] && ![crowded $inst [neighbours $inst [expr {2 * $site_width}]]]} {
         set placed 1
         break
       }
@@ -250,11 +263,11 @@ foreach buffer_name $buffer_names {
   }
   if {!$placed} {
     $inst setLocation $x $y
-    puts [format "trunk: %s stays at %.3f %.3f, with no free place in its row clear of the M5 straps" \
+    puts [format "trunk: %s stays at %.3f %.3f, with no free place in its row clear of the straps" \
       $buffer_name [microns $x] [microns $y]]
     continue
   }
-  puts [format "trunk: %s moved %.3f um off the M5 straps" $buffer_name [microns [expr {$new_x - $x}]]]
+  puts [format "trunk: %s moved %.3f um clear of the straps" $buffer_name [microns [expr {$new_x - $x}]]]
 }
 
 # Fix the buffers
