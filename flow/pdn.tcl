@@ -41,13 +41,22 @@ add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch
 add_pdn_connect -grid core -layers {M2 M5}
 
 # Mesh on M8 and M9
-# M8 and M9 cuts need a pitch of their own to keep the deck's spacing.
+# Each M8 strap feeds the M5 straps below it through one-cut stacks, so the
+# pitch of M8 sets how many stacks carry an SRAM's current. At the M9 pitch
+# of 12.8 um the state SRAMs read a static drop of 2.90% (sign-off run G3).
+# M8 runs at 9.216 um, where the drop estimate at the state SRAMs fell to
+# about 2.1%. The pitch of 6.144 um gave about 1.4%, but its extra stack pads
+# on M6 and M7 left a routing violation at a plane SRAM pin edge in one of
+# three placements (run R7). M8 and M9 cuts need a pitch of their own to keep
+# the deck's spacing.
 set mesh_width 1.6
-set mesh_pitch [expr {50 * $reserved_step}]
-set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+set m8_pitch [expr {36 * $reserved_step}]
+set m8_spacing [expr {$m8_pitch / 2 - $mesh_width}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $m8_spacing -pitch $m8_pitch \
   -offset [strap_offset [expr {$first_free_centre + 8 * $reserved_step}] y]
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+set m9_pitch [expr {50 * $reserved_step}]
+set m9_spacing [expr {$m9_pitch / 2 - $mesh_width}]
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $m9_spacing -pitch $m9_pitch \
   -offset [strap_offset 6.4]
 add_pdn_connect -grid core -layers {M5 M8} -max_rows 1 -max_columns 1
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}

@@ -195,11 +195,6 @@ VSS = [
     ["M9", 249.600, 50.000],
     ["M9", 249.600, 54.000],
     ["M9", 249.600, 58.000],
-    ["M9", 300.800, 42.000],
-    ["M9", 300.800, 46.000],
-    ["M9", 300.800, 50.000],
-    ["M9", 300.800, 54.000],
-    ["M9", 300.800, 58.000],
     ["M9", 57.600, 92.000],
     ["M9", 57.600, 96.000],
     ["M9", 57.600, 100.000],
@@ -230,11 +225,6 @@ VSS = [
     ["M9", 249.600, 100.000],
     ["M9", 249.600, 104.000],
     ["M9", 249.600, 108.000],
-    ["M9", 300.800, 92.000],
-    ["M9", 300.800, 96.000],
-    ["M9", 300.800, 100.000],
-    ["M9", 300.800, 104.000],
-    ["M9", 300.800, 108.000],
     ["M9", 57.600, 142.000],
     ["M9", 57.600, 146.000],
     ["M9", 57.600, 150.000],
@@ -265,11 +255,6 @@ VSS = [
     ["M9", 249.600, 150.000],
     ["M9", 249.600, 154.000],
     ["M9", 249.600, 158.000],
-    ["M9", 300.800, 142.000],
-    ["M9", 300.800, 146.000],
-    ["M9", 300.800, 150.000],
-    ["M9", 300.800, 154.000],
-    ["M9", 300.800, 158.000],
     ["M9", 57.600, 192.000],
     ["M9", 57.600, 196.000],
     ["M9", 57.600, 200.000],
@@ -300,9 +285,4 @@ VSS = [
     ["M9", 249.600, 200.000],
     ["M9", 249.600, 204.000],
     ["M9", 249.600, 208.000],
-    ["M9", 300.800, 192.000],
-    ["M9", 300.800, 196.000],
-    ["M9", 300.800, 200.000],
-    ["M9", 300.800, 204.000],
-    ["M9", 300.800, 208.000],
 ]
