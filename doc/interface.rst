@@ -14,7 +14,8 @@ Ports
 =====
 
 The ports appear in the module header in this order. All ports except the
-AXI ports and ``rst_axi_n`` are timed against ``clk_core``.
+AXI ports, ``rst_axi_n`` and the ports of scan chain 15 (``scan_in[15]``
+and ``scan_out[15]``) are timed against ``clk_core``.
 
 .. list-table::
    :header-rows: 1
