@@ -5,6 +5,12 @@ proc hold_net_layers {layers nets} {
   set_net_routing -layers $layers [get_nets $nets]
 }
 
+# Route in detail with some nets first
+# The router takes the nets named first and lets them give way last.
+proc route_nets_first {nets args} {
+  detailed_route -first_nets $nets {*}$args
+}
+
 # Repair setup and hold on a routed layout
 # The router's own command repairs, routes and extracts in rounds, and undoes
 # a round that makes timing worse.
