@@ -284,9 +284,12 @@ puts "check: [llength $trunk_nets] trunk nets: [join $traced_names { }]"
 # A via stack down to a pin of the net is allowed, as its pads and the
 # router's patches on them. A path segment that lies wholly within the pads
 # of the vias on its layer only joins two vias of one stack whose centres sit
-# on different track grids, so it belongs to the stack. Every other segment
-# is wire and counts, however short and however close to a pin it lies, as
-# does a stack that reaches no pin of the net.
+# on different track grids, so it belongs to the stack. So does a joint: a
+# segment from the pad of one via to the pad of another, no longer than the
+# track pitch of the layer above it, which is the most a stack must step to
+# land on that layer's track. Joints are counted and listed apart. Every
+# other segment is wire and counts, however short and however close to a pin
+# it lies, as does a stack that reaches no pin of the net.
 set trunk_bottom_name [lindex [split $clock_trunk_layers -] 0]
 set trunk_bottom [[$tech findLayer $trunk_bottom_name] getRoutingLevel]
 set low_layers {}
@@ -295,6 +298,23 @@ foreach layer [$tech getLayers] {
     lappend low_layers [$layer getName]
   }
 }
+proc joint {segment shapes} {
+  lassign $segment kind layer_name box length
+  set above [$::tech findRoutingLayer [expr {[[$::tech findLayer $layer_name] getRoutingLevel] + 1}]]
+  if {$above eq "NULL" || $length > [$above getPitch]} {
+    return 0
+  }
+  set vias {}
+  foreach shape $shapes {
+    lassign $shape other_kind other_layer other_box other_length via
+    if {$other_kind eq "pad" && $other_layer eq $layer_name && [touches $box $other_box]} {
+      lappend vias $via
+    }
+  }
+  return [expr {[llength [lsort -unique $vias]] >= 2}]
+}
+set joints {}
+set joint_length 0
 foreach kind {landing wire} {
   foreach layer_name $low_layers {
     dict set tallies $kind $layer_name {0 0}
@@ -373,7 +393,13 @@ foreach net $trunk_nets {
         lappend stack $on_pad
       }
       segment {
-        lappend stack [covered $box $layer_pads]
+        if {[covered $box $layer_pads]} {
+          lappend stack 1
+        } elseif {[joint $shape $shapes]} {
+          lappend stack joint
+        } else {
+          lappend stack 0
+        }
       }
     }
   }
@@ -406,7 +432,10 @@ foreach net $trunk_nets {
   for {set index 0} {$index < $shape_count} {incr index} {
     lassign [lindex $shapes $index] kind layer_name box length
     set pin [nearest_pin $box $pins]
-    if {![lindex $stack $index]} {
+    if {[lindex $stack $index] eq "joint"} {
+      lappend joints "[$net getName] joint [box_text $layer_name $box] [microns $length] um, nearest pin $pin"
+      incr joint_length $length
+    } elseif {![lindex $stack $index]} {
       tally wire $layer_name $length
       incr low_length $length
       lappend low_shapes "[$net getName] wire [box_text $layer_name $box] [microns $length] um, nearest pin $pin"
@@ -430,6 +459,10 @@ foreach {kind name unit} {landing via-landings shapes wire wire-segments segment
     incr length $layer_length
   }
   puts "count trunk-$name: $count $unit, [microns $length] um below $trunk_bottom_name"
+}
+puts "count trunk-stack-joints: [llength $joints] joints, [microns $joint_length] um, counted as via landings"
+foreach joint $joints {
+  puts "  $joint"
 }
 puts "count trunk-below-$trunk_bottom_name: [llength $low_shapes] shapes, [microns $low_length] um"
 item trunk-layers $low_shapes "trunk wire segments below $trunk_bottom_name or stacks that reach no pin"

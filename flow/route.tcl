@@ -31,9 +31,18 @@ report_scenes route_repaired
 # Repair antennas on the global routes
 repair_antennas
 
-# Route in detail
+# Route in detail, the clock trunks first
+# A trunk or tap buffer has its input and output pins side by side, and each
+# needs a free M6 track over it. Reached from an M6 track beside the pin, a
+# trunk pin takes a jog on M5, which is trunk wire below M6 (run R8). So the
+# trunk nets go first, and vias up to M5 stay inside their pins where they
+# can.
+if {[info commands route_nets_first] eq ""} {
+  error "route: no hook routes the clock trunks first"
+}
 set route_start [clock seconds]
-detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+route_nets_first [concat $trunk_nets {clk_core clk_axi}] -output_drc $reports/route_drc.rpt -verbose 1 \
+  -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M5
 puts "route: detailed route in [expr {[clock seconds] - $route_start}] s"
 drt::check_drc -output_file $reports/route_drc_check.rpt
 set violations [count_drc_markers $reports/route_drc_check.rpt]

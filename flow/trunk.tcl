@@ -239,35 +239,101 @@ proc in_row {inst} {
   }
   return 0
 }
+# Count the free M6 tracks over each trunk pin
+# A trunk or tap buffer has its input and output pins side by side, and the
+# two trunk nets at them need an M6 track each over the pin for straight via
+# stacks. Over the pin's height lie three or four M6 tracks, of which one can
+# be reserved, and a signal may take another. Where only two were free, the
+# buffer's own output took one and the input came in on a jog on M5, which is
+# trunk wire below M6 (run R8). Buffers therefore stand in rows that leave
+# three tracks free over every trunk pin.
+set m6_layer [[ord::get_db_tech] findLayer M6]
+set m6_tracks [[[block] findTrackGrid $m6_layer] getGridY]
+set reserved_m6 [dict create]
+foreach obstruction [[block] getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] eq $m6_layer} {
+    dict set reserved_m6 [expr {([$box yMin] + [$box yMax]) / 2}] 1
+  }
+}
+set trunk_net_names [concat $trunk_names [dict keys $trunks]]
+proc trunk_pins_open {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getName] ni $::trunk_net_names} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set free 0
+    foreach track $::m6_tracks {
+      if {$track >= [$box yMin] && $track <= [$box yMax] && ![dict exists $::reserved_m6 $track]} {
+        incr free
+      }
+    }
+    if {$free < 3} {
+      return 0
+    }
+  }
+  return 1
+}
+proc row_at {y} {
+  foreach row [[block] getRows] {
+    if {[[$row getBBox] yMin] == $y} {
+      return $row
+    }
+  }
+  return ""
+}
+
+# Move each buffer to the nearest good place
+# A place is good in a row that leaves three M6 tracks free over every trunk
+# pin, with every pin clear of the strap keep-outs and a free site to each
+# neighbour, which keeps their padding. The search runs up to four rows away
+# and 100 sites along each row, and a buffer with no good place stays.
 set buffer_names {}
 foreach name [concat $trunk_names $tap_names] {
   regsub {_(trunk|tap)_} $name {_\1_buffer_} buffer_name
   lappend buffer_names $buffer_name
 }
+set row_height [[[lindex [[block] getRows] 0] getSite] getHeight]
 foreach buffer_name $buffer_names {
   set inst [[block] findInst $buffer_name]
-  if {![pins_near_straps $inst]} {
+  if {![pins_near_straps $inst] && [trunk_pins_open $inst]} {
     continue
   }
   lassign [$inst getLocation] x y
+  set orientation [$inst getOrient]
   set placed 0
-  for {set step 1} {$step <= 100 && !$placed} {incr step} {
-    foreach direction {-1 1} {
-      set new_x [expr {$x + $direction * $step * $site_width}]
-      $inst setLocation $new_x $y
-      if {[in_row $inst] && ![pins_near_straps $inst] && ![crowded $inst [neighbours $inst [expr {2 * $site_width}]]]} {
-        set placed 1
-        break
+  foreach rows_away {0 -1 1 -2 2 -3 3 -4 4} {
+    set row [row_at [expr {$y + $rows_away * $row_height}]]
+    if {$row eq ""} {
+      continue
+    }
+    set new_y [[$row getBBox] yMin]
+    $inst setOrient [$row getOrient]
+    for {set step 0} {$step <= 100 && !$placed} {incr step} {
+      foreach direction {-1 1} {
+        set new_x [expr {$x + $direction * $step * $site_width}]
+        $inst setLocation $new_x $new_y
+        if {[in_row $inst] && ![pins_near_straps $inst] && [trunk_pins_open $inst]
+            && ![crowded $inst [neighbours $inst [expr {2 * $site_width}]]]} {
+          set placed 1
+          break
+        }
       }
+    }
+    if {$placed} {
+      break
     }
   }
   if {!$placed} {
+    $inst setOrient $orientation
     $inst setLocation $x $y
-    puts [format "trunk: %s stays at %.3f %.3f, with no free place in its row clear of the straps" \
+    puts [format "trunk: %s stays at %.3f %.3f, with no good place within four rows" \
       $buffer_name [microns $x] [microns $y]]
     continue
   }
-  puts [format "trunk: %s moved %.3f um clear of the straps" $buffer_name [microns [expr {$new_x - $x}]]]
+  puts [format "trunk: %s moved %.3f um across and %d rows" $buffer_name [microns [expr {$new_x - $x}]] $rows_away]
 }
 
 # Fix the buffers
