@@ -74,40 +74,158 @@ its cells, so the chip's own drop up to the bumps is not part of it.
 Hand-off views
 ==============
 
-``make views`` writes the views of the routed block into
-``build/flow/views``, and ``make final`` writes the GDS, the DEF and the
-netlist, with its scan chains stitched, beside them. The kit ships no
-layout of the SRAMs, so they stand in the GDS as empty cells of their LEF
-size.
+``make final`` writes the GDS, the DEF and the netlist of the routed block
+into ``build/flow``, and ``make views`` writes the abstract, the timing
+models, the extractions and the constraints into ``build/flow/views``. Each
+view is checked as it is written, and the build stops on any failed check.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 64
+   :widths: 24 11 13 13 39
 
    * - File
-     - Contents
+     - Target
+     - Mode
+     - Corner
+     - Estimates
+   * - ``final.gds``
+     - ``make final``
+     - any
+     - any
+     - None. The three SRAM masters (``fakeram7_64x256`` 8 times,
+       ``fakeram_256x128`` 8 times, ``fakeram7_256x32`` twice) are empty
+       cell references, because the kit has no SRAM layout. You must fill
+       them from your own SRAM layouts before DRC and LVS of the chip.
+   * - ``final.def``
+     - ``make final``
+     - any
+     - any
+     - None
+   * - ``final.v``
+     - ``make final``
+     - any
+     - any
+     - None. The netlist has the scan chains stitched and no taps, fill or
+       decaps.
    * - ``barbet_hdc.lef``
-     - Abstract with the pins, an obstruction over all block metal, and every
-       reserved M6 and M7 track left open
+     - ``make views``
+     - any
+     - any
+     - None. SIZE is the die (305.586 by 224.1 um). The pins are on M4 on
+       the west and east edges, on M5 on the north and south edges and on M6
+       for both clocks, VDD and VSS are on M9, and M1 to M9 are obstructed
+       with every reserved M6 and M7 track left open.
    * - ``barbet_hdc_MODE_CORNER.lib``
-     - Timing model of ``func`` or ``shift`` at SS, TT or FF, each written in
-       a session with that corner alone loaded
+     - ``make views``
+     - ``func``, ``shift``
+     - SS, TT, FF
+     - Every arc whose path passes through an SRAM, because the SRAMs have
+       a typical view only. The cell's area is the die's (68,481.8 um2).
    * - ``barbet_hdc_CORNER.spef``
-     - Extracted parasitics at SS, TT and FF
-   * - ``barbet_hdc_MODE.sdc``
-     - Constraints of each mode as the block was timed, drivers included
+     - ``make views``
+     - any
+     - SS, TT, FF
+     - None. ASAP7 has one set of extraction rules, so the three files
+       hold the same wires.
+   * - ``barbet_hdc_MODE_CORNER.sdc``
+     - ``make views``
+     - ``func``, ``shift``
+     - SS, TT, FF
+     - None. The port drivers are included (see below).
 
 The timing models are written from the mode's constraints without the port
-drivers, so your own drivers and loads apply at the chip. ASAP7 has one set
-of extraction rules, so the three SPEF files differ only in rounding. The
-SRAMs have typical views only, and every figure that passes through them,
-such as a port path through an SRAM or the power, is an estimate. The
-models' area is that of the cells, not of the die.
+drivers, so your own drivers and loads apply at the chip. Each model is
+written in a session with its corner alone loaded. The writer gives the
+cell the sum of the placed cells' areas, so the flow sets the area to the
+die's afterwards and says so in a comment at the head of each model. Any
+figure that passes through an SRAM, such as a port path through an SRAM or
+the power, is an estimate.
 
-The mean clock arrival at the registers, which the port budgets count from,
-is 282 ps for ``clk_core`` and 293 ps for ``clk_axi`` at SS after the clock
-pins (sign-off run G3). Balance the
-chip's clocks to the block by this latency, which the timing models carry.
+The extractions are made from the final DEF by the same extractor, rules
+and settings that sign-off uses. On the layout of run R6 each holds 215.3 pF
+of wire capacitance, as sign-off run G3's own extraction does.
+
+The constraint views hold the constraints of each mode as the block was
+timed at each corner. They contain a ``set_driving_cell`` line for every
+input, clocks included, naming ``BUFx4_ASAP7_75t_R`` of the kit. These
+drivers are the block's budget assumption, not part of the interface, so you
+can keep them to repeat the block's timing and replace them with your own
+drivers at the chip. The port budgets count from the clock arrival at one
+register of each clock (``-reference_pin``), chosen near the mean arrival at
+that corner, so you must time each corner with its own view. The clock
+latency that the chip's clocks must be balanced by is given under Clocks.
+
+Reading the views back
+----------------------
+
+``make check-readback`` reads each mode and corner into a plain OpenSTA
+session with the kit's cell views of that corner and the SRAMs' typical
+views, the final netlist, that corner's SPEF and the constraint view of that
+mode and corner, with no script of the flow. It compares the worst setup and
+hold slack with the sign-off report named by ``SIGNOFF_REPORT``
+(``build/signoff/report.json`` unless given) and fails beyond 5 ps. It also
+fails when a constraint view reads a script or names a path in the sign-off
+installation or the checkout, and when a model's pins differ from the
+abstract's in name, direction or bus width.
+
+On the layout of run R6, against sign-off run G3, the read-back gave these
+slacks in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, read back
+     - Setup, G3
+     - Hold, read back
+     - Hold, G3
+   * - ``func``
+     - SS
+     - 40.3
+     - 40.3
+     - 34.8
+     - 34.8
+   * - ``func``
+     - TT
+     - 153.7
+     - 153.7
+     - 22.6
+     - 22.6
+   * - ``func``
+     - FF
+     - 203.7
+     - 203.0
+     - 11.5
+     - 10.7
+   * - ``shift``
+     - SS
+     - 4541.7
+     - 4541.7
+     - 34.8
+     - 34.8
+   * - ``shift``
+     - TT
+     - 4987.0
+     - 4987.0
+     - 22.6
+     - 22.6
+   * - ``shift``
+     - FF
+     - 5236.9
+     - 5236.2
+     - 11.5
+     - 10.7
+
+Every figure agrees within 1 ps. The figures at FF are 0.7 to 0.8 ps
+optimistic, because the constraint view and sign-off choose different
+registers near the mean ``clk_core`` arrival at FF. With OCV the view's
+register is reached 0.7 ps earlier on late paths and 0.8 ps later on early
+paths than sign-off's. None of the worst read-back paths passes through an
+SRAM, so none of these figures rests on the SRAMs' typical views. The timer
+reports 50 drivers without parasitics. They are 46 unloaded carry outputs of
+adder cells and the inputs ``axi_araddr[1:0]`` and ``axi_awaddr[1:0]``,
+which drive nothing.
 
 
 Egress receiver

@@ -9,6 +9,7 @@ parser.add_argument("--top", required=True)
 parser.add_argument("--lef", required=True, help="abstract of the block")
 parser.add_argument("--liberty", nargs="+", required=True, help="one mode's models, slowest corner first")
 parser.add_argument("--spef", nargs="*", default=[], help="the extractions of the same corners")
+parser.add_argument("--def", dest="def_file", required=True, help="final DEF, whose die gives the models' area")
 arguments = parser.parse_args()
 
 items = 0
@@ -31,7 +32,7 @@ def item(name, faults, detail):
 
 def finish():
     print(f"check: {items} items, {failures} failed, on {' '.join(arguments.liberty)}")
-    sys.exit(1 if failures or items < (4 if arguments.spef else 3) else 0)
+    sys.exit(1 if failures or items < (5 if arguments.spef else 4) else 0)
 
 
 def read_text(path):
@@ -131,17 +132,51 @@ for path in arguments.liberty:
     if len(cells) != 1:
         item("input", [f"{path} holds {len(cells)} cells named {arguments.top}"], "faults in the input")
         finish()
-    models.append((path, {pin[1][0]: pin for pin in pins_of(cells[0])}))
+    models.append((path, {pin[1][0]: pin for pin in pins_of(cells[0])}, cells[0][2].get("area")))
 item("input", [], f"faults in reading {len(models)} models and {len(lef_pins)} signal pins of the abstract")
 
 # Match the pins of every model with the abstract
 pin_faults = []
-for path, pins in models:
+for path, pins, area in models:
     for name in sorted(lef_pins - set(pins))[:5]:
         pin_faults.append(f"{path} lacks pin {name}")
     for name in sorted(set(pins) - lef_pins)[:5]:
         pin_faults.append(f"{path} has pin {name}, which the abstract lacks")
 item("pins", pin_faults, "pins that the models and the abstract do not share")
+
+
+# Read the die of the final DEF
+units = None
+die = None
+try:
+    with open(arguments.def_file) as handle:
+        for line in handle:
+            if match := re.match(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", line):
+                units = int(match.group(1))
+            elif match := re.match(r"^\s*DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*;", line):
+                die = [int(value) for value in match.groups()]
+            elif re.match(r"^\s*(COMPONENTS|PINS)\s", line):
+                break
+except OSError as error:
+    item("input", [f"cannot read {arguments.def_file}: {error.strerror}"], "faults in the input")
+    finish()
+if units is None or die is None:
+    item("input", [f"no UNITS or rectangular DIEAREA in the header of {arguments.def_file}"], "faults in the input")
+    finish()
+die_area = (die[2] - die[0]) * (die[3] - die[1]) / units / units
+
+# Give every model the die's area
+# The writer's own figure is the sum of the cell areas, and the flow replaces
+# it, so a model with any other area was not written by the flow.
+area_faults = []
+for path, pins, area in models:
+    try:
+        if abs(float(area) - die_area) > 0.01:
+            area_faults.append(f"{path} gives area {area} um2")
+    except (TypeError, ValueError):
+        area_faults.append(f"{path} gives no area")
+item("area", area_faults, f"models whose area is not the die's {die_area:.4f} um2 ({(die[2] - die[0]) / units:.3f} by "
+     f"{(die[3] - die[1]) / units:.3f} um, {arguments.def_file})")
 
 
 # Order each clock-to-output arc from the slow corner to the fast one
@@ -162,7 +197,7 @@ def output_arcs(pins):
     return arcs
 
 
-corner_arcs = [output_arcs(pins) for path, pins in models]
+corner_arcs = [output_arcs(pins) for path, pins, area in models]
 order_faults = []
 for key, slow in corner_arcs[0].items():
     delays = [arcs.get(key) for arcs in corner_arcs]

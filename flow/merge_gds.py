@@ -102,6 +102,18 @@ if empty:
 else:
     without = f", but for {' '.join(sorted(empty_allowed))}, which the kit ships without one" if empty_allowed else ""
     print(f"PASS cells: each of {masters} placed masters has a layout{without}")
+
+
+# Count the placements of each empty master
+def placements(top_cell, names):
+    counts = {name: 0 for name in names}
+    for instance in top_cell.each_inst():
+        if instance.cell.name in counts:
+            counts[instance.cell.name] += instance.size()
+    return counts
+
+
+references = placements(merged_top, empty_allowed)
 orphans = [cell.name for cell in merged.each_cell()
            if cell.cell_index() != merged_top.cell_index() and cell.parent_cells() == 0]
 if orphans:
@@ -155,4 +167,30 @@ if failures:
     finish()
 merged.write(arguments.out)
 print(f"merge: wrote {arguments.out} in {time.time() - start:.0f} s")
+
+# Read the written file back for the empty references
+# Each master without a layout must stay in the file as an empty cell that
+# is placed as often as in the DEF, so that your own layout of that master
+# fills every placement when the cell is replaced.
+written = db.Layout()
+written.read(arguments.out)
+written_top = written.cell(arguments.top)
+written_counts = placements(written_top, empty_allowed) if written_top is not None else {}
+reference_faults = []
+for name, count in sorted(references.items()):
+    cell = written.cell(name)
+    if cell is None:
+        reference_faults.append(f"{name} is missing from {arguments.out}")
+    elif not cell.is_empty():
+        reference_faults.append(f"{name} holds shapes in {arguments.out}")
+    elif written_counts.get(name) != count:
+        reference_faults.append(f"{name} is placed {written_counts.get(name, 0)} times in {arguments.out} and {count} times in the DEF")
+if reference_faults:
+    fail("references", "; ".join(reference_faults))
+elif references:
+    listed = ", ".join(f"{name} with {count} instances" for name, count in sorted(references.items()))
+    print(f"PASS references: {len(references)} of {masters} masters are empty cell references in {arguments.out}, "
+          f"to be filled from your own layouts: {listed}, {sum(references.values())} instances in all")
+else:
+    print("PASS references: 0 masters are empty cell references, every placed master has its layout")
 finish()

@@ -58,17 +58,8 @@ foreach master {fakeram7_64x256 fakeram_256x128 fakeram7_256x32} {
   read_liberty $platform/lib/NLDM/$master.lib
 }
 
-# Extract the routed wires once a corner
-# ASAP7 ships one extraction rule set, so the SPEF of every corner holds the
-# same wires and only the cells' views differ between corners.
+# Read the corner's extraction view
 source $platform/setRC.tcl
-if {[info exists ::env(VIEW_EXTRACT)] && $::env(VIEW_EXTRACT)} {
-  set start [clock seconds]
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef
-  puts "views: extracted and wrote $spef in [expr {[clock seconds] - $start}] s"
-  exit 0
-}
 if {![file readable $spef]} {
   error "views: cannot read $spef"
 }
@@ -95,6 +86,35 @@ puts [format "views: %s at %s, setup WNS %.1f ps, hold WNS %.1f ps" \
 if {$liberty ne ""} {
   write_timing_model -library_name [file rootname [file tail $liberty]] -cell_name $top $liberty
   puts "views: wrote $liberty"
+}
+
+# Give the model the die's area
+# The writer sets the cell's area to the sum of the placed cells, which is
+# not what the chip places, so the area line is replaced by the die's and the
+# change is noted at the head of the file.
+if {$liberty ne ""} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set die_width [expr {double([$die dx]) / $dbu}]
+  set die_height [expr {double([$die dy]) / $dbu}]
+  set die_area [format %.4f [expr {$die_width * $die_height}]]
+  set channel [open $liberty]
+  set text [read $channel]
+  close $channel
+  set pattern [format {(\mcell\s*\(\s*"?%s"?\s*\)\s*\{\s*area\s*:\s*)([0-9.eE+-]+)} $top]
+  if {![regexp -- $pattern $text -> head cell_area] || ![regexp -indices -line {^library\s*\(} $text start]} {
+    error "views: no library group or no area of cell $top in $liberty"
+  }
+  regsub -- $pattern $text "\\1$die_area" text
+  set note [format "/* The area of cell %s is the die's, %.3f by %.3f um. It was set by the hand-off flow after\n   the model was written, because the writer gives the sum of the cell areas (%s um2). */\n" \
+    $top $die_width $die_height $cell_area]
+  set start [lindex $start 0]
+  set text "[string range $text 0 [expr {$start - 1}]]$note[string range $text $start end]"
+  set channel [open $liberty w]
+  puts -nonewline $channel $text
+  close $channel
+  puts "views: set the area of $top to the die's $die_area um2 in place of $cell_area um2"
 }
 
 # Write the constraints as the timer holds them

@@ -84,7 +84,8 @@ and failed. Other targets:
 | `make layout` | floorplan to detailed placement, pictures and the floorplan check |
 | `make route`, `make eco` | regional clock gates, trunk, clock tree, routing, and the repair on extracted wires |
 | `make final` | final DEF, netlist and GDS, and the layout pictures |
-| `make views` | LEF abstract, Liberty for each mode and corner, SPEF for each corner, SDC for each mode |
+| `make views` | LEF abstract, Liberty and SDC for each mode and corner, SPEF for each corner |
+| `make check-readback` | the views read into a plain OpenSTA session at every mode and corner, against the sign-off report |
 | `make signoff` | everything above from a clean checkout, the sign-off command, and the project's own checks |
 | `make check-routed`, `make check-clocks` | routed-design counts, and insertion delay and skew at every corner |
 | `make check-slvt`, `make check-utilization` | SLVT share and utilization of the routed layout |
