@@ -343,7 +343,7 @@ test-check-clocks: $(FLOW_BUILD)/$(ROUTED_STAGE).odb
 # Every step runs, each in its own make, and any failure fails the build.
 CI_STEPS := signoff-ci ci-flow equiv early check-floorplan test-check-floorplan test-check-flow test-equiv \
   check-bumps test-check-bumps ci-scan test-check-slvt test-check-utilization test-report-cells test-check-abstract \
-  test-merge-gds
+  test-merge-gds test-check-readback
 
 # Shift through the chains of the placed netlist, and see the shift fail on its bad inputs
 ci-scan: $(NETLIST_DIR)/$(CHECK_STAGE).v
@@ -380,8 +380,8 @@ clean-flow:
 # is SIGNOFF PASS and every check passes. SIGNOFF_ARGS=--record renews the
 # figures in runs/signoff.csv.
 SIGNOFF_DIR := build/signoff
-SIGNOFF_STEPS := final views check-bumps signoff-run check-routed check-clocks check-slvt check-utilization check-floorplan \
-  scan-shift reset-check
+SIGNOFF_STEPS := final views check-bumps signoff-run check-readback check-routed check-clocks check-slvt check-utilization \
+  check-floorplan scan-shift reset-check
 
 SIGNOFF_ARGS ?=
 

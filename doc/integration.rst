@@ -3,72 +3,311 @@ Barbet-HDC integration notes
 ==============================
 
 Barbet-HDC is delivered as one hard macro, ``barbet_hdc``, for each of the
-eight egress slices of the chip. These notes cover what you need to place it,
-clock and reset it, route over it and bring it up from software. The ports and
-registers are given in the Barbet-HDC interface document and the function in
-the Barbet-HDC specification.
+eight egress slices of the chip. Its ports and registers are given in the
+Barbet-HDC interface document and its function in the Barbet-HDC
+specification. Layout figures are those of the
+routed layout of run R6 and of sign-off run G3, which was made on it.
 
 
 Placement and pins
 ==================
 
-Data flows west to east. The planes and the resync port are on the west
-edge, plane 0 southmost and resync north of plane 3. The egress bus is on the
-east edge with ``egress_data`` bit 0 at the south and the bits in order. AXI4-Lite
-is on the north edge, and the resets and scan ports are on the south edge
-near the southwest corner. The pin layers are given in the specification
-(Floorplan).
+The block is a rectangle of 305.586 by 224.100 um. Data flows west to east.
+The planes and the resync port are on the west edge, the egress bus on the
+east edge, AXI4-Lite on the north edge, and the resets and scan ports on the
+south edge near the southwest corner, where both clocks enter. The table
+gives each group of pins in block coordinates, with the origin at the
+southwest corner. Within a plane the pins run from south to north as
+``planeN_valid``, ``planeN_ready``, ``planeN_data`` bits 0 to 127 and
+``planeN_last``. The AXI pins run from west to east in the order of the
+port table of the interface document, each bus from bit 0.
 
-Place the block with its origin on a multiple of 0.064 um in x and y, so that
-its M6 and M7 tracks, and with them the reserved tracks, fall on the chip's
-own tracks.
+.. list-table:: Pins
+   :header-rows: 1
+   :widths: 34 10 8 48
+
+   * - Ports
+     - Edge
+     - Layer
+     - Position (um)
+   * - ``clk_core``, ``clk_axi``
+     - west
+     - M6
+     - y = 2.192 and 2.704
+   * - ``plane0_*``
+     - west
+     - M4
+     - y = 15.660 to 61.596
+   * - ``plane1_*``
+     - west
+     - M4
+     - y = 62.604 to 108.540
+   * - ``plane2_*``
+     - west
+     - M4
+     - y = 109.596 to 155.532
+   * - ``plane3_*``
+     - west
+     - M4
+     - y = 156.588 to 202.524
+   * - ``resync_*``
+     - west
+     - M4
+     - y = 204.060 to 212.028
+   * - ``egress_data[0]`` to ``egress_data[1023]``
+     - east
+     - M4
+     - y = 2.124 to 219.660, in bit order from the south
+   * - ``egress_valid``, ``egress_ready``, ``egress_first``,
+       ``egress_last``, ``egress_empty[0]`` to ``egress_empty[6]``
+     - east
+     - M4
+     - y = 219.888 to 222.012, in this order
+   * - ``axi_*``
+     - north
+     - M5
+     - x = 11.100 to 137.580
+   * - ``rst_core_n``, ``rst_axi_n``
+     - south
+     - M5
+     - x = 2.124 and 3.372
+   * - ``scan_en``
+     - south
+     - M5
+     - x = 4.620
+   * - ``scan_in[0]`` to ``scan_in[15]``
+     - south
+     - M5
+     - x = 5.868 to 24.444
+   * - ``scan_out[0]`` to ``scan_out[15]``
+     - south
+     - M5
+     - x = 25.692 to 44.316
+   * - ``VDD``, ``VSS``
+     - top
+     - M9
+     - Straps over the whole block (see Power)
+
+Each signal pin is a minimum-width stub on the outline, on a track of its
+layer. Sign-off timed the ports with a ``BUFx4_ASAP7_75t_R`` driving each
+input and a load of 4 fF on each output, against the budgets given in the
+interface document (Ports).
+
+Orientation
+-----------
+
+Place the block in R0 only. With this outline and the kit's track
+offsets, no origin of a mirrored or rotated block puts both its pins (M4
+and M5, pitch 0.048 um) and its M6 and M7 tracks (pitch 0.064 um) on the
+chip's tracks, and the kit requires wires in a layer's preferred direction
+to lie on its tracks. A mirror would also move the clock pins away from the
+corner where the chip's clock spine ends, and the power straps away from
+the bump positions that the IR drop was judged with (see Power).
+
+Placement grid
+--------------
+
+Put the origin on a multiple of 0.192 um in x and y, the least common
+multiple of the two pitches. Your tracks then fall on the block's, the
+reserved ones included, provided that they start at the kit's offsets from
+the chip's origin (0.012 um on M4 and M5, 0.016 um on M6 and M7). If every
+slice is placed on a multiple of 0.768 um, the reserved tracks of all
+slices lie on the same chip tracks, and one chip wire can then cross
+several slices on one track.
+
+Halo
+----
+
+The block asks for no halo. Its cells and rails stay 1.08 um (four rows)
+inside the outline, and only the pins reach the outline. The abstract
+obstructs M1 to M3 up to the outline, though, and your cells must keep the
+kit's spacing of those layers from it. Leave the M4 tracks in
+front of the west and east pins and the M5 tracks in front of the north and
+south pins free for their connections. No halo has been checked at chip
+level (see What was not checked).
+
+
+Routing over the block
+======================
+
+Chip wires cross the block only on its reserved tracks. Every fourth M6 and
+M7 track, counted from the kit's first track, holds no block metal. The
+other M6 and M7 tracks carry block signals and the clock trunk.
+
+.. list-table:: Reserved tracks in block coordinates
+   :header-rows: 1
+   :widths: 12 16 48 24
+
+   * - Layer
+     - Direction
+     - Track centres (um)
+     - Count
+   * - M6
+     - horizontal
+     - y = 0.016 + 0.256j, j = 0 to 875
+     - 876
+   * - M7
+     - vertical
+     - x = 0.016 + 0.256j, j = 0 to 1,193
+     - 1,194
+
+The LEF abstract leaves a band of 0.096 um open around each reserved track.
+Route only wires of the kit's default width (0.032 um) there, because the
+band holds one such wire with the kit's spacing to the block metal on
+either side. The abstract obstructs the rest of M6 and M7, the whole of M1
+to M3 and M8, M4 and M5 apart from the pins, and M9 apart from the power
+straps.
 
 
 Clocks
 ======
 
 ``clk_core`` (909 ps) and ``clk_axi`` (1818 ps) enter on M6 at the south end
-of the west edge, where the chip's clock spine ends. ``clk_axi`` is
-``clk_core`` divided by two outside the block, and the two must arrive
-edge-aligned at the pins, because the block times the paths between them as
-synchronous and balances its ``clk_axi`` tree to ``clk_core`` from the pins
-inward. Any skew between the two clocks at the pins adds to the block's own
-skew between the domains.
+of the west edge, where the chip's clock spine ends, each on the track midway
+between two reserved ones. ``clk_axi`` is ``clk_core`` divided by two outside
+the block, and the two must arrive edge-aligned at the pins, because the block
+times the paths between them as synchronous and balances its ``clk_axi`` tree
+to ``clk_core`` from the pins inward. Any skew between the two clocks at the
+pins adds to the block's own skew between the domains.
 
-Inside the block, insertion delay is at most 350 ps and skew at most 80 ps
-at SS. In ``shift`` both clocks run at 100 MHz.
+Inside the block, a trunk on M6 and M7 carries both clocks from the corner to
+the taps of the clock trees. Insertion delay must be at most 350 ps and skew
+at most 80 ps at SS. The project's clock check in run G3 read 320.2 ps and
+57.8 ps for ``clk_core`` and 307.5 ps and 4.9 ps for ``clk_axi``.
+
+The port budgets count from the mean clock arrival at the block's registers.
+Balance your clocks so that the registers on the other side of each port see
+their edge at that time, which is the latency below after the edge reaches
+the block's clock pins.
+
+.. list-table:: Mean clock arrival at the registers after the clock pins (sign-off run G3)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk_core``
+     - 282
+     - 227
+     - 198
+   * - ``clk_axi``
+     - 293
+     - 235
+     - 205
+
+In ``shift`` both clocks run at 100 MHz (see Scan).
+
+
+Power
+=====
+
+The block's grid has M1 and M2 rails, M5 straps and a mesh on M8 and M9. Its
+M9 straps are the block's ``VDD`` and ``VSS`` pins, and the abstract
+obstructs M8 and the rest of M9, so your bumps must land on these straps
+directly. The straps run north to south over the whole block, and a
+``VDD`` and a ``VSS`` strap alternate every 6.4 um.
+
+.. list-table:: M9 straps in block coordinates
+   :header-rows: 1
+   :widths: 10 40 12 12 26
+
+   * - Rail
+     - Strap centres (um)
+     - Width (um)
+     - Pitch (um)
+     - Length (um)
+   * - ``VDD``
+     - x = 12.8 + 12.8k, k = 0 to 22 (23 straps)
+     - 1.6
+     - 12.8
+     - y = 1.071 to 223.029
+   * - ``VSS``
+     - x = 6.4 + 12.8k, k = 0 to 23 (24 straps)
+     - 1.6
+     - 12.8
+     - y = 1.071 to 223.029
+
+Each rail is fed from your bumps above the block, 50 um apart, with pads of
+16 um. The IR analysis took the bumps of the two rails interleaved half a
+pitch apart in both directions, with the field starting half a pitch from
+the block's southwest corner.
+
+.. list-table:: Bumps assumed by the IR analysis
+   :header-rows: 1
+   :widths: 10 46 14 30
+
+   * - Rail
+     - Bump centres (um)
+     - Bumps
+     - Source points
+   * - ``VDD``
+     - x = 25 + 50i, y = 25 + 50j, i = 0 to 5, j = 0 to 3
+     - 24
+     - 160
+   * - ``VSS``
+     - x = 50 + 50i, y = 50 + 50j, i = 0 to 5, j = 0 to 3
+     - 24
+     - 140
+
+Each bump was given as source points every 4 um along each strap of its rail
+under its pad, and the analysis held those points at the ideal supply. A
+16 um pad covers at least one strap of its rail wherever it lands, because
+the straps of one rail are 12.8 um apart. With other bump positions,
+though, the drop must be measured again. Note that the pads of the four
+``VSS`` bumps at x = 300 um reach 2.4 um past the east edge. Their 20 source
+points count only where your bump field has a ``VSS`` bump there.
+
+The block's static drop, from those source points to its cells, is 2.90%
+on ``VDD`` (20.3 mV) and 2.39% on ``VSS`` (16.7 mV) at the typical corner
+(0.7 V) in sign-off run G3, against the specification's limit of 3%
+(21 mV) per rail. The block was given the whole 3% because it is fed from
+the bumps directly. The drop in your package, bumps and grid up to the
+source points adds to the block's. Count these figures as the block's share
+of your IR budget and plan your drop on top of them.
+
+The figures are estimates, because the SRAM power rests on typical-only
+views and on the specification's figures of 3, 2.5 and 1 mW for each
+256x128, 64x256 and 256x32 macro. The worst point is at the state SRAM of
+bank 1, at (160.1, 111.9) um, where ``VDD`` has 0.1 point of the limit left.
+
+The block draws 144.7 mW in the workload run at TT, 108.3 mW of it in the
+SRAMs (estimate, sign-off run G3).
 
 
 Resets
 ======
 
-Both resets are synchronous, so both clocks must run while they are
-asserted. At power-up, assert ``rst_core_n`` for at least 8 ``clk_core``
-cycles and ``rst_axi_n`` for at least 4 ``clk_axi`` cycles. They may be
-asserted and released in either order, and either may later be pulsed alone.
-The AXI master must be reset together with ``rst_axi_n``, because an access
-outstanding at that reset gets no response.
+Both resets are synchronous and active low, and each is timed as an input
+of its own clock (see the interface document, Ports). Drive each from a
+register of its own clock, and keep both clocks running while either reset
+is asserted, because each domain also samples the other's reset.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - Reset
+     - Clock
+     - Minimum length
+   * - ``rst_core_n``
+     - ``clk_core``
+     - 8 ``clk_core`` cycles
+   * - ``rst_axi_n``
+     - ``clk_axi``
+     - 4 ``clk_axi`` cycles (8 ``clk_core`` cycles)
+
+At power-up, assert both resets for at least these lengths. They may be
+asserted together or apart and released in either order, and either may
+later be pulsed alone. The AXI master must be reset together with
+``rst_axi_n``, because an access outstanding at that reset gets no response.
 
 A core reset does not clear the SRAMs or the edit table. After it, all
 contexts are out of sync and ``CLASS_VALID``, ``HOLD``, ``SKEW_TIMEOUT``,
 ``RESYNC_INTERVAL`` and the counters are at their reset values. Contexts
 come back by resync requests and refresh cells without software, but no
 normal cell is edited and sent until software sets ``CLASS_VALID`` again.
-
-
-Routing over the block
-======================
-
-Every fourth M6 and M7 track is reserved for chip routing and holds no block
-metal. In block coordinates the reserved M6 tracks run at y = 0.016 + 0.256j
-um and the reserved M7 tracks at x = 0.016 + 0.256j um, for j = 0, 1, 2 and
-so on. The other M6 and M7 tracks carry block signals and the clock trunk,
-and M8 and M9 carry the block's power mesh. The LEF abstract shows the
-reserved tracks open and everything else on M6 and M7 as obstruction.
-
-Each rail is fed from the chip's bumps directly above the block, 50 um
-apart. The block takes the whole 3% static IR drop limit from the bumps to
-its cells, so the chip's own drop up to the bumps is not part of it.
 
 
 Hand-off views
@@ -234,8 +473,10 @@ Egress receiver
 Each cell starts with a beat that has ``egress_first`` high. A receiver that
 sees ``egress_first`` while it holds an open cell must discard the open cell.
 This happens only after a core reset cut a cell between its two beats, and
-the receiver must keep running through that reset to see it. The receiver
-must also accept gaps in ``egress_valid`` between the beats of one cell.
+it matters to a receiver that keeps running through ``rst_core_n``. The
+receiver must also accept gaps in ``egress_valid`` between the beats of one
+cell, and ``egress_valid`` falling without a transfer when ``rst_core_n`` is
+asserted. The fabric must accept the same of ``resync_valid``.
 
 
 Software sequences
@@ -304,5 +545,69 @@ Scan
 
 Sixteen chains run from ``scan_in`` to ``scan_out`` while ``scan_en`` is
 high. Chains 0 to 14 are clocked by ``clk_core`` and chain 15 by
-``clk_axi``, and no chain mixes clocks. Hold ``scan_en`` low in functional
-mode. It is also the test enable of the clock gates in the block.
+``clk_axi``, and no chain mixes clocks. ``scan_en`` is also the test enable
+of the clock gates in the block. Hold it low in functional mode, where the
+constraints set it to 0.
+
+Shift with both clocks at 100 MHz and edge-aligned, as mode ``shift`` times
+them. The flops shift on the rising edge. In ``shift``, ``scan_en``,
+``scan_in`` and ``scan_out`` are timed at 4 ns against the 10 ns clocks,
+``scan_in[15]`` and ``scan_out[15]`` against ``clk_axi`` and the others
+against ``clk_core``. The longest chain holds 1,333 flops, and a full load
+takes 1,333 shift cycles (13.3 us).
+
+.. list-table:: Scan chains of the final netlist of run R6
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Chains
+     - Clock
+     - Flops each
+     - Inverting
+   * - 0, 2, 4, 5, 7, 9, 10, 12, 14
+     - ``clk_core``
+     - 1,332
+     - no
+   * - 1, 3, 6, 8, 11, 13
+     - ``clk_core``
+     - 1,333
+     - yes
+   * - 15
+     - ``clk_axi``
+     - 115
+     - yes
+
+An inverting chain delivers at its ``scan_out`` the complement of the bits
+shifted in at its ``scan_in``. The chains are stitched by placement, so
+their flops, lengths and inversions hold for the layout of run R6 only. The
+figures come from tracing the final netlist from each ``scan_in`` through
+the scan flops, buffers and inverters to its ``scan_out``. In sign-off run
+G3 a simulation of that netlist then shifted zeros, ones and a random
+pattern through all 16 chains (20,101 flops), with both resets asserted and
+all functional inputs low. ``make scan-shift`` repeats both steps on a new
+netlist and lists the flops of each chain in shift order in
+``build/flow/scan/scan_chains.txt``.
+
+
+What was not checked
+====================
+
+* The sign-off DRC deck ran on 143 of the die's 713 windows, the sample that
+  the command draws, and found no violation in the rules it judges. The
+  114,703 markers in the 12 rules that stock blocks break too are not
+  judged (sign-off run G3).
+* The kit has no antenna rules, and no antenna check was made.
+* The kit has no LVS deck. Sign-off traced the metal and vias of the GDS to
+  the pins of the cells and extracted no devices.
+* The kit has no layout of the SRAMs. They stand in the GDS as empty cells of
+  their LEF size, and DRC and LVS took them as their LEF pins.
+* No chip-level route over the abstract has been made, and neither DRC nor
+  timing has been run across the block's outline in a chip.
+* The power, the IR drop and all timing paths through an SRAM are
+  estimates, because the SRAMs have typical views only.
+* The IR drop is static only, with ideal supplies at the bump points, and the
+  ``VSS`` figure was not measured without the ``VSS`` bumps at x = 300 um.
+  Glitch power is left out, because the power comes from an activity run
+  without cell delays.
+* Only the scan shift was simulated. No test patterns were generated and no
+  capture was simulated.
