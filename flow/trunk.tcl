@@ -288,8 +288,8 @@ proc row_at {y} {
 # Move each buffer to the nearest good place
 # A place is good in a row that leaves three M6 tracks free over every trunk
 # pin, with every pin clear of the strap keep-outs and a free site to each
-# neighbour, which keeps their padding. The search runs up to four rows away
-# and 100 sites along each row, and a buffer with no good place stays.
+# neighbour, which keeps their padding. The search runs up to eight rows away
+# and 200 sites along each row, and a buffer with no good place stays.
 set buffer_names {}
 foreach name [concat $trunk_names $tap_names] {
   regsub {_(trunk|tap)_} $name {_\1_buffer_} buffer_name
@@ -304,14 +304,14 @@ foreach buffer_name $buffer_names {
   lassign [$inst getLocation] x y
   set orientation [$inst getOrient]
   set placed 0
-  foreach rows_away {0 -1 1 -2 2 -3 3 -4 4} {
+  foreach rows_away {0 -1 1 -2 2 -3 3 -4 4 -5 5 -6 6 -7 7 -8 8} {
     set row [row_at [expr {$y + $rows_away * $row_height}]]
     if {$row eq ""} {
       continue
     }
     set new_y [[$row getBBox] yMin]
     $inst setOrient [$row getOrient]
-    for {set step 0} {$step <= 100 && !$placed} {incr step} {
+    for {set step 0} {$step <= 200 && !$placed} {incr step} {
       foreach direction {-1 1} {
         set new_x [expr {$x + $direction * $step * $site_width}]
         $inst setLocation $new_x $new_y
@@ -329,7 +329,7 @@ foreach buffer_name $buffer_names {
   if {!$placed} {
     $inst setOrient $orientation
     $inst setLocation $x $y
-    puts [format "trunk: %s stays at %.3f %.3f, with no good place within four rows" \
+    puts [format "trunk: %s stays at %.3f %.3f, with no good place within eight rows" \
       $buffer_name [microns $x] [microns $y]]
     continue
   }
