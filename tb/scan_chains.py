@@ -12,7 +12,7 @@ DECLARATIONS = {"input", "output", "inout", "wire", "supply0", "supply1", "tri"}
 SCAN_FLOP = re.compile(r"^SDF[HL]x\w*_ASAP7_75t_\w+$")
 UNSCANNED = re.compile(r"^(DFF|DHL|DLL)\w*_ASAP7_75t_\w+$")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
-INVERTER = re.compile(r"^INV\w*_ASAP7_75t_\w+$")
+INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_\w+$")
 THRESHOLD = re.compile(r"^(\w+_ASAP7_75t_)(R|L|SL)$")
 
 
