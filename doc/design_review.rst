@@ -5,7 +5,8 @@ Barbet-HDC design review
 The plan of Barbet-HDC was reviewed against the requirements before design
 work started, by readers who had no part in it and who worked concrete cases
 through it. Rows 1 to 12 come from that review, rows 13 to 17 from a second
-reading of the plan, and rows 18 and 19 from the protocol model. Each fix is
+reading of the plan, rows 18 and 19 from the protocol model, and rows 20 to
+23 from the closure of the routed layout. Each fix is
 now part of the specification. A row stays open until the test or run that
 covers it has passed, and rows covered by a layout stage stay open until that
 stage is run. A closed row names the RTL commit on which its runs passed.
@@ -269,6 +270,54 @@ in run R1 ended with no violation.
      - protocol model, and the directed test ``hold_replaced`` for
        ``+test=resets +part=axi``
      - closed: its runs pass on RTL commit 9f024f3
+   * - 20
+     - The state SRAM pair stands in the corridor's west end and takes 42 of
+       its 51 um. Every eastward net there has only M6 over the SRAMs, which
+       reads 83% used; global routing peaks at 138% of what detailed routing
+       can fill over them (R6), and a 4 um move of one tap buffer leaves 44
+       routing violations there (R5).
+     - high
+     - Each state SRAM heads its bank's template row, pins west, bank 0
+       under the corridor and bank 1 over it. The egress strip narrows to
+       64.7 um within the same die. The floorplan check holds the placement.
+     - runs R7 and R8: no hot spot at the state SRAMs, detailed routing
+       clean on two placement draws (R8, R8s2); the hottest GCell, 118% to
+       119% at SRAM pin edges, stays above 100%
+     - closed for the state SRAMs by run G4 on RTL commit 9f024f3, open
+       for the pin edges
+   * - 21
+     - The static drop at the state SRAMs reads 2.90% on VDD against the 3%
+       limit, 0.1 point in hand, on SRAM power that is an estimate (G3). The
+       committed bump points hold a column of VSS pads past the east edge.
+     - medium
+     - M8 at 9.216 um instead of 12.8 um, so more one-cut stacks carry the
+       SRAM current to M5; bump points written again from the grid and
+       checked by ``make check-bumps``.
+     - sign-off run G4: 2.01% on VDD, 1.98% on VSS; run R7 for the pitch
+     - closed: run G4 on RTL commit 9f024f3
+   * - 22
+     - The routed-design check takes every trunk shape within 0.5 um of a
+       pin as its via stack, so 8 wire segments of 0.663 um at trunk pins
+       pass on R6. Where a pin spans only two free M6 tracks, the trunk
+       reaches it by a jog on M4 or M5.
+     - medium
+     - The check counts wire segments apart from via landings, by layer,
+       and fails on any. Trunk buffers keep clear of strap spacing and stand
+       in rows with three free M6 tracks over each trunk pin; the trunks are
+       routed first with vias kept inside their pins.
+     - ``make test-check-routed`` (two bad cases), run R8: 0 wire segments
+     - closed: run G4 on RTL commit 9f024f3
+   * - 23
+     - The placed layout holds 85,957 standard cells against 63,873
+       synthesized, and nothing accounts for the growth or for the cost of
+       the routed repair's 20 ps hold margin.
+     - low
+     - None to the design: ``make report-cells`` accounts for the cells by
+       kind and stage. The margin stays at 20 ps.
+     - run H1: 61% of the growth is hold buffers, mostly on scan hops and
+       plane SRAM inputs; the margin costs 4,928 cells and buys 7.2 ps of
+       sign-off hold at FF
+     - closed: runs H1 and G4 on RTL commit 9f024f3
 
 The review also recomputed the following and found them sound: the beat-0
 fields total 128 bits, an egress cell takes one or two beats with a 7-bit

@@ -6,7 +6,7 @@ Barbet-HDC is delivered as one hard macro, ``barbet_hdc``, for each of the
 eight egress slices of the chip. Its ports and registers are given in the
 Barbet-HDC interface document and its function in the Barbet-HDC
 specification. Layout figures are those of the
-routed layout of run R6 and of sign-off run G3, which was made on it.
+routed layout of run R8 and of sign-off run G4, which was made on it.
 
 
 Placement and pins
@@ -172,15 +172,15 @@ pins adds to the block's own skew between the domains.
 
 Inside the block, a trunk on M6 and M7 carries both clocks from the corner to
 the taps of the clock trees. Insertion delay must be at most 350 ps and skew
-at most 80 ps at SS. The project's clock check in run G3 read 320.2 ps and
-57.8 ps for ``clk_core`` and 307.5 ps and 4.9 ps for ``clk_axi``.
+at most 80 ps at SS. The project's clock check in run G4 read 323.3 ps and
+72.1 ps for ``clk_core`` and 310.7 ps and 3.6 ps for ``clk_axi``.
 
 The port budgets count from the mean clock arrival at the block's registers.
 Balance your clocks so that the registers on the other side of each port see
 their edge at that time, which is the latency below after the edge reaches
 the block's clock pins.
 
-.. list-table:: Mean clock arrival at the registers after the clock pins (sign-off run G3)
+.. list-table:: Mean clock arrival at the registers after the clock pins (sign-off run G4)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -189,13 +189,13 @@ the block's clock pins.
      - TT (ps)
      - FF (ps)
    * - ``clk_core``
-     - 282
-     - 227
-     - 198
+     - 280
+     - 224
+     - 196
    * - ``clk_axi``
-     - 293
-     - 235
-     - 205
+     - 301
+     - 241
+     - 211
 
 In ``shift`` both clocks run at 100 MHz (see Scan).
 
@@ -203,8 +203,8 @@ In ``shift`` both clocks run at 100 MHz (see Scan).
 Power
 =====
 
-The block's grid has M1 and M2 rails, M5 straps and a mesh on M8 and M9. Its
-M9 straps are the block's ``VDD`` and ``VSS`` pins, and the abstract
+The block's grid has M1 and M2 rails, M5 straps at 2.048 um and a mesh of
+M8 straps at 9.216 um and M9 straps at 12.8 um for each rail. Its M9 straps are the block's ``VDD`` and ``VSS`` pins, and the abstract
 obstructs M8 and the rest of M9, so your bumps must land on these straps
 directly. The straps run north to south over the whole block, and a
 ``VDD`` and a ``VSS`` strap alternate every 6.4 um.
@@ -247,21 +247,21 @@ the block's southwest corner.
      - 24
      - 160
    * - ``VSS``
-     - x = 50 + 50i, y = 50 + 50j, i = 0 to 5, j = 0 to 3
-     - 24
-     - 140
+     - x = 50 + 50i, y = 50 + 50j, i = 0 to 4, j = 0 to 3
+     - 20
+     - 120
 
 Each bump was given as source points every 4 um along each strap of its rail
 under its pad, and the analysis held those points at the ideal supply. A
 16 um pad covers at least one strap of its rail wherever it lands, because
 the straps of one rail are 12.8 um apart. With other bump positions,
-though, the drop must be measured again. Note that the pads of the four
-``VSS`` bumps at x = 300 um reach 2.4 um past the east edge. Their 20 source
-points count only where your bump field has a ``VSS`` bump there.
+though, the drop must be measured again. A bump whose pad would reach past
+the block's edge is not counted, so the ``VSS`` column at x = 300 um is left
+out. ``make check-bumps`` holds the sign-off configuration to these points.
 
-The block's static drop, from those source points to its cells, is 2.90%
-on ``VDD`` (20.3 mV) and 2.39% on ``VSS`` (16.7 mV) at the typical corner
-(0.7 V) in sign-off run G3, against the specification's limit of 3%
+The block's static drop, from those source points to its cells, is 2.01%
+on ``VDD`` (14.1 mV) and 1.98% on ``VSS`` (13.9 mV) at the typical corner
+(0.7 V) in sign-off run G4, against the specification's limit of 3%
 (21 mV) per rail. The block was given the whole 3% because it is fed from
 the bumps directly. The drop in your package, bumps and grid up to the
 source points adds to the block's. Count these figures as the block's share
@@ -269,11 +269,12 @@ of your IR budget and plan your drop on top of them.
 
 The figures are estimates, because the SRAM power rests on typical-only
 views and on the specification's figures of 3, 2.5 and 1 mW for each
-256x128, 64x256 and 256x32 macro. The worst point is at the state SRAM of
-bank 1, at (160.1, 111.9) um, where ``VDD`` has 0.1 point of the limit left.
+256x128, 64x256 and 256x32 macro. The worst point of ``VDD`` is at the
+state SRAM of bank 1, at (141.8, 158.0) um, and of ``VSS`` at the plane 0
+SRAM, at (27.7, 37.8) um. Both leave about a third of the limit.
 
-The block draws 144.7 mW in the workload run at TT, 108.3 mW of it in the
-SRAMs (estimate, sign-off run G3).
+The block draws 144.8 mW in the workload run at TT, 108.5 mW of it in the
+SRAMs (estimate, sign-off run G4).
 
 
 Resets
@@ -381,8 +382,8 @@ figure that passes through an SRAM, such as a port path through an SRAM or
 the power, is an estimate.
 
 The extractions are made from the final DEF by the same extractor, rules
-and settings that sign-off uses. On the layout of run R6 each holds 215.3 pF
-of wire capacitance, as sign-off run G3's own extraction does.
+and settings that sign-off uses. On the layout of run R8 each holds the
+217.6 pF of wire capacitance that sign-off run G4 extracted.
 
 The constraint views hold the constraints of each mode as the block was
 timed at each corner. They contain a ``set_driving_cell`` line for every
@@ -407,7 +408,7 @@ fails when a constraint view reads a script or names a path in the sign-off
 installation or the checkout, and when a model's pins differ from the
 abstract's in name, direction or bus width.
 
-On the layout of run R6, against sign-off run G3, the read-back gave these
+On the layout of run R8, against sign-off run G4, the read-back gave these
 slacks in ps:
 
 .. list-table::
@@ -416,55 +417,55 @@ slacks in ps:
    * - Mode
      - Corner
      - Setup, read back
-     - Setup, G3
+     - Setup, G4
      - Hold, read back
-     - Hold, G3
+     - Hold, G4
    * - ``func``
      - SS
-     - 40.3
-     - 40.3
-     - 34.8
-     - 34.8
+     - 32.75
+     - 32.22
+     - 34.24
+     - 33.75
    * - ``func``
      - TT
-     - 153.7
-     - 153.7
-     - 22.6
-     - 22.6
+     - 142.18
+     - 141.74
+     - 30.90
+     - 30.45
    * - ``func``
      - FF
-     - 203.7
-     - 203.0
-     - 11.5
-     - 10.7
+     - 195.04
+     - 194.94
+     - 18.37
+     - 18.21
    * - ``shift``
      - SS
-     - 4541.7
-     - 4541.7
-     - 34.8
-     - 34.8
+     - 4330.61
+     - 4330.08
+     - 34.24
+     - 33.75
    * - ``shift``
      - TT
-     - 4987.0
-     - 4987.0
-     - 22.6
-     - 22.6
+     - 4830.46
+     - 4830.02
+     - 30.90
+     - 30.45
    * - ``shift``
      - FF
-     - 5236.9
-     - 5236.2
-     - 11.5
-     - 10.7
+     - 5111.73
+     - 5111.63
+     - 18.37
+     - 18.21
 
-Every figure agrees within 1 ps. The figures at FF are 0.7 to 0.8 ps
-optimistic, because the constraint view and sign-off choose different
-registers near the mean ``clk_core`` arrival at FF. With OCV the view's
-register is reached 0.7 ps earlier on late paths and 0.8 ps later on early
-paths than sign-off's. None of the worst read-back paths passes through an
-SRAM, so none of these figures rests on the SRAMs' typical views. The timer
-reports 50 drivers without parasitics. They are 46 unloaded carry outputs of
-adder cells and the inputs ``axi_araddr[1:0]`` and ``axi_awaddr[1:0]``,
-which drive nothing.
+Every figure agrees within 0.6 ps, the read-back a little optimistic,
+because the constraint view and sign-off choose different registers near
+the mean clock arrival as the reference of the port budgets (on the layout
+of run R6 the difference was 0.7 to 0.8 ps at FF). On the layout of run
+R6, where the worst paths were read in full, none of them passed through an
+SRAM, and the timer reported 50 drivers without parasitics: 46 unloaded
+carry outputs of adder cells and the inputs ``axi_araddr[1:0]`` and
+``axi_awaddr[1:0]``, which drive nothing. Those paths were not read again
+on R8.
 
 
 Egress receiver
@@ -556,7 +557,7 @@ them. The flops shift on the rising edge. In ``shift``, ``scan_en``,
 against ``clk_core``. The longest chain holds 1,333 flops, and a full load
 takes 1,333 shift cycles (13.3 us).
 
-.. list-table:: Scan chains of the final netlist of run R6
+.. list-table:: Scan chains of the final netlist of run R8
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -579,10 +580,10 @@ takes 1,333 shift cycles (13.3 us).
 
 An inverting chain delivers at its ``scan_out`` the complement of the bits
 shifted in at its ``scan_in``. The chains are stitched by placement, so
-their flops, lengths and inversions hold for the layout of run R6 only. The
+their flops, lengths and inversions hold for the layout of run R8 only. The
 figures come from tracing the final netlist from each ``scan_in`` through
-the scan flops, buffers and inverters to its ``scan_out``. In sign-off run
-G3 a simulation of that netlist then shifted zeros, ones and a random
+the scan flops, buffers and inverters to its ``scan_out``. After sign-off
+run G4 a simulation of that netlist then shifted zeros, ones and a random
 pattern through all 16 chains (20,101 flops), with both resets asserted and
 all functional inputs low. ``make scan-shift`` repeats both steps on a new
 netlist and lists the flops of each chain in shift order in
@@ -594,8 +595,8 @@ What was not checked
 
 * The sign-off DRC deck ran on 143 of the die's 713 windows, the sample that
   the command draws, and found no violation in the rules it judges. The
-  114,703 markers in the 12 rules that stock blocks break too are not
-  judged (sign-off run G3).
+  118,250 markers in the 13 rules that stock blocks break too are not
+  judged (sign-off run G4).
 * The kit has no antenna rules, and no antenna check was made.
 * The kit has no LVS deck. Sign-off traced the metal and vias of the GDS to
   the pins of the cells and extracted no devices.

@@ -767,10 +767,14 @@ From west to east the die holds:
   bank 1 along the north edge, lanes from west to east, with a lane channel
   of 12 um between the pin edges of each pair. Between the two rows runs the
   corridor with the context store logic, the sequence check, the resync logic
-  and the delta engine. The two state SRAMs stand as a facing pair (8 um
-  apart) at the west end of the corridor, at mid-height, next to the
-  resequencer and its descriptor FIFOs.
-* A strip of 75 um along the east edge with header assembly, the payload
+  and the delta engine. Each state SRAM heads the template row of its bank,
+  2 um west of the first lane, with its pins west towards the plane channel:
+  bank 0 under the corridor's south edge and bank 1 over its north edge. So
+  the corridor's whole height stays open to the eastward data flow. (The
+  state SRAMs first stood as a facing pair in the corridor's west end, where
+  they left only M6 to the flow over 42 of the corridor's 51 um; see run
+  record R7.)
+* A strip of 64.7 um along the east edge with header assembly, the payload
   delay registers and the egress registers, byte lanes in bit order from the
   south. The 64- and 32-byte stages of the byte shifter may sit further west,
   where more vertical tracks are free.
@@ -819,6 +823,36 @@ site. All three counts must be zero.
 The power grid has M1 and M2 rails, M5 straps and an M8 and M9 mesh. Its via
 stacks through M6 and M7 land off the reserved tracks. The SRAMs join the
 grid by M5 straps over their M4 power pins.
+
+.. list-table:: Power grid
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - Layer
+     - Width (um)
+     - Pitch of each rail (um)
+     - Role
+   * - M1, M2
+     - 0.018
+     - 0.27 (rows)
+     - Rails along the rows
+   * - M5
+     - 0.12
+     - 2.048
+     - Straps over cells and SRAMs, the SRAMs' M4 pins joined where they
+       cross
+   * - M8
+     - 1.6
+     - 9.216
+     - Horizontal mesh, fed down to M5 by one-cut stacks at each crossing
+   * - M9
+     - 1.6
+     - 12.8
+     - Vertical mesh under the bumps, and the block's supply pins
+
+The VDD and VSS straps of each layer interleave at half the pitch. Every
+pitch is a multiple of 0.256 um, the spacing of the reserved tracks, so the
+stacks stay on the middle track between two reserved ones.
 
 
 Sizes and margins
@@ -874,9 +908,13 @@ um2 per flop if A is taken before it. The core height is the larger of the
 height for an aspect ratio of 1.4 and 222 um, which holds the four plane
 SRAMs of a column on the row grid (4 x 46.98 um), the 14.04 um south strip
 and a 20 um control strip. The width is the area divided by the height, and it
-must leave room for the arrangement from west to east:
+must leave room for the arrangement from west to east, with the state SRAMs
+heading the template rows and the egress strip at least 60 um:
 
-    10 + 2 x (33.25 + 30) + (4 x 16.72 + 2 x 12) + 75 = 302.4 um
+    10 + 2 x (33.25 + 30) + (8.36 + 2) + (4 x 16.72 + 2 x 12 + 1) + 60 = 299.7 um
+
+The egress strip takes what the core's width leaves, 64.7 um at the core of
+303.4 um.
 
 The aspect ratio must stay within 1.5. The height is rounded to the row
 height (0.27 um) and the width to the site width (0.054 um), and the die adds
@@ -900,7 +938,8 @@ counts the SRAMs by their library area, 552 um2 less than the LEF outlines
 above, and the floorplan uses the LEF figure. Placement run P3
 sized the die at 305.5 by 224.1 um (aspect ratio 1.36), at 54.0% utilization
 in the floorplan and 54.8% after placement. Its core, 303.4 um wide, is set by
-the area and is just wider than the 302.4 um that the arrangement needs.
+the area. That outline, 68,482 um2, is the specification's goal of at most
+68,500 um2 for the die.
 
 .. list-table:: Die
    :header-rows: 1
@@ -980,8 +1019,9 @@ control strip from 20.2 um to 16.4 um, below the 20 um sized above. Run R1
 placed and routed the block on that floorplan with no router violation.
 
 The corridor holds the most. Its space is the 91 um by 50 um between the
-template rows, less the state pair (about 1,320 um2 with keep-outs), plus the
-four lane channels (8 um by 84 um after keep-outs). Its registers alone fill
+template rows, plus the four lane channels (8 um by 84 um after keep-outs).
+With the state SRAMs at the heads of the template rows the corridor is no
+longer narrowed at its west end. Its registers alone fill
 about 62%, so with the delta engine's logic (about 1,200 um2 estimated) it
 passes 70%. It opens on the east plane channel to the west and on the egress
 strip to the east, which have about 1,600 um2 and 7,000 um2 to spare at 70%,
@@ -1051,13 +1091,18 @@ further share of M5.
    * - 40 um
      - 1,810
      - 112%
+   * - 64.7 um
+     - 2,925
+     - 69%
    * - 75 um
      - 3,394
      - 60%
 
-The 75 um strip leaves 40% of its vertical tracks for the straps, the clock
-trunk and pin access. Placing the 64- and 32-byte stages further west leaves
-496 crossings in the strip.
+The strip of 64.7 um leaves 31% of its vertical tracks for the straps, the
+clock trunk and pin access. It was 75 um until the state SRAMs moved into
+the template rows (run R7). The hottest spots of the routed layouts since
+then lie at SRAM pin edges, none in the strip. Placing the 64- and 32-byte
+stages further west leaves 496 crossings in the strip.
 
 Clock insertion and skew
 ------------------------
@@ -1113,9 +1158,10 @@ gate, about 30 ps each in SLVT.
      - Limit of the specification
 
 The 5% derate on the part of the tree that two registers do not share (at most
-about 16 ps) is taken by timing, not by this budget. The final routed
-layout (run R6) measures 320.2 ps of insertion delay and 57.8 ps of skew
-for ``clk_core`` at SS, and 307.5 ps and 4.9 ps for ``clk_axi``.
+about 16 ps) is taken by timing, not by this budget. The layout of
+sign-off run G4 (run R8) measures 323.3 ps of insertion delay and 72.1 ps of
+skew for ``clk_core`` at SS, and 310.7 ps and 3.6 ps for ``clk_axi``. The
+earliest ``clk_core`` sink there is the clock pin of a template SRAM.
 
 IR drop and bump feed
 ---------------------
@@ -1134,9 +1180,19 @@ The drop is measured by the IR run with the bump sources above, and its figure
 is an estimate because it rests on the typical-only SRAM models. The SRAMs
 draw 108 of the block's 145 mW in the workload, their Liberty power and the
 figures above together, and the drop is highest at the state SRAMs, the
-narrowest macros. M5 straps at a pitch of 2.048 um put four straps of each
-rail over them, and sign-off run G3 reads 2.90% on VDD and 2.39% on VSS,
-which leaves 0.1 point of the limit.
+narrowest macros, at 4.1 mW each (11.7 W/mm2). Their current reaches the
+mesh through the one-cut stacks where M8 crosses the M5 straps over them,
+so the M8 pitch sets the drop there. M5 straps at a pitch of 2.048 um put
+four straps of each rail over a state SRAM.
+
+A tenth of the limit is kept in hand, so the drop must stay at or below
+2.7% on each rail. With M8 at the M9 pitch of 12.8 um, sign-off run G3 read
+2.90% on VDD. With M8 at 9.216 um and the state SRAMs at the heads of the
+template rows, sign-off run G4 reads 2.01% on VDD (14.1 mV, at the state
+SRAM of bank 1) and 1.98% on VSS (13.9 mV, at the plane 0 SRAM), both
+estimates. ``make estimate-ir`` gives a quicker estimate of a layout stage,
+which read 2.88% on VDD for the routed layout of G3 and 2.09% for the
+placed layout of G4.
 
 
 Protocol model findings

@@ -156,6 +156,87 @@ Area is the die's.
      - 0
      - 0 (deck)
      - 68,482
+   * - R7a
+     - commit 9f024f3, state SRAMs in the template rows, M8 at 12.8 um
+     - filled routed layout
+     - +19.1 (extracted)
+     - 0
+     - +34.1 (SS), +19.9 (FF)
+     - 0
+     - 0
+     - 68,482
+   * - R7b
+     - R7a with M8 at 6.144 um
+     - detailed route, 1 violation left
+     - not read
+     - not read
+     - not read
+     - 0
+     - 1
+     - 68,482
+   * - R7c
+     - R7b, placement seed 2
+     - filled routed layout
+     - +29.8 (extracted)
+     - 0
+     - +45.5 (SS), +20.1 (FF)
+     - 0
+     - 0
+     - 68,482
+   * - R7d
+     - R7b, placement seed 3
+     - filled routed layout
+     - +28.2 (extracted)
+     - 0
+     - +34.6 (SS), +19.9 (FF)
+     - 0
+     - 0
+     - 68,482
+   * - R7e
+     - R7a with M8 at 9.216 um
+     - filled routed layout
+     - +31.8 (extracted)
+     - 0
+     - +38.3 (SS), +20.1 (FF)
+     - 0
+     - 0
+     - 68,482
+   * - R8
+     - commit 9f024f3, flow of 3c5b235
+     - filled routed layout
+     - +19.9 (extracted)
+     - 0
+     - +41.9 (SS), +20.0 (FF)
+     - 0
+     - 0
+     - 68,482
+   * - R8s2
+     - R8, placement seed 2
+     - filled routed layout
+     - +16.7 (extracted)
+     - 0
+     - +28.2 (SS), +10.8 (FF)
+     - 0
+     - 0
+     - 68,482
+   * - H1
+     - R6 with a routed hold margin of 0 ps
+     - filled routed layout, sign-off slack only
+     - +40.5 (sign-off)
+     - 0
+     - +3.5 (FF, sign-off)
+     - 0
+     - 0
+     - 68,482
+   * - G4
+     - commit 9f024f3, layout R8
+     - whole sign-off, SIGNOFF PASS
+     - +32.2 (sign-off)
+     - 0
+     - +18.2 (FF, sign-off)
+     - 0
+     - 0 (deck)
+     - 68,482
 
 A record of each run, under the run's name and title, gives its cause and
 fix: S1, first synthesis of the whole block; P1, first placement; P2, repair
@@ -164,7 +245,10 @@ the committed RTL; C1, first clock tree and routing trial; F1, functional and ea
 checks; R1, first routed layout; R2, regional clock gates and the routed
 repair; G1, first whole sign-off run; R3 and R4, port buffers, M5 straps and
 the hold margin; R5 and R6, trunk pin stacks; G3, sign-off of the final
-layout. Run G2 is described with R3 and R4 and in G3. The figures of the
+layout; R7, the state SRAMs out of the corridor and the M8 pitch (R7a to
+R7e); R8, trunk pins without wire and a second placement (R8a to R8g, R8 and
+R8s2); H1, where the placed cells come from and the hold margin; G4,
+sign-off of the closed layout. Run G2 is described with R3 and R4 and in G3. The figures of the
 last whole sign-off run stand in ``runs/signoff.csv``, written by the
 sign-off command (``make signoff SIGNOFF_ARGS=--record``), against which
 each later run checks its own.

@@ -9,7 +9,7 @@ Software loads templates, the edit table and the control registers over
 AXI4-Lite. The block is hardened as one flat level, `barbet_hdc`, on ASAP7
 with 18 SRAM macros.
 
-![Final layout of run R6: the SRAMs and the routed clock network](runs/r6_final.png)
+![Final layout of run R8: the SRAMs and the routed clock network](runs/r8_final.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the review table is `doc/design_review.rst`, and the
@@ -18,47 +18,62 @@ notes for chip integration, with the hand-off views, are in
 
 ## Status
 
-The block is **signed off** on the layout of run R6: the sign-off command
-gave SIGNOFF PASS in both modes at SS, TT and FF (run G3, flow of commit
-6888e00), and every check of the project's own passes in `make signoff`,
-which also passed from a fresh clone of commit dc14954. No item is pending
-in `signoff/pending`.
+The block is **signed off** on the layout of run R8: the sign-off command
+gave SIGNOFF PASS in both modes at SS, TT and FF against the locked limits
+with the outline goal (run G4, flow of commit 3c5b235). In that run the
+project's scan shift failed in its own chain tracer, which did not know the
+kit's clock inverters; commit d7c86e5 mended the tracer, and the shift then
+passed on the same netlist, with every other check of the project passing.
+No item is pending in `signoff/pending`.
 
 The RTL is frozen at commit 9f024f3, the last commit that changed `rtl/`.
-The layout and sign-off runs since then called for no RTL change. From now
-on, an RTL change needs a reason from a report, a review or a failing test.
+The closure runs since then called for no RTL change. An RTL change needs a
+reason from a report, a review or a failing test.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup at SS | >= 0 ps | +40.3 ps (sign-off, worst mode and corner) | G3 | closed |
-| Hold at SS and FF | >= 0 ps | +34.8 ps at SS, +10.7 ps at FF (sign-off) | G3 | closed |
-| Port budgets | planes 410, egress 365, resync 410, AXI 900 ps | in the SDC, sign-off sdc and clocks checks pass, port skew 19.7 ps | G3 | closed |
-| Insertion delay, skew | <= 350 ps, <= 80 ps at SS | `clk_core` 320.2 ps, 57.8 ps; `clk_axi` 307.5 ps, 4.9 ps | R6 | closed |
-| Throughput | >= 550 Mcells/s | 550.05 Mcells/s, RTL and both netlists | G3 | closed |
-| Latency | <= 12 cycles | 10 cycles | G3 | closed |
-| SLVT share | <= 28% of cells | 9.6% of 85,957 standard cells | R6 | closed |
-| Static IR drop | <= 3% per rail | 2.90% VDD, 2.39% VSS (estimate: typical-only SRAM views) | G3 | closed, 0.1 point to spare |
-| Routed-design counts | 0, 0, 0 | 0, 0, 0 | R6 | closed |
-| DRC, LVS | no violation | 0 in the judged rules, LVS passes | G3 | closed |
-| Utilization at floorplan | 54% | 54.0%, 57.1% after routing | R6 | closed |
-| Aspect ratio | <= 1.5 | 1.36 (305.6 by 224.1 um) | R6 | closed |
-| Cells | about 50,000 (limit 100,000) | 63,873 synthesized, 85,957 placed | G3 | closed within the limit |
-| Scan | 16 chains, no chain mixing clocks | 16 chains of 115 to 1,333 flops shift in simulation | R6 | closed |
-| Testbench | every run passes | 12 of 12 runs on RTL, synthesized and final netlists | G3 | closed |
-| Coverage | 90% of lines and branches | 100% lines, 99.6% branches | G3 | closed |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95% (19 of 20) | G3 | closed |
+| Setup at SS | >= 0 ps | +32.2 ps (sign-off, worst mode and corner) | G4 | closed |
+| Hold at SS and FF | >= 0 ps | +33.8 ps at SS, +18.2 ps at FF (sign-off) | G4 | closed |
+| Port budgets | planes 410, egress 365, resync 410, AXI 900 ps | in the SDC, sign-off sdc and clocks checks pass, port skew 22.0 ps | G4 | closed |
+| Insertion delay, skew | <= 350 ps, <= 80 ps at SS | `clk_core` 323.3 ps, 72.1 ps; `clk_axi` 310.7 ps, 3.6 ps | G4 | closed |
+| Throughput | >= 550 Mcells/s | 550.05 Mcells/s, RTL and both netlists | G4 | closed |
+| Latency | <= 12 cycles | 10 cycles | G4 | closed |
+| SLVT share | <= 28% of cells | 9.5% of 90,035 standard cells | G4 | closed |
+| Static IR drop | <= 3% per rail, 2.7% kept as margin | 2.01% VDD, 1.98% VSS (estimate: typical-only SRAM views) | G4 | closed |
+| Routed-design counts | 0, 0, 0 | 0 trunk wire segments below M6 (2 stack joints, listed), 0, 0 | G4 | closed |
+| Global-route hot spot | below 100% of what detailed routing fills | 118% at a template SRAM pin edge, none at the state SRAMs (was 138%); second placement routed clean | R7, R8 | open: limited by the SRAM pin edges |
+| DRC, LVS | no violation | 0 in the judged rules, LVS passes | G4 | closed |
+| Die area (outline goal) | <= 68,500 um2 | 68,482 um2 (305.6 by 224.1 um) | G4 | closed |
+| Utilization at floorplan | 54% | 54.0%, 57.5% after routing | G4 | closed |
+| Aspect ratio | <= 1.5 | 1.36 | G4 | closed |
+| Cells | about 50,000 (limit 100,000) | 63,873 synthesized, 90,035 placed (account in run record H1) | G4 | closed within the limit |
+| Scan | 16 chains, no chain mixing clocks | 16 chains of 115 to 1,333 flops shift in simulation | G4 | closed after the tracer fix |
+| Testbench | every run passes | 12 of 12 runs on RTL, synthesized and final netlists | G4 | closed |
+| Coverage | 90% of lines and branches | 100% lines, 99.6% branches | G4 | closed |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95% (19 of 20) | G4 | closed |
+| Hand-off views | load as delivered | read back within 0.6 ps of sign-off, LEF and Liberty pins agree | G4 | closed |
 
-The layout figures are the router's own or sign-off's, as the run records
-say. Power is 144.7 mW in the workload, 108 mW of it in the SRAMs, an
+The layout figures are sign-off's or the router's own, as the run records
+say. Power is 144.8 mW in the workload, 108.5 mW of it in the SRAMs, an
 estimate that rests on the typical-only SRAM views and the SRAM figures of
 the specification.
 
 Left open or noted:
 
-* The IR drop meets its limit by 0.1 point at the state SRAMs (R3, G3), so
-  any change to the SRAM power estimates or the grid must be checked again.
-* M6 over the state SRAMs is close to full. One placement (R5) left 44
-  routing violations there, and the routing stage now stops on any.
+* No layout brought the hottest global-route GCell below 100% of what
+  detailed routing fills with ease. About 7% of the die lies above it, along
+  the SRAM pin edges, where M1 to M4 are blocked but for the pins and the
+  plane SRAM inputs carry over 5,000 hold buffers for the SRAM views' flat
+  50 ps hold time (run record R7).
+* The skew of `clk_core` is 72.1 ps, 7.9 ps under the limit, set by an
+  early template SRAM clock (run record G4).
+* The routed-design check counts stack joints no longer than the track
+  pitch of the layer above as part of a via stack; R8 has two, of 0.045 and
+  0.039 um on M3, listed by the check (run record R8). The second placement
+  (R8s2) had one trunk wire segment of 0.051 um.
+* Over half of the added cells are hold buffers, most of them on scan hops
+  stitched before the clock tree and on the plane SRAM inputs (run record
+  H1).
 * The sign-off DRC deck ran on 143 of the die's 713 windows, the sample that
   the command draws.
 * Two mutants survive (96.7% and 95%), both on reset conditions with no
@@ -73,7 +88,7 @@ The test command, which CI runs, is
 It runs the sign-off command's lock, design, bench, mutant and coverage
 checks, the flow through detailed placement with its constraint, macro and
 supply checks, the equivalence proof of the placed netlist against the RTL,
-the early sign-off on the placed layout, the floorplan check, the scan shift
+the early sign-off on the placed layout, the floorplan and bump checks, the scan shift
 through the placed netlist, and the tests that make each of the project's
 checks fail on a bad input. It ends with a line that counts the steps passed
 and failed. Other targets:
@@ -94,11 +109,15 @@ and failed. Other targets:
 | `make reset-check` | four-state check that no control output is unknown after reset |
 | `make equiv` | equivalence of the placed netlist and the RTL |
 | `make early` | early sign-off on the placed layout |
+| `make check-bumps` | the committed bump feed points against those of the power grid stage (`make bumps` writes them) |
+| `make report-congestion`, `make estimate-ir` | global-route usage by layer with its map, and a static drop estimate of a layout stage |
+| `make report-cells` | standard cells by kind and stage, from synthesis to the routed layout |
+| `make FLOW_PLACE_SEED=2 eco` | the layout from another global placement draw |
 | `make model` | the Murphi models (outside CI) |
 
 The block is one level, so no timing is run across a hierarchy. A whole
-`make signoff` from a fresh clone takes about 32 minutes on 8 threads,
-two thirds of it in the sign-off command, and needs about 30 GB of memory.
+`make signoff` from a fresh clone takes about 41 minutes on 8 threads,
+most of it in the sign-off command, and needs about 30 GB of memory.
 
 ## Tools
 
