@@ -1,0 +1,209 @@
+========================
+Barbet-HDC release 1.0
+========================
+
+Barbet-HDC is the header decompressor of one fabric egress slice. It merges
+128-byte cells from four fabric planes back into timestamp order, rebuilds
+the header of each cell from one of 512 stored templates and the cell's
+delta fields, and sends header and payload on a 1024-bit egress bus, one cell
+every two cycles at 1.1 GHz. Release 1.0 is the block hardened as one flat
+level, ``barbet_hdc``, on ASAP7 with 18 SRAM macros. It is the RTL of commit
+9f024f3 laid out by the flow of this release in run R8, whose sign-off run
+G4 gave SIGNOFF PASS in both modes at SS, TT and FF against the locked limits
+and the outline goal. The release is the commit tagged ``v1.0``; ``make
+signoff`` with the sign-off command's release bars, run from a fresh clone
+of it, is recorded in the run records.
+
+
+Contents
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Part
+     - Contents
+   * - RTL
+     - Thirteen SystemVerilog modules, one per file, with the SRAMs and clock
+       gates behind wrappers. ``EDITS`` is 4.
+   * - Verification
+     - The self-checking testbench with its reference model and twelve runs,
+       the scan shift testbench, and the Murphi models of the context
+       protocol and the context pipeline.
+   * - Constraints
+     - Modes ``func`` and ``shift``, and the port drivers.
+   * - Flow
+     - One Tcl script per stage, driven by make, from synthesis through the
+       floorplan, scan insertion, power grid, placement, regional clock
+       gates, clock trunk and tree, routing and repair to the final layout,
+       with the manufacturability rules and the sign-off configuration.
+   * - Views
+     - GDS, DEF, the netlist with its scan chains, the LEF abstract with the
+       reserved tracks open, Liberty and SDC for each mode and corner, and
+       SPEF for each corner. ``make final`` and ``make views`` build them,
+       ``make check-readback`` reads them back against sign-off, and none
+       is committed. The integration notes list them.
+   * - Documents
+     - The specification, the interface document, the integration notes,
+       the design review, the run records and these notes.
+
+``make signoff`` rebuilds all of it from a clean checkout and runs the
+sign-off command and the project's own checks. It takes about 41 minutes on
+8 threads and needs about 30 GB of memory. The tools and their versions are
+described in ``tools/``.
+
+
+Results
+=======
+
+.. list-table:: Results of release 1.0
+   :header-rows: 1
+   :widths: 24 22 38 16
+
+   * - Figure
+     - Limit
+     - Result
+     - Run
+   * - Setup slack
+     - at least 0
+     - +32.2 ps (``func`` at SS), +4,330.1 ps in ``shift``
+     - G4
+   * - Hold slack
+     - at least 0
+     - +33.8 ps at SS, +30.5 ps at TT, +18.2 ps at FF
+     - G4
+   * - Insertion delay and skew at SS
+     - 350 ps and 80 ps
+     - ``clk_core`` 323.3 ps and 72.1 ps, ``clk_axi`` 310.7 ps and 3.6 ps
+     - G4, project check
+   * - Throughput
+     - at least 550 Mcells/s
+     - 550.05 Mcells/s
+     - G4
+   * - Latency
+     - at most 12 cycles
+     - 10 cycles
+     - G4
+   * - SLVT share
+     - at most 28% of cells
+     - 9.5% of 90,035 standard cells
+     - G4, project check
+   * - Static IR drop
+     - at most 3% per rail
+     - 2.01% on ``VDD``, 1.98% on ``VSS`` (estimate)
+     - G4
+   * - Power in the workload
+     -
+     - 144.8 mW at TT, 108.5 mW of it in the SRAMs (estimate)
+     - G4
+   * - Routed-design counts
+     - 0, 0 and 0
+     - 0 trunk wire segments below M6 (2 stack joints), 0 shapes on
+       reserved tracks, 0 missing padding
+     - G4, project check
+   * - DRC and LVS
+     - no violation
+     - 0 in the judged rules, LVS passed
+     - G4
+   * - Die
+     - at most 68,500 um2, aspect ratio at most 1.5
+     - 305.6 by 224.1 um (68,481.8 um2), aspect ratio 1.36
+     - G4
+   * - Utilization
+     - 54% at the floorplan
+     - 54.0% at the floorplan, 57.5% after routing
+     - G4, project check
+   * - Cells
+     - at most 100,000
+     - 63,873 synthesized, 90,035 standard cells placed
+     - G4
+   * - Scan
+     - 16 chains, none mixing clocks
+     - 16 chains of 115 to 1,333 flops (20,101 in all) shift in simulation
+     - G4, project check
+   * - Testbench
+     - every run passes
+     - 12 of 12 runs on the RTL and on the synthesized and final netlists
+     - G4
+   * - Coverage
+     - 90% of lines and of branches
+     - 100% of lines, 99.6% of branches
+     - G4
+   * - Mutants
+     - 85% in all, 70% in control logic
+     - 96.7% (29 of 30), 95% (19 of 20)
+     - G4
+   * - Hand-off views
+     - read back as sign-off times them
+     - within 0.6 ps of sign-off in every mode and corner, LEF and Liberty
+       pins agree
+     - G4, project check
+
+The rows marked as a project check come from the project's own scripts in
+the same ``make signoff`` run, and the others from the sign-off command.
+In run G4 the scan shift first failed in the project's chain tracer, which
+did not know the kit's clock inverters; after the tracer's fix the shift
+passed on the same netlist (run record G4).
+
+Figures that rest on the typical-only views of the SRAMs are estimates. They
+are the power, the IR drop and the timing of every path through an SRAM,
+which carries a 10% derate at every corner. The SRAM power adds the
+specification's figures of 3, 2.5 and 1 mW for each 256x128, 64x256 and
+256x32 macro to what the views state. The kit ships no layout of the SRAMs,
+so the GDS holds them as empty cell references, to be filled from your own
+SRAM layouts.
+
+
+Known limits
+============
+
+* No layout brought the hottest global-route GCell below 100% of what
+  detailed routing fills with ease: 118% in R8, at a template SRAM's pin
+  edge. The SRAM pin edges and the hold buffers on the plane SRAM inputs set
+  it (run record R7). Detailed routing ended clean on two placement draws
+  (run record R8).
+* The skew of ``clk_core`` is 72.1 ps against the limit of 80 ps, set by an
+  early template SRAM clock (run record G4).
+* The routed-design check counts as part of a via stack the joints no
+  longer than the track pitch of the layer above; R8 has two, of 0.045 and
+  0.039 um on M3 (run record R8).
+* Hold buffers are 61% of the cells that layout adds, most of them on scan
+  hops stitched before the clock tree and on the plane SRAM inputs (run
+  record H1).
+* Two mutants survive. Both sit on reset conditions with no effect at the
+  ports (run record F1).
+* The sequence check works modulo 2^16, so a run of lost and overtaken cells
+  of one context that is a multiple of 65,536 long is not seen. Cells of one
+  context with equal timestamps on two planes are taken in plane order, and
+  their context resyncs (specification, Resequencer and Protocol model
+  findings).
+* A run of refresh cells of one template bank can delay a template lane
+  commit without bound (interface document, Template writes).
+* The block can be placed in R0 only (integration notes, Placement and
+  pins).
+
+
+Not run
+=======
+
+* The sign-off DRC deck ran on 143 of the die's 713 windows, the sample that
+  the command draws. The 118,250 markers in the 13 rules that stock blocks
+  break too are not judged.
+* The kit has no antenna rules, and no antenna check was made.
+* The kit has no LVS deck. Sign-off traced the metal and vias of the GDS to
+  the pins of the cells and extracted no devices, and it took the SRAMs as
+  their LEF pins.
+* Nets with a non-default rule were checked against the LEF spacing, not
+  against that rule's. Fanout was not checked, because neither the Liberty
+  views nor the constraints limit it.
+* The IR drop is static only, with ideal supplies at the bump points.
+  Glitch power is left out, because the power comes from an activity run
+  without cell delays.
+* No chip-level route over the abstract has been made, and neither DRC nor
+  timing has been run across the block's outline in a chip.
+* Only the scan shift was simulated. No test patterns were generated and no
+  capture was simulated.
+* The Murphi models run at a reduced size and leave out parts of the design,
+  as the specification says (Protocol model findings). They run with
+  ``make model``, outside CI.
