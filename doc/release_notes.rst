@@ -12,7 +12,7 @@ level, ``barbet_hdc``, on ASAP7 with 18 SRAM macros. It is the RTL of commit
 G4 gave SIGNOFF PASS in both modes at SS, TT and FF against the locked limits
 and the outline goal. The release is the commit tagged ``v1.0``; ``make
 signoff`` with the sign-off command's release bars, run from a fresh clone
-of it, is recorded in the run records.
+of it, gave SIGNOFF PASS with every check of the project passing (run G5).
 
 
 Contents

@@ -237,18 +237,28 @@ Area is the die's.
      - 0
      - 0 (deck)
      - 68,482
+   * - G5
+     - release 1.0, commit b54a7a3
+     - whole sign-off with the release bars, SIGNOFF PASS
+     - +32.2 (sign-off)
+     - 0
+     - +18.2 (FF, sign-off)
+     - 0
+     - 0 (deck)
+     - 68,482
 
 A record of each run, under the run's name and title, gives its cause and
 fix: S1, first synthesis of the whole block; P1, first placement; P2, repair
 after scan stitching; S2, synthesis after the delta rework; P3, placement of
-the committed RTL; C1, first clock tree and routing trial; F1, functional and early sign-off
-checks; R1, first routed layout; R2, regional clock gates and the routed
-repair; G1, first whole sign-off run; R3 and R4, port buffers, M5 straps and
-the hold margin; R5 and R6, trunk pin stacks; G3, sign-off of the final
-layout; R7, the state SRAMs out of the corridor and the M8 pitch (R7a to
-R7e); R8, trunk pins without wire and a second placement (R8a to R8g, R8 and
-R8s2); H1, where the placed cells come from and the hold margin; G4,
-sign-off of the closed layout. Run G2 is described with R3 and R4 and in G3. The figures of the
-last whole sign-off run stand in ``runs/signoff.csv``, written by the
-sign-off command (``make signoff SIGNOFF_ARGS=--record``), against which
-each later run checks its own.
+the committed RTL; C1, first clock tree and routing trial; F1, functional and
+early sign-off checks; R1, first routed layout; R2, regional clock gates and
+the routed repair; G1, first whole sign-off run; R3 and R4, port buffers, M5
+straps and the hold margin; R5 and R6, trunk pin stacks; G3, sign-off of the
+final layout; R7, the state SRAMs out of the corridor and the M8 pitch (R7a
+to R7e); R8, trunk pins without wire and a second placement (R8a to R8g, R8
+and R8s2); H1, where the placed cells come from and the hold margin; G4,
+sign-off of the closed layout; G5, the release run of 1.0. Run G2 is
+described with R3 and R4 and in G3. The figures of the last whole sign-off
+run stand in ``runs/signoff.csv``, written by the sign-off command (``make
+signoff SIGNOFF_ARGS=--record``), against which each later run checks its
+own.

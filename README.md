@@ -18,13 +18,20 @@ notes for chip integration, with the hand-off views, are in
 
 ## Status
 
+**Release 1.0** is commit b54a7a3, tagged `v1.0`. `make signoff` with the
+sign-off command's release bars (`SIGNOFF_ARGS=--release`), run from a fresh
+clone of that commit with an empty build folder, gave SIGNOFF PASS with 29
+checks passed and the project's 12 steps passed (run G5, 42 minutes). The
+release notes are `doc/release_notes.rst`.
+
 The block is **signed off** on the layout of run R8: the sign-off command
 gave SIGNOFF PASS in both modes at SS, TT and FF against the locked limits
 with the outline goal (run G4, flow of commit 3c5b235). In that run the
 project's scan shift failed in its own chain tracer, which did not know the
 kit's clock inverters; commit d7c86e5 mended the tracer, and the shift then
 passed on the same netlist, with every other check of the project passing.
-No item is pending in `signoff/pending`.
+Run G5 rebuilt the same layout and passed every step. No item is pending in
+`signoff/pending`.
 
 The RTL is frozen at commit 9f024f3, the last commit that changed `rtl/`.
 The closure runs since then called for no RTL change. An RTL change needs a
