@@ -23,7 +23,7 @@ export FLOW_PLACE_SEED
 export FLOW_TOP := $(TOP)
 export FLOW_SDC
 
-.PHONY: all synth floorplan scan taps pdn place stitch detail report gates trunk cts route eco images layout netlist \
+.PHONY: all synth floorplan scan taps pdn place stitch detail report gates trunk cts scan-order route eco images layout netlist \
         ci ci-flow flow-checks equiv early signoff-ci check-floorplan \
         test-check-floorplan test-check-flow test-equiv tool-versions clean-flow FORCE \
         check-routed test-check-routed check-clocks test-check-clocks ci-scan signoff signoff-run \
@@ -90,8 +90,9 @@ export FLOW_MODES = $(SIGNOFF_MODES)
 $(eval $(call layout_stage,9_gates,flow/clock_gates.tcl,$(FLOW_BUILD)/7_detail.stamp,$(FLOW_BUILD)/7_detail.odb))
 $(eval $(call layout_stage,10_trunk,flow/trunk.tcl,$(FLOW_BUILD)/9_gates.stamp,$(FLOW_BUILD)/9_gates.odb))
 $(eval $(call layout_stage,11_cts,flow/cts.tcl,$(FLOW_BUILD)/10_trunk.stamp,$(FLOW_BUILD)/10_trunk.odb))
-$(eval $(call layout_stage,12_route,flow/route.tcl,$(FLOW_BUILD)/11_cts.stamp,$(FLOW_BUILD)/11_cts.odb))
-$(eval $(call layout_stage,13_eco,flow/eco.tcl,$(FLOW_BUILD)/12_route.stamp,$(FLOW_BUILD)/12_route.odb))
+$(eval $(call layout_stage,12_scan_order,flow/scan_order.tcl,$(FLOW_BUILD)/11_cts.stamp,$(FLOW_BUILD)/11_cts.odb))
+$(eval $(call layout_stage,13_route,flow/route.tcl,$(FLOW_BUILD)/12_scan_order.stamp,$(FLOW_BUILD)/12_scan_order.odb))
+$(eval $(call layout_stage,14_eco,flow/eco.tcl,$(FLOW_BUILD)/13_route.stamp,$(FLOW_BUILD)/13_route.odb))
 
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
 scan: $(FLOW_BUILD)/2_scan.odb
@@ -105,9 +106,11 @@ report: $(FLOW_BUILD)/8_report.odb
 gates: $(FLOW_BUILD)/9_gates.odb
 trunk: $(FLOW_BUILD)/10_trunk.odb
 cts: $(FLOW_BUILD)/11_cts.odb
+	@cat $(FLOW_BUILD)/reports/cts_tree_figures.txt
+scan-order: $(FLOW_BUILD)/12_scan_order.odb
 	@cat $(FLOW_BUILD)/reports/cts_repaired_figures.txt
-route: $(FLOW_BUILD)/12_route.odb
-eco: $(FLOW_BUILD)/13_eco.odb
+route: $(FLOW_BUILD)/13_route.odb
+eco: $(FLOW_BUILD)/14_eco.odb
 	@cat $(FLOW_BUILD)/reports/eco_figures.txt
 layout: report images check-floorplan
 
@@ -288,7 +291,7 @@ test-check-floorplan:
 	@echo "test: the check failed as it should"
 
 # Routed-design counts and clock tree figures, on the routed database
-ROUTED_STAGE := 13_eco
+ROUTED_STAGE := 14_eco
 check_routed = CHECK_CLOCKS="$(CLOCK_PORTS)" $(call layout_run,flow/check_routed.tcl,$(1)); status=$$?; \
   grep -E '^(PASS|FAIL|count|check|  )' $(1); exit $$status
 

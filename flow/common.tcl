@@ -173,6 +173,13 @@ proc scan_twin {master_name} {
 # Bar the cells that synthesis bars, for repair buffers and resizing
 set flow_dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* ICG*}
 
+# Repair hold at both corners of every mode, with a margin in ps
+# Every hold repair of the flow goes through here, so that each uses the same
+# cells.
+proc repair_hold {margin} {
+  repair_timing -hold -hold_margin $margin
+}
+
 # Tell whether the scan chains are stitched
 proc scan_stitched {} {
   set scan_port [[block] findBTerm {scan_in[0]}]

@@ -4,7 +4,7 @@
 
 # Global routes of the clocked layout, as the routing stage makes them, with
 # the GCell map drawn by layer and the nets through the corridor's west end
-CONGESTION_STAGE ?= 11_cts
+CONGESTION_STAGE ?= 12_scan_order
 CONGESTION_BASE = $(FLOW_BUILD)/reports/congestion
 
 report-congestion: $(FLOW_BUILD)/$(CONGESTION_STAGE).odb

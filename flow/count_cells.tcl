@@ -29,9 +29,9 @@ if {$failures > 0} {
 set repair_kinds {
   5_global {placement repair}
   7_detail {placement repair}
-  11_cts {setup repair}
-  12_route {setup repair}
-  13_eco {setup repair}
+  12_scan_order {setup repair}
+  13_route {setup repair}
+  14_eco {setup repair}
 }
 
 # Read the technology and cells for a netlist or a DEF

@@ -218,19 +218,5 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_scenes cts_tree
 
-# Repair setup, then hold at both corners in every mode
-# Hold is padded by 15 ps so that the extracted wires keep it, and the trunk
-# stays as built.
-set repair_start [clock seconds]
-repair_timing -setup -skip_pin_swap -max_passes 10
-repair_timing -hold -hold_margin 15
-puts "cts: repair in [expr {[clock seconds] - $repair_start}] s"
-
-# Legalize
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-report_scenes cts_repaired
-
 global_connect
 save_stage 11_cts

@@ -1,7 +1,7 @@
 # Timing repair on the routed layout
 
 source [file join [file dirname [info script]] common.tcl]
-load_stage 12_route
+load_stage 13_route
 set_dont_use $flow_dont_use
 file mkdir $build/reports
 hold_net_layers $clock_trunk_layers {clk_core clk_axi}
@@ -40,4 +40,4 @@ puts "eco: $antennas antenna violations"
 extract_parasitics -ext_model_file $extraction_rules
 report_scenes eco
 
-save_stage 13_eco
+save_stage 14_eco

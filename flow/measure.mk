@@ -58,7 +58,7 @@ test-check-utilization:
 # Standard cells by kind, stage by stage, from the synthesized netlist to the routed layout
 # The report reads every stage's database in one session, so it follows the
 # chain of stages that feeds the routed layout and leaves the placed report out.
-CELL_STAGES := 1_floorplan 2_scan 3_taps 4_pdn 5_global 6_stitch 7_detail 9_gates 10_trunk 11_cts 12_route \
+CELL_STAGES := 1_floorplan 2_scan 3_taps 4_pdn 5_global 6_stitch 7_detail 9_gates 10_trunk 11_cts 12_scan_order 13_route \
   $(ROUTED_STAGE)
 report_cells = $(call layout_run,flow/count_cells.tcl,$(1)); status=$$?; \
   grep -E '^(PASS|FAIL|cells |table|  )' $(1); exit $$status

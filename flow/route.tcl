@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
-load_stage 11_cts
+load_stage 12_scan_order
 set_dont_use $flow_dont_use
 set reports $build/reports
 file mkdir $reports
@@ -22,7 +22,7 @@ report_scenes route_global
 # detailed route.
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap -max_passes 10
-repair_timing -hold -hold_margin 10
+repair_hold 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt
 estimate_parasitics -global_routing
@@ -56,4 +56,4 @@ puts "route: $antennas antenna violations"
 check_placement -verbose
 global_connect
 
-save_stage 12_route
+save_stage 13_route
