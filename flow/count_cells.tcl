@@ -25,10 +25,15 @@ if {$failures > 0} {
 
 # Name the repair that adds buffers of generic names in each stage
 # The placer's and the router's repairs name their buffers alike, so the
-# stage that added a buffer tells placement repair from setup repair.
+# stage that added a buffer tells placement repair from setup repair. The
+# stages 11_cts, 12_route and 13_eco are those of release 1.0, where the tree
+# stage repaired too, so that its layout can be read again.
 set repair_kinds {
   5_global {placement repair}
   7_detail {placement repair}
+  11_cts {setup repair}
+  12_route {setup repair}
+  13_eco {setup repair}
   12_scan_order {setup repair}
   13_route {setup repair}
   14_eco {setup repair}
@@ -113,8 +118,119 @@ proc added_kind {stage name master} {
   return ""
 }
 
+# Sort the hold buffers of a stage by the load at the end of each chain
+# A chain is a run of hold buffers, each driving the next. Every buffer is
+# counted under the load that its chain ends at, so that a long chain counts
+# whole, and the buffers that drive another hold buffer are counted apart.
+set hold_loads {{scan input} {SRAM input} {flop data} {other logic} port}
+
+proc is_hold_buffer {inst} {
+  return [regexp {^hold\d+$} [$inst getName]]
+}
+
+proc output_net {inst} {
+  foreach pin [$inst getITerms] {
+    if {[$pin isOutputSignal]} {
+      return [$pin getNet]
+    }
+  }
+  return NULL
+}
+
+# Name the load that a hold buffer's output net reaches
+# A port comes first, then SRAM, scan, data and other inputs, and a following
+# hold buffer is named as such.
+proc hold_load {inst} {
+  set net [output_net $inst]
+  if {$net eq "NULL"} {
+    return [list none ""]
+  }
+  if {[$net getBTermCount] > 0} {
+    return [list port ""]
+  }
+  set found {}
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      continue
+    }
+    set load [$pin getInst]
+    set master [$load getMaster]
+    if {[is_hold_buffer $load]} {
+      return [list next $load]
+    }
+    if {[$master isBlock]} {
+      lappend found [list 1 {SRAM input} [$master getName]]
+    } elseif {[$master isSequential] && [[$pin getMTerm] getName] eq "SI"} {
+      lappend found [list 2 {scan input} ""]
+    } elseif {[$master isSequential] && [[$pin getMTerm] getName] eq "D"} {
+      lappend found [list 3 {flop data} ""]
+    } else {
+      lappend found [list 4 {other logic} ""]
+    }
+  }
+  if {[llength $found] == 0} {
+    return [list none ""]
+  }
+  return [lrange [lindex [lsort -integer -index 0 $found] 0] 1 2]
+}
+
+proc sort_hold_buffers {stage} {
+  set block [ord::get_db_block]
+  set buffers [lsearch -all -inline -regexp [lmap inst [$block getInsts] {$inst getName}] {^hold\d+$}]
+  set ends [dict create]
+  set counted [dict create]
+  foreach kind $::hold_loads {
+    dict set ends $kind 0
+    dict set counted $kind 0
+  }
+  set inside 0
+  set unloaded {}
+  foreach name $buffers {
+    lassign [hold_load [$block findInst $name]] kind detail
+    set first $kind
+    set steps 0
+    while {$kind eq "next" && $steps < 1000} {
+      lassign [hold_load $detail] kind detail
+      incr steps
+    }
+    if {$kind eq "next" || $kind eq "none"} {
+      lappend unloaded $name
+      continue
+    }
+    if {$kind eq {SRAM input}} {
+      set kind "SRAM input $detail"
+      dict incr ends $kind 0
+      dict incr counted $kind 0
+    }
+    dict incr counted $kind
+    if {$first eq "next"} {
+      incr inside
+    } else {
+      dict incr ends $kind
+    }
+  }
+  foreach kind [dict keys $counted {SRAM input *}] {
+    dict incr ends {SRAM input} [dict get $ends $kind]
+    dict incr counted {SRAM input} [dict get $counted $kind]
+  }
+  puts [format "hold %-12s %6d hold buffers, %d ending chains, %d inside chains" $stage [llength $buffers] \
+    [expr {[llength $buffers] - $inside - [llength $unloaded]}] $inside]
+  puts [format "hold %-12s %-34s %8s %8s" $stage "load at the end of the chain" "chains" "buffers"]
+  foreach kind [concat $::hold_loads [lsort [dict keys $counted {SRAM input *}]]] {
+    set label [expr {[string match {SRAM input *} $kind] ? "  [lindex $kind end]" : $kind}]
+    puts [format "hold %-12s %-34s %8d %8d" $stage $label [dict get $ends $kind] [dict get $counted $kind]]
+  }
+  if {[llength $unloaded] > 0} {
+    fail hold "[llength $unloaded] hold buffers of $stage end at no load, such as [join [lrange $unloaded 0 4] {, }]"
+  }
+}
+
 set kinds {synthesis {port buffer} {placement repair} {tie cell} {regional clock gate} {trunk buffer}
   {tap delay buffer} {tree buffer} {SRAM clock buffer} {setup repair} {hold buffer}}
+
+# Stages whose hold buffers are sorted by load
+set hold_stages [expr {[info exists ::env(CELLS_HOLD_STAGES)] ? $::env(CELLS_HOLD_STAGES) : ""}]
+set sorted {}
 
 # Walk the inputs in flow order
 # Each standard cell carries the kind of the stage that added it, so the
@@ -212,6 +328,11 @@ foreach input $inputs {
     lappend stage_names $stage
   }
 
+  if {$stage in $hold_stages} {
+    sort_hold_buffers $stage
+    lappend sorted $stage
+  }
+
   set previous $current
   set first 0
   ord::clear
@@ -248,6 +369,14 @@ foreach kind $kinds {
 puts [format "table %-20s%s%10d" total [string repeat " " [expr {10 * [llength $stage_names]}]] $total]
 if {$total != [dict size $previous]} {
   fail total "the kinds sum to $total, the last input holds [dict size $previous] standard cells"
+  exit 1
+}
+foreach stage $hold_stages {
+  if {$stage ni $sorted} {
+    fail hold "no input of stage $stage to sort hold buffers in"
+  }
+}
+if {$failures > 0} {
   exit 1
 }
 puts "PASS cells: [dict size $previous] standard cells of [lindex $stage_names end] classified"

@@ -61,13 +61,19 @@ test-check-utilization:
 CELL_STAGES := 1_floorplan 2_scan 3_taps 4_pdn 5_global 6_stitch 7_detail 9_gates 10_trunk 11_cts 12_scan_order 13_route \
   $(ROUTED_STAGE)
 report_cells = $(call layout_run,flow/count_cells.tcl,$(1)); status=$$?; \
-  grep -E '^(PASS|FAIL|cells |table|  )' $(1); exit $$status
+  grep -E '^(PASS|FAIL|cells |table|hold|  )' $(1); exit $$status
+
+# Hold buffers are sorted by the load at the end of their chains after the
+# clock tree's repair and on the routed layout
+CELL_HOLD_STAGES := 12_scan_order $(ROUTED_STAGE)
 
 report-cells: $(FLOW_BUILD)/$(ROUTED_STAGE).odb
 	@(CELLS_INPUTS="$(SYNTH_NETLIST) $(foreach stage,$(CELL_STAGES),$(FLOW_BUILD)/$(stage).odb)" \
+	  CELLS_HOLD_STAGES="$(CELL_HOLD_STAGES)" \
 	  $(call report_cells,$(FLOW_BUILD)/report_cells.log))
 
-# The report must refuse a missing database and a cell that no stage names
+# The report must refuse a missing database, a cell that no stage names and a
+# hold buffer that ends at no load
 test-report-cells:
 	@mkdir -p $(TEST_DIR)
 	@$(call expect_failure,a missing database must fail the cell report, \
@@ -77,4 +83,11 @@ test-report-cells:
 	  CELLS_INPUTS="tests/cases/slvt_bad.def tests/cases/cells_unknown.def" \
 	  $(call report_cells,$(TEST_DIR)/cells_unknown.log), \
 	  $(TEST_DIR)/cells_unknown.log,"^FAIL kinds: 2 cells of cells_unknown have no kind" "rebuffer5" "mystery_buffer")
+	@$(call expect_failure,a hold buffer with no load and a stage not read must fail the hold sort, \
+	  CELLS_INPUTS="tests/cases/hold_loads.def tests/cases/hold_loads.def" CELLS_HOLD_STAGES="hold_loads no_such_stage" \
+	  $(call report_cells,$(TEST_DIR)/cells_hold.log), \
+	  $(TEST_DIR)/cells_hold.log,"^hold hold_loads  *7 hold buffers. 5 ending chains. 1 inside chains" \
+	  "^hold hold_loads  *scan input  *1  *1" "^hold hold_loads  *fakeram7_256x32  *1  *2" \
+	  "^FAIL hold: 1 hold buffers of hold_loads end at no load. such as hold7" \
+	  "^FAIL hold: no input of stage no_such_stage")
 	@echo "test: the cell report failed as it should"
