@@ -10,9 +10,9 @@ every two cycles at 1.1 GHz. Release 1.0 is the block hardened as one flat
 level, ``barbet_hdc``, on ASAP7 with 18 SRAM macros. It is the RTL of commit
 9f024f3 laid out by the flow of this release in run R8, whose sign-off run
 G4 gave SIGNOFF PASS in both modes at SS, TT and FF against the locked limits
-and the outline goal. The release is the commit tagged ``v1.0``; ``make
-signoff`` with the sign-off command's release bars, run from a fresh clone
-of it, gave SIGNOFF PASS with every check of the project passing (run G5).
+and the outline goal. The release is commit b54a7a3. ``make signoff`` with
+the sign-off command's release bars, run from a fresh clone of it, gave
+SIGNOFF PASS with every check of the project passing (run G5).
 
 
 Contents

@@ -1,7 +1,7 @@
 G5: release run of 1.0
 ======================
 
-Release 1.0 is commit b54a7a3, tagged ``v1.0``. A fresh clone of it, with
+Release 1.0 is commit b54a7a3. A fresh clone of it, with
 an empty build folder, ran ``make signoff SIGNOFF_ARGS=--release``: the
 whole flow from synthesis to GDS and the hand-off views, the sign-off
 command with its release bars (nothing may be open), and the project's own

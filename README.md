@@ -18,7 +18,7 @@ notes for chip integration, with the hand-off views, are in
 
 ## Status
 
-**Release 1.0** is commit b54a7a3, tagged `v1.0`. `make signoff` with the
+**Release 1.0** is commit b54a7a3. `make signoff` with the
 sign-off command's release bars (`SIGNOFF_ARGS=--release`), run from a fresh
 clone of that commit with an empty build folder, gave SIGNOFF PASS with 29
 checks passed and the project's 12 steps passed (run G5, 42 minutes). The
