@@ -20,8 +20,8 @@ if {[llength $tap_nets] == 0} {
 
 # Take the SRAM clock pins off the taps
 # The tree builder would give the SRAMs a macro tree of their own, clocked
-# apart from the registers, so each SRAM is hung on a leaf of its tap's
-# register tree once the tree stands.
+# apart from the registers, so each SRAM is hung on its tap's register tree
+# once the tree stands.
 set sram_clocks {}
 foreach inst [[block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -48,89 +48,17 @@ set cts_start [clock seconds]
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $tree_buffers -max_skew 40 -max_sink_slew 60
 puts "cts: [llength $tree_nets] nets in [expr {[clock seconds] - $cts_start}] s"
 
-# Hang each SRAM beside the nearest leaf of its register tree
-# A leaf is a net that reaches register or clock gate clock pins, below a
-# buffer of the tree that grew from the SRAM's tap. The SRAM gets a buffer of
-# its own on the net that drives the nearest leaf buffer, placed at its clock
-# pin, so that it is clocked with that leaf's registers without loading them.
-# The buffer is large because an SRAM clock pin takes 25 fF.
-# The search never passes a clock gate, so no SRAM is gated.
-set sram_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+# Find the register clock pins and the tree nets below a net
+# The sinks are found through tree buffers and clock gates, the tree nets
+# through tree buffers alone, so that no SRAM is gated. The SRAM clock buffers
+# are left out of both.
+set sram_buffers [dict create]
 proc is_tree_cell {inst} {
-  return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
+  return [expr {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]] && ![dict exists $::sram_buffers [$inst getName]]}]
 }
-proc tree_leaves {root} {
-  set leaves {}
-  set pending [list $root]
-  while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set registers 0
-    foreach load [$net getITerms] {
-      if {[$load isOutputSignal]} {
-        continue
-      }
-      set inst [$load getInst]
-      if {[is_tree_cell $inst]} {
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL"} {
-          lappend pending $output
-        }
-      } elseif {[[$load getMTerm] getName] eq "CLK"} {
-        incr registers
-      }
-    }
-    if {$registers > 0} {
-      foreach driver [$net getITerms] {
-        if {[$driver isOutputSignal]} {
-          lappend leaves [list $net [$driver getInst]]
-        }
-      }
-    }
-  }
-  return $leaves
-}
-foreach entry $sram_clocks {
-  lassign $entry pin tap_name
-  set pin_box [$pin getBBox]
-  set best ""
-  foreach leaf [tree_leaves [[block] findNet $tap_name]] {
-    lassign $leaf net driver
-    lassign [$driver getLocation] x y
-    set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $driver
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "cts: no register leaf below $tap_name for [[$pin getInst] getName]"
-  }
-  set sram [$pin getInst]
-  set macro_box [$sram getBBox]
-  if {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]} {
-    set x [expr {[$macro_box xMin] - [dbu 2.0]}]
-  } else {
-    set x [expr {[$macro_box xMax] + [dbu 1.0]}]
-  }
-  set buffer [odb::dbInst_create [block] $sram_buffer_master [$sram getName]_clock_buffer]
-  $buffer setLocation $x [$pin_box yMin]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
-  set net [odb::dbNet_create [block] [$sram getName]_clock]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  puts [format "cts: %s beside %s, %.1f um from it" [$sram getName] [$best getName] [microns $best_distance]]
-}
-detailed_placement
-check_placement -verbose
-
-# Find the register and SRAM clock pins below a tap
-# The search passes tree buffers and clock gates.
-proc tap_sinks {tap_buffer} {
+proc clock_sinks {root} {
   set sinks {}
-  set pending [list [[$tap_buffer findITerm Y] getNet]]
+  set pending [list $root]
   while {[llength $pending] > 0} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
@@ -144,17 +72,173 @@ proc tap_sinks {tap_buffer} {
         lappend pending [[$inst findITerm Y] getNet]
       } elseif {[string match ICG* $master]} {
         lappend pending [[$inst findITerm GCLK] getNet]
-      } else {
+      } elseif {![dict exists $::sram_buffers [$inst getName]]} {
         lappend sinks [get_pins [$inst getName]/[[$load getMTerm] getName]]
       }
     }
   }
   return $sinks
 }
+proc nets_below {root} {
+  set nets [list $root]
+  set pending [list $root]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach load [$net getITerms] {
+      if {![$load isOutputSignal] && [is_tree_cell [$load getInst]]} {
+        set output [[[$load getInst] findITerm Y] getNet]
+        lappend nets $output
+        lappend pending $output
+      }
+    }
+  }
+  return $nets
+}
 
 proc median_arrival {pins} {
   set arrivals [lsort -real [lmap pin $pins {get_property $pin arrival_max_rise}]]
   return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Give each SRAM a clock buffer at its clock pin
+# The buffer is large because an SRAM clock pin takes 25 fF.
+set sram_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+foreach entry $sram_clocks {
+  lassign $entry pin tap_name
+  set sram [$pin getInst]
+  set pin_box [$pin getBBox]
+  set macro_box [$sram getBBox]
+  if {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]} {
+    set x [expr {[$macro_box xMin] - [dbu 2.0]}]
+  } else {
+    set x [expr {[$macro_box xMax] + [dbu 1.0]}]
+  }
+  set buffer [odb::dbInst_create [block] $sram_buffer_master [$sram getName]_clock_buffer]
+  $buffer setLocation $x [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  dict set sram_buffers [$buffer getName] $entry
+  set net [odb::dbNet_create [block] [$sram getName]_clock]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+}
+
+# Hang each SRAM buffer on the tree net that clocks it with its registers
+# A tree leaf can sit one to three levels above the registers, because the
+# builder reaches a clock gate early by the gate's own delay, so the nearest
+# leaf does not set an SRAM's arrival (run R8 put a template SRAM of bank 0
+# 51 ps ahead of its tap's registers that way). The buffer goes on the net,
+# near the SRAM, whose arrival plus the buffer's own delay comes closest to
+# the median of the tap's registers, and never on one that would clock the
+# SRAM more than 5 ps ahead of its target. The buffer delay is first taken as
+# 28 ps, then measured and the choice made again.
+# The plane SRAMs are clocked up to 40 ps ahead of their tap's registers,
+# because the SRAMs ask 50 ps of hold at every input and their write inputs
+# come from nearby registers. Their input setup keeps over 80 ps at SS. The
+# tree levels lie about 25 ps apart, and one more level puts the west plane
+# SRAMs past the skew limit.
+set plane_sram_master fakeram7_64x256
+set plane_advance 40.0
+set distance_weight 0.5
+set early_tolerance 5.0
+set buffer_delays [dict create]
+set net_arrivals [dict create]
+set targets [dict create]
+for {set pass 1} {$pass <= 2} {incr pass} {
+  estimate_parasitics -placement
+  set medians [dict create]
+  dict for {buffer_name entry} $sram_buffers {
+    lassign $entry pin tap_name
+    set sram [$pin getInst]
+    set buffer [[block] findInst $buffer_name]
+    set tap_net [[block] findNet $tap_name]
+    if {![dict exists $medians $tap_name]} {
+      dict set medians $tap_name [median_arrival [clock_sinks $tap_net]]
+    }
+    set target [dict get $medians $tap_name]
+    if {[[$sram getMaster] getName] eq $plane_sram_master} {
+      set target [expr {$target - $plane_advance}]
+    }
+    dict set targets $buffer_name $target
+    set buffer_delay 28.0
+    if {[dict exists $buffer_delays $buffer_name]} {
+      set buffer_delay [dict get $buffer_delays $buffer_name]
+    }
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set best ""
+    foreach net [nets_below $tap_net] {
+      set driver [net_driver $net]
+      set distance ""
+      foreach iterm [$net getITerms] {
+        if {[dict exists $sram_buffers [[$iterm getInst] getName]]} {
+          continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        set gap [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+        if {$distance eq "" || $gap < $distance} {
+          set distance $gap
+        }
+      }
+      set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+      if {$arrival + $buffer_delay < $target - $early_tolerance} {
+        continue
+      }
+      set miss [expr {abs($arrival + $buffer_delay - $target)}]
+      set cost [expr {$miss + $distance_weight * [microns $distance]}]
+      if {$best eq "" || $cost < $best_cost} {
+        set best $net
+        set best_cost $cost
+        set best_distance $distance
+        set best_arrival $arrival
+      }
+    }
+    if {$best eq ""} {
+      error "cts: no tree net below $tap_name for [$sram getName]"
+    }
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect $best
+    dict set net_arrivals $buffer_name $best_arrival
+    if {$pass == 2} {
+      puts [format "cts: %s on %s, %.1f um from it, %.1f ps expected for %.1f ps" [$sram getName] [$best getName] \
+        [microns $best_distance] [expr {$best_arrival + $buffer_delay}] $target]
+    }
+  }
+
+  # Measure each buffer's delay from the net that it hangs on
+  estimate_parasitics -placement
+  dict for {buffer_name entry} $sram_buffers {
+    lassign $entry pin tap_name
+    set clock_arrival [get_property [get_pins [[$pin getInst] getName]/clk] arrival_max_rise]
+    dict set buffer_delays $buffer_name [expr {$clock_arrival - [dict get $net_arrivals $buffer_name]}]
+  }
+}
+
+# Report where each SRAM clock arrives
+estimate_parasitics -placement
+dict for {buffer_name entry} $sram_buffers {
+  lassign $entry pin tap_name
+  set clock_arrival [get_property [get_pins [[$pin getInst] getName]/clk] arrival_max_rise]
+  puts [format "cts: %s clock at %.1f ps, %+.1f ps from its target" [[$pin getInst] getName] $clock_arrival \
+    [expr {$clock_arrival - [dict get $targets $buffer_name]}]]
+}
+detailed_placement
+check_placement -verbose
+
+proc tap_sinks {tap_buffer} {
+  return [clock_sinks [[$tap_buffer findITerm Y] getNet]]
 }
 
 proc report_taps {} {
