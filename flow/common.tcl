@@ -173,11 +173,50 @@ proc scan_twin {master_name} {
 # Bar the cells that synthesis bars, for repair buffers and resizing
 set flow_dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* ICG*}
 
+# Let the RVT delay cells in for hold repair alone
+# At FF an HB4xp67 gives about 50 ps for 0.102 um2, where a BUFx2 gives 18 ps
+# for 0.073 um2. At SS the delay cell is 2.1 times slower, and its output edge
+# reaches 137 ps at 5.8 fF and 256 ps at 11.5 fF, against the 227 ps limit of
+# the SRAM inputs. Each delay cell is therefore held to 6 fF of load, and hold
+# repair keeps 40 ps of setup slack on the paths that it pads (the 30 ps of
+# sign-off and 10 ps for the routed wires).
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_delay_load 6.0
+set hold_setup_margin 40
+
 # Repair hold at both corners of every mode, with a margin in ps
 # Every hold repair of the flow goes through here, so that each uses the same
 # cells.
 proc repair_hold {margin} {
-  repair_timing -hold -hold_margin $margin
+  unset_dont_use $::hold_delay_cells
+  repair_timing -hold -hold_margin $margin -setup_margin $::hold_setup_margin
+  set_dont_use $::hold_delay_cells
+
+  # Change delay cells over the load bound to BUFx2
+  set swapped 0
+  set delay_cells [get_cells -quiet -filter "ref_name =~ HB*xp67_ASAP7_75t_*"]
+  foreach cell $delay_cells {
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set net [get_nets -quiet -of_objects $output]
+    if {$net eq ""} {
+      continue
+    }
+    set load 0.0
+    foreach scene [get_scenes] {
+      set load [expr {max($load, [$net capacitance $scene max] * 1e15)}]
+    }
+    if {$load > $::hold_delay_load} {
+      regexp {_ASAP7_75t_(\w+)$} [get_property $cell ref_name] -> vt
+      replace_cell $cell BUFx2_ASAP7_75t_$vt
+      incr swapped
+    }
+  }
+  puts "hold: [expr {[llength $delay_cells] - $swapped}] delay cells, $swapped over $::hold_delay_load fF changed to BUFx2"
+
+  # Pad again what the changed cells gave back
+  if {$swapped > 0} {
+    repair_timing -hold -hold_margin $margin -setup_margin $::hold_setup_margin
+  }
 }
 
 # Tell whether the scan chains are stitched
