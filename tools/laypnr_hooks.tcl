@@ -13,8 +13,19 @@ proc route_nets_first {nets args} {
 
 # Repair setup and hold on a routed layout
 # The router's own command repairs, routes and extracts in rounds, and undoes
-# a round that makes timing worse.
-proc repair_routed {rounds setup_margin hold_margin rules} {
-  repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $rules] -repair_args {-skip_pin_swap}
+# a round that makes timing worse. Its extractions go through the Tcl command
+# extract_parasitics, which for the length of the repair also runs the given
+# command after them, so that every round times the parasitics that sign-off
+# reads. The router's own extraction stays, because the repair reads its
+# check of the nets.
+proc repair_routed {rounds setup_margin hold_margin rules extract_command} {
+  rename ::extract_parasitics ::router_extract_parasitics
+  proc ::extract_parasitics {args} "router_extract_parasitics {*}\$args; uplevel #0 [list $extract_command]"
+  try {
+    repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
+      -extract_args [list -ext_model_file $rules -exact] -repair_args {-skip_pin_swap}
+  } finally {
+    rename ::extract_parasitics {}
+    rename ::router_extract_parasitics ::extract_parasitics
+  }
 }
