@@ -65,12 +65,12 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp
 	cat $(SYNTH_DIR)/synth_cells.txt
 
 # Layout stages, each restartable from the database of the one before
-# $(call layout_stage,STAGE,SCRIPT,PREVIOUS_STAMP,PREVIOUS_RESULT)
+# $(call layout_stage,STAGE,SCRIPT,PREVIOUS_STAMP,PREVIOUS_RESULT[,OTHER_SCRIPTS])
 STAGE_INPUTS := flow/common.tcl flow/checks.tcl flow/rules.tcl flow/config.mk $(FLOW_SDC) \
   tools/tools.mk $(LAYOUT_HOOKS)
 define layout_stage
 $(FLOW_BUILD)/$(1).stamp: $(3) FORCE
-	@$$(call stamp,$$@,$(2) $(STAGE_INPUTS) $(3),$(FLOW_THREADS) $(FLOW_PLACE_SEED))
+	@$$(call stamp,$$@,$(2) $(5) $(STAGE_INPUTS) $(3),$(FLOW_THREADS) $(FLOW_PLACE_SEED))
 $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).stamp | $(4)
 	@echo "flow: $(1)"
 	$$(call layout,$(2),$(FLOW_BUILD)/$(1).log)
@@ -92,7 +92,7 @@ $(eval $(call layout_stage,10_trunk,flow/trunk.tcl,$(FLOW_BUILD)/9_gates.stamp,$
 $(eval $(call layout_stage,11_cts,flow/cts.tcl,$(FLOW_BUILD)/10_trunk.stamp,$(FLOW_BUILD)/10_trunk.odb))
 $(eval $(call layout_stage,12_scan_order,flow/scan_order.tcl,$(FLOW_BUILD)/11_cts.stamp,$(FLOW_BUILD)/11_cts.odb))
 $(eval $(call layout_stage,13_route,flow/route.tcl,$(FLOW_BUILD)/12_scan_order.stamp,$(FLOW_BUILD)/12_scan_order.odb))
-$(eval $(call layout_stage,14_eco,flow/eco.tcl,$(FLOW_BUILD)/13_route.stamp,$(FLOW_BUILD)/13_route.odb))
+$(eval $(call layout_stage,14_eco,flow/eco.tcl,$(FLOW_BUILD)/13_route.stamp,$(FLOW_BUILD)/13_route.odb,flow/extract.tcl))
 
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
 scan: $(FLOW_BUILD)/2_scan.odb

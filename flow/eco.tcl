@@ -7,20 +7,85 @@ file mkdir $build/reports
 hold_net_layers $clock_trunk_layers {clk_core clk_axi}
 read_scenes
 
+# Extract the routed wires as sign-off does
+# The open tool extracts a DEF of the layout at hand with flow/extract.tcl,
+# and the timer reads its SPEF. The router's own extractor read 7.1% more
+# wire capacitance on the same routed wires of R8 (231.8 pF against 216.4
+# pF), and as this stage called it, the timer got no wires at all.
+proc extract_as_signoff {} {
+  set def $::build/eco_extract.def
+  set spef $::build/eco_extract.spef
+  file delete $spef
+  write_def $def
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $spef
+  set ::env(EXTRACT_LEFS) [concat $::platform/lef/asap7_tech_1x_201209.lef \
+    [lmap vt {R L SL} {string cat $::platform/lef/asap7sc7p5t_28_ ${vt} _1x_220121a.lef}] \
+    [lmap master $::sram_masters {string cat $::platform/lef/ $master .lef}]]
+  set ::env(EXTRACT_LIBERTY) [concat \
+    [lmap group $::cell_groups {string cat $::platform/lib/NLDM/asap7sc7p5t_ [format $group RVT]}] \
+    [lmap master $::sram_masters {string cat $::platform/lib/NLDM/ $master .lib}]]
+  set extractor [expr {[info exists ::env(EXTRACTOR)] ? $::env(EXTRACTOR) : "openroad"}]
+  set start [clock seconds]
+  if {[catch {exec $extractor -no_init -no_splash -threads $::env(FLOW_THREADS) -exit $::flow_dir/extract.tcl \
+        >& $::build/eco_extract.log} message] || ![file exists $spef]} {
+    error "eco: extraction failed, log in $::build/eco_extract.log: $message"
+  }
+  read_spef $spef
+  puts "eco: read the extraction of the layout in [expr {[clock seconds] - $start}] s"
+}
+
+# Read each mode's constraints again on the extracted wires
+# The port budgets count from the register nearest the mean clock arrival
+# at the time the constraints are read. Sign-off reads them after its
+# parasitics. Read before the wires, R8 read hold at SS of +40.9 ps on its
+# final layout against sign-off's +33.8 ps, and +33.4 ps once read again.
+proc read_mode_constraints {} {
+  foreach entry $::env(FLOW_MODES) {
+    lassign [split $entry =] mode files
+    foreach sdc [split $files ,] {
+      read_sdc -mode $mode $sdc
+    }
+  }
+}
+
 # Time the routed wires of every scene
-set extraction_rules $platform/rcx_patterns.rules
-extract_parasitics -ext_model_file $extraction_rules
+extract_as_signoff
+read_mode_constraints
 report_scenes routed
 
 # Repair setup and hold on the extracted wires, routing each round
-# Sign-off extracts its own parasitics and read hold at FF 7 ps below this
-# extraction (run G1), so hold keeps 20 ps in hand and setup 10 ps, at both
-# corners of every mode.
+# Hold keeps 20 ps in hand at both corners of every mode. On sign-off's
+# extraction and constraints the repair read hold within 1.1 ps of sign-off
+# on R8 and on the second placement, but it times no typical corner, where
+# the second placement read +26.7 ps at this margin against the +25 ps that
+# the block keeps, so the margin is not lowered. Setup keeps 30 ps in hand,
+# the margin of release 1.0 at sign-off, since the repair reads setup 1 to 4
+# ps below sign-off.
 if {[info commands repair_routed] eq ""} {
   error "eco: no hook repairs a routed layout"
 }
+set setup_margin 30
+set hold_margin 20
 set repair_start [clock seconds]
-repair_routed 4 10 20 $extraction_rules
+repair_routed 4 $setup_margin $hold_margin $platform/rcx_patterns.rules extract_as_signoff
+
+# Repair hold at every end where the rounds fell short, and route again
+# On a crowded layout each round changes few cells, near one another, and a
+# round that leaves the worst end where it was is undone. On the second
+# placement of release 1.0 the rounds left the scan hops of the delta engine
+# under the margin, so the second round was undone and hold ended at +10.8 ps
+# at FF, where one hold repair over the whole layout mended them.
+set worst_hold [tcl::mathfunc::min {*}[lmap mode $modes {
+  tcl::mathfunc::min [worst_slack -min -scene ${mode}_ss] [worst_slack -min -scene ${mode}_ff]
+}]]
+if {$worst_hold < $hold_margin - 1} {
+  puts "eco: hold ends at [format %.1f $worst_hold] ps after the rounds, so every end is repaired again"
+  global_route -start_incremental -allow_congestion
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  global_route -end_incremental -allow_congestion
+  repair_routed 4 $setup_margin $hold_margin $platform/rcx_patterns.rules extract_as_signoff
+}
 puts "eco: routed repair in [expr {[clock seconds] - $repair_start}] s"
 
 # Fill every row
@@ -37,7 +102,8 @@ if {$violations > 0} {
 }
 set antennas [check_antennas -report_file $build/reports/eco_antennas.rpt]
 puts "eco: $antennas antenna violations"
-extract_parasitics -ext_model_file $extraction_rules
+extract_as_signoff
+read_mode_constraints
 report_scenes eco
 
 save_stage 14_eco
