@@ -24,7 +24,7 @@ export FLOW_TOP := $(TOP)
 export FLOW_SDC
 
 .PHONY: all synth floorplan scan taps pdn place stitch detail report gates trunk cts scan-order route eco images layout netlist \
-        ci ci-flow flow-checks equiv early signoff-ci check-floorplan \
+        ci ci-flow flow-checks equiv equiv-final early signoff-ci check-floorplan \
         test-check-floorplan test-check-flow test-equiv tool-versions clean-flow FORCE \
         check-routed test-check-routed check-clocks test-check-clocks ci-scan signoff signoff-run \
         bumps check-bumps test-check-bumps
@@ -211,6 +211,16 @@ $(FLOW_BUILD)/equiv.pass: $(FLOW_BUILD)/equiv.stamp $(NETLIST)
 	@rm -f $@
 	@$(call equivalence,$(EQUIV_DIR)/placed,$(NETLIST))
 	@cp $(FLOW_BUILD)/equiv.stamp $@
+
+# Equivalence of the final netlist and the RTL
+# The chains are reordered after the placed netlist is written, so this proof
+# reads the routed netlist. Its copy without the scan outputs is written with
+# final.v.
+FINAL_FUNCTIONAL = $(NETLIST_DIR)/$(ROUTED_STAGE).functional.v
+
+equiv-final: $(FLOW_BUILD)/final.v
+	@test -f $(FINAL_FUNCTIONAL) || { echo "equiv: $(FINAL_FUNCTIONAL) was not written"; exit 1; }
+	@$(call equivalence,$(EQUIV_DIR)/final,$(FINAL_FUNCTIONAL))
 
 # The proof must fail on a netlist with two outputs swapped
 test-equiv: $(NETLIST)

@@ -40,7 +40,7 @@ sdc = ["constraints/drivers.sdc", "constraints/shift.sdc"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the sixteen chains are stitched after the first global placement, so scan_in and scan_out are only joined in the layout"
+reason = "scan flops are swapped in after the floorplan, and the sixteen chains are stitched after the first global placement and reordered after the clock tree, so scan_in and scan_out are only joined in the layout"
 
 # Byte-address bits
 [[allow]]
