@@ -246,6 +246,42 @@ Area is the die's.
      - 0
      - 0 (deck)
      - 68,482
+   * - R9
+     - commit 9f024f3
+     - 14_eco
+     - +17.5 (extracted)
+     - 0
+     - +47.7 (SS), +20.1 (FF)
+     - 0
+     - 0
+     - 68,482
+   * - R10
+     - commit 9f024f3
+     - 14_eco
+     - +35.5 (extracted)
+     - 0
+     - +48.3 (SS), +20.0 (FF)
+     - 0
+     - 0
+     - 68,482
+   * - R11
+     - commit 9f024f3
+     - 14_eco
+     - +41.7 (extracted)
+     - 0
+     - +42.3 (SS), +20.1 (FF)
+     - 0
+     - 0
+     - 68,482
+   * - R12
+     - commit 9f024f3
+     - 14_eco
+     - +28.8 (sign-off's extraction)
+     - 0
+     - +44.7 (SS), +20.2 (FF)
+     - 0
+     - 0
+     - 68,482
 
 A record of each run, under the run's name and title, gives its cause and
 fix: S1, first synthesis of the whole block; P1, first placement; P2, repair
