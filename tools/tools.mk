@@ -12,6 +12,10 @@ LAYOUT_HOOKS := tools/laypnr_hooks.tcl
 layout_run = FLOW_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT) -no_init -no_splash -threads $(FLOW_THREADS) -exit $(1) > $(2) 2>&1
 layout = $(layout_run) || { tail -n 20 $(2); echo "failed: $(1), log in $(2)"; exit 1; }
 
+# The global router's line for its tightest area, from a log:
+# $(call router_tightest,LOG)
+router_tightest = grep -h 'GRT-9011' $(1) | sed 's/^\[INFO GRT-9011\] /congestion: router: /'
+
 # Layout picture from a DEF: $(call picture,SCRIPT,LOG)
 PICTURE := openroad
 picture = QT_QPA_PLATFORM=offscreen $(PICTURE) -no_init -no_splash -gui -exit $(1) > $(2) 2>&1 \
