@@ -12,6 +12,8 @@ report-congestion: $(FLOW_BUILD)/$(CONGESTION_STAGE).odb
 	CONGESTION_STAGE=$(CONGESTION_STAGE) CONGESTION_BASE=$(CONGESTION_BASE) \
 	  $(call layout,flow/report_congestion.tcl,$(FLOW_BUILD)/report_congestion.log)
 	@grep '^congestion' $(FLOW_BUILD)/report_congestion.log
+	@$(call router_tightest,$(FLOW_BUILD)/report_congestion.log) | grep . \
+	  || { echo "FAIL congestion: no tightest area in $(FLOW_BUILD)/report_congestion.log"; exit 1; }
 	$(or $(PYTHON_EXE),python3) flow/congestion_map.py --map $(CONGESTION_BASE).csv --out $(CONGESTION_BASE).png
 
 # Static drop estimate of a layout stage, to compare floorplans and grids
