@@ -55,18 +55,20 @@ read_mode_constraints
 report_scenes routed
 
 # Repair setup and hold on the extracted wires, routing each round
-# Hold keeps 20 ps in hand at both corners of every mode. On sign-off's
-# extraction and constraints the repair read hold within 1.1 ps of sign-off
-# on R8 and on the second placement, but it times no typical corner, where
-# the second placement read +26.7 ps at this margin against the +25 ps that
-# the block keeps, so the margin is not lowered. Setup keeps 30 ps in hand,
-# the margin of release 1.0 at sign-off, since the repair reads setup 1 to 4
-# ps below sign-off.
+# Hold keeps 17 ps in hand at both corners of every mode: the 15 ps that the
+# block keeps at FF and the largest difference seen between this repair's
+# timing and sign-off's, 1.1 ps (R8 and the second placement, run R12). The
+# 20 ps of release 1.0 covered a difference of up to 9.1 ps, which came from
+# timing without wires and the router's own extraction. No typical corner is
+# timed here, so sign-off's hold at TT is read in each sign-off run against
+# the +25 ps that the block keeps (+27.5 ps at this margin, run R13). Setup
+# keeps 30 ps in hand, the margin of release 1.0 at sign-off, since the
+# repair reads setup 1 to 4 ps below sign-off.
 if {[info commands repair_routed] eq ""} {
   error "eco: no hook repairs a routed layout"
 }
 set setup_margin 30
-set hold_margin 20
+set hold_margin 17
 set repair_start [clock seconds]
 repair_routed 4 $setup_margin $hold_margin $platform/rcx_patterns.rules extract_as_signoff
 

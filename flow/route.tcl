@@ -19,10 +19,12 @@ report_scenes route_global
 
 # Repair on the global routes
 # The repaired cells are legalized and their nets routed again before the
-# detailed route.
+# detailed route. Hold is padded by 15 ps here, where the delay cells are
+# still allowed, so that the routed repair, which adds only buffers, has less
+# to do (run R13).
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap -max_passes 10
-repair_hold 10
+repair_hold 15
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt
 estimate_parasitics -global_routing
