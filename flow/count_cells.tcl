@@ -347,26 +347,26 @@ dict for {name kind} $origin {
 }
 set line [format "table %-20s" kind]
 foreach stage $stage_names {
-  append line [format %10s $stage]
+  append line [format %14s $stage]
 }
-puts "$line[format %10s final]"
+puts "$line[format %14s final]"
 set total 0
 foreach kind $kinds {
   set line [format "table %-20s" $kind]
   foreach stage $stage_names {
     set value [expr {[dict exists $rows $kind $stage] ? [dict get $rows $kind $stage] : 0}]
     if {$value == 0} {
-      append line [format %10s .]
+      append line [format %14s .]
     } else {
-      append line [format %+10d $value]
+      append line [format %+14d $value]
     }
   }
   set count [expr {[dict exists $final $kind] ? [dict get $final $kind] : 0}]
-  append line [format %10d $count]
+  append line [format %14d $count]
   puts $line
   incr total $count
 }
-puts [format "table %-20s%s%10d" total [string repeat " " [expr {10 * [llength $stage_names]}]] $total]
+puts [format "table %-20s%s%14d" total [string repeat " " [expr {14 * [llength $stage_names]}]] $total]
 if {$total != [dict size $previous]} {
   fail total "the kinds sum to $total, the last input holds [dict size $previous] standard cells"
   exit 1
