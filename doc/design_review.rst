@@ -5,8 +5,10 @@ Barbet-HDC design review
 The plan of Barbet-HDC was reviewed against the requirements before design
 work started, by readers who had no part in it and who worked concrete cases
 through it. Rows 1 to 12 come from that review, rows 13 to 17 from a second
-reading of the plan, rows 18 and 19 from the protocol model, and rows 20 to
-23 from the closure of the routed layout. Each fix is
+reading of the plan, rows 18 and 19 from the protocol model, rows 20 to
+23 from the closure of the routed layout, rows 24 to 29 from the rework of
+the hold buffers for release 1.1, and rows 30 to 34 from a review of that
+rework's plan. Each fix is
 now part of the specification. A row stays open until the test or run that
 covers it has passed, and rows covered by a layout stage stay open until that
 stage is run. A closed row names the RTL commit on which its runs passed.
@@ -318,6 +320,121 @@ in run R1 ended with no violation.
        plane SRAM inputs; the margin costs 4,928 cells and buys 7.2 ps of
        sign-off hold at FF
      - closed: runs H1 and G4 on RTL commit 9f024f3
+   * - 24
+     - Each SRAM clock was hung on the parent of its nearest tree leaf, but
+       the tree builder reaches clock gates early by their own delay, so
+       some leaves sit one to three levels above the registers. Template
+       lane 3 of bank 0 was clocked at 251.2 ps against 282.6 to 317.3 ps
+       for its tap's registers, and set the skew of 72.1 ps.
+     - medium
+     - Each SRAM buffer hangs on the nearby tree net whose arrival plus the
+       buffer's delay comes closest to the median of its tap's registers.
+     - run R9; sign-off run G6: ``clk_core`` skew 55.8 ps at SS, insertion
+       322.2 ps, earliest sink a plane SRAM
+     - closed: run G6 on RTL commit 9f024f3
+   * - 25
+     - The scan chains were stitched by place before the clock tree, so most
+       hops crossed between leaves with only the clock-to-output delay
+       against their skew: 8,309 routed hold buffers on scan inputs (R8).
+     - medium
+     - A stage after the tree reorders each chain by clock leaf, later
+       leaves first within 5 ps, nearest first, and by place within a leaf,
+       keeping the flops, port buffers and port nets.
+     - runs R11 and R13: 1,466 hold buffers on scan inputs; the scan shift
+       of the final netlist in run G6
+     - closed: run G6 on RTL commit 9f024f3
+   * - 26
+     - Hold repair could not use the kit's delay cells, which the flow bars
+       with every ``xp`` cell, so it built chains of two-fold buffers (4,882
+       inside chains in R8).
+     - low
+     - Hold repair before routing may use the RVT delay cells, each held to
+       6 fF of load, keeping 40 ps of setup on the paths it pads. The routed
+       repair keeps them barred.
+     - runs R10 and G6: 2,765 delay cells, 1,334 buffers inside chains,
+       electrical checks pass
+     - closed: run G6 on RTL commit 9f024f3
+   * - 27
+     - The routed stage's reports misstated the layout. Its first report
+       timed no wires (hold -58.7 ps at SS on R8), its last read the
+       repair's working parasitics, and the port budgets were taken from
+       the layout without wires.
+     - medium
+     - The stage extracts the layout as sign-off does, reads the
+       constraints again on those wires, and reports and repairs on them.
+     - run R12: hold within 1.1 ps of sign-off on two layouts; run G6 with
+       the read-back within 1.7 ps
+     - closed: run G6 on RTL commit 9f024f3
+   * - 28
+     - On the second placement of release 1.0 the routed repair undid its
+       second round, whose hold repair left the worst scan hop untouched,
+       and ended at +10.8 ps at FF against its 20 ps margin.
+     - medium
+     - The routed rounds run on sign-off's extraction, and where they end
+       more than 1 ps under the margin, one hold repair over every end and
+       a second set of rounds follow.
+     - run R12 (forced case ended at +20.1 ps); run R13s2 ended at +18.0
+       ps against 17 ps without the fallback
+     - closed: run R13 on RTL commit 9f024f3
+   * - 29
+     - The routed repair padded hold to 20 ps on the router's own
+       extraction, 7.1% above sign-off's in wire capacitance, and added
+       over 6,000 buffers, mostly on scan hops.
+     - low
+     - The repair times sign-off's extraction, and its margin is the 15 ps
+       kept at FF plus the 1.1 ps difference seen, rounded up to 17 ps.
+     - run R13: 5,957 hold buffers against 7,918 at 20 ps
+     - closed: run G6 on RTL commit 9f024f3
+   * - 30
+     - Lowering the routed hold margin lets sign-off hold at FF fall to
+       about +1 ps on a layout whose router and sign-off differ as in G3
+       (+19.8 against +10.7 ps).
+     - high
+     - The margin comes down only by the difference removed at its cause
+       and shown on two layouts (row 29), and sign-off's hold at FF is read
+       beside the router's on each layout.
+     - run G6: sign-off +18.9 ps at FF, router +18.9 ps (R13); run R13s2:
+       sign-off +17.9 ps, router +18.0 ps
+     - closed: runs G6 and R13s2 on RTL commit 9f024f3
+   * - 31
+     - A reorder after the tree that reuses the placement stitch ties
+       ``scan_in`` straight to its port net, removes the buffers that drive
+       ``scan_out``, and leaves the new hops without slew and setup repair.
+     - high
+     - The reorder keeps each chain's port buffers and their port nets,
+       moves only the first flop's input and the output buffer's input, and
+       is followed by slew, load, setup and then hold repair.
+     - run G6: sign-off electrical (13 of 13, port buffers included) and
+       clock port checks pass, ``scan_out`` setup +112.6 ps in ``func`` at
+       SS, the scan shift of the final netlist passes
+     - closed: run G6 on RTL commit 9f024f3
+   * - 32
+     - Clock advance at the plane SRAMs is bounded by the skew limit, and at
+       FF it gives only about two thirds of what it costs at SS.
+     - medium
+     - The lane 3 fix first brought the skew to 44.9 ps, and the plane SRAMs
+       then take 40 ps, one tree level short of the limit.
+     - run R9: advance 0.56 to 0.68 of the SS figure at FF, a 50 ps advance
+       breaks the skew; run G6: skew 55.8 ps at SS, 29.2 ps at FF, 2,259
+       hold buffers left on plane SRAM inputs
+     - closed: run G6 on RTL commit 9f024f3
+   * - 33
+     - A release with a sign-off item open fails its release bars.
+     - high
+     - No sign-off item stands in ``signoff/pending`` at the release, and
+       every target missed is listed in the README and the release notes
+       instead.
+     - the fresh-clone release run of release 1.1 (run record G7)
+     - open until run G7
+   * - 34
+     - Delay cells judged at FF alone could break slew and setup at SS, where
+       they are about twice as slow and their edge reaches 256 ps at 11.5 fF.
+     - medium
+     - A delay cell over 6 fF is changed to a buffer, and hold repair keeps
+       40 ps of setup on the paths it pads.
+     - run R10; run G6: worst setup through a delay cell +42.4 ps, worst
+       delay cell edge 146.2 ps, sign-off electrical passes at SS
+     - closed: run G6 on RTL commit 9f024f3
 
 The review also recomputed the following and found them sound: the beat-0
 fields total 128 bits, an egress cell takes one or two beats with a 7-bit

@@ -6,7 +6,8 @@ Barbet-HDC is delivered as one hard macro, ``barbet_hdc``, for each of the
 eight egress slices of the chip. Its ports and registers are given in the
 Barbet-HDC interface document and its function in the Barbet-HDC
 specification. Layout figures are those of the
-routed layout of run R8 and of sign-off run G4, which was made on it.
+routed layout of run R13 and of sign-off run G6, which was made on it
+(release 1.1).
 
 
 Placement and pins
@@ -172,15 +173,15 @@ pins adds to the block's own skew between the domains.
 
 Inside the block, a trunk on M6 and M7 carries both clocks from the corner to
 the taps of the clock trees. Insertion delay must be at most 350 ps and skew
-at most 80 ps at SS. The project's clock check in run G4 read 323.3 ps and
-72.1 ps for ``clk_core`` and 310.7 ps and 3.6 ps for ``clk_axi``.
+at most 80 ps at SS. The project's clock check in run G6 read 322.2 ps and
+55.8 ps for ``clk_core`` and 312.0 ps and 4.2 ps for ``clk_axi``.
 
 The port budgets count from the mean clock arrival at the block's registers.
 Balance your clocks so that the registers on the other side of each port see
 their edge at that time, which is the latency below after the edge reaches
 the block's clock pins.
 
-.. list-table:: Mean clock arrival at the registers after the clock pins (sign-off run G4)
+.. list-table:: Mean clock arrival at the registers after the clock pins (sign-off run G6)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -189,13 +190,13 @@ the block's clock pins.
      - TT (ps)
      - FF (ps)
    * - ``clk_core``
-     - 280
-     - 224
-     - 196
+     - 281
+     - 226
+     - 197
    * - ``clk_axi``
-     - 301
-     - 241
-     - 211
+     - 303
+     - 243
+     - 212
 
 In ``shift`` both clocks run at 100 MHz (see Scan).
 
@@ -260,8 +261,8 @@ the block's edge is not counted, so the ``VSS`` column at x = 300 um is left
 out. ``make check-bumps`` holds the sign-off configuration to these points.
 
 The block's static drop, from those source points to its cells, is 2.01%
-on ``VDD`` (14.1 mV) and 1.98% on ``VSS`` (13.9 mV) at the typical corner
-(0.7 V) in sign-off run G4, against the specification's limit of 3%
+on ``VDD`` (14.0 mV) and 1.97% on ``VSS`` (13.8 mV) at the typical corner
+(0.7 V) in sign-off run G6, against the specification's limit of 3%
 (21 mV) per rail. The block was given the whole 3% because it is fed from
 the bumps directly. The drop in your package, bumps and grid up to the
 source points adds to the block's. Count these figures as the block's share
@@ -273,8 +274,8 @@ views and on the specification's figures of 3, 2.5 and 1 mW for each
 state SRAM of bank 1, at (141.8, 158.0) um, and of ``VSS`` at the plane 0
 SRAM, at (27.7, 37.8) um. Both leave about a third of the limit.
 
-The block draws 144.8 mW in the workload run at TT, 108.5 mW of it in the
-SRAMs (estimate, sign-off run G4).
+The block draws 143.7 mW in the workload run at TT, 108.4 mW of it in the
+SRAMs (estimate, sign-off run G6).
 
 
 Resets
@@ -382,8 +383,8 @@ figure that passes through an SRAM, such as a port path through an SRAM or
 the power, is an estimate.
 
 The extractions are made from the final DEF by the same extractor, rules
-and settings that sign-off uses. On the layout of run R8 each holds the
-217.6 pF of wire capacitance that sign-off run G4 extracted.
+and settings that sign-off uses. On the layout of run R13 each holds the
+214.3 pF of wire capacitance that sign-off run G6 extracted.
 
 The constraint views hold the constraints of each mode as the block was
 timed at each corner. They contain a ``set_driving_cell`` line for every
@@ -408,7 +409,7 @@ fails when a constraint view reads a script or names a path in the sign-off
 installation or the checkout, and when a model's pins differ from the
 abstract's in name, direction or bus width.
 
-On the layout of run R8, against sign-off run G4, the read-back gave these
+On the layout of run R13, against sign-off run G6, the read-back gave these
 slacks in ps:
 
 .. list-table::
@@ -417,55 +418,55 @@ slacks in ps:
    * - Mode
      - Corner
      - Setup, read back
-     - Setup, G4
+     - Setup, G6
      - Hold, read back
-     - Hold, G4
+     - Hold, G6
    * - ``func``
      - SS
-     - 32.75
-     - 32.22
-     - 34.24
-     - 33.75
+     - 41.30
+     - 42.92
+     - 42.09
+     - 42.09
    * - ``func``
      - TT
-     - 142.18
-     - 141.74
-     - 30.90
-     - 30.45
+     - 149.75
+     - 150.04
+     - 27.00
+     - 27.00
    * - ``func``
      - FF
-     - 195.04
-     - 194.94
-     - 18.37
-     - 18.21
+     - 199.10
+     - 199.01
+     - 18.93
+     - 18.93
    * - ``shift``
      - SS
-     - 4330.61
-     - 4330.08
-     - 34.24
-     - 33.75
+     - 4100.69
+     - 4102.32
+     - 42.09
+     - 42.09
    * - ``shift``
      - TT
-     - 4830.46
-     - 4830.02
-     - 30.90
-     - 30.45
+     - 4639.89
+     - 4640.18
+     - 27.00
+     - 27.00
    * - ``shift``
      - FF
-     - 5111.73
-     - 5111.63
-     - 18.37
-     - 18.21
+     - 4931.53
+     - 4931.45
+     - 18.93
+     - 18.93
 
-Every figure agrees within 0.6 ps, the read-back a little optimistic,
-because the constraint view and sign-off choose different registers near
-the mean clock arrival as the reference of the port budgets (on the layout
-of run R6 the difference was 0.7 to 0.8 ps at FF). On the layout of run
-R6, where the worst paths were read in full, none of them passed through an
-SRAM, and the timer reported 50 drivers without parasitics: 46 unloaded
-carry outputs of adder cells and the inputs ``axi_araddr[1:0]`` and
-``axi_awaddr[1:0]``, which drive nothing. Those paths were not read again
-on R8.
+Every figure agrees within 1.7 ps, and hold to the hundredth. The constraint
+view and sign-off can choose different registers near the mean clock
+arrival as the reference of the port budgets, which moves setup at SS by up
+to that much (on release 1.0's layout R8 the read-back was 0.5 ps
+optimistic, here it is 1.6 ps pessimistic). On the layout of run R6, where
+the worst paths were read in full, none of them passed through an SRAM, and
+the timer reported 50 drivers without parasitics: 46 unloaded carry outputs
+of adder cells and the inputs ``axi_araddr[1:0]`` and ``axi_awaddr[1:0]``,
+which drive nothing. Those paths were not read again on R8 or R13.
 
 
 Egress receiver
@@ -557,7 +558,7 @@ them. The flops shift on the rising edge. In ``shift``, ``scan_en``,
 against ``clk_core``. The longest chain holds 1,333 flops, and a full load
 takes 1,333 shift cycles (13.3 us).
 
-.. list-table:: Scan chains of the final netlist of run R8
+.. list-table:: Scan chains of the final netlist of run R13
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -579,15 +580,17 @@ takes 1,333 shift cycles (13.3 us).
      - yes
 
 An inverting chain delivers at its ``scan_out`` the complement of the bits
-shifted in at its ``scan_in``. The chains are stitched by placement, so
-their flops, lengths and inversions hold for the layout of run R8 only. The
-figures come from tracing the final netlist from each ``scan_in`` through
-the scan flops, buffers and inverters to its ``scan_out``. After sign-off
-run G4 a simulation of that netlist then shifted zeros, ones and a random
-pattern through all 16 chains (20,101 flops), with both resets asserted and
-all functional inputs low. ``make scan-shift`` repeats both steps on a new
-netlist and lists the flops of each chain in shift order in
-``build/flow/scan/scan_chains.txt``.
+shifted in at its ``scan_in``. The chains are stitched by placement and then
+reordered by clock leaf once the clock tree stands, so their order, lengths
+and inversions hold for the layout of run R13 only, and the order in the
+placed netlist differs from the order in the final netlist. Use the final
+netlist's order. The figures come from tracing the final netlist from each
+``scan_in`` through the scan flops, buffers and inverters to its
+``scan_out``. In ``make signoff`` of sign-off run G6 a simulation of that
+netlist then shifted zeros, ones and a random pattern through all 16 chains
+(20,101 flops), with both resets asserted and all functional inputs low.
+``make scan-shift`` repeats both steps on a new netlist and lists the flops
+of each chain in shift order in ``build/flow/scan/scan_chains.txt``.
 
 
 What was not checked
@@ -595,8 +598,8 @@ What was not checked
 
 * The sign-off DRC deck ran on 143 of the die's 713 windows, the sample that
   the command draws, and found no violation in the rules it judges. The
-  118,250 markers in the 13 rules that stock blocks break too are not
-  judged (sign-off run G4).
+  117,184 markers in the 13 rules that stock blocks break too are not
+  judged (sign-off run G6).
 * The kit has no antenna rules, and no antenna check was made.
 * The kit has no LVS deck. Sign-off traced the metal and vias of the GDS to
   the pins of the cells and extracted no devices.

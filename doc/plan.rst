@@ -716,8 +716,15 @@ between the domains are timed and need no synchronizers.
 Uncertainty is 27 ps for setup and 8 ps for hold in both modes. The derate
 is 5% on cells and nets and 10% on the typical-only SRAM views.
 
-All flops are scan flops. Sixteen chains are stitched by placement, chains 0
-to 14 on ``clk_core`` and chain 15 on ``clk_axi``, so no chain mixes clocks.
+All flops are scan flops. Sixteen chains are stitched by placement after the
+first global placement, chains 0 to 14 on ``clk_core`` and chain 15 on
+``clk_axi``, so no chain mixes clocks. Once the clock tree stands, each chain
+keeps its flops and port buffers and is reordered by clock leaf, the net that
+drives a flop's clock pin. The flops of one leaf follow one another by place,
+and the next leaf is the nearest of those whose mean arrival lies within 5 ps
+of the latest leaf left. A hop within a leaf then sees no skew, and a hop
+between leaves goes to an earlier leaf or to a later one by at most 5 ps, so
+the chains need few hold buffers. The longest chain holds 1,333 flops.
 Wide register banks sit behind ``hdc_clock_gate``, an ASAP7 integrated clock
 gate whose test enable is ``scan_en``. In the layout, a gate whose flops
 number over 24 or span over 30 um is split into regional copies, one for
@@ -730,8 +737,13 @@ block and the north and south halves of the egress strip, and clock-tree
 synthesis builds the trees on M2 to M5 below the taps, with the clock gates
 as sinks. The trunk reaches the east side through the plane corridor and the
 west side through the south channel. Taps that the trunk reaches early are
-delayed after their tap buffer to the latest tap's median arrival, and each
-SRAM clock pin has a buffer of its own beside the nearest leaf buffer. The trunk is defined by construction as the nets from each
+delayed after their tap buffer to the latest tap's median arrival. Each SRAM
+clock pin has a buffer of its own, hung on the nearby tree net whose arrival
+plus the buffer's delay comes closest to the median arrival of its tap's
+registers. The eight plane SRAMs aim 40 ps ahead of that median, so that the
+clock carries part of the 50 ps hold time of their inputs, whose setup keeps
+over 80 ps at SS. One more tree level, about 25 ps, would put the west plane
+SRAMs past the skew limit. The trunk is defined by construction as the nets from each
 clock port through the buffers that the trunk script places, up to the input
 of each tap buffer. The trunk script names these nets, and the routed-design
 check reads exactly that set. The clock ports are on M6, and the via stacks at
@@ -1008,8 +1020,9 @@ registers that the architecture fixes (E = 6) at a core of 303 by 222 um.
      - 18%
 
 A plane channel also holds 1,536 write and read multiplexers (about 200 um2)
-and up to five hold buffers on each of its 1,056 SRAM inputs (about 310 um2),
-which bring it to about 37%. At 70% a channel would need about 18 um, so the
+and about one hold cell on each of its 1,056 SRAM inputs (2,259 on the 2,112
+plane SRAM inputs of run R13, about 150 um2 a channel), which bring it to
+about 35%. At 70% a channel would need about 18 um, so the
 30 um channels have room to spare.
 
 The floorplan places every SRAM on a row where its M4 pins fall on the M4
@@ -1104,6 +1117,30 @@ the template rows (run R7). The hottest spots of the routed layouts since
 then lie at SRAM pin edges, none in the strip. Placing the 64- and 32-byte
 stages further west leaves 496 crossings in the strip.
 
+Hold repair and margins
+-----------------------
+
+Hold is repaired three times, each over the 8 ps of hold uncertainty: by
+15 ps after the clock tree on placement wires, by 15 ps on the global
+routes, and by 17 ps after detailed routing, on the extraction and
+constraints that sign-off reads. The routed margin is the 15 ps that the
+block keeps at FF plus the largest difference seen between the routed
+repair's timing and sign-off's, 1.1 ps (run R12). No typical corner is timed
+in the flow, so the +25 ps that the block keeps at TT is read at sign-off.
+
+The first two repairs may use the kit's RVT delay cells, ``HB1xp67`` to
+``HB4xp67``, which give 21 to 52 ps at FF for 0.058 to 0.102 um2, where a
+``BUFx2`` gives 18 ps for 0.073 um2. At SS they are about twice as slow, and
+their output edge reaches 137 ps at 5.8 fF and 256 ps at 11.5 fF, against
+the 227 ps limit of the SRAM inputs. Each delay cell is therefore held to
+6 fF of load, and hold repair keeps 40 ps of setup slack on the paths that
+it pads. The routed repair adds buffers only, and keeps 30 ps of setup
+slack, since it reads setup 1 to 4 ps below sign-off.
+
+The plane SRAM inputs ask 50 ps of hold at every corner. Their clocks come
+40 ps ahead of their registers at SS, which gives about two thirds of that
+at FF, so each input still needs about 20 ps, one delay cell.
+
 Clock insertion and skew
 ------------------------
 
@@ -1159,9 +1196,10 @@ gate, about 30 ps each in SLVT.
 
 The 5% derate on the part of the tree that two registers do not share (at most
 about 16 ps) is taken by timing, not by this budget. The layout of
-sign-off run G4 (run R8) measures 323.3 ps of insertion delay and 72.1 ps of
-skew for ``clk_core`` at SS, and 310.7 ps and 3.6 ps for ``clk_axi``. The
-earliest ``clk_core`` sink there is the clock pin of a template SRAM.
+sign-off run G6 (run R13) measures 322.2 ps of insertion delay and 55.8 ps of
+skew for ``clk_core`` at SS, and 312.0 ps and 4.2 ps for ``clk_axi``. The
+earliest ``clk_core`` sink there is the clock pin of a plane SRAM, which is
+clocked ahead on purpose (Hold repair and margins).
 
 IR drop and bump feed
 ---------------------

@@ -1,22 +1,181 @@
-========================
-Barbet-HDC release 1.0
-========================
+===========================
+Barbet-HDC release notes
+===========================
 
 Barbet-HDC is the header decompressor of one fabric egress slice. It merges
 128-byte cells from four fabric planes back into timestamp order, rebuilds
 the header of each cell from one of 512 stored templates and the cell's
 delta fields, and sends header and payload on a 1024-bit egress bus, one cell
-every two cycles at 1.1 GHz. Release 1.0 is the block hardened as one flat
-level, ``barbet_hdc``, on ASAP7 with 18 SRAM macros. It is the RTL of commit
-9f024f3 laid out by the flow of this release in run R8, whose sign-off run
-G4 gave SIGNOFF PASS in both modes at SS, TT and FF against the locked limits
-and the outline goal. The release is commit b54a7a3. ``make signoff`` with
-the sign-off command's release bars, run from a fresh clone of it, gave
-SIGNOFF PASS with every check of the project passing (run G5).
+every two cycles at 1.1 GHz. Each release is the block hardened as one flat
+level, ``barbet_hdc``, on ASAP7 with 18 SRAM macros, from the RTL of commit
+9f024f3. A release is named by its commit. To rebuild one, check out its
+commit in a fresh clone and run ``make signoff``, which builds every result
+from the committed files.
+
+
+Release 1.1
+===========
+
+Release 1.1 keeps the RTL, the die, the floorplan, the power grid and the
+limits of release 1.0, and removes most of the hold buffers at their causes.
+Its layout is that of run R13, signed off in run G6 with SIGNOFF PASS in
+both modes at SS, TT and FF against the locked limits and the outline goal.
+
+Changes
+-------
+
+* Each SRAM clock hangs on the tree net that matches its registers'
+  arrival, where the nearest-leaf rule of 1.0 had clocked a template SRAM
+  51 ps early. The plane SRAMs are clocked 40 ps ahead of their registers,
+  so that the clock carries part of their inputs' 50 ps hold (run R9).
+* Hold repair before routing may use the kit's RVT delay cells, held to
+  6 fF of load and 40 ps of setup slack (run R10).
+* The scan chains are reordered by clock leaf once the clock tree stands,
+  in a stage of their own followed by slew, setup and hold repair. The
+  chains keep their flops, lengths, inversions and port buffers, but the
+  order of the flops in the final netlist differs from release 1.0's and
+  from the placed netlist's (run R11).
+* The routed repair times the extraction and constraints that sign-off
+  reads, which also makes the routed stage's reports describe the layout,
+  and repairs hold over every end when its rounds fall short. Its hold
+  margin comes down from 20 to 17 ps, and its setup margin goes up from 10
+  to 30 ps (runs R12 and R13).
+* ``make report-cells`` sorts the hold buffers by the load at the end of
+  their chains, and ``make report-congestion`` prints the router's tightest
+  area.
+
+Figures
+-------
+
+.. list-table:: Release 1.0 against release 1.1
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - 1.0 (layout R8)
+     - 1.1 (layout R13)
+     - Runs
+   * - Setup slack, worst
+     - +32.2 ps
+     - +42.9 ps
+     - G4, G6
+   * - Hold slack at SS, TT, FF
+     - +33.8, +30.5, +18.2 ps
+     - +42.1, +27.0, +18.9 ps
+     - G4, G6
+   * - ``clk_core`` insertion delay and skew at SS (project check)
+     - 323.3 ps, 72.1 ps
+     - 322.2 ps, 55.8 ps
+     - G4, G6
+   * - ``clk_axi`` insertion delay and skew at SS (project check)
+     - 310.7 ps, 3.6 ps
+     - 312.0 ps, 4.2 ps
+     - G4, G6
+   * - Mean clock arrival at SS, ``clk_core`` / ``clk_axi``
+     - 280.2 / 300.6 ps
+     - 281.4 / 302.5 ps
+     - G4, G6
+   * - Clock skew, port skew, clock slew (sign-off)
+     - 40.1, 22.0, 41.1 ps
+     - 42.2, 21.6, 38.9 ps
+     - G4, G6
+   * - Power in the workload at TT (estimate)
+     - 144.8 mW, 36.3 mW of it in standard cells
+     - 143.7 mW, 35.3 mW of it in standard cells
+     - G4, G6
+   * - Static IR drop, VDD / VSS (estimate)
+     - 2.01% / 1.98%
+     - 2.01% / 1.97%
+     - G4, G6
+   * - Standard cells (taps, end caps and fill aside)
+     - 90,035
+     - 80,174
+     - H1, R13
+   * - Hold buffers
+     - 15,969
+     - 5,957 (2,753 of them delay cells)
+     - H1, R13
+   * - Hold buffers on scan inputs, SRAM inputs, other ends
+     - 8,309, 5,571, 2,089
+     - 1,466, 2,471, 2,020
+     - H1, R13
+   * - Cell area
+     - 14,355.7 um2
+     - 13,572.0 um2
+     - G4, G6
+   * - SLVT share
+     - 9.5%
+     - 9.7%
+     - G4, G6
+   * - Utilization after routing (standard cells, with taps)
+     - 57.5%, 58.0%
+     - 56.4%, 56.8%
+     - G4, G6
+   * - Hottest global-route area
+     - 118% at a template SRAM pin edge
+     - 119% at a plane SRAM pin edge
+     - R8, R13
+   * - Routed-design counts
+     - 0, 0, 0 (2 stack joints)
+     - 0, 0, 0 (2 stack joints)
+     - G4, G6
+   * - Second placement, routed repair at FF
+     - +10.8 ps, round 2 undone
+     - +18.0 ps against 17 ps, every round kept; sign-off hold +17.9 ps at
+       FF, +29.5 ps at TT
+     - R8s2, R13s2
+   * - DRC, LVS, router violations
+     - 0, passed, 0
+     - 0, passed, 0
+     - G4, G6
+   * - Throughput, latency
+     - 550.05 Mcells/s, 10 cycles
+     - 550.05 Mcells/s, 10 cycles
+     - G4, G6
+   * - Coverage, mutants
+     - 100% lines, 99.6% branches; 96.7%, 95%
+     - 100% lines, 99.6% branches; 96.7%, 95%
+     - G4, G6
+   * - Hand-off views read back
+     - within 0.6 ps of sign-off
+     - within 1.7 ps of sign-off
+     - G4, G6
+   * - Release run from a fresh clone
+     - SIGNOFF PASS, 12 of 12 project steps
+     - see run record G7
+     - G5, G7
+
+Targets not met
+---------------
+
+* Standard cells: 80,174 against the target of 80,000. Hold buffers are
+  down to 5,957; the rest of the growth from synthesis is placement repair
+  (6,913), port buffers (1,619), regional clock gates (998), setup repair
+  (683) and clock buffers (564), which this release did not change. Three
+  attempts are in run record R13: the flow with release 1.0's margins
+  (82,135), a lower routed margin alone (80,250), and the same with more
+  hold padding on the global routes (80,174). A fourth, more padding after
+  the clock tree, added over 10,000 delay cells and was stopped.
+* Hottest global-route area: 119% at the pin edge of a plane SRAM, with
+  7.2% of the die above 100%. There M1 to M4 are blocked but for the pins,
+  and nearly every plane SRAM input carries a hold cell. Detailed routing
+  ends clean on both placement draws (run record R13).
+* The TT hold of +27.0 ps is 3.5 ps below release 1.0's +30.5 ps, above
+  the +25 ps that the block keeps. No typical corner is timed in the flow.
+
+Release 1.0
+===========
+
+Release 1.0 is commit b54a7a3. It is the RTL of commit 9f024f3 laid out by
+the flow of that release in run R8, whose sign-off run G4 gave SIGNOFF PASS
+in both modes at SS, TT and FF against the locked limits and the outline
+goal. ``make signoff`` with the sign-off command's release bars, run from a
+fresh clone of it, gave SIGNOFF PASS with every check of the project passing
+(run G5).
 
 
 Contents
-========
+--------
 
 .. list-table::
    :header-rows: 1
@@ -55,7 +214,7 @@ described in ``tools/``.
 
 
 Results
-=======
+-------
 
 .. list-table:: Results of release 1.0
    :header-rows: 1
@@ -156,7 +315,7 @@ SRAM layouts.
 
 
 Known limits
-============
+------------
 
 * No layout brought the hottest global-route GCell below 100% of what
   detailed routing fills with ease: 118% in R8, at a template SRAM's pin
@@ -185,7 +344,7 @@ Known limits
 
 
 Not run
-=======
+-------
 
 * The sign-off DRC deck ran on 143 of the die's 713 windows, the sample that
   the command draws. The 118,250 markers in the 13 rules that stock blocks

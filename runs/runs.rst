@@ -282,6 +282,33 @@ Area is the die's.
      - 0
      - 0
      - 68,482
+   * - R13
+     - commit 9f024f3
+     - 14_eco
+     - +36.1 (sign-off's extraction)
+     - 0
+     - +42.1 (SS), +18.9 (FF)
+     - 0
+     - 0
+     - 68,482
+   * - R13s2
+     - commit 9f024f3
+     - 14_eco
+     - +32.4 (sign-off's extraction)
+     - 0
+     - +43.3 (SS), +18.0 (FF)
+     - 0
+     - 0
+     - 68,482
+   * - G6
+     - commit 9f024f3
+     - sign-off of R13
+     - +42.9
+     - 0
+     - +42.1 (SS), +27.0 (TT), +18.9 (FF)
+     - 0
+     - 0
+     - 68,482
 
 A record of each run, under the run's name and title, gives its cause and
 fix: S1, first synthesis of the whole block; P1, first placement; P2, repair
@@ -293,7 +320,11 @@ straps and the hold margin; R5 and R6, trunk pin stacks; G3, sign-off of the
 final layout; R7, the state SRAMs out of the corridor and the M8 pitch (R7a
 to R7e); R8, trunk pins without wire and a second placement (R8a to R8g, R8
 and R8s2); H1, where the placed cells come from and the hold margin; G4,
-sign-off of the closed layout; G5, the release run of 1.0. Run G2 is
+sign-off of the closed layout; G5, the release run of 1.0; R9, SRAM clocks
+in the tree's balance; R10, delay cells for hold repair; R11, scan order by
+clock leaf; R12, routed repair on sign-off's extraction; R13, the layout of
+release 1.1 with its margin trials (I4, E1 to E3) and second placement
+(R13s2); G6, sign-off of release 1.1. Run G2 is
 described with R3 and R4 and in G3. The figures of the last whole sign-off
 run stand in ``runs/signoff.csv``, written by the sign-off command (``make
 signoff SIGNOFF_ARGS=--record``), against which each later run checks its
