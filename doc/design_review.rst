@@ -424,8 +424,9 @@ in run R1 ended with no violation.
      - No sign-off item stands in ``signoff/pending`` at the release, and
        every target missed is listed in the README and the release notes
        instead.
-     - the fresh-clone release run of release 1.1 (run record G7)
-     - open until run G7
+     - run G7: the fresh-clone release run of release 1.1 passed the
+       release bars with nothing pending
+     - closed: run G7 on RTL commit 9f024f3
    * - 34
      - Delay cells judged at FF alone could break slew and setup at SS, where
        they are about twice as slow and their edge reaches 256 ps at 11.5 fF.

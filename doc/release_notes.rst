@@ -16,10 +16,13 @@ from the committed files.
 Release 1.1
 ===========
 
-Release 1.1 keeps the RTL, the die, the floorplan, the power grid and the
-limits of release 1.0, and removes most of the hold buffers at their causes.
-Its layout is that of run R13, signed off in run G6 with SIGNOFF PASS in
-both modes at SS, TT and FF against the locked limits and the outline goal.
+Release 1.1 is commit f6b01fe. It keeps the RTL, the die, the floorplan, the
+power grid and the limits of release 1.0, and removes most of the hold
+buffers at their causes. Its layout is that of run R13, signed off in run G6
+with SIGNOFF PASS in both modes at SS, TT and FF against the locked limits
+and the outline goal. ``make signoff`` with the sign-off command's release
+bars, run from a fresh clone of it, gave SIGNOFF PASS with every check of
+the project passing and rebuilt the same final DEF (run G7).
 
 Changes
 -------
@@ -141,8 +144,8 @@ Figures
      - within 1.7 ps of sign-off
      - G4, G6
    * - Release run from a fresh clone
-     - SIGNOFF PASS, 12 of 12 project steps
-     - see run record G7
+     - SIGNOFF PASS, 29 checks, 12 of 12 project steps, 42 minutes
+     - SIGNOFF PASS, 29 checks, 12 of 12 project steps, 60 minutes
      - G5, G7
 
 Targets not met

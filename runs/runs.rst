@@ -309,6 +309,15 @@ Area is the die's.
      - 0
      - 0
      - 68,482
+   * - G7
+     - commit 9f024f3
+     - release run of 1.1
+     - +42.9
+     - 0
+     - +42.1 (SS), +27.0 (TT), +18.9 (FF)
+     - 0
+     - 0
+     - 68,482
 
 A record of each run, under the run's name and title, gives its cause and
 fix: S1, first synthesis of the whole block; P1, first placement; P2, repair
@@ -324,7 +333,7 @@ sign-off of the closed layout; G5, the release run of 1.0; R9, SRAM clocks
 in the tree's balance; R10, delay cells for hold repair; R11, scan order by
 clock leaf; R12, routed repair on sign-off's extraction; R13, the layout of
 release 1.1 with its margin trials (I4, E1 to E3) and second placement
-(R13s2); G6, sign-off of release 1.1. Run G2 is
+(R13s2); G6, sign-off of release 1.1; G7, the release run of 1.1. Run G2 is
 described with R3 and R4 and in G3. The figures of the last whole sign-off
 run stand in ``runs/signoff.csv``, written by the sign-off command (``make
 signoff SIGNOFF_ARGS=--record``), against which each later run checks its

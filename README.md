@@ -18,17 +18,21 @@ notes for chip integration, with the hand-off views, are in
 
 ## Status
 
-**Release 1.1** is the layout of run R13, signed off in run G6: `make signoff
-SIGNOFF_ARGS=--record` gave SIGNOFF PASS in both modes at SS, TT and FF
-against the locked limits with the outline goal, and the project's 12 steps
-passed (49.6 minutes on 8 threads). It removes most of the hold buffers of
+**Release 1.1** is commit f6b01fe, the layout of run R13. Its sign-off run
+G6 (`make signoff SIGNOFF_ARGS=--record`) gave SIGNOFF PASS in both modes at
+SS, TT and FF against the locked limits with the outline goal, and the
+project's 12 steps passed. `make signoff` with the sign-off command's release
+bars (`SIGNOFF_ARGS=--release`), run from a fresh clone of that commit with
+an empty build folder, gave SIGNOFF PASS with 29 checks passed and the
+project's 12 steps passed, and rebuilt the same final DEF (run G7, 60
+minutes). It removes most of the hold buffers of
 release 1.0 at their causes, with the RTL, die, floorplan, grid and limits
 unchanged. The release notes are `doc/release_notes.rst`. The figures below
-come from the commit that recorded run G6.
+come from commit f6b01fe (run G6).
 
 **Release 1.0** is commit b54a7a3 (layout R8, sign-off run G4, release run
-G5). To rebuild it, clone the repository, check out that commit and run
-`make signoff`.
+G5). To rebuild either release, clone the repository, check out its commit
+and run `make signoff` in the clone.
 
 The RTL is frozen at commit 9f024f3, the last commit that changed `rtl/`.
 The closure runs since then called for no RTL change. An RTL change needs a
