@@ -25,9 +25,8 @@ project's 12 steps passed. `make signoff` with the sign-off command's release
 bars (`SIGNOFF_ARGS=--release`), run from a fresh clone of that commit with
 an empty build folder, gave SIGNOFF PASS with 29 checks passed and the
 project's 12 steps passed, and rebuilt the same final DEF (run G7, 60
-minutes). It removes most of the hold buffers of
-release 1.0 at their causes, with the RTL, die, floorplan, grid and limits
-unchanged. The release notes are `doc/release_notes.rst`. The figures below
+minutes). Release 1.1 removes most of the hold buffers of release 1.0 at
+their causes, with the RTL, die, floorplan, grid and limits unchanged. The release notes are `doc/release_notes.rst`. The figures below
 come from commit f6b01fe (run G6).
 
 **Release 1.0** is commit b54a7a3 (layout R8, sign-off run G4, release run
@@ -142,7 +141,7 @@ and failed. Other targets:
 | `make model` | the Murphi models (outside CI) |
 
 The block is one level, so no timing is run across a hierarchy. A whole
-`make signoff` from a fresh clone takes about 50 minutes on 8 threads,
+`make signoff` from a fresh clone takes 50 to 60 minutes on 8 threads,
 most of it in the sign-off command, and needs about 30 GB of memory.
 
 ## Tools
