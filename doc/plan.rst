@@ -1021,8 +1021,8 @@ registers that the architecture fixes (E = 6) at a core of 303 by 222 um.
 
 A plane channel also holds 1,536 write and read multiplexers (about 200 um2)
 and about one hold cell on each of its 1,056 SRAM inputs (2,259 on the 2,112
-plane SRAM inputs of run R13, about 150 um2 a channel), which bring it to
-about 35%. At 70% a channel would need about 18 um, so the
+plane SRAM inputs of run R13, about 75 um2 a channel), which bring it to
+about 32%. At 70% a channel would need about 18 um, so the
 30 um channels have room to spare.
 
 The floorplan places every SRAM on a row where its M4 pins fall on the M4
