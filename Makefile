@@ -25,7 +25,7 @@ export FLOW_SDC
 
 .PHONY: all synth floorplan scan taps pdn place stitch detail report gates trunk cts scan-order route eco images layout netlist \
         ci ci-flow flow-checks equiv equiv-final early signoff-ci check-floorplan \
-        test-check-floorplan test-check-flow test-equiv tool-versions clean-flow FORCE \
+        test-check-floorplan test-check-flow test-check-spares test-equiv tool-versions clean-flow FORCE \
         check-routed test-check-routed check-clocks test-check-clocks ci-scan signoff signoff-run \
         bumps check-bumps test-check-bumps
 
@@ -66,7 +66,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp
 
 # Layout stages, each restartable from the database of the one before
 # $(call layout_stage,STAGE,SCRIPT,PREVIOUS_STAMP,PREVIOUS_RESULT[,OTHER_SCRIPTS])
-STAGE_INPUTS := flow/common.tcl flow/checks.tcl flow/rules.tcl flow/config.mk $(FLOW_SDC) \
+STAGE_INPUTS := flow/common.tcl flow/checks.tcl flow/spare_guard.tcl flow/rules.tcl flow/config.mk $(FLOW_SDC) \
   tools/tools.mk $(LAYOUT_HOOKS)
 define layout_stage
 $(FLOW_BUILD)/$(1).stamp: $(3) FORCE
@@ -80,7 +80,7 @@ $(eval $(call layout_stage,2_scan,flow/scan_swap.tcl,$(FLOW_BUILD)/1_floorplan.s
 $(eval $(call layout_stage,3_taps,flow/taps.tcl,$(FLOW_BUILD)/2_scan.stamp,$(FLOW_BUILD)/2_scan.odb))
 $(eval $(call layout_stage,4_pdn,flow/pdn.tcl,$(FLOW_BUILD)/3_taps.stamp,$(FLOW_BUILD)/3_taps.odb))
 $(eval $(call layout_stage,5_global,flow/global_place.tcl,$(FLOW_BUILD)/4_pdn.stamp,$(FLOW_BUILD)/4_pdn.odb))
-$(eval $(call layout_stage,6_stitch,flow/scan_stitch.tcl,$(FLOW_BUILD)/5_global.stamp,$(FLOW_BUILD)/5_global.odb))
+$(eval $(call layout_stage,6_stitch,flow/scan_stitch.tcl,$(FLOW_BUILD)/5_global.stamp,$(FLOW_BUILD)/5_global.odb,flow/spares.tcl flow/spare_sites.tcl flow/trunk_points.tcl))
 $(eval $(call layout_stage,7_detail,flow/detail_place.tcl,$(FLOW_BUILD)/6_stitch.stamp,$(FLOW_BUILD)/6_stitch.odb))
 $(eval $(call layout_stage,8_report,flow/report_placed.tcl,$(FLOW_BUILD)/7_detail.stamp,$(FLOW_BUILD)/7_detail.odb))
 
@@ -88,7 +88,7 @@ $(eval $(call layout_stage,8_report,flow/report_placed.tcl,$(FLOW_BUILD)/7_detai
 # Each reads the modes of the sign-off configuration for its repairs.
 export FLOW_MODES = $(SIGNOFF_MODES)
 $(eval $(call layout_stage,9_gates,flow/clock_gates.tcl,$(FLOW_BUILD)/7_detail.stamp,$(FLOW_BUILD)/7_detail.odb))
-$(eval $(call layout_stage,10_trunk,flow/trunk.tcl,$(FLOW_BUILD)/9_gates.stamp,$(FLOW_BUILD)/9_gates.odb))
+$(eval $(call layout_stage,10_trunk,flow/trunk.tcl,$(FLOW_BUILD)/9_gates.stamp,$(FLOW_BUILD)/9_gates.odb,flow/trunk_points.tcl))
 $(eval $(call layout_stage,11_cts,flow/cts.tcl,$(FLOW_BUILD)/10_trunk.stamp,$(FLOW_BUILD)/10_trunk.odb))
 $(eval $(call layout_stage,12_scan_order,flow/scan_order.tcl,$(FLOW_BUILD)/11_cts.stamp,$(FLOW_BUILD)/11_cts.odb))
 $(eval $(call layout_stage,13_route,flow/route.tcl,$(FLOW_BUILD)/12_scan_order.stamp,$(FLOW_BUILD)/12_scan_order.odb))
@@ -180,6 +180,16 @@ test-check-flow: $(FLOW_BUILD)/$(CHECK_STAGE).odb
 	  CHECK_INPUT=tests/cases/supply_bad.def CHECK_ITEMS=supplies $(call check_flow,$(TEST_DIR)/supplies.log), \
 	  $(TEST_DIR)/supplies.log,"^FAIL supplies" "u_third/VDD is unconnected" "check_power_grid VSS")
 	@echo "test: every flow check failed on its bad input"
+
+# The spare guard must fail on spares removed, moved, resized or reconnected
+test-check-spares: $(FLOW_BUILD)/$(CHECK_STAGE).odb
+	@mkdir -p $(TEST_DIR)
+	@$(call expect_failure,spares out of plan must fail the guard, \
+	  SPARE_STAGE=$(CHECK_STAGE) $(call layout_run,tests/cases/spare_faults.tcl,$(TEST_DIR)/spares.log), \
+	  $(TEST_DIR)/spares.log,"spare_full001_xor is missing" "spare_full002_nand0 stands at" \
+	  "spare_full003_inv0 is INVx2_ASAP7_75t_R" "spare_full004_nor1/A is off spare_full004_low" \
+	  "spare_full005_flop is clocked from clock gate" "spare cells of $(CHECK_STAGE) are not as planned")
+	@echo "test: the spare guard failed as it should"
 
 # Netlist of the last stage, written from its database
 NETLIST_DIR := $(FLOW_BUILD)/netlist
@@ -354,7 +364,7 @@ test-check-clocks: $(FLOW_BUILD)/$(ROUTED_STAGE).odb
 
 # Continuous integration
 # Every step runs, each in its own make, and any failure fails the build.
-CI_STEPS := signoff-ci ci-flow equiv early check-floorplan test-check-floorplan test-check-flow test-equiv \
+CI_STEPS := signoff-ci ci-flow equiv early check-floorplan test-check-floorplan test-check-flow test-check-spares test-equiv \
   check-bumps test-check-bumps ci-scan test-check-slvt test-check-utilization test-report-cells test-check-abstract \
   test-merge-gds test-check-readback
 

@@ -24,6 +24,10 @@ foreach macro {fakeram7_64x256 fakeram_256x128 fakeram7_256x32} {
     set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$macro]
 }
 
+# Transition limit
+# The SRAM views give their inputs a limit of 227 ps only as a library default, which the timer does not apply to a macro's pins, so the limit is set on the design. Every other pin then meets 227 ps too, rather than the 320 ps of the cells' own views.
+set_max_transition 227 [current_design]
+
 # Scan idle
 # scan_en is held at 0 because scan only shifts in the shift mode, which times scan_en as a free input.
 set_case_analysis 0 [get_ports scan_en]

@@ -55,6 +55,7 @@ proc load_stage {stage} {
 }
 
 source $flow_dir/checks.tcl
+source $flow_dir/spare_guard.tcl
 
 # Read every mode at the slow and the fast corner
 # The modes come from the sign-off configuration, and the constraints are
@@ -140,6 +141,9 @@ proc set_grid_resistance {} {
 }
 
 proc save_stage {stage} {
+  if {[regexp {^(\d+)_} $stage -> number] && $number >= 6} {
+    check_spares $stage
+  }
   write_db [stage_file $stage odb]
   write_def [stage_file $stage def]
   puts "saved [stage_file $stage odb] and [stage_file $stage def]"
@@ -184,21 +188,37 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_
 set hold_delay_load 6.0
 set hold_setup_margin 40
 
+# Relax the transition limit while hold is repaired
+# With the design's limit of 227 ps in force, hold repair after the tree
+# spent 3,204 hold cells where it spent 2,304 under the cells' own 320 ps,
+# and under 320 ps it brought no pin past 227 ps (run R14). The limit is
+# restored at once, and the repair stops on any pin that it brought over it.
+set cell_slew_limit 320
+
 # Repair hold at both corners of every mode, with a margin in ps
 # Every hold repair of the flow goes through here, so that each uses the same
 # cells.
 proc repair_hold {margin} {
+  set limit [design_slew_limit]
+  set over_before [slew_violators]
   unset_dont_use $::hold_delay_cells
-  repair_timing -hold -hold_margin $margin -setup_margin $::hold_setup_margin
+  with_cell_slew_limit {
+    repair_timing -hold -hold_margin $margin -setup_margin $::hold_setup_margin
+  }
   set_dont_use $::hold_delay_cells
 
   # Change delay cells over the load bound to BUFx2
   set swapped 0
-  set delay_cells [get_cells -quiet -filter "ref_name =~ HB*xp67_ASAP7_75t_*"]
+  set delay_cells {}
+  foreach cell [get_cells -quiet -filter "ref_name =~ HB*xp67_ASAP7_75t_*"] {
+    if {![string match spare_* [get_full_name $cell]]} {
+      lappend delay_cells $cell
+    }
+  }
   foreach cell $delay_cells {
     set output [get_pins -of_objects $cell -filter "direction == output"]
     set net [get_nets -quiet -of_objects $output]
-    if {$net eq ""} {
+    if {$net eq "" || $net eq "NULL"} {
       continue
     }
     set load 0.0
@@ -215,8 +235,94 @@ proc repair_hold {margin} {
 
   # Pad again what the changed cells gave back
   if {$swapped > 0} {
-    repair_timing -hold -hold_margin $margin -setup_margin $::hold_setup_margin
+    with_cell_slew_limit {
+      repair_timing -hold -hold_margin $margin -setup_margin $::hold_setup_margin
+    }
   }
+
+  # Check that hold repair brought no pin over the transition limit
+  set over [slew_violators]
+  set added {}
+  foreach pin $over {
+    if {$pin ni $over_before} {
+      lappend added $pin
+    }
+  }
+  puts "hold: [llength $over_before] pins over the transition limit of $limit ps before hold repair,\
+    [llength $over] after, [llength $added] of them new"
+  if {[llength $added] > 0} {
+    error "hold: hold repair brought pins over the transition limit, such as [lrange $added 0 4]"
+  }
+}
+
+# Read the design's transition limit from the constraints
+proc design_slew_limit {} {
+  set limit ""
+  foreach sdc $::env(FLOW_SDC) {
+    set channel [open $sdc]
+    foreach line [split [read $channel] "\n"] {
+      regexp {^\s*set_max_transition\s+([0-9.]+)\s+\[current_design\]} $line -> limit
+    }
+    close $channel
+  }
+  if {$limit eq ""} {
+    error "hold: no set_max_transition on the design in $::env(FLOW_SDC)"
+  }
+  return $limit
+}
+
+# Set the design's transition limit in every mode
+proc set_slew_limit {limit} {
+  if {![info exists ::modes]} {
+    set_max_transition $limit [current_design]
+    return
+  }
+  foreach mode $::modes {
+    set_mode $mode
+    set_max_transition $limit [current_design]
+  }
+  set_mode [lindex $::modes 0]
+}
+
+# Run repairs against the cells' own transition limits
+# Repaired against the design's 227 ps at once, detailed placement added
+# about 2,200 more buffers (run R14), on wires whose slew the repairs that
+# follow bring down anyway. Each stage that repairs ends with
+# repair_slew_left, which holds the design's limit.
+proc with_cell_slew_limit {body} {
+  set limit [design_slew_limit]
+  set_slew_limit $::cell_slew_limit
+  try {
+    uplevel 1 $body
+  } finally {
+    set_slew_limit $limit
+  }
+}
+
+# Mend the pins left over the design's transition limit
+proc repair_slew_left {} {
+  set over [slew_violators]
+  puts "slew: [llength $over] pins over the transition limit of [design_slew_limit] ps"
+  if {[llength $over] == 0} {
+    return
+  }
+  repair_design
+  set over [slew_violators]
+  puts "slew: [llength $over] pins over the limit after repair"
+}
+
+# List the pins over their transition limit in any scene
+proc slew_violators {} {
+  set pins {}
+  with_output_to_variable report {
+    report_check_types -max_slew -violators -format end
+  }
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
 }
 
 # Tell whether the scan chains are stitched

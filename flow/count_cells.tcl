@@ -4,6 +4,7 @@ set platform $::env(PLATFORM_DIR)
 set top $::env(FLOW_TOP)
 set inputs $::env(CELLS_INPUTS)
 set failures 0
+source [file join [file dirname [info script]] spare_sites.tcl]
 
 proc fail {item detail} {
   incr ::failures
@@ -85,6 +86,12 @@ proc cell_class {master} {
 
 # Tell the kind of a standard cell that a stage added, from its name and master
 proc added_kind {stage name master} {
+  if {[regexp {^spare_[a-z]+\d+_tie$} $name]} {
+    return {spare tie cell}
+  }
+  if {[string match spare_* $name]} {
+    return {spare cell}
+  }
   if {[string match TIE* $master]} {
     return {tie cell}
   }
@@ -226,7 +233,82 @@ proc sort_hold_buffers {stage} {
 }
 
 set kinds {synthesis {port buffer} {placement repair} {tie cell} {regional clock gate} {trunk buffer}
-  {tap delay buffer} {tree buffer} {SRAM clock buffer} {setup repair} {hold buffer}}
+  {tap delay buffer} {tree buffer} {SRAM clock buffer} {setup repair} {hold buffer} {spare cell} {spare tie cell}}
+
+# Count the spare cells of a layout by kind, and their reach
+# Every register outside the lane channels must have every cell of a full
+# cluster within the reach limit. The registers of the lane channels are
+# judged apart, against their channel's cluster and the full clusters.
+proc report_spares {stage} {
+  set clusters [spare_clusters]
+  if {[dict size $clusters] == 0} {
+    fail spares "no spare cells in $stage"
+    return
+  }
+  set masters [dict create]
+  set full {}
+  set lane {}
+  dict for {cluster entry} $clusters {
+    foreach cell [dict get $entry cells] {
+      dict incr masters [regsub {_ASAP7_75t_.*} [lindex $cell 1] {}]
+    }
+    if {[dict get $entry kind] eq "full"} {
+      lappend full [dict get $entry box]
+    } else {
+      lappend lane [dict get $entry box]
+    }
+  }
+  set cells [::tcl::mathop::+ {*}[dict values $masters]]
+  puts [format "spares %-11s %d cells in %d full and %d lane channel clusters" $stage $cells [llength $full] [llength $lane]]
+  foreach master [lsort [dict keys $masters]] {
+    puts [format "spares %-11s   %-10s %5d" $stage $master [dict get $masters $master]]
+  }
+  if {[llength $full] == 0} {
+    fail spares "no full cluster in $stage"
+    return
+  }
+  set channels [spare_lane_channels [spare_srams]]
+  set worst 0.0
+  set worst_name ""
+  set beyond 0
+  set outside 0
+  set channel_count 0
+  set channel_worst 0.0
+  set channel_full_worst 0.0
+  foreach register [spare_registers] {
+    lassign $register name x y
+    set reach [tcl::mathfunc::min {*}[lmap box $full {spare_reach $x $y $box}]]
+    set in_channel 0
+    foreach channel $channels {
+      if {[spare_inside $x $y $channel]} {
+        set in_channel 1
+      }
+    }
+    if {$in_channel} {
+      incr channel_count
+      set channel_full_worst [expr {max($channel_full_worst, $reach)}]
+      if {[llength $lane] > 0} {
+        set channel_worst [expr {max($channel_worst, [tcl::mathfunc::min {*}[lmap box $lane {spare_reach $x $y $box}]])}]
+      }
+      continue
+    }
+    incr outside
+    if {$reach > $::spare_reach_limit} {
+      incr beyond
+    }
+    if {$reach > $worst} {
+      set worst $reach
+      set worst_name $name
+    }
+  }
+  puts [format "spares %-11s worst reach %.1f um over %d registers outside the lane channels (%s), %d beyond %.0f um" \
+    $stage $worst $outside $worst_name $beyond $::spare_reach_limit]
+  puts [format "spares %-11s lane channels: %d registers, worst reach %.1f um to a channel cluster, %.1f um to a full cluster" \
+    $stage $channel_count $channel_worst $channel_full_worst]
+  if {$beyond > 0} {
+    fail spares "$beyond registers of $stage have no full cluster within $::spare_reach_limit um"
+  }
+}
 
 # Stages whose hold buffers are sorted by load
 set hold_stages [expr {[info exists ::env(CELLS_HOLD_STAGES)] ? $::env(CELLS_HOLD_STAGES) : ""}]
@@ -332,6 +414,9 @@ foreach input $inputs {
     sort_hold_buffers $stage
     lappend sorted $stage
   }
+  if {$input eq [lindex $inputs end]} {
+    report_spares $stage
+  }
 
   set previous $current
   set first 0
@@ -379,4 +464,11 @@ foreach stage $hold_stages {
 if {$failures > 0} {
   exit 1
 }
-puts "PASS cells: [dict size $previous] standard cells of [lindex $stage_names end] classified"
+set spare_count 0
+foreach kind {{spare cell} {spare tie cell}} {
+  if {[dict exists $final $kind]} {
+    incr spare_count [dict get $final $kind]
+  }
+}
+puts "PASS cells: [dict size $previous] standard cells of [lindex $stage_names end] classified,\
+  [expr {[dict size $previous] - $spare_count}] of the design and $spare_count spare cells"

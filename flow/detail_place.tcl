@@ -15,14 +15,23 @@ buffer_ports -inputs -outputs
 # outputs, after the placer's own repair. The scan enable is held by case
 # analysis in the functional mode, so its ports are named for buffering too.
 estimate_parasitics -placement
-repair_design -case_ports
+with_cell_slew_limit {
+  repair_design -case_ports
+}
 
 # Legalize
 detailed_placement
 
+# Fix the spare cells where they were legalized
+# No later stage may move them, and the guard holds every stage to these places.
+write_spare_places $build/spares.places
+
 # Repair setup on the legal placement
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap
+with_cell_slew_limit {
+  repair_timing -setup -skip_pin_swap
+}
+repair_slew_left
 detailed_placement
 
 # Improve wire length and timing within the rows

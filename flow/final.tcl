@@ -10,5 +10,6 @@ if {![file exists [stage_file $stage odb]]} {
   error "final: missing database [stage_file $stage odb]"
 }
 read_db [stage_file $stage odb]
+check_spares $stage
 write_def $build/final.def
 puts "final: wrote $build/final.def from [stage_file $stage odb]"

@@ -39,3 +39,13 @@ gui::set_display_controls "Nets/*" visible true
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 save_image -area $view -width 1600 $image_base.routing.png
+
+# Mark the spare cells over the SRAM outlines
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/StdCells/*" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Misc/Instances/*" visible true
+gui::set_display_controls "Misc/Instances/Names" visible false
+select -type Inst -name spare_* -highlight 0
+save_image -area $view -width 1600 $image_base.spares.png

@@ -61,7 +61,7 @@ test-check-utilization:
 CELL_STAGES := 1_floorplan 2_scan 3_taps 4_pdn 5_global 6_stitch 7_detail 9_gates 10_trunk 11_cts 12_scan_order 13_route \
   $(ROUTED_STAGE)
 report_cells = $(call layout_run,flow/count_cells.tcl,$(1)); status=$$?; \
-  grep -E '^(PASS|FAIL|cells |table|hold|  )' $(1); exit $$status
+  grep -E '^(PASS|FAIL|cells |table|hold|spares|  )' $(1); exit $$status
 
 # Hold buffers are sorted by the load at the end of their chains after the
 # clock tree's repair and on the routed layout

@@ -23,8 +23,11 @@ report_scenes route_global
 # still allowed, so that the routed repair, which adds only buffers, has less
 # to do (run R13).
 global_route -start_incremental
-repair_timing -setup -skip_pin_swap -max_passes 10
+with_cell_slew_limit {
+  repair_timing -setup -skip_pin_swap -max_passes 10
+}
 repair_hold 15
+repair_slew_left
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt
 estimate_parasitics -global_routing

@@ -31,7 +31,7 @@ proc scan_loads {net} {
         set inst [$iterm getInst]
         if {[[$iterm getMTerm] getName] eq "SI"} {
           lappend found $iterm
-        } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
           set output [[$inst findITerm Y] getNet]
           if {$output ne "NULL"} {
             lappend next $output
@@ -236,7 +236,8 @@ dict for {chain entry} $chains {
     error "scan order: chain $chain lost flops"
   }
   dict set chains $chain [list $in_buffer $out_buffer $order]
-  set longest [expr {max($longest, [llength $order])}]
+  set spare_flops [llength [lsearch -all [lmap flop $order {$flop getName}] spare_*]]
+  set longest [expr {max($longest, [llength $order] - $spare_flops)}]
   set figures [list $chain [llength $order] $group_count]
   lappend figures {*}[order_figures $in_buffer $out_buffer $order]
   lappend figures {*}[order_figures $in_buffer $out_buffer $stitched]
@@ -255,9 +256,10 @@ if {$chained != $scan_flops} {
 if {[dict size $chains] != $chain_count} {
   error "scan order: [dict size $chains] chains, not $chain_count"
 }
+# A chain may hold 1,333 flops of the design and any spare flops besides.
 set longest_limit 1333
 if {$longest > $longest_limit} {
-  error "scan order: the longest chain holds $longest flops, more than $longest_limit"
+  error "scan order: the longest chain holds $longest flops of the design, more than $longest_limit"
 }
 
 # Report each chain beside its stitch
@@ -319,7 +321,7 @@ while {[llength $pending] > 0} {
     continue
   }
   set inst [$driver getInst]
-  if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+  if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
     continue
   }
   set input [[$inst findITerm A] getNet]
@@ -338,9 +340,12 @@ estimate_parasitics -placement
 # Hold is padded by 15 ps so that the extracted wires keep it, and the trunk
 # stays as built.
 set repair_start [clock seconds]
-repair_design
-repair_timing -setup -skip_pin_swap -max_passes 10
+with_cell_slew_limit {
+  repair_design
+  repair_timing -setup -skip_pin_swap -max_passes 10
+}
 repair_hold 15
+repair_slew_left
 puts "scan order: repair in [expr {[clock seconds] - $repair_start}] s"
 
 # Legalize

@@ -3,6 +3,9 @@
 source [file join [file dirname [info script]] common.tcl]
 load_stage 5_global
 
+# Add the spare cells, so that their flops join the chains
+source $flow_dir/spares.tcl
+
 # Find the clock port behind a flop, through clock gates and buffers
 proc clock_port {inst} {
   set net [[$inst findITerm CLK] getNet]
@@ -59,13 +62,45 @@ proc order_chain {flops} {
 }
 
 # Cut the clk_core flops into stripes of equal count from west to east
-set by_x [lsort -integer -index 1 [lmap inst $core_flops {list $inst {*}[location $inst]}]]
-set chains [dict create]
+# The stripes are cut on the flops of the design, and each spare flop joins
+# the chain of the nearest one, so that the spares lengthen no chain's share
+# of the design.
+set design_flops {}
+set spare_flops {}
+foreach inst $core_flops {
+  if {[string match spare_* [$inst getName]]} {
+    lappend spare_flops [$inst getName]
+  } else {
+    lappend design_flops $inst
+  }
+}
+set by_x [lsort -integer -index 1 [lmap inst $design_flops {list $inst {*}[location $inst]}]]
+set stripes {}
 set per_chain [expr {double([llength $by_x]) / $core_chains}]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set first [expr {round($chain * $per_chain)}]
   set last [expr {round(($chain + 1) * $per_chain) - 1}]
-  dict set chains $chain [order_chain [lmap entry [lrange $by_x $first $last] {lindex $entry 0}]]
+  lappend stripes [lmap entry [lrange $by_x $first $last] {lindex $entry 0}]
+}
+foreach name $spare_flops {
+  set spare [[block] findInst $name]
+  lassign [location $spare] x y
+  set nearest ""
+  for {set chain 0} {$chain < $core_chains} {incr chain} {
+    foreach flop [lindex $stripes $chain] {
+      lassign [location $flop] flop_x flop_y
+      set gap [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+      if {$nearest eq "" || $gap < $nearest} {
+        set nearest $gap
+        set nearest_chain $chain
+      }
+    }
+  }
+  lset stripes $nearest_chain [concat [lindex $stripes $nearest_chain] [list $spare]]
+}
+set chains [dict create]
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  dict set chains $chain [order_chain [lindex $stripes $chain]]
 }
 dict set chains $axi_chain [order_chain $axi_flops]
 
@@ -132,8 +167,10 @@ dict for {chain flops} $chains {
   set out_name "scan_out\[$chain\]"
   free_scan_output $out_name
   [[block] findBTerm $out_name] connect $net
-  puts "scan: chain $chain holds [llength $flops] flops"
+  set spares [llength [lsearch -all -glob [lmap flop $flops {$flop getName}] spare_*]]
+  puts "scan: chain $chain holds [llength $flops] flops, $spares of them spare"
 }
 
 check_placed_design 0
+write_spare_plan $build/spares.plan
 save_stage 6_stitch
