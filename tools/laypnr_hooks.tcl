@@ -29,3 +29,10 @@ proc repair_routed {rounds setup_margin hold_margin rules extract_command} {
     rename ::router_extract_parasitics ::extract_parasitics
   }
 }
+
+# Route the nets that have no wire in a metal-only ECO
+# The router's own antenna cure may add repeaters, so it is held to metal
+# bridges here, because such an ECO adds no cell.
+proc route_eco_nets {report} {
+  detailed_route -output_drc $report -bridge_antennas -verbose 1
+}

@@ -26,8 +26,12 @@ picture = QT_QPA_PLATFORM=offscreen $(PICTURE) -no_init -no_splash -gui -exit $(
 # runs in the real folder behind WORK_DIR, since the checker refuses paths
 # through a link and inputs in its own folder.
 EQUIVALENCE := eqcheck
-equivalence = EQUIV_TOP=$(TOP) EQUIV_CLOCKS="$(CLOCK_PORTS)" EQUIV_HOLD="$(SCAN_HOLD)" \
-  EQUIV_REMOVE_PORTS="$(SCAN_OUTPUTS)" EQUIV_HINTS=$(SYNTH_DIR)/stages EQUIV_LIBS="$(LIBERTY_FILES)" \
-  EQUIV_THREADS=$(FLOW_THREADS) EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) tools/equiv.sh $(1) $(2) $(RTL_FILES)
+equivalence = $(call equivalence_with,$(1),$(2),$(SYNTH_DIR)/stages,$(RTL_FILES))
+
+# The same against other RTL, with the stages of the synthesis that read it:
+# $(call equivalence_with,WORK_DIR,NETLIST,STAGES_DIR,RTL_FILES)
+equivalence_with = EQUIV_TOP=$(TOP) EQUIV_CLOCKS="$(CLOCK_PORTS)" EQUIV_HOLD="$(SCAN_HOLD)" \
+  EQUIV_REMOVE_PORTS="$(SCAN_OUTPUTS)" EQUIV_HINTS=$(3) EQUIV_LIBS="$(LIBERTY_FILES)" \
+  EQUIV_THREADS=$(FLOW_THREADS) EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) tools/equiv.sh $(1) $(2) $(4)
 
 TOOL_VERSIONS := $(SYNTHESIS) --version; $(LAYOUT) -version; $(PICTURE) -version; $(EQUIVALENCE) --version
