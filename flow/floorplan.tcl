@@ -50,6 +50,18 @@ set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set height_min [expr {4 * $plane_pitch + $south_strip + $control_strip_min}]
 set core_height [snap [expr {max(sqrt($core_area / $aspect_goal), $height_min)}] $row_height]
 set core_width [snap [expr {$core_area / $core_height}] $site_width]
+
+# Keep the core of release 1.1
+# The outline is frozen with the chip's floorplan from release 1.1 on, so a
+# later netlist keeps its core of 303.426 by 221.940 um as long as its cells
+# fill it to within half a point of the utilization above.
+set frozen_core {303.426 221.940}
+set frozen_utilization [expr {($cell_area + $macro_area) / ([lindex $frozen_core 0] * [lindex $frozen_core 1])}]
+if {abs($frozen_utilization - $utilization) > 0.005} {
+  error [format "floorplan: the cells fill %.1f%% of the frozen core, not %.0f%%" [expr {100 * $frozen_utilization}] [expr {100 * $utilization}]]
+}
+puts [format "floorplan: core for %.0f%% would be %.3f x %.3f um, the frozen core is kept" [expr {100 * $utilization}] $core_width $core_height]
+lassign $frozen_core core_width core_height
 set aspect [expr {$core_width / $core_height}]
 if {$aspect > $aspect_limit} {
   error [format "floorplan: aspect %.2f is over %.1f" $aspect $aspect_limit]

@@ -70,15 +70,19 @@ proc spare_source {net} {
 # cluster's tie net and its outputs open, a flop clocked from clk_core
 # through no clock gate, shifted by scan_en, on a chain with its data tied
 # low. From detailed placement on, every spare must stay fixed where it was
-# legalized.
-proc check_spares {stage} {
+# legalized. After a metal-only ECO the binding names the spares in use,
+# whose connections the ECO checks, and the freed cells that a tie net may
+# reach.
+proc check_spares {stage {binding {}}} {
   set plan_file $::build/spares.plan
   set places_file $::build/spares.places
   if {![file readable $plan_file]} {
     error "spares: no plan $plan_file"
   }
   set plan [read_spare_table $plan_file]
-  set check_places [expr {[scan $stage %d] >= 7}]
+  set used [expr {$binding eq "" ? {} : [dict get $binding used]}]
+  set freed [expr {$binding eq "" ? {} : [dict get $binding freed]}]
+  set check_places [expr {![regexp {^(\d+)_} $stage -> number] || $number >= 7}]
   if {$check_places && ![file readable $places_file]} {
     error "spares: no places $places_file"
   }
@@ -120,12 +124,13 @@ proc check_spares {stage} {
         lappend faults "$name does not drive ${cluster}_low alone"
       }
       foreach iterm [$low getITerms] {
-        if {![string match ${cluster}_* [[$iterm getInst] getName]]} {
-          lappend faults "${cluster}_low reaches [[$iterm getInst] getName]"
+        set reached [[$iterm getInst] getName]
+        if {![string match ${cluster}_* $reached] && ![dict exists $freed $reached]} {
+          lappend faults "${cluster}_low reaches $reached"
         }
       }
     } elseif {$role eq "flop"} {
-      if {[[$inst findITerm D] getNet] ne $low} {
+      if {![dict exists $used $name] && [[$inst findITerm D] getNet] ne $low} {
         lappend faults "$name has its data input off ${cluster}_low"
       }
       set clock [spare_source [[$inst findITerm CLK] getNet]]
@@ -144,7 +149,7 @@ proc check_spares {stage} {
       if {$output eq "NULL" || [$output getITermCount] + [$output getBTermCount] < 2} {
         lappend faults "$name drives no chain"
       }
-    } else {
+    } elseif {![dict exists $used $name]} {
       foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal] && [$iterm getNet] ne $low} {
           lappend faults "$name/[[$iterm getMTerm] getName] is off ${cluster}_low"
@@ -177,5 +182,5 @@ proc check_spares {stage} {
     error "spares: [llength $faults] spare cells of $stage are not as planned"
   }
   set counts [lmap {master count} [lsort -stride 2 $kinds] {format "%d %s" $count [regsub {_ASAP7_75t_.*} $master {}]}]
-  puts "spares: $stage holds [dict size $plan] spare cells as planned ([join $counts {, }])"
+  puts "spares: $stage holds [dict size $plan] spare cells as planned ([join $counts {, }])[expr {[dict size $used] > 0 ? ", [dict size $used] of them in use" : ""}]"
 }
