@@ -19,14 +19,15 @@ report_scenes route_global
 
 # Repair on the global routes
 # The repaired cells are legalized and their nets routed again before the
-# detailed route. Hold is padded by 15 ps here, where the delay cells are
-# still allowed, so that the routed repair, which adds only buffers, has less
-# to do (run R13).
+# detailed route. Hold is padded by 20 ps here, where the delay cells are
+# still allowed, so that the routed repair, which adds only buffers, has
+# little to do: with 15 ps, detailed routing left hold at +5.4 ps at FF and
+# the routed repair added 2,894 buffers, against 128 with 20 ps (run R14).
 global_route -start_incremental
 with_cell_slew_limit {
   repair_timing -setup -skip_pin_swap -max_passes 10
 }
-repair_hold 15
+repair_hold 20
 repair_slew_left
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt
