@@ -8,7 +8,9 @@ through it. Rows 1 to 12 come from that review, rows 13 to 17 from a second
 reading of the plan, rows 18 and 19 from the protocol model, rows 20 to
 23 from the closure of the routed layout, rows 24 to 29 from the rework of
 the hold buffers for release 1.1, and rows 30 to 34 from a review of that
-rework's plan. Each fix is
+rework's plan, rows 35 to 38 from the spare cells and the transition limit
+of release 1.2, and rows 39 to 43 from a review of that release's plan.
+Each fix is
 now part of the specification. A row stays open until the test or run that
 covers it has passed, and rows covered by a layout stage stay open until that
 stage is run. A closed row names the RTL commit on which its runs passed.
@@ -436,6 +438,102 @@ in run R1 ended with no violation.
      - run R10; run G6: worst setup through a delay cell +42.4 ps, worst
        delay cell edge 146.2 ps, sign-off electrical passes at SS
      - closed: run G6 on RTL commit 9f024f3
+   * - 35
+     - The block is placed eight times on the chip. A logic change found
+       after its base layers are made would need every mask again for each
+       copy.
+     - high
+     - 133 full clusters of spare gates, a scan flop and a delay cell, and a
+       small cluster in each lane channel, 199.4 um2, placed after global
+       placement where the registers are, with every register outside the
+       lane channels within 25 um of a full cluster.
+     - run R14: worst reach 21.8 um over 19,433 registers, lane channels
+       45.3 um to their cluster; sign-off run G9
+     - closed: run G9 on RTL commit 9f024f3
+   * - 36
+     - A later stage could move, resize, remove or reconnect a spare without
+       notice, and the base would then not hold the cells that an ECO binds.
+     - high
+     - The spares are fixed after the first legalization, the gates, ties
+       and tie nets are dont_touch, and every stage from the stitch to the
+       final DEF checks every spare against its plan and stops otherwise.
+     - ``make test-check-spares`` (five faults, each caught); run R14: the
+       guard line of every stage
+     - closed: run R14
+   * - 37
+     - The SRAM views' 227 ps input limit reached neither the flow's repair
+       nor sign-off's electrical check, which held the SRAM inputs to the
+       cells' 320 ps. The worst SRAM input read 216.1 ps in release 1.1.
+     - medium
+     - Both modes set 227 ps on the design. Placement and every repair run
+       against the cells' 320 ps, and each repairing stage ends by repairing
+       the pins left over 227 ps.
+     - run R14: no pin over 227 ps after each repairing stage; sign-off run
+       G9: electrical passes at SS and FF in both modes
+     - closed: run G9 on RTL commit 9f024f3
+   * - 38
+     - Repaired against 227 ps throughout, the layout took 88,555 cells and
+       8,066 hold buffers, and synthesis with the limit would have widened
+       the die past the outline goal.
+     - medium
+     - The repairs run against the cells' limits as row 37 says, the core of
+       release 1.1 is kept, and the global routes are padded by 20 ps.
+     - run R14: 79,120 cells of the design, 5,046 hold buffers, die
+       305.586 by 224.100 um
+     - closed: run G9 on RTL commit 9f024f3
+   * - 39
+     - Spare flops left off the chains fail the locked scan tracer ("scan
+       flops are on no chain") and stop the stitch and reorder stages, and
+       spare flops or clock gates with their clock tied low are unclocked
+       registers that stop the flow's placement checks and the project's
+       clock check.
+     - high
+     - Each spare flop is clocked from the ``clk_core`` port net before the
+       trunk and stitched into the chain of the nearest flop of the design;
+       no clock gate is spared.
+     - sign-off run G9: the scan shift of the final base netlist with the
+       spare flops on the chains, and the clock check with them among the
+       sinks
+     - closed: run G9 on RTL commit 9f024f3
+   * - 40
+     - Routing the changed nets on M1 to M5 with M6 to M9 frozen fails where
+       a changed net already has M6 or M7 wire or must cross a macro.
+     - medium
+     - A changed net may lose its old wire on any layer, and gets M6 or M7
+       only where it must cross an SRAM, on tracks that are not reserved.
+       The ECO lists every layer that it changed, and its [frozen] table
+       names the rest.
+     - the ECO's layer list and the frozen check of its sign-off
+     - open: the ECO of release 1.2 has not been signed off
+   * - 41
+     - A keep-out from every SRAM pin edge leaves the template lane channels
+       without a cluster within reach.
+     - medium
+     - A small cluster halfway up each lane channel, and a reach figure of
+       the channels' own.
+     - run R14: 668 registers in the channels, worst reach 45.3 um to their
+       cluster; the congestion map of run R14 (hottest area 119%, at a
+       plane SRAM pin edge)
+     - closed: run R14
+   * - 42
+     - An ECO signed off with the function checks left out never tests its
+       new register, and ``make signoff`` could not end in SIGNOFF PASS.
+     - high
+     - The ECO's own sign-off configuration runs the patched bench,
+       gate-level simulation of the ECO's final netlist, equivalence and
+       RTL checks.
+     - the whole sign-off of the ECO's configuration
+     - open: the ECO of release 1.2 has not been signed off
+   * - 43
+     - A spare flop behind a regional clock gate would clock a new register
+       only when that gate opens.
+     - medium
+     - The spare flops hang on the free-running ``clk_core`` tree, and the
+       guard stops any stage that puts a clock gate on a spare flop's clock.
+     - the guard line of every stage in run R14; the clock of each spare
+       flop in the integration notes; the freeze tests on the ECO's final
+       netlist
+     - open: the freeze tests have not run on an ECO netlist
 
 The review also recomputed the following and found them sound: the beat-0
 fields total 128 bits, an egress cell takes one or two beats with a 7-bit

@@ -6,8 +6,8 @@ Barbet-HDC is delivered as one hard macro, ``barbet_hdc``, for each of the
 eight egress slices of the chip. Its ports and registers are given in the
 Barbet-HDC interface document and its function in the Barbet-HDC
 specification. Layout figures are those of the
-routed layout of run R13 and of sign-off run G6, which was made on it
-(release 1.1).
+routed layout of run R14 and of sign-off run G9, which was made on it
+(the base layout of release 1.2, whose metal-only ECO is not yet closed).
 
 
 Placement and pins
@@ -173,15 +173,16 @@ pins adds to the block's own skew between the domains.
 
 Inside the block, a trunk on M6 and M7 carries both clocks from the corner to
 the taps of the clock trees. Insertion delay must be at most 350 ps and skew
-at most 80 ps at SS. The project's clock check in run G6 read 322.2 ps and
-55.8 ps for ``clk_core`` and 312.0 ps and 4.2 ps for ``clk_axi``.
+at most 80 ps at SS. The project's clock check in run G9 read 341.0 ps and
+61.7 ps for ``clk_core`` and 326.6 ps and 6.7 ps for ``clk_axi``. The
+``clk_core`` sinks include the 133 spare flops.
 
 The port budgets count from the mean clock arrival at the block's registers.
 Balance your clocks so that the registers on the other side of each port see
 their edge at that time, which is the latency below after the edge reaches
 the block's clock pins.
 
-.. list-table:: Mean clock arrival at the registers after the clock pins (sign-off run G6)
+.. list-table:: Mean clock arrival at the registers after the clock pins (sign-off run G9)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -190,13 +191,13 @@ the block's clock pins.
      - TT (ps)
      - FF (ps)
    * - ``clk_core``
-     - 281
-     - 226
-     - 197
+     - 298
+     - 239
+     - 209
    * - ``clk_axi``
-     - 303
-     - 243
-     - 212
+     - 313
+     - 251
+     - 219
 
 In ``shift`` both clocks run at 100 MHz (see Scan).
 
@@ -260,9 +261,9 @@ though, the drop must be measured again. A bump whose pad would reach past
 the block's edge is not counted, so the ``VSS`` column at x = 300 um is left
 out. ``make check-bumps`` holds the sign-off configuration to these points.
 
-The block's static drop, from those source points to its cells, is 2.01%
-on ``VDD`` (14.0 mV) and 1.97% on ``VSS`` (13.8 mV) at the typical corner
-(0.7 V) in sign-off run G6, against the specification's limit of 3%
+The block's static drop, from those source points to its cells, is 1.99%
+on ``VDD`` (13.9 mV) and 1.98% on ``VSS`` (13.8 mV) at the typical corner
+(0.7 V) in sign-off run G9, against the specification's limit of 3%
 (21 mV) per rail. The block was given the whole 3% because it is fed from
 the bumps directly. The drop in your package, bumps and grid up to the
 source points adds to the block's. Count these figures as the block's share
@@ -270,12 +271,11 @@ of your IR budget and plan your drop on top of them.
 
 The figures are estimates, because the SRAM power rests on typical-only
 views and on the specification's figures of 3, 2.5 and 1 mW for each
-256x128, 64x256 and 256x32 macro. The worst point of ``VDD`` is at the
-state SRAM of bank 1, at (141.8, 158.0) um, and of ``VSS`` at the plane 0
-SRAM, at (27.7, 37.8) um. Both leave about a third of the limit.
+256x128, 64x256 and 256x32 macro. Both rails leave about a third of the
+limit.
 
-The block draws 143.7 mW in the workload run at TT, 108.4 mW of it in the
-SRAMs (estimate, sign-off run G6).
+The block draws 143.4 mW in the workload run at TT, 108.4 mW of it in the
+SRAMs and 0.18 mW in the spare cells (estimate, sign-off run G9).
 
 
 Resets
@@ -383,8 +383,8 @@ figure that passes through an SRAM, such as a port path through an SRAM or
 the power, is an estimate.
 
 The extractions are made from the final DEF by the same extractor, rules
-and settings that sign-off uses. On the layout of run R13 each holds the
-214.3 pF of wire capacitance that sign-off run G6 extracted.
+and settings that sign-off uses. On the layout of run R14 each holds the
+209.9 pF of wire capacitance that sign-off run G9 extracted.
 
 The constraint views hold the constraints of each mode as the block was
 timed at each corner. They contain a ``set_driving_cell`` line for every
@@ -409,7 +409,7 @@ fails when a constraint view reads a script or names a path in the sign-off
 installation or the checkout, and when a model's pins differ from the
 abstract's in name, direction or bus width.
 
-On the layout of run R13, against sign-off run G6, the read-back gave these
+On the layout of run R14, against sign-off run G9, the read-back gave these
 slacks in ps:
 
 .. list-table::
@@ -418,55 +418,54 @@ slacks in ps:
    * - Mode
      - Corner
      - Setup, read back
-     - Setup, G6
+     - Setup, G9
      - Hold, read back
-     - Hold, G6
+     - Hold, G9
    * - ``func``
      - SS
+     - 51.08
+     - 51.55
      - 41.30
-     - 42.92
-     - 42.09
-     - 42.09
+     - 41.30
    * - ``func``
      - TT
-     - 149.75
-     - 150.04
-     - 27.00
-     - 27.00
+     - 155.63
+     - 155.08
+     - 27.29
+     - 27.29
    * - ``func``
      - FF
-     - 199.10
-     - 199.01
-     - 18.93
-     - 18.93
+     - 211.08
+     - 210.69
+     - 17.14
+     - 16.80
    * - ``shift``
      - SS
-     - 4100.69
-     - 4102.32
-     - 42.09
-     - 42.09
+     - 4108.50
+     - 4108.97
+     - 41.30
+     - 41.30
    * - ``shift``
      - TT
-     - 4639.89
-     - 4640.18
-     - 27.00
-     - 27.00
+     - 4695.75
+     - 4695.19
+     - 27.29
+     - 27.29
    * - ``shift``
      - FF
-     - 4931.53
-     - 4931.45
-     - 18.93
-     - 18.93
+     - 5017.65
+     - 5017.27
+     - 17.14
+     - 16.80
 
-Every figure agrees within 1.7 ps, and hold to the hundredth. The constraint
-view and sign-off can choose different registers near the mean clock
-arrival as the reference of the port budgets, which moves setup at SS by up
-to that much (on release 1.0's layout R8 the read-back was 0.5 ps
-optimistic, here it is 1.6 ps pessimistic). On the layout of run R6, where
+Every figure agrees within 0.6 ps. The constraint view and sign-off can
+choose different registers near the mean clock arrival as the reference of
+the port budgets, which moves setup by up to that much (release 1.1's
+layout R13 read back within 1.7 ps). On the layout of run R6, where
 the worst paths were read in full, none of them passed through an SRAM, and
 the timer reported 50 drivers without parasitics: 46 unloaded carry outputs
 of adder cells and the inputs ``axi_araddr[1:0]`` and ``axi_awaddr[1:0]``,
-which drive nothing. Those paths were not read again on R8 or R13.
+which drive nothing. Those paths were not read again on R8, R13 or R14.
 
 
 Egress receiver
@@ -542,6 +541,66 @@ DROP_CLASS. Their sequence numbers are still taken, so their contexts stay in
 sync and the cells are simply lost.
 
 
+Spare cells
+===========
+
+The base layout of release 1.2 carries spare cells for metal-only changes.
+Each of the 133 full clusters holds two ``INVx1``, two ``NAND2x1``, two
+``NOR2x1``, one each of ``AOI21x1``, ``OAI21x1``, ``AO32x1``, ``XOR2x2``,
+``BUFx2`` and ``HB1xp67``, one ``SDFHx1`` and a ``TIELOx1``, all RVT. The
+four lane channels between the template SRAMs hold a small cluster each,
+one ``INVx1``, ``NAND2x1``, ``NOR2x1``, ``BUFx2`` and ``HB1xp67`` with its
+``TIELOx1``. The 1,886 spare cells take 199.4 um2 and draw 0.18 mW in the workload
+(sign-off run G9). A metal-only ECO that uses them is run as the
+Barbet-HDC metal-only ECO guide describes.
+
+.. list-table:: Spare cells of the layout of run R14
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Cell
+     - Count
+     - Clusters
+   * - ``INVx1``, ``NAND2x1``, ``NOR2x1``
+     - 270 each
+     - 2 in each full cluster, 1 in each lane cluster
+   * - ``AOI21x1``, ``OAI21x1``, ``AO32x1``, ``XOR2x2``
+     - 133 each
+     - full clusters
+   * - ``BUFx2``, ``HB1xp67``
+     - 137 each
+     - every cluster
+   * - ``SDFHx1``
+     - 133
+     - full clusters
+   * - ``TIELOx1``
+     - 137
+     - every cluster
+
+The instances are named ``spare_fullNNN_ROLE`` and ``spare_laneN_ROLE``,
+where the role is ``inv0``, ``inv1``, ``nand0``, ``nand1``, ``nor0``,
+``nor1``, ``aoi``, ``oai``, ``ao``, ``xor``, ``buf``, ``delay``, ``flop`` or
+``tie``. Every input of a cluster is on its net ``spare_fullNNN_low`` (or
+``spare_laneN_low``), driven low by its tie cell, and every gate output is
+open. The gates, the tie cells and the tie nets are dont_touch. Each spare
+flop has its data input on the tie net, its scan enable on ``scan_en`` and
+its clock pin on a leaf of the free-running ``clk_core`` tree, behind no
+clock gate, and it stands on the ``clk_core`` scan chain of the nearest
+flop of the design (see Scan). All spares are fixed in place.
+
+The clusters stand 2 um clear of the SRAMs, out of the 6 um in front of
+each SRAM pin edge and 5 um clear of the clock trunk buffers, and are
+densest where the registers are. Every register outside the lane channels
+has every cell of a full cluster within 21.8 um (Manhattan), and the 668
+registers of the lane channels have their channel's cluster within 45.3 um
+and a full cluster within 56.1 um (``make report-cells`` on run R14).
+``build/flow/final.spares.png``, which ``make final`` draws, shows where the
+clusters stand.
+
+.. image:: ../runs/r14_spares.png
+   :alt: Spare clusters of run R14 over the SRAM outlines
+
+
 Scan
 ====
 
@@ -555,40 +614,109 @@ Shift with both clocks at 100 MHz and edge-aligned, as mode ``shift`` times
 them. The flops shift on the rising edge. In ``shift``, ``scan_en``,
 ``scan_in`` and ``scan_out`` are timed at 4 ns against the 10 ns clocks,
 ``scan_in[15]`` and ``scan_out[15]`` against ``clk_axi`` and the others
-against ``clk_core``. The longest chain holds 1,333 flops, and a full load
-takes 1,333 shift cycles (13.3 us).
+against ``clk_core``. The longest chain holds 1,348 flops, 16 of them
+spare, and a full load takes 1,348 shift cycles (13.5 us).
 
-.. list-table:: Scan chains of the final netlist of run R13
+.. list-table:: Scan chains of the final netlist of run R14
    :header-rows: 1
-   :widths: 20 20 20 40
+   :widths: 12 14 14 14 14
 
-   * - Chains
+   * - Chain
      - Clock
-     - Flops each
+     - Flops
+     - Spare flops
      - Inverting
-   * - 0, 2, 4, 5, 7, 9, 10, 12, 14
+   * - 0
      - ``clk_core``
-     - 1,332
-     - no
-   * - 1, 3, 6, 8, 11, 13
-     - ``clk_core``
-     - 1,333
+     - 1,341
+     - 9
      - yes
+   * - 1
+     - ``clk_core``
+     - 1,336
+     - 3
+     - no
+   * - 2
+     - ``clk_core``
+     - 1,348
+     - 16
+     - no
+   * - 3
+     - ``clk_core``
+     - 1,344
+     - 11
+     - no
+   * - 4
+     - ``clk_core``
+     - 1,336
+     - 4
+     - no
+   * - 5
+     - ``clk_core``
+     - 1,342
+     - 10
+     - no
+   * - 6
+     - ``clk_core``
+     - 1,345
+     - 12
+     - yes
+   * - 7
+     - ``clk_core``
+     - 1,341
+     - 9
+     - yes
+   * - 8
+     - ``clk_core``
+     - 1,338
+     - 5
+     - no
+   * - 9
+     - ``clk_core``
+     - 1,342
+     - 10
+     - no
+   * - 10
+     - ``clk_core``
+     - 1,341
+     - 9
+     - yes
+   * - 11
+     - ``clk_core``
+     - 1,341
+     - 8
+     - yes
+   * - 12
+     - ``clk_core``
+     - 1,340
+     - 8
+     - no
+   * - 13
+     - ``clk_core``
+     - 1,344
+     - 11
+     - no
+   * - 14
+     - ``clk_core``
+     - 1,340
+     - 8
+     - no
    * - 15
      - ``clk_axi``
      - 115
+     - 0
      - yes
 
 An inverting chain delivers at its ``scan_out`` the complement of the bits
 shifted in at its ``scan_in``. The chains are stitched by placement and then
 reordered by clock leaf once the clock tree stands, so their order, lengths
-and inversions hold for the layout of run R13 only, and the order in the
+and inversions hold for the layout of run R14 only, and the order in the
 placed netlist differs from the order in the final netlist. Use the final
 netlist's order. The figures come from tracing the final netlist from each
 ``scan_in`` through the scan flops, buffers and inverters to its
-``scan_out``. In ``make signoff`` of sign-off run G6 a simulation of that
+``scan_out``. In ``make signoff`` of sign-off run G9 a simulation of that
 netlist then shifted zeros, ones and a random pattern through all 16 chains
-(20,101 flops), with both resets asserted and all functional inputs low.
+(20,234 flops, the 133 spare flops among them), with both resets asserted and all functional inputs low.
 ``make scan-shift`` repeats both steps on a new netlist and lists the flops
 of each chain in shift order in ``build/flow/scan/scan_chains.txt``.
 
@@ -598,8 +726,8 @@ What was not checked
 
 * The sign-off DRC deck ran on 143 of the die's 713 windows, the sample that
   the command draws, and found no violation in the rules it judges. The
-  117,184 markers in the 13 rules that stock blocks break too are not
-  judged (sign-off run G6).
+  120,347 markers in the 13 rules that stock blocks break too are not
+  judged (sign-off run G9).
 * The kit has no antenna rules, and no antenna check was made.
 * The kit has no LVS deck. Sign-off traced the metal and vias of the GDS to
   the pins of the cells and extracted no devices.
@@ -615,3 +743,7 @@ What was not checked
   without cell delays.
 * Only the scan shift was simulated. No test patterns were generated and no
   capture was simulated.
+* No metal-only ECO has been made on the layout of run R14. The spare cells
+  were checked by the flow's guard at every stage and by their reach, and the
+  ECO stages were run only on a trial layout with a trial patch (run
+  record M1).

@@ -724,7 +724,8 @@ drives a flop's clock pin. The flops of one leaf follow one another by place,
 and the next leaf is the nearest of those whose mean arrival lies within 5 ps
 of the latest leaf left. A hop within a leaf then sees no skew, and a hop
 between leaves goes to an earlier leaf or to a later one by at most 5 ps, so
-the chains need few hold buffers. The longest chain holds 1,333 flops.
+the chains need few hold buffers. A chain holds at most 1,333 flops of the
+design, and the spare flops that join it (Spare cells).
 Wide register banks sit behind ``hdc_clock_gate``, an ASAP7 integrated clock
 gate whose test enable is ``scan_en``. In the layout, a gate whose flops
 number over 24 or span over 30 um is split into regional copies, one for
@@ -932,6 +933,13 @@ The aspect ratio must stay within 1.5. The height is rounded to the row
 height (0.27 um) and the width to the site width (0.054 um), and the die adds
 a margin of four rows (1.08 um) on each side for the pins.
 
+From release 1.2 on, the outline is frozen with the chip's floorplan: the
+core stays at release 1.1's 303.426 by 221.940 um (die 305.586 by
+224.100 um) for any netlist whose cells fill it to within half a point of
+54%, and the floorplan stops otherwise. Synthesized with the SRAM inputs'
+transition limit, the netlist has 14 um2 more cells, which would have
+widened the die by three sites, past the outline goal of 68,500 um2.
+
 The first estimate was about 300 by 200 um, which leaves 8,013 um2 for
 standard cells at 54%, and a 200 um core cannot hold the plane columns with
 their strips. The register inventory below comes to about 24,800 scan flops,
@@ -1117,13 +1125,31 @@ the template rows (run R7). The hottest spots of the routed layouts since
 then lie at SRAM pin edges, none in the strip. Placing the 64- and 32-byte
 stages further west leaves 496 crossings in the strip.
 
+Transition limit
+----------------
+
+The SRAM views allow 227 ps at their inputs, where the cells' own views
+allow 320 ps. The timer takes a pin's default limit from the first library
+that it reads, so the SRAM views' limit never reaches their pins, and a
+limit cannot be set on a pin. The constraints of both modes therefore set
+227 ps on the design, and every pin is held to it. Placement and every
+repair run against the cells' own 320 ps, and each stage that repairs ends
+by repairing the pins left over 227 ps, which were none after detailed
+placement and after the tree and 11 on the global routes in run R14.
+Repaired against 227 ps throughout, the layout took 88,555 cells and 8,066
+hold buffers, against 81,006 and 5,046 (run R14). Synthesis reads the limit
+too, which changes its netlist and area slightly, so the floorplan keeps
+the core of release 1.1 (Die).
+
 Hold repair and margins
 -----------------------
 
 Hold is repaired three times, each over the 8 ps of hold uncertainty: by
-15 ps after the clock tree on placement wires, by 15 ps on the global
+15 ps after the clock tree on placement wires, by 20 ps on the global
 routes, and by 17 ps after detailed routing, on the extraction and
-constraints that sign-off reads. The routed margin is the 15 ps that the
+constraints that sign-off reads. Detailed routing takes up to about 12 ps
+of the padding on the global routes at FF, and the routed repair, which may
+use buffers only, added 2,894 with 15 ps there and 128 with 20 ps (run R14). The routed margin is the 15 ps that the
 block keeps at FF plus the largest difference seen between the routed
 repair's timing and sign-off's, 1.1 ps (run R12). No typical corner is timed
 in the flow, so the +25 ps that the block keeps at TT is read at sign-off.
@@ -1196,10 +1222,14 @@ gate, about 30 ps each in SLVT.
 
 The 5% derate on the part of the tree that two registers do not share (at most
 about 16 ps) is taken by timing, not by this budget. The layout of
-sign-off run G6 (run R13) measures 322.2 ps of insertion delay and 55.8 ps of
-skew for ``clk_core`` at SS, and 312.0 ps and 4.2 ps for ``clk_axi``. The
-earliest ``clk_core`` sink there is the clock pin of a plane SRAM, which is
-clocked ahead on purpose (Hold repair and margins).
+sign-off run G9 (run R14) measures 341.0 ps of insertion delay and 61.7 ps of
+skew for ``clk_core`` at SS, and 326.6 ps and 6.7 ps for ``clk_axi``
+(release 1.1, run G6: 322.2, 55.8, 312.0 and 4.2 ps). The earliest
+``clk_core`` sink is the clock pin of a plane SRAM, which is clocked ahead
+on purpose (Hold repair and margins), and the latest a plane register
+behind the tap that the northern egress tap's tree sets: that tree reaches
+its registers about 19 ps later than in release 1.1, and the other taps are
+delayed to it.
 
 IR drop and bump feed
 ---------------------
@@ -1232,6 +1262,102 @@ estimates. ``make estimate-ir`` gives a quicker estimate of a layout stage,
 which read 2.88% on VDD for the routed layout of G3 and 2.09% for the
 placed layout of G4.
 
+
+Spare cells
+-----------
+
+The block is placed eight times on the chip, so a logic change found after
+its base layers are made would need every mask again for each copy. Release
+1.2 therefore carries spare cells in its base layout, and a small change is
+brought as a metal-only ECO that reconnects them (Metal-only ECO).
+
+The spares are grouped in clusters. A full cluster holds the gates that the
+netlist uses most and that a late fix needs, in the drive strength that
+synthesis chose for each, one scan flop for a new register and one delay cell
+for hold. No clock gate is spared, since a new register takes a spare flop
+with its enable in logic.
+
+.. list-table:: Cluster contents (all RVT)
+   :header-rows: 1
+   :widths: 22 14 14 50
+
+   * - Cell
+     - Full cluster
+     - Lane channel cluster
+     - Reason
+   * - ``INVx1``
+     - 2
+     - 1
+     - Second most used gate of the netlist, and the polarity of any fix
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - 1 each
+     - Any function, and the enable of a new register
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - 0
+     - A mux or a gated term in one cell
+   * - ``AO32x1``
+     - 1
+     - 0
+     - The netlist's most used gate
+   * - ``XOR2x2``
+     - 1
+     - 0
+     - The netlist's only XOR, for a compare or a parity
+   * - ``BUFx2``
+     - 1
+     - 1
+     - A repeater or a hold buffer
+   * - ``HB1xp67``
+     - 1
+     - 1
+     - The kit's smallest delay cell, for hold
+   * - ``SDFHx1``
+     - 1
+     - 0
+     - The design's scan flop
+   * - ``TIELOx1``
+     - 1
+     - 1
+     - Holds every input of the cluster low
+
+A full cluster takes 1.487 um2 and a lane channel cluster 0.394 um2. About
+1.5% of the routed standard-cell area of release 1.1 (13,572 um2) is spent,
+200 um2, which gives 133 full clusters and the four lane channel clusters,
+199.4 um2 in all.
+
+The clusters are placed after global placement by a script that reads the
+SRAMs, the rows and the trunk points from the layout. A cluster stays 2 um
+clear of every SRAM, out of the 6 um band in front of each SRAM pin edge,
+where the SRAM inputs and their hold cells make the hottest global-route
+areas, and 5 um clear of every trunk buffer's point. Every register outside
+the lane channels must have every cell of a full cluster within 25 um
+(Manhattan). The script takes sites on a 2.5 um grid one at a time, each
+where it reaches the most registers within 18 um of their 2.5 um bin, which
+leaves room for the bin, the cluster's own extent and legalization. Once
+every register is reached, a register that n sites reach counts 1/(n+1), so
+the remaining clusters go where the registers are densest.
+
+The lane channels between facing template SRAMs are 12 um wide and lie
+wholly within two pin-edge bands. Each holds a small cluster halfway up, and
+the registers of a channel are judged apart, by their reach to that cluster
+and to the nearest full cluster, which ``make report-cells`` prints.
+
+Every input of a cluster is tied low by its own tie cell, and every output is
+left open. The gates, the tie cell and the tie net are dont_touch. The
+spare flop is not, because a dont_touch flop stops the tree builder: its data
+input is tied, its scan enable is ``scan_en``, and its clock pin joins the
+``clk_core`` port net before the trunk is built, so that it hangs on a leaf
+of the free-running tree and is clocked in every cycle. It is stitched into
+the ``clk_core`` chain of the nearest flop of the design. A chain holds at
+most 1,333 flops of the design, and its spare flops besides.
+
+The spares are fixed where the first legalization of detailed placement
+puts them. From the stitch to the final layout, every stage checks that each
+planned spare is present with its master, in its place, tied and open as
+planned, and that each spare flop is clocked from ``clk_core`` through no
+clock gate and stands on a chain, and stops otherwise.
 
 Protocol model findings
 =======================

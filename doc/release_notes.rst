@@ -13,6 +13,158 @@ commit in a fresh clone and run ``make signoff``, which builds every result
 from the committed files.
 
 
+Release 1.2 (in progress)
+=========================
+
+Release 1.2 adds spare cells to the base layout, so that a change found
+after the base masks are made can be brought in metal alone, and brings a
+counter freeze (``COUNTER_FREEZE``, Barbet-HDC interface, Counter freeze) as
+the block's first metal-only ECO. The RTL of the base stays that of commit
+9f024f3 and the testbench stays locked; the RTL, testbench and reference
+model changes are patches in ``eco/``.
+
+The base layout is that of run R14, built by the flow of commit f251527 and
+signed off in run G9 with SIGNOFF PASS in both modes at SS, TT and FF
+against the locked limits and the outline goal, with the project's 12 steps
+passed. The ECO is not closed, so release 1.2 is not released: the patch
+search does not yet find a small patch on the routed netlist (run record
+M2), and the ECO has no layout and no sign-off of its own. No release run
+has been made.
+
+Changes of the base
+-------------------
+
+* 133 full spare clusters and a small cluster in each lane channel,
+  1,886 cells and 199.4 um2, placed after global placement where the
+  registers are; every register outside the lane channels has a full
+  cluster within 21.8 um. The spare flops are clocked from the free-running
+  ``clk_core`` tree and stand on the scan chains (run R14).
+* A guard in every stage from the scan stitch to the final DEF holds each
+  spare to its plan: present, unmoved after the first legalization, of its
+  master, tied and open as planned (run R14).
+* Both modes hold every pin to the SRAM inputs' 227 ps. Placement and the
+  repairs run against the cells' own 320 ps, and each repairing stage ends by
+  repairing the pins left over 227 ps (run R14).
+* The core of release 1.1 is kept for any netlist that fills it to 54%,
+  since synthesis with the transition limit gives a netlist of 14 um2 more.
+* Hold is padded by 20 ps on the global routes, where the delay cells are
+  allowed, which leaves the routed repair 128 buffers to add (run R14).
+* ``make report-cells`` counts the spare cells by kind and prints their
+  reach, and the final layout pictures include a map of the spares.
+
+Figures
+-------
+
+.. list-table:: Release 1.1 against the base of release 1.2
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - 1.1 (layout R13)
+     - 1.2 base (layout R14)
+     - Runs
+   * - Setup slack, worst
+     - +42.9 ps
+     - +51.5 ps
+     - G6, G9
+   * - Hold slack at SS, TT, FF
+     - +42.1, +27.0, +18.9 ps
+     - +41.3, +27.3, +16.8 ps
+     - G6, G9
+   * - ``clk_core`` insertion delay and skew at SS (project check)
+     - 322.2 ps, 55.8 ps
+     - 341.0 ps, 61.7 ps
+     - G6, G9
+   * - ``clk_axi`` insertion delay and skew at SS (project check)
+     - 312.0 ps, 4.2 ps
+     - 326.6 ps, 6.7 ps
+     - G6, G9
+   * - Mean clock arrival at SS, ``clk_core`` / ``clk_axi``
+     - 281.4 / 302.5 ps
+     - 297.9 / 312.9 ps
+     - G6, G9
+   * - Clock skew, port skew, clock slew (sign-off)
+     - 42.2, 21.6, 38.9 ps
+     - 39.0, 23.2, 41.7 ps
+     - G6, G9
+   * - Power in the workload at TT (estimate)
+     - 143.7 mW, 35.3 mW of it in standard cells
+     - 143.4 mW, 35.0 mW of it in standard cells, 0.18 mW in spares
+     - G6, G9
+   * - Static IR drop, VDD / VSS (estimate)
+     - 2.01% / 1.97%
+     - 1.99% / 1.98%
+     - G6, G9
+   * - Standard cells of the design (taps, end caps, fill and spares aside)
+     - 80,174
+     - 79,120, and 1,886 spare cells
+     - R13, R14
+   * - Hold buffers
+     - 5,957
+     - 5,046
+     - R13, R14
+   * - Cell area
+     - 13,572.0 um2
+     - 13,671.3 um2, 199.4 um2 of it spare
+     - G6, G9
+   * - SLVT share
+     - 9.7%
+     - 10.2%
+     - G6, G9
+   * - Utilization after routing (standard cells, with taps)
+     - 56.4%, 56.8%
+     - 56.5%, 57.0%
+     - G6, G9
+   * - Hottest global-route area
+     - 119%
+     - 119%
+     - R13, R14
+   * - Routed-design counts
+     - 0, 0, 0 (2 stack joints)
+     - 0, 0, 0 (1 stack joint)
+     - G6, G9
+   * - Worst SRAM input transition
+     - 216.1 ps, judged against 320 ps
+     - within 227 ps, judged by sign-off
+     - G6, G9
+   * - Second placement, routed repair at FF
+     - +18.0 ps against 17 ps
+     - +19.6 ps against 17 ps, routed clean
+     - R13s2, R14s2
+   * - DRC, LVS, router violations
+     - 0, passed, 0
+     - 0, passed, 0
+     - G6, G9
+   * - Throughput, latency
+     - 550.05 Mcells/s, 10 cycles
+     - 550.05 Mcells/s, 10 cycles
+     - G6, G9
+   * - Coverage, mutants
+     - 100% lines, 99.6% branches; 96.7%, 95%
+     - 100% lines, 99.6% branches; 96.7%, 95%
+     - G6, G9
+   * - Hand-off views read back
+     - within 1.7 ps of sign-off
+     - within 0.6 ps of sign-off
+     - G6, G9
+   * - ECO layout
+     - none
+     - not made
+     - M1, M2
+
+Targets not met
+---------------
+
+* The metal-only ECO: the patch of the counter freeze was found and proven
+  on the synthesized netlists (23 spare gates and one spare flop), but the
+  layout no longer holds two of the cells it names, and on the routed
+  netlist the search grows past its bound of 120 cells (run record M2).
+* ``clk_core`` insertion delay and skew at SS, 341.0 and 61.7 ps against
+  the targets of 330 and 60 ps. The tree of the northern egress tap is
+  about 19 ps later than in release 1.1 and the other taps are delayed to
+  it; hanging the spare flops on the leaves after the tree did not help
+  (run record G9). One attempt was made.
+
 Release 1.1
 ===========
 

@@ -318,6 +318,51 @@ Area is the die's.
      - 0
      - 0
      - 68,482
+   * - M1
+     - commit 9f024f3
+     - metal-only ECO of a trial patch on R14a, final DEF and GDS
+     - +34.3
+     - 0
+     - +42.6 (SS), +17.3 (FF)
+     - 0
+     - 0
+     - 68,482
+   * - R14
+     - commit 9f024f3, with spare cells
+     - routed repair, base layout of 1.2 (trials R14a to R14g)
+     - +49.9
+     - 0
+     - +41.3 (SS), +17.1 (FF)
+     - 0
+     - 0
+     - 68,482
+   * - R14s2
+     - commit 9f024f3, with spare cells
+     - routed repair, second placement
+     - +31.2
+     - 0
+     - +40.9 (SS), +19.6 (FF)
+     - 0
+     - 0
+     - 68,482
+   * - G9
+     - commit 9f024f3
+     - sign-off of R14
+     - +51.5
+     - 0
+     - +41.3 (SS), +27.3 (TT), +16.8 (FF)
+     - 0
+     - 0
+     - 68,482
+   * - M2
+     - patched copy of commit 9f024f3
+     - patch search of the counter freeze, stopped past 120 cells
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 68,482
 
 A record of each run, under the run's name and title, gives its cause and
 fix: S1, first synthesis of the whole block; P1, first placement; P2, repair
@@ -333,7 +378,10 @@ sign-off of the closed layout; G5, the release run of 1.0; R9, SRAM clocks
 in the tree's balance; R10, delay cells for hold repair; R11, scan order by
 clock leaf; R12, routed repair on sign-off's extraction; R13, the layout of
 release 1.1 with its margin trials (I4, E1 to E3) and second placement
-(R13s2); G6, sign-off of release 1.1; G7, the release run of 1.1. Run G2 is
+(R13s2); G6, sign-off of release 1.1; G7, the release run of 1.1; M1, the
+metal-only ECO stages on a trial base; R14, the base layout of release 1.2
+with its trials (R14a to R14g) and second placement (R14s2); G9, sign-off
+of that base; M2, the patch search for the counter freeze. Run G2 is
 described with R3 and R4 and in G3. The figures of the last whole sign-off
 run stand in ``runs/signoff.csv``, written by the sign-off command (``make
 signoff SIGNOFF_ARGS=--record``), against which each later run checks its

@@ -3,15 +3,15 @@ barbet_hdc,bench_latency_cycles,10
 barbet_hdc,bench_mcells_per_s,550.05
 barbet_hdc,bench_window_end_ns,4727.25
 barbet_hdc,bench_window_start_ns,1091.25
-barbet_hdc,cell_area_um2,13572
+barbet_hdc,cell_area_um2,13671.3
 barbet_hdc,core_area_um2,67342.4
 barbet_hdc,die_area_um2,68481.8
 barbet_hdc,excepted_endpoints,0
 barbet_hdc,exceptions,1
-barbet_hdc,hold_slack_ns,0.018929
+barbet_hdc,hold_slack_ns,0.016804
 barbet_hdc,period_ns,0.909
-barbet_hdc,power_mw,143.732
-barbet_hdc,setup_slack_ns,0.042924
-barbet_hdc,synth_cells,63873
-barbet_hdc,timed_endpoints,113425
-barbet_hdc,wire_length_um,1.19613e+06
+barbet_hdc,power_mw,143.374
+barbet_hdc,setup_slack_ns,0.051547
+barbet_hdc,synth_cells,63600
+barbet_hdc,timed_endpoints,113776
+barbet_hdc,wire_length_um,1.19345e+06

@@ -9,7 +9,7 @@ Software loads templates, the edit table and the control registers over
 AXI4-Lite. The block is hardened as one flat level, `barbet_hdc`, on ASAP7
 with 18 SRAM macros.
 
-![Final layout of run R13: the SRAMs and the routed clock network](runs/r13_final.png)
+![Final layout of run R14: the SRAMs and the routed clock network](runs/r14_final.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the review table is `doc/design_review.rst`, and the
@@ -18,55 +18,63 @@ notes for chip integration, with the hand-off views, are in
 
 ## Status
 
-**Release 1.1** is commit f6b01fe, the layout of run R13. Its sign-off run
-G6 (`make signoff SIGNOFF_ARGS=--record`) gave SIGNOFF PASS in both modes at
-SS, TT and FF against the locked limits with the outline goal, and the
-project's 12 steps passed. `make signoff` with the sign-off command's release
-bars (`SIGNOFF_ARGS=--release`), run from a fresh clone of that commit with
-an empty build folder, gave SIGNOFF PASS with 29 checks passed and the
-project's 12 steps passed, and rebuilt the same final DEF (run G7, 60
-minutes). Release 1.1 removes most of the hold buffers of release 1.0 at
-their causes, with the RTL, die, floorplan, grid and limits unchanged. The release notes are `doc/release_notes.rst`. The figures below
-come from commit f6b01fe (run G6).
+**Release 1.2 is in progress and not released.** It adds spare cells to
+the base layout and brings a counter freeze (`COUNTER_FREEZE`, see the
+interface document) as the block's first metal-only ECO. Its base layout,
+run R14 with 133 spare clusters and the SRAM inputs' transition limit held
+in both modes, is signed off: `make signoff SIGNOFF_ARGS=--record` on commit
+f251527 gave SIGNOFF PASS with 28 checks passed and the project's 12 steps
+passed (run G9, 39 minutes). The ECO is open: the RTL, testbench and
+reference model changes are patches in `eco/`, and the stages that apply a
+patch to the routed layout run on a trial patch (run M1), but the search
+for the freeze's patch on the routed netlist grows past its size bound
+(run M2), so the ECO has no layout, no sign-off configuration and no
+sign-off run yet. No release run of 1.2 has been made. The figures below
+come from commit f251527 (runs R14 and G9).
 
-**Release 1.0** is commit b54a7a3 (layout R8, sign-off run G4, release run
-G5). To rebuild either release, clone the repository, check out its commit
-and run `make signoff` in the clone.
+**Release 1.1** is commit f6b01fe (layout R13, sign-off run G6, release run
+G7), and **release 1.0** is commit b54a7a3 (layout R8, sign-off run G4,
+release run G5). To rebuild either, clone the repository, check out its
+commit and run `make signoff` in the clone. The release notes are
+`doc/release_notes.rst`.
 
-The RTL is frozen at commit 9f024f3, the last commit that changed `rtl/`.
-The closure runs since then called for no RTL change. An RTL change needs a
-reason from a report, a review or a failing test. No item is pending in
-`signoff/pending`.
+The RTL is frozen at commit 9f024f3, the last commit that changed `rtl/`,
+and the testbench is locked. A change after the freeze comes as a patch in
+`eco/` that make applies to copies in the build folder. No item is pending
+in `signoff/pending`.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup at SS | >= 0 ps (release target +30 ps) | +42.9 ps (sign-off, worst mode and corner) | G6 | closed |
-| Hold at SS, TT and FF | >= 0 ps (release targets +25, +25, +15 ps) | +42.1, +27.0, +18.9 ps (sign-off, both modes) | G6 | closed |
-| Port budgets | planes 410, egress 365, resync 410, AXI 900 ps | in the SDC, sign-off sdc and clocks checks pass, port skew 21.6 ps | G6 | closed |
-| Insertion delay, skew | <= 350 ps, <= 80 ps at SS | `clk_core` 322.2 ps, 55.8 ps; `clk_axi` 312.0 ps, 4.2 ps | G6 | closed |
-| Throughput | >= 550 Mcells/s | 550.05 Mcells/s, RTL and both netlists | G6 | closed |
-| Latency | <= 12 cycles | 10 cycles | G6 | closed |
-| SLVT share | <= 28% of cells | 9.7% of 80,174 standard cells | G6 | closed |
-| Static IR drop | <= 3% per rail, 2.7% kept as margin | 2.01% VDD, 1.97% VSS (estimate: typical-only SRAM views) | G6 | closed |
-| Routed-design counts | 0, 0, 0 | 0 trunk wire segments below M6 (2 stack joints, listed), 0, 0 | G6 | closed |
-| DRC, LVS | no violation | 0 in the judged rules, LVS passes | G6 | closed |
-| Die area (outline goal) | <= 68,500 um2 | 68,482 um2 (305.6 by 224.1 um) | G6 | closed |
-| Utilization at floorplan | 54% | 54.0%, 56.4% after routing | G6 | closed |
-| Aspect ratio | <= 1.5 | 1.36 | G6 | closed |
-| Cells | about 50,000 (limit 100,000) | 63,873 synthesized, 80,174 placed | G6, R13 | closed within the limit |
-| Hold buffers (release target) | <= 6,000 | 5,957, of them 2,753 delay cells (release 1.0: 15,969) | R13 | closed |
-| Standard cells (release target) | <= 80,000 | 80,174 (release 1.0: 90,035) | R13 | open: placement repair and port buffers, unchanged |
-| Power, cell area (release targets) | below 144.8 mW and 14,356 um2 | 143.7 mW (35.3 mW in standard cells), 13,572 um2 | G6 | closed |
-| Global-route hot spot | below 100% of what detailed routing fills | 119% at a plane SRAM pin edge, 7.2% of the die above 100% | R13 | open: limited by the SRAM pin edges |
-| Second placement | routes clean, routed repair ends at its aim | 0 violations, 0 routed-design counts, +18.0 ps at FF against 17 ps | R13 | closed |
-| Scan | 16 chains, no chain mixing clocks | 16 chains of 115 to 1,333 flops, reordered by clock leaf, shift in simulation | G6 | closed |
-| Testbench | every run passes | 12 of 12 runs on RTL, synthesized and final netlists | G6 | closed |
-| Coverage | 90% of lines and branches | 100% lines, 99.6% branches | G6 | closed |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95% (19 of 20) | G6 | closed |
-| Hand-off views | load as delivered | read back within 1.7 ps of sign-off, LEF and Liberty pins agree | G6 | closed |
+| Setup at SS | >= 0 ps (release target +30 ps) | +51.5 ps (sign-off, worst mode and corner) | G9 | closed |
+| Hold at SS, TT and FF | >= 0 ps (release targets +25, +25, +15 ps) | +41.3, +27.3, +16.8 ps (sign-off, both modes) | G9 | closed |
+| Port budgets | planes 410, egress 365, resync 410, AXI 900 ps | in the SDC, sign-off sdc and clocks checks pass, port skew 23.2 ps | G9 | closed |
+| Insertion delay, skew | <= 350 ps, <= 80 ps at SS | `clk_core` 341.0 ps, 61.7 ps; `clk_axi` 326.6 ps, 6.7 ps | G9 | closed |
+| Insertion delay, skew (release targets) | <= 330 ps, <= 60 ps at SS | `clk_core` 341.0 ps, 61.7 ps (release 1.1: 322.2, 55.8) | G9 | open: the northern egress tree, one attempt |
+| SRAM input transition | <= 227 ps | held on every pin in both modes; sign-off electrical passes | G9 | closed |
+| Throughput | >= 550 Mcells/s | 550.05 Mcells/s, RTL and both netlists | G9 | closed |
+| Latency | <= 12 cycles | 10 cycles | G9 | closed |
+| SLVT share | <= 28% of cells | 10.2% of 81,006 standard cells | G9 | closed |
+| Static IR drop | <= 3% per rail, 2.1% as release target | 1.99% VDD, 1.98% VSS (estimate: typical-only SRAM views) | G9 | closed |
+| Routed-design counts | 0, 0, 0 | 0 trunk wire segments below M6 (1 stack joint, listed), 0, 0 | G9 | closed |
+| DRC, LVS | no violation | 0 in the judged rules, LVS passes | G9 | closed |
+| Die area (outline goal) | <= 68,500 um2 | 68,482 um2 (305.6 by 224.1 um), release 1.1's core kept | G9 | closed |
+| Utilization at floorplan | 54% | 54.0%, 56.5% after routing | G9 | closed |
+| Cells | about 50,000 (limit 100,000) | 63,600 synthesized, 81,006 placed | G9, R14 | closed within the limit |
+| Standard cells of the design (release target) | <= 80,174 (and 80,000) | 79,120, spares apart | R14 | closed |
+| Hold buffers (release target) | <= 6,000 | 5,046 | R14 | closed |
+| Spare cells | about 1.5% of the cell area, a full cluster within 25 um of every register outside the lane channels | 1,886 cells, 199.4 um2; worst reach 21.8 um; lane channels 45.3 um to their cluster | R14 | closed |
+| Power, cell area (release targets) | below 143.7 mW and 13,572 um2 plus the spares' share | 143.4 mW (spares 0.18 mW), 13,671 um2 (spares 199.4 um2) | G9 | closed |
+| Global-route hot spot | no worse than release 1.1's 119% | 119% at a plane SRAM pin edge, 7.4% of the die above 100% | R14 | closed |
+| Second placement | routes clean, routed repair ends at its aim | 0 violations, 0 routed-design counts, +19.6 ps at FF against 17 ps | R14 | closed |
+| Scan | 16 chains, no chain mixing clocks | 16 chains of 115 to 1,348 flops with the spare flops, shift in simulation | G9 | closed |
+| Testbench | every run passes | 12 of 12 runs on RTL, synthesized and final netlists | G9 | closed |
+| Coverage | 90% of lines and branches | 100% lines, 99.6% branches | G9 | closed |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95% (19 of 20) | G9 | closed |
+| Hand-off views | load as delivered | read back within 0.6 ps of sign-off, LEF and Liberty pins agree | G9 | closed |
+| Metal-only ECO (counter freeze) | layout on the base, whole sign-off of its own configuration | patch found and proven on the synthesized netlists, not on the routed one | M1, M2 | open |
 
 The layout figures are sign-off's or the router's own, as the run records
-say. Power is 143.7 mW in the workload, 108.4 mW of it in the SRAMs, an
+say. Power is 143.4 mW in the workload, 108.4 mW of it in the SRAMs, an
 estimate that rests on the typical-only SRAM views and the SRAM figures of
 the specification.
 
@@ -79,29 +87,27 @@ integration notes comes from that netlist.
 
 Left open or noted:
 
-* The standard cells stand at 80,174 against the release target of 80,000
-  after three attempts (run record R13). Hold buffers are 5,957; the rest of
-  the growth is placement repair, port buffers, clock gates and clock
-  buffers, which release 1.1 did not change.
-* No layout brought the hottest global-route area below 100% of what
-  detailed routing fills with ease. It now lies at a plane SRAM pin edge,
-  where M1 to M4 are blocked but for the pins and nearly every input carries
-  a hold cell (run record R13).
-* The equivalence proof of the routed netlist (`make equiv-final`) ends
-  undecided, also on the flow before the scan reorder (run record R11). The
-  placed netlist is proved in CI, and sign-off's equivalence and RTL checks
-  pass on the final layout.
-* The SRAM inputs' transition limit of 227 ps is applied neither by sign-off
-  nor by the router's checks, which hold every pin to the cells' 320 ps. The
-  worst SRAM input reads 216.1 ps (run record G6).
-* No typical corner is timed in the flow; sign-off's hold at TT is +27.0 ps,
-  against +30.5 ps in release 1.0.
+* The metal-only ECO of release 1.2 is not closed. The patch search finds
+  a patch of 23 spare gates and one spare flop on the synthesized netlists
+  and proves it, but that patch names two cells that the layout no longer
+  holds, and on the routed netlist one counter's increment reaches its
+  counter through a repair buffer, so the search grows past 120 cells
+  (run record M2). The patched testbench folds the freeze tests into the
+  existing AXI run, since the bench may have twelve runs.
+* `clk_core` insertion delay and skew at SS, 341.0 and 61.7 ps, miss the
+  release's targets of 330 and 60 ps (run record G9).
+* The ECO stages' own bad-input tests (`make test-eco-layout`) name cells of
+  the trial layout R14a and must be written again for the base of R14.
+* The equivalence proof of the routed netlist (`make equiv-final`) was not
+  run on R14. The placed netlist is proved in CI, and sign-off's
+  equivalence and RTL checks pass on the final layout.
 * The routed-design check counts stack joints no longer than the track
-  pitch of the layer above as part of a via stack; R13 has two, of 0.084 um
-  in all, listed by the check (run record G6).
+  pitch of the layer above as part of a via stack; R14 has one, of
+  0.036 um, listed by the check (run record G9).
 * The sign-off DRC deck ran on the windows that the command samples.
 * Two mutants survive (96.7% and 95%), both on reset conditions with no
   effect at the ports (run record F1).
+* No typical corner is timed in the flow; sign-off's hold at TT is +27.3 ps.
 
 ## Building and testing
 
@@ -136,9 +142,17 @@ and failed. Other targets:
 | `make early` | early sign-off on the placed layout |
 | `make check-bumps` | the committed bump feed points against those of the power grid stage (`make bumps` writes them) |
 | `make report-congestion`, `make estimate-ir` | global-route usage by layer with its map, and a static drop estimate of a layout stage |
-| `make report-cells` | standard cells by kind and stage, from synthesis to the routed layout, and hold buffers by the load at the end of their chains |
+| `make report-cells` | standard cells by kind and stage, from synthesis to the routed layout, hold buffers by the load at the end of their chains, and the spare cells by kind with their reach |
+| `make test-check-spares` | the spare guard on spares removed, moved, resized and reconnected |
+| `make eco-rtl`, `make eco-tb`, `make eco-test` | the RTL and testbench patches of `eco/` applied to copies, and the patched bench on the patched RTL |
+| `make eco-patch`, `make eco-check` | the patch of the base netlist towards the patched RTL's, on the spare kinds, and its proofs |
+| `make eco-final` | the metal-only ECO on the routed base: binding, routing of the changed nets, timing with hold repair by spares, final DEF, netlist and GDS |
 | `make FLOW_BUILD=build/seed2 FLOW_PLACE_SEED=2 eco` | the layout from another global placement draw, in a build folder of its own (the seed is part of every stage's stamp) |
 | `make model` | the Murphi models (outside CI) |
+
+A metal-only ECO is run as the Barbet-HDC metal-only ECO guide
+(`doc/metal_only_eco.rst`) describes: its patches stand in `eco/`, and
+`make eco-final` builds its layout on the routed base in `build/eco`.
 
 The block is one level, so no timing is run across a hierarchy. A whole
 `make signoff` from a fresh clone takes 50 to 60 minutes on 8 threads,
