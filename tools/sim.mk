@@ -16,15 +16,18 @@ SIM_KIT_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RV
 SIM_MODELS = $(sort $(wildcard tb/sram/*.sv)) $(SIM_KIT_MODELS)
 SIM_SOURCES = $(SIM_RTL_FILES) $(SIM_MODELS) $(SIM_BENCH_FILES)
 
-# One run per line, from design.json's bench.plusargs, or the full list with SIM_RUNS=all
+# One run per line, from design.json's bench.plusargs, the full list with SIM_RUNS=all,
+# or runs of your own separated by semicolons: SIM_RUNS="+test=axi;+test=ties"
 SIM_RUNS ?= json
 SIM_ALL_RUNS := +test=workload;+test=latency;+test=traffic +seed=1;+test=traffic +part=planes;+test=resync; \
   +test=axi;+test=ties;+test=resets +part=core;+test=resets +part=axi;+test=resets +part=both +seed=3; \
   +test=formats;+test=traffic +seed=2
 ifeq ($(SIM_RUNS),all)
 sim_runs = echo "$(SIM_ALL_RUNS)" | tr ';' '\n' | sed 's/^ *//'
-else
+else ifeq ($(SIM_RUNS),json)
 sim_runs = python3 -c 'import json; print("\n".join(json.load(open("$(SIM_JSON)"))["bench"]["plusargs"]))'
+else
+sim_runs = echo "$(SIM_RUNS)" | tr ';' '\n' | sed 's/^ *//'
 endif
 
 VERILATOR ?= verilator
@@ -111,3 +114,18 @@ reset-check: $(SIM_BUILD)/poppy/files.f
 	  grep -m 10 'BENCH ERROR\|BENCH FAIL\|error' $(SIM_BUILD)/poppy/reset_check.log; \
 	  echo "sim: reset check FAIL, log in $(SIM_BUILD)/poppy/reset_check.log"; exit 1; \
 	fi
+
+# Compile without running, in both simulators: $(call sim_lint,TOP,FILES,BUILD_DIR)
+# Verilator warns on everything but the kit's cell models, whose own text
+# would fail the lint.
+define sim_lint
+	@test -f "$(SIM_KIT_MODELS)" || { echo "sim: kit cell models not found at $(SIM_KIT_MODELS)"; exit 1; }
+	@mkdir -p $(3)
+	@printf '`verilator_config\nlint_off -file "%s"\n' $(SIM_KIT_MODELS) > $(3)/kit_models.vlt
+	@echo "sim: lint of $(1) in Verilator"
+	@$(VERILATOR) --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps --top-module $(1) $(3)/kit_models.vlt $(2) \
+	  > $(3)/verilator.log 2>&1 || { grep -E '^%' $(3)/verilator.log | head -n 20; echo "sim: Verilator lint failed, log in $(3)/verilator.log"; exit 1; }
+	@echo "sim: lint of $(1) in Poppy"
+	@$(POPPY) elab --lint-only -Werror --timescale 1ns/1ps --top $(1) $(2) \
+	  > $(3)/poppy.log 2>&1 || { head -n 20 $(3)/poppy.log; echo "sim: Poppy lint failed, log in $(3)/poppy.log"; exit 1; }
+endef
