@@ -427,6 +427,9 @@ signoff:
 # Later stages and hand-off views
 include $(filter-out flow/config.mk,$(sort $(wildcard flow/*.mk)))
 
+# Metal-only ECO of release 1.2
+include $(sort $(wildcard eco/*.mk))
+
 # Murphi models of the context protocol and pipeline, outside CI
 .PHONY: model
 model:

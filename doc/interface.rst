@@ -218,6 +218,12 @@ ignored. Bits not listed in a register read as 0 and ignore writes.
      - 0
      - Bit 31 valid, bits 8:0 context. A write takes a slot. Kept through
        ``rst_axi_n``.
+   * - 0x0018
+     - ``COUNTER_FREEZE``
+     - RW
+     - 0
+     - Bit 0 freezes the counters, see Counter freeze. Release 1.2 (ECO).
+       Kept through ``rst_axi_n``.
    * - 0x0100 + 4i
      - ``COUNTER[i]``
      - RO, write clears
@@ -244,7 +250,9 @@ ignored. Bits not listed in a register read as 0 and ignore writes.
        register, and a write with w = 3 commits the lane, which needs
        ``HOLD`` on c. A read takes a slot.
 
-Other addresses are unmapped. The state word and edit entry fields are
+Other addresses are unmapped. ``COUNTER_FREEZE`` is new in release 1.2,
+which maps 0x0018. In earlier releases that address is unmapped, and reads
+and writes of it end with DECERR. The state word and edit entry fields are
 given in the specification (Context state and templates, and Edits).
 "kept" means that the contents are held in SRAM, survive both resets and are
 undefined after power-up. Edit entries are undefined after power-up and keep
@@ -307,10 +315,11 @@ Counters
 --------
 
 The counters are 32 bits wide, wrap, and are cleared by ``rst_core_n`` and
-by a write. An increment in the cycle of a clear is counted, so the counter
-then reads 1. A read while
-cells are in flight returns a value between the counts before and after
-those cells, so a testbench compares counters when the block is idle.
+by a write. An increment in the cycle of a clear is counted unless the
+counters are frozen in that cycle, so the counter then reads 1, or 0 while
+frozen. A read while cells are in flight returns a value between the counts
+before and after those cells, so a testbench compares counters when the
+block is idle or the counters are frozen.
 
 .. list-table::
    :header-rows: 1
@@ -349,6 +358,70 @@ those cells, so a testbench compares counters when the block is idle.
    * - 9 to 12
      - DROP_FRAMING0 to DROP_FRAMING3
      - Cells dropped for a framing error on plane 0 to 3
+
+Counter freeze
+--------------
+
+``COUNTER_FREEZE`` lets you read the counters as one set while cells flow.
+While its bit 0 is set, no counter counts, and the events of those cycles
+are lost, not counted later. A write to ``COUNTER[i]`` still clears the
+counter. To take a snapshot, you write 1 to ``COUNTER_FREEZE``, read the
+counters, clear those you want to restart, and write 0.
+
+The freeze bit is in byte 0, so a write with ``axi_wstrb[0]`` low leaves it
+as it is and ends with OKAY. Bits 31:1 read 0 and ignore writes. The bit is
+cleared by ``rst_core_n`` and kept through ``rst_axi_n``, so after an AXI
+reset you must read it, because the counters stay frozen until it is
+cleared.
+
+Each event reaches its counter in one ``clk_core`` cycle, its counting
+cycle, and is added at the edge that ends that cycle. The event is lost when
+the freeze bit is set in its counting cycle. The counting cycle begins at the
+edge given in the table, where I is the issue cycle of the cell in the stage
+table of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Counters
+     - Counting cycle begins at
+   * - CELLS_OUT
+     - The edge that samples the handshake of the cell's last egress beat
+   * - RESYNC_SENT
+     - The edge that samples the handshake on ``resync_*``
+   * - DROP_FRAMING0 to DROP_FRAMING3
+     - The edge that samples the beat on which the framing error is found
+       (``planeN_last`` before the eighth beat, or missing on the eighth)
+   * - REFRESH_OK, DROP_GAP, DROP_STALE, DROP_KIND, DROP_LENGTH, DROP_HELD
+     - The edge at which the cell leaves its sequence-check cycle, which
+       starts cycle I+3 when no stall intervenes
+   * - DROP_CLASS
+     - The edge at which the cell leaves cycle I+6, which starts cycle I+7
+       when no stall intervenes
+
+A write to ``COUNTER_FREEZE`` takes effect at one ``clk_core`` edge, T, as a
+write to ``SKEW_TIMEOUT`` or a counter clear does. With the slave idle, T is
+2 ``clk_axi`` cycles (4 ``clk_core`` cycles) after the ``clk_axi`` edge that
+completes the write address and data handshakes. Wherever the write waited,
+T is the ``clk_axi`` edge one ``clk_axi`` cycle before the edge at which
+``axi_bvalid`` rises, so the counters are frozen before the response is sent.
+The one exception is a write that follows an AXI reset while the core was
+still serving an access, because the core then starts the write when that
+access ends, in either phase.
+
+After a write that sets the bit, the counting cycles that begin at T or later
+are frozen, and the cycle that ends at T still counts. After a write that
+clears it, the counting cycles that begin at T or later count again. For
+example, a cell whose last egress beat is accepted at edge T-1 is counted in
+CELLS_OUT, and one whose last beat is accepted at T is not.
+
+A write to ``COUNTER[i]`` also acts at its own edge T, and the cycle that ends
+at T is the cycle of the clear. The counter is loaded with 1 when it has an
+event in that cycle and the cycle is not frozen, and with 0 otherwise. A
+counter read while the counters are frozen returns the value that the
+counter holds after T of the write that set the freeze, or 0 once it has been
+cleared, and the same value on every read until the freeze ends.
 
 Responses
 ---------
@@ -441,6 +514,9 @@ low, with the request toggle already cleared. The outputs below are flops.
      - either reset is in effect as the AXI side sees it
    * - ``axi_bvalid``, ``axi_rvalid``
      - ``rst_axi_n`` is in effect
+   * - ``egress_first``, ``egress_last``, ``egress_empty``
+     - ``rst_core_n`` is in effect, and in every later cycle up to the first
+       egress beat after the reset
 
 A transfer can therefore still complete at the first edge at which a reset is
 in effect, and none completes after it until the reset has ended. A beat that
@@ -609,7 +685,12 @@ DROP_HELD and only read the word.
        dropped as DROP_GAP, the other as DROP_STALE, and the context
        resyncs.
    * - Counter increment and clear in one cycle
-     - The clear and the increment both act, and the counter reads 1.
+     - The clear and the increment both act, and the counter reads 1. While
+       the counters are frozen the increment is lost, and the counter reads 0.
+   * - ``COUNTER_FREEZE`` write against events in flight
+     - An event counts when its counting cycle begins before the edge at
+       which the freeze is set or at or after the edge at which it is
+       cleared, and is lost otherwise (see Counter freeze).
    * - A read and a write both waiting on AXI
      - The kind other than the last served goes first.
    * - Write address and write data

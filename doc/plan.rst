@@ -496,8 +496,8 @@ effect only for the context that ``HOLD`` holds, and otherwise changes
 nothing and ends with SLVERR.
 
 The other register writes (edit table, ``CLASS_VALID``, ``SKEW_TIMEOUT``,
-``RESYNC_INTERVAL`` and counter clears) go to flops, take effect in one
-cycle and take no slot. An edit-table read waits for a cycle in which no cell
+``RESYNC_INTERVAL``, ``COUNTER_FREEZE`` and counter clears) go to flops, take
+effect in one cycle and take no slot. An edit-table read waits for a cycle in which no cell
 uses the class select of the table, and takes no slot.
 
 Stall
@@ -640,8 +640,8 @@ document.
 ``rst_core_n`` alone clears the pipeline, the plane buffers (empty), the
 descriptor FIFOs and idle timers, the in-sync and request bitmaps, the
 request scan, the counters, ``SKEW_TIMEOUT``, ``RESYNC_INTERVAL``,
-``CLASS_VALID``, ``HOLD``, the template staging register and the core copies
-of the toggles. Edit entries and SRAM contents are kept, so all contexts
+``COUNTER_FREEZE``, ``CLASS_VALID``, ``HOLD``, the template staging register
+and the core copies of the toggles. Edit entries and SRAM contents are kept, so all contexts
 start out of sync and each is brought back by a refresh or a hold release.
 Normal cells are dropped as DROP_CLASS until software sets ``CLASS_VALID``
 again. An AXI access cut by the reset ends with SLVERR, even while the reset
@@ -1516,3 +1516,49 @@ moves (Q3) and a commit in a read cycle (Q4).
    * - ``resync_withdrawn``
      - ``resync_valid`` falls during a core reset without ``resync_ready``.
      - Withdrawal rule
+
+
+Counter freeze
+==============
+
+Release 1.2 adds ``COUNTER_FREEZE`` at 0x0018, so that software can read the
+thirteen counters as one set while cells flow. The release keeps the RTL of
+commit 9f024f3, and the change is made as a metal-only ECO on the base layout
+of release 1.2.
+
+The register and its gating sit in the control and status registers
+(``hdc_csr``). The freeze bit is one flop, cleared by ``rst_core_n`` and
+written in the decode cycle of its AXI write, like ``SKEW_TIMEOUT``. It
+changes at the edge that ends the decode cycle, which is also the edge at
+which a counter clear acts and the acknowledge toggle changes. The
+thirteen event lines (``counter_increment``) are gated with the freeze bit
+at one point ahead of the counters, so a frozen cycle drops its events while
+the counter clears, adders and flops stay as they are. The address decode
+gains 0x0018 and the read multiplexer gains bit 0. The counting cycle of
+each counter and the edges at the ports are given under Counter freeze in
+the interface document.
+
+The change is carried as patches in ``eco/``, one to the RTL and two to the
+testbench, and the RTL and testbench in ``rtl/`` and ``tb/`` are not edited,
+so make rebuilds the base database as before. ``make eco-rtl`` and
+``make eco-tb`` apply the patches to copies in ``build/eco/rtl`` and
+``build/eco/tb`` and fail when a patch does not apply exactly, and
+``make eco-lint`` compiles the RTL copy in both simulators. ``make eco-design``
+writes the design description of the ECO, which names the copies and keeps
+the runs of the base testbench unchanged, and ``make eco-test`` runs the
+patched testbench on the patched RTL in both simulators.
+
+The freeze is tested in the register run (``+test=axi``). After its register
+checks, which now include ``COUNTER_FREEZE``, the run drains the block,
+applies ``rst_core_n`` and then ``rst_axi_n``, and tests a freeze in traffic,
+each kind of counter event against a freeze and an unfreeze that act within a
+few edges of its counting cycle, a counter clear while frozen, and the freeze
+through both resets. ``make test-eco-test`` runs it on the RTL without the ECO
+and passes only when the freeze checks fail there and the checks ahead of them
+fail on the new register alone.
+
+On the layout, the new gates are mapped onto the spare cells
+of the base layout (NAND2, NOR2, INV, BUF, AOI21, OAI21, XOR2, the scan flop
+SDFHx1 and delay cells), so only metal and via layers change. The change
+needs one flop, a gate on each of the thirteen event lines, the decode of
+one more word address, and one more term in the mapped and read-back logic.

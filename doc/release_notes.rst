@@ -158,7 +158,8 @@ Targets not met
 * The metal-only ECO: the patch of the counter freeze was found and proven
   on the synthesized netlists (23 spare gates and one spare flop), but the
   layout no longer holds two of the cells it names, and on the routed
-  netlist the search grows past its bound of 120 cells (run record M2).
+  netlist the increments of four counters pass through repair inverters,
+  and the search grows past its bound of 60 cells (run record M2).
 * ``clk_core`` insertion delay and skew at SS, 341.0 and 61.7 ps against
   the targets of 330 and 60 ps. The tree of the northern egress tap is
   about 19 ps later than in release 1.1 and the other taps are delayed to

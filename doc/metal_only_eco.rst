@@ -1,0 +1,239 @@
+=================================
+Barbet-HDC metal-only ECO guide
+=================================
+
+A logic change found after the base layers of release 1.2 are made is
+brought into the routed layout by reconnecting its spare cells. No cell is
+added, removed, moved or resized, and taps, end caps and fill stay. Only
+the nets whose pins change are routed again, and every other wire, the
+clock trunks, the reserved tracks and the power grid stay exactly as they
+are. The spare clusters themselves are described in the Barbet-HDC
+specification (Spare cells).
+
+The change comes as a patch: the new gates, each of a spare kind, with
+their inputs named by the base pins that drive them, the base load pins
+that move onto new signals, and the base cells that are freed. Four make
+stages apply it to the base layout, each from the checkpoint of the one
+before, and each writes a database and a DEF into ``ECO_BUILD``.
+
+.. list-table:: Stages
+   :header-rows: 1
+   :widths: 16 26 58
+
+   * - Target
+     - Checkpoint
+     - Work
+   * - ``eco-bind``
+     - ``eco_bind``
+     - Binds each new gate to a free spare of its kind, reconnects the
+       spares and the moved pins, frees the listed cells and writes the
+       nets whose pins changed (``eco_bind.changed``), those to route
+       (``eco_bind.nets``) and the binding (``eco_bind.binding``).
+   * - ``eco-route``
+     - ``eco_route``
+     - Routes the changed nets alone and lists the layers that differ from
+       the base (``eco_route.layers``).
+   * - ``eco-time``
+     - ``eco_time``
+     - Extracts and times both modes at SS and FF, and mends hold misses
+       with spare buffers and delay cells, bound and routed as above.
+   * - ``eco-final``
+     - ``final.def``, ``final.gds``, ``final.v``
+     - Checks the spares against the plan and the binding, writes the final
+       DEF, netlist and GDS, and lists the changed layers
+       (``final.layers``).
+
+Each stage runs again only when one of its inputs changes (the base
+layout, the patch, a script or a setting), so a change of the routing
+settings starts from ``eco-route``.
+
+
+Running an ECO
+==============
+
+The change starts as RTL and test patches in ``eco/``, which make applies to
+copies of ``rtl/`` and ``tb/`` in ``ECO_BUILD``. ``make eco-final`` then
+synthesizes the patched copy with the flow's own script and constraints,
+searches a patch of the base's routed netlist towards that netlist, maps it
+onto the spare kinds, writes the layout patch and runs the four stages:
+
+.. code-block:: text
+
+    make eco-final ECO_BUILD=build/eco
+
+``make eco-patch`` stops after the search and prints the patch's cells by
+kind, and ``make eco-check`` proves the patch applied to the base netlist
+equal to the ECO netlist and to the patched RTL. A patch written by hand is
+given as ``ECO_PATCH=FILE``, and then the stages alone run.
+
+``ECO_BASE``, by default the flow's build folder, must hold the routed
+database and its DEF (``ECO_BASE_STAGE``, by default ``14_eco``), the final
+netlist (``final.v``), and the ``spares.plan`` and ``spares.places`` of the
+flow that made it. The settings below can be given
+on the command line.
+
+.. list-table:: Settings
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - Variable
+     - Default
+     - Meaning
+   * - ``ECO_REACH``
+     - 25
+     - Largest distance in um (Manhattan) from the centre of a gate's pins
+       to the spare that takes it, and from a freed cell to its tie cell.
+   * - ``ECO_ROUTE_LAYERS``
+     - M2-M5
+     - Layers of the changed nets. M1 and V1 serve only to reach pins.
+   * - ``ECO_CROSS_LAYERS``
+     - M2-M7
+     - Layers of a changed net that must cross an SRAM.
+   * - ``ECO_DETOUR``
+     - 20
+     - Way round an SRAM in um above which a net must cross it.
+   * - ``ECO_FROZEN_LAYERS``
+     - V7 M8 V8 M9
+     - Layers that the ECO may not change.
+   * - ``ECO_HOLD_MARGIN``
+     - 17
+     - Hold slack in ps below which a spare is put in front of an end.
+   * - ``ECO_SETUP_MARGIN``
+     - 0
+     - Setup slack in ps below which the flow stops.
+   * - ``ECO_HOLD_ROUNDS``
+     - 3
+     - Rounds of hold repair before the flow stops.
+
+The hold margin is that of the flow's routed repair, so that a patched
+end keeps the margin that every other end of the base has.
+
+``make test-eco-layout`` runs each check of the stages on a bad input and
+fails unless every one of them stops the stage.
+
+
+Patch format
+============
+
+A patch is a text file of Tcl lists, one a line. Blank lines and lines that
+begin with ``#`` are skipped. Instance names may be given with or without
+the backslashes that the DEF puts before brackets.
+
+.. list-table:: Patch lines
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Line
+     - Meaning
+   * - ``cell NAME KIND {PIN SIGNAL ...}``
+     - A new gate of a spare kind, with the signal of each input that it
+       uses. Inputs left out stay tied low. Its output drives a new net
+       named ``NAME``.
+   * - ``move INST/PIN SIGNAL``
+     - A base load pin moves onto the signal. ``port:NAME`` moves an output
+       port.
+   * - ``free INST``
+     - A base gate, whose loads have all moved, is freed.
+
+A signal is ``pin:INST/PIN``, the output pin of a base cell, ``port:NAME``,
+an input port, or ``cell:NAME/PIN``, the output of a new gate of the patch.
+The kinds are the spare masters without their library suffix:
+``INVx1``, ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1``, ``AO32x1``,
+``XOR2x2``, ``BUFx2``, ``HB1xp67`` and ``SDFHx1``. A new register takes a
+spare ``SDFHx1``, of which only ``D`` is given. It keeps its clock from a
+leaf of the ``clk_core`` tree, its scan enable and its place on the chain,
+and its output is ``QN``, the chain's next hop, so the register holds the
+complement of its data. No spare ties an input high, so a function that
+needs a high input takes the gate of the other polarity.
+
+.. code-block:: text
+
+    # Register the AND of two flop outputs
+    cell eco_and_n NAND2x1 {A pin:u_assemble.row1[0]$_DFF_P_/QN B pin:g_plane[2].u_plane_rx.g_row[1].g_slot[1].beat_value[7]$_DFF_P_/QN}
+    cell eco_and_q SDFHx1 {D cell:eco_and_n/Y}
+
+    # Move an inverter onto a spare and free the base cell
+    cell eco_invert INVx1 {A pin:u_delta.stage1_template[209]$_DFF_P_/QN}
+    move rebuffer4642/A cell:eco_invert/Y
+    free _070763_
+
+
+Binding
+=======
+
+The gates are bound one at a time, the one with the least setup slack at
+its base pins first, on the base timed with estimated wires. Each takes the
+free spare of its kind, within the reach of the centre of its pins, that
+needs the least wire to them, where a wire between pins on both sides of
+an SRAM counts the way round it. A gate joined only to other new gates
+takes the places of their spares as its pins. A freed cell's output is left
+open and its inputs are tied low by the tie cell of the nearest cluster
+that the ECO does not use. The binding records each spare in use and every
+pin that the ECO connects, and each later stage checks the layout against
+it.
+
+The stage stops, and names the gate or spare, when:
+
+- a gate has no free spare of its kind within reach;
+- the spare that a gate would take does not stand, fixed, where
+  ``spares.places`` puts it;
+- a name of the patch is unknown, a pin is no input or output of the kind
+  the line needs, or a freed cell still drives a load that the patch does
+  not move, or is a register;
+- a changed net is a clock trunk, a clock net or a supply.
+
+
+Routing
+=======
+
+The router moves wires of routed nets to make way for new ones. So the
+stage sets every other net's wire aside and puts its shapes into special
+wires of the same net, which the router treats as fixed metal. It routes
+the changed nets from scratch, and then gives every other net its own wire
+back. A changed net whose pins lie on both sides of an SRAM, with a way
+round longer than ``ECO_DETOUR``, may use ``ECO_CROSS_LAYERS``, where the
+reserved tracks stay blocked. Every other changed net keeps to
+``ECO_ROUTE_LAYERS``. The stage stops when:
+
+- a net that must cross an SRAM needs a layer in ``ECO_FROZEN_LAYERS``;
+- a changed net has wire outside its layers, on a frozen layer or on a
+  reserved track, or breaks an antenna rule;
+- the router leaves a violation, or the layout has one;
+- a cell was added, moved or changed.
+
+The layer list then compares the DEF of the stage with the base DEF,
+shape by shape on every metal and via layer, regular and special wiring
+and pins alike. It fails when a frozen layer changed, when a cell, port,
+blockage or the grid differs from the base, or when a net that the stage
+did not route differs from the stage's input. Its last line is the list of
+unchanged layers, in the form of the ``layers`` entry of a sign-off
+``[frozen]`` table:
+
+.. code-block:: text
+
+    changed: M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7
+    unchanged: V7 M8 V8 M9 V9
+    frozen = ["V7", "M8", "V8", "M9", "V9"]
+
+A net that loses its old wire on a layer changes that layer too, so M6 and
+M7 change whenever a changed net had wire there in the base.
+
+
+Timing
+======
+
+Each round extracts the stage's DEF as sign-off does (the flow's
+extraction script) and times both modes at SS and FF, with the constraints
+read after the wires. A setup miss stops the flow with its paths named,
+because a spare cannot speed a path up. Each end with a hold slack under
+``ECO_HOLD_MARGIN`` gets a spare ``HB1xp67`` in series when it misses by
+more than 12 ps and its setup slack exceeds 100 ps, and a spare ``BUFx2``
+when its setup slack exceeds 40 ps. Into 3 fF the kit's tables give the
+BUFx2 15 ps at FF and 30 ps at SS, and the HB1xp67 22 ps and 48 ps. These are written as a patch
+(``eco_holdN.patch``), which is bound and routed as the first one, and the
+layout is timed again. The flow stops when an end has too little setup
+slack for either cell, when over 20 ends miss, or after ``ECO_HOLD_ROUNDS``
+rounds. Figures of the base and of each round go to
+``reports/eco_base_figures.txt`` and ``reports/eco_time_N_figures.txt``, and
+the slack at each pin that the patch connects to
+``reports/eco_time_N_pins.txt``.

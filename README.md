@@ -90,10 +90,10 @@ Left open or noted:
 * The metal-only ECO of release 1.2 is not closed. The patch search finds
   a patch of 23 spare gates and one spare flop on the synthesized netlists
   and proves it, but that patch names two cells that the layout no longer
-  holds, and on the routed netlist one counter's increment reaches its
-  counter through a repair buffer, so the search grows past 120 cells
-  (run record M2). The patched testbench folds the freeze tests into the
-  existing AXI run, since the bench may have twelve runs.
+  holds. On the routed netlist the increments of four counters reach their
+  counters partly through a repair inverter, and the search grows past its
+  bound of 60 cells (run record M2). The patched testbench has its own
+  freeze tests (see `eco/`).
 * `clk_core` insertion delay and skew at SS, 341.0 and 61.7 ps, miss the
   release's targets of 330 and 60 ps (run record G9).
 * The ECO stages' own bad-input tests (`make test-eco-layout`) name cells of
