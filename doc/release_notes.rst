@@ -26,9 +26,10 @@ model changes are patches in ``eco/``.
 The base layout is that of run R14, built by the flow of commit f251527 and
 signed off in run G9 with SIGNOFF PASS in both modes at SS, TT and FF
 against the locked limits and the outline goal, with the project's 12 steps
-passed. The ECO is not closed, so release 1.2 is not released: the patch
-search does not yet find a small patch on the routed netlist (run record
-M2), and the ECO has no layout and no sign-off of its own. No release run
+passed. The ECO is not closed, so release 1.2 is not released: its patch
+is found and proven on the routed netlist, but not yet bound to spares
+within reach (run record M2), and the ECO has no layout and no sign-off of
+its own. No release run
 has been made.
 
 Changes of the base
@@ -155,11 +156,11 @@ Figures
 Targets not met
 ---------------
 
-* The metal-only ECO: the patch of the counter freeze was found and proven
-  on the synthesized netlists (23 spare gates and one spare flop), but the
-  layout no longer holds two of the cells it names, and on the routed
-  netlist the increments of four counters pass through repair inverters,
-  and the search grows past its bound of 60 cells (run record M2).
+* The metal-only ECO: the patch of the counter freeze is found and proven
+  on the routed netlist (60 gates and one flop of the spare kinds, 72 moved
+  pins), but it needs 18 ``AO32x1``, of which each cluster holds one, near
+  the counters, and the binding finds no free one within reach for the 7th
+  (run record M2).
 * ``clk_core`` insertion delay and skew at SS, 341.0 and 61.7 ps against
   the targets of 330 and 60 ps. The tree of the northern egress tap is
   about 19 ps later than in release 1.1 and the other taps are delayed to

@@ -70,6 +70,14 @@ proc signal_source {signal} {
       if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
         error "eco: $signal is no input port on a net"
       }
+      # Take a buffered port from its port buffer, which keeps the port's own
+      # net to that buffer alone
+      set loads [lsearch -all -inline -not -exact [lmap iterm [[$bterm getNet] getITerms] {
+        expr {[$iterm isInputSignal] ? $iterm : ""}}] ""]
+      if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set output [[[lindex $loads 0] getInst] findITerm Y]
+        return [list net [$output getNet] [eco_centre $output] [get_pins [eco_pin_name $output]]]
+      }
       return [list net [$bterm getNet] [eco_centre $bterm] [get_ports $name]]
     }
     cell {
@@ -168,9 +176,13 @@ while {[dict size $bound] < [dict size $cells]} {
     if {[llength $points] == 0} {
       continue
     }
-    if {$next eq "" || [dict get $cell slack] < [dict get $cells $next slack]} {
+    # A cell with pins on both sides goes before one known only by its driver
+    set sided [expr {[llength $points] > 1}]
+    if {$next eq "" || $sided > $next_sided
+        || ($sided == $next_sided && [dict get $cell slack] < [dict get $cells $next slack])} {
       set next $name
       set next_points $points
+      set next_sided $sided
     }
   }
   if {$next eq ""} {

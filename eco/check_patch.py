@@ -7,6 +7,7 @@ import time
 from pathlib import Path
 
 
+from find_patch import clock_name
 from netlist import EcoError, Library, Model, Netlist, Side, Stimulus, classify, differs, prove
 
 START = time.time()
@@ -17,11 +18,8 @@ def report(message):
 
 
 def clock_sources(model):
-    free_name = {net: name for name, net in model.free.items()}
-    sources = {}
-    for register, nets in model.clocks.items():
-        sources[register] = tuple(free_name.get(model.net_index[net], f"net {net}") for net in nets)
-    return sources
+    """The clock port or gate of each register, traced as the patch search does."""
+    return {register: clock_name(model, register) for register in model.clocks}
 
 
 def main():
@@ -30,6 +28,8 @@ def main():
     parser.add_argument("--eco", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--hold", nargs="*", default=[])
+    parser.add_argument("--ignore-outputs", nargs="*", default=[],
+                        help="output ports that the layout adds or rewires, such as the scan outputs")
     parser.add_argument("--work", required=True)
     parser.add_argument("--words", type=int, default=64)
     parser.add_argument("--conflicts", type=int, default=10000)
@@ -42,6 +42,10 @@ def main():
     patched_model = Model(Netlist(options.patched), library, hold)
     eco_model = Model(Netlist(options.eco), library, hold)
     report(f"read {options.patched} and {options.eco}")
+    for model in (patched_model, eco_model):
+        for point in [point for point in model.points if point.startswith("out:")
+                      and point[4:].split("[")[0] in options.ignore_outputs]:
+            del model.points[point]
     faults = []
 
     # Compare the structure: every net driven, the same points, the same clocks

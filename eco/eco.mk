@@ -139,10 +139,11 @@ $(ECO_NETLIST): $(ECO_SYNTH_DIR)/synth.stamp
 ECO_SPARE_SUFFIX := _ASAP7_75t_R
 ECO_SPARE_GATES := $(addsuffix $(ECO_SPARE_SUFFIX),INVx1 NAND2x1 NOR2x1 AOI21x1 OAI21x1 AO32x1 XOR2x2 BUFx2)
 ECO_SPARE_FLOP := SDFHx1$(ECO_SPARE_SUFFIX)
+ECO_SPARE_PER_CLUSTER := INVx1=2 NAND2x1=2 NOR2x1=2
 ECO_SPARE_CLOCK := clk_core
 
 # Largest patch taken as a metal-only change, in new cells before and after mapping
-ECO_MAX_CELLS ?= 60
+ECO_MAX_CELLS ?= 120
 ECO_HOLD := $(SCAN_HOLD)
 ECO_SCAN_ENABLE := $(firstword $(subst =, ,$(SCAN_HOLD)))
 ECO_PYTHON ?= python3
@@ -161,10 +162,10 @@ eco-patch: $(ECO_PATCH_FILE)
 # Liberty of the spare functions
 # Each kind also stands for the functions it gives with inputs tied low or
 # joined, such as AO32x1 as a two-input OR.
-$(ECO_SPARE_LIBERTY): eco/spare_liberty.py eco/netlist.py flow/config.mk
+$(ECO_SPARE_LIBERTY): eco/spare_liberty.py eco/netlist.py flow/config.mk eco/eco.mk
 	@mkdir -p $(ECO_PATCH_DIR)
 	$(ECO_PYTHON) eco/spare_liberty.py --liberty $(LIBERTY_FILES) --cells $(ECO_SPARE_GATES) \
-	  --out $@ --variants $(ECO_PATCH_DIR)/variants.json
+	  --per-cluster $(ECO_SPARE_PER_CLUSTER) --out $@ --variants $(ECO_PATCH_DIR)/variants.json
 
 # Find the substitutions and the new logic on the frozen netlist
 $(ECO_LOGIC): $(ECO_BASE_NETLIST) $(ECO_NETLIST) eco/netlist.py eco/find_patch.py
@@ -195,6 +196,7 @@ ECO_PATCHED_NETLIST := $(ECO_CHECK_DIR)/patched.v
 eco_apply = $(ECO_PYTHON) eco/apply_patch.py --base $(ECO_BASE_NETLIST) --patch $(ECO_PATCH_FILE) \
   --liberty $(LIBERTY_FILES) --out $(1) $(2)
 eco_check = $(ECO_PYTHON) eco/check_patch.py --patched $(1) --eco $(ECO_NETLIST) --liberty $(LIBERTY_FILES) \
+  --ignore-outputs $(SCAN_OUTPUTS) \
   --hold $(ECO_HOLD) --work $(2)
 
 eco-check: $(ECO_CHECK_DIR)/netlist.pass $(ECO_CHECK_DIR)/rtl.pass
@@ -203,7 +205,7 @@ $(ECO_PATCHED_NETLIST): $(ECO_PATCH_FILE) $(ECO_BASE_NETLIST) eco/apply_patch.py
 	@mkdir -p $(ECO_CHECK_DIR)
 	$(call eco_apply,$@)
 
-$(ECO_CHECK_DIR)/netlist.pass: $(ECO_PATCHED_NETLIST) $(ECO_NETLIST) eco/check_patch.py eco/netlist.py
+$(ECO_CHECK_DIR)/netlist.pass: $(ECO_PATCHED_NETLIST) $(ECO_NETLIST) eco/check_patch.py eco/find_patch.py eco/netlist.py
 	@rm -f $@
 	$(call eco_check,$(ECO_PATCHED_NETLIST),$(ECO_CHECK_DIR)/netlist)
 	@touch $@

@@ -106,10 +106,13 @@ def main():
     parser.add_argument("--cells", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--variants", required=True)
+    parser.add_argument("--per-cluster", nargs="*", default=[],
+                        help="KIND=N for the kinds that a cluster holds more than once")
     options = parser.parse_args()
 
     library = Library(options.liberty)
     library.load(options.cells)
+    per_cluster = {item.split("=")[0]: int(item.split("=")[1]) for item in options.per_cluster}
 
     # Each kind, and each way of tying some inputs low or joining some to one signal,
     # that leaves a function of every signal it has
@@ -137,13 +140,18 @@ def main():
                 continue
             key = (len(support), truth_table(reduced, support))
             changes = len(tied) + sum(len(members) - 1 for members in pins.values())
-            rank = (cell.area, changes)
+            # Price a function by the share of a cluster that it takes, and
+            # each input that it ties or joins, so that the mapping spends the
+            # kinds that every cluster holds twice before the single ones
+            prefix = name.split("_ASAP7_")[0]
+            cost = 1.0 / per_cluster.get(prefix, 1) + 0.25 * (len(tied) + sum(len(members) - 1 for members in pins.values()))
+            rank = (cost, changes)
             if key in seen and seen[key]["rank"] <= rank:
                 continue
             label = "_".join("".join(members) for members in pins.values())
             variant = name if changes == 0 else f"{name}__{label}"
             seen[key] = {"name": variant, "kind": name, "output": output, "tree": reduced, "pins": pins,
-                         "tied": tied, "area": cell.area, "rank": rank, "inverter": key == (1, 0b01)}
+                         "tied": tied, "area": round(cost, 3), "rank": rank, "inverter": key == (1, 0b01)}
     variants = sorted(seen.values(), key=lambda item: item["name"])
     if not variants:
         raise EcoError("spares: no combinational spare kind")

@@ -48,28 +48,73 @@ On the routed netlist
 ---------------------
 
 The search was then run against the final netlist of run R14, whose names
-the layout holds. Three changes were needed first: the clock of a register
-is traced through the tree's buffers and inverters, with a regional copy of
-a clock gate taken as the gate; the scan outputs are left out of the
-comparison, as in the equivalence proof; and the data buffers and inverter
-pairs that the placer and the repairs put in after synthesis (11,101 of
-them) are joined to their input nets for the search, so that a substitution
-moves every load of a signal. It then found the substitution for 9 of the
-13 counters, but the increments of REFRESH_OK, DROP_STALE, DROP_CLASS and
-DROP_FRAMING0 reach their counters partly through a single inverter of a
-repair, and the search copied the ECO netlist's cells one point at a time:
+the layout holds. Each change below was made after the run before it
+stopped:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change of the search
+     - Counters substituted
+     - Result
+   * - clocks traced through the tree's buffers and inverters, a regional
+       copy of a clock gate taken as the gate, scan outputs left out as in
+       the equivalence proof
+     - 10 of 13
+     - past 120 cells
+   * - the 11,101 data buffers and inverter pairs of the flow joined to
+       their input nets
+     - 9 of 13
+     - past 60 cells
+   * - the loads behind a single inverter of a substituted net moved to the
+       complement of the new signal
+     - 9 of 13
+     - past 60 cells
+   * - scan inputs and enables never moved
+     - 12 of 13, then 13 in the second round
+     - proven on every point
+
+A flop's scan input is a load of the flop before it, and the held scan
+enable takes it out of function, so moving it did not change a point but
+kept the substitution from being proven on the chain's other flops. The
+search now ends with:
 
 .. code-block:: text
 
-    eco: [   3.2 s] 11101 data buffers and inverter pairs of the base joined to their input nets
-    eco: [  63.7 s] 130 points left, 863 nets near them, in reg:u_csr.acknowledge_rdata, reg:u_csr.acknowledge_response, reg:u_csr.counter[1], reg:u_csr.counter[3], reg:u_csr.counter[6], reg:u_csr.counter[9], reg:u_csr.counter_freeze
-    eco: FAIL the patch has grown past 60 cells; no small substitution found
+    eco: [ 159.6 s] the patched netlist equals the ECO netlist on every point, proven after round 2
+    eco: [ 163.3 s] wrote build/eco/patch/logic.v (100 cells before mapping, 72 moved pins, 36 base cells left unused)
+    eco: [ 163.3 s] patch found: 33 substitutions, 1 new registers
 
-Before the buffers and inverter pairs were joined, 10 of the 13 counters
-were found, and a bound of 120 cells was passed as well. A substitution that
-takes a signal and its complement together, moving the loads of the
-inverted net to the complement of the new function, is the next step, and
-the ECO of release 1.2 stays open until it binds, routes and signs off.
+``make eco-check`` applied it to the text of the routed netlist. A first
+check failed on 9 points of DROP_CLASS, because the search had listed as
+unused cells that still fed joined buffers or were read by the patch
+itself; those are now kept, 16 of 34 cells are left unused, and:
+
+.. code-block:: text
+
+    check: [  25.4 s] PASS the patched netlist equals the ECO netlist on all 25626 shared points
+    equiv: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found; name the reset, which may be rst_axi_n=0, rst_core_n=0: without it the candidate may start in a state that the golden lacks, as a state machine in another code does (300 s)
+
+The proof against the patched RTL is undecided, as the proof of the routed
+base netlist is (``make equiv-final``), so ``eco-check`` fails there.
+
+The read data, the response and the new register's data are copies of the
+ECO netlist's cells, which use the complex gates of synthesis. Mapped onto
+the spare kinds, priced by the share of a cluster that each takes and for
+area, the patch needs 18 ``AO32x1``, 18 ``NOR2x1``, 17 ``INVx1``, 7
+``NAND2x1``, 2 ``AOI21x1``, 2 ``XOR2x2`` and the spare flop. Each cluster
+holds one ``AO32x1``, and the logic stands at the west end of the corridor,
+so the binding stopped:
+
+.. code-block:: text
+
+    eco: no free AO32x1 spare within 25 um of (134.0, 111.4), the centre of the pins of cell eco_g7
+
+and, with a reach of 40 um, after 19 cells. Two changes to the binding
+were needed before that: a port signal is taken from its port buffer, and a
+cell known only by its driver waits for one with pins on both sides. The
+next step is a mapping that spends the kinds within reach of the patch,
+and the ECO of release 1.2 stays open until it binds, routes and signs off.
 
 Not checked
 -----------

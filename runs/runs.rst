@@ -356,7 +356,7 @@ Area is the die's.
      - 68,482
    * - M2
      - patched copy of commit 9f024f3
-     - patch search of the counter freeze, stopped past 120 cells
+     - patch of the counter freeze found on the routed netlist, binding stopped
      - not read
      - not read
      - not read

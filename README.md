@@ -26,10 +26,10 @@ in both modes, is signed off: `make signoff SIGNOFF_ARGS=--record` on commit
 f251527 gave SIGNOFF PASS with 28 checks passed and the project's 12 steps
 passed (run G9, 39 minutes). The ECO is open: the RTL, testbench and
 reference model changes are patches in `eco/`, and the stages that apply a
-patch to the routed layout run on a trial patch (run M1), but the search
-for the freeze's patch on the routed netlist grows past its size bound
-(run M2), so the ECO has no layout, no sign-off configuration and no
-sign-off run yet. No release run of 1.2 has been made. The figures below
+patch to the routed layout run on a trial patch (run M1). The freeze's
+patch is found and proven on the routed netlist, but it cannot yet be
+bound to the spares within reach (run M2), so the ECO has no layout, no
+sign-off configuration and no sign-off run yet. No release run of 1.2 has been made. The figures below
 come from commit f251527 (runs R14 and G9).
 
 **Release 1.1** is commit f6b01fe (layout R13, sign-off run G6, release run
@@ -71,7 +71,7 @@ in `signoff/pending`.
 | Coverage | 90% of lines and branches | 100% lines, 99.6% branches | G9 | closed |
 | Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95% (19 of 20) | G9 | closed |
 | Hand-off views | load as delivered | read back within 0.6 ps of sign-off, LEF and Liberty pins agree | G9 | closed |
-| Metal-only ECO (counter freeze) | layout on the base, whole sign-off of its own configuration | patch found and proven on the synthesized netlists, not on the routed one | M1, M2 | open |
+| Metal-only ECO (counter freeze) | layout on the base, whole sign-off of its own configuration | patch found and proven on the routed netlist; binding stops on the AO32x1 within reach | M1, M2 | open |
 
 The layout figures are sign-off's or the router's own, as the run records
 say. Power is 143.4 mW in the workload, 108.4 mW of it in the SRAMs, an
@@ -87,13 +87,12 @@ integration notes comes from that netlist.
 
 Left open or noted:
 
-* The metal-only ECO of release 1.2 is not closed. The patch search finds
-  a patch of 23 spare gates and one spare flop on the synthesized netlists
-  and proves it, but that patch names two cells that the layout no longer
-  holds. On the routed netlist the increments of four counters reach their
-  counters partly through a repair inverter, and the search grows past its
-  bound of 60 cells (run record M2). The patched testbench has its own
-  freeze tests (see `eco/`).
+* The metal-only ECO of release 1.2 is not closed. The patch search now
+  finds and proves a patch on the routed netlist of R14 (60 gates and one
+  flop of the spare kinds, 72 moved pins), but it needs 18 `AO32x1`, one
+  in each cluster, near the counters, and the binding finds no free one
+  within reach for the 7th (run record M2). The patched testbench has its
+  own freeze tests (see `eco/`).
 * `clk_core` insertion delay and skew at SS, 341.0 and 61.7 ps, miss the
   release's targets of 330 and 60 ps (run record G9).
 * The ECO stages' own bad-input tests (`make test-eco-layout`) name cells of
