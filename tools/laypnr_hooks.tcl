@@ -32,7 +32,10 @@ proc repair_routed {rounds setup_margin hold_margin rules extract_command} {
 
 # Route the nets that have no wire in a metal-only ECO
 # The router's own antenna cure may add repeaters, so it is held to metal
-# bridges here, because such an ECO adds no cell.
+# bridges here, because such an ECO adds no cell. The route runs without
+# timing: with it, the router moves a net at its limit of slew or load to
+# higher layers than set_net_routing gives (DRT-9927, DRT-9860), which the
+# frozen layers forbid. The ECO's timing stage checks slew and load instead.
 proc route_eco_nets {report} {
-  detailed_route -output_drc $report -bridge_antennas -verbose 1
+  detailed_route -output_drc $report -bridge_antennas -no_timing -verbose 1
 }
