@@ -94,6 +94,86 @@ proc signal_source {signal} {
   }
 }
 
+# Give the nets that carry a base net's signal through buffers and inverter pairs
+# A new pin may join the signal on any of them, as the copy nearest to it.
+# Chains through cells that the patch frees or whose pins it moves are left
+# out, and so are the spares, the clock and the trunks.
+proc signal_copies {net} {
+  set copies [list $net]
+  set queue [list [list $net 0 0]]
+  set seen [dict create [$net getName] 1]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue entry]
+    lassign $entry current inverted depth
+    if {$depth >= 8} {
+      continue
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match spare_* [$inst getName]] || [dict exists $::touched [$inst getName]]} {
+        continue
+      }
+      if {[string match BUF* $master]} {
+        set flip 0
+      } elseif {[string match INV* $master]} {
+        set flip 1
+      } else {
+        continue
+      }
+      set output [$inst findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set next [$output getNet]
+      if {[dict exists $seen [$next getName]] || [llength [eco_refused_nets [list $next]]] > 0} {
+        continue
+      }
+      dict set seen [$next getName] 1
+      set polarity [expr {$inverted ^ $flip}]
+      if {!$polarity} {
+        lappend copies $next
+      }
+      lappend queue [list $next $polarity [expr {$depth + 1}]]
+    }
+  }
+  return $copies
+}
+
+# Give the places where a new pin may join a list of nets: their pins
+# Pins that the patch moves to another net, or frees, are no places to join.
+proc tap_points {nets} {
+  set points {}
+  foreach net $nets {
+    foreach iterm [lsort -command {apply {{a b} {expr {[$b isOutputSignal] - [$a isOutputSignal]}}}} [$net getITerms]] {
+      if {[dict exists $::moved_pins [eco_pin_name $iterm]] || [dict exists $::freed_cells [[$iterm getInst] getName]]} {
+        continue
+      }
+      lappend points [list {*}[eco_centre $iterm] $net]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend points [list {*}[eco_centre $bterm] $net]
+    }
+  }
+  return $points
+}
+
+# Give the tap point of a list nearest to a place
+proc nearest_tap {taps place} {
+  set best ""
+  foreach tap $taps {
+    set length [eco_wire_length $place [lrange $tap 0 1]]
+    if {$best eq "" || $length < $best_length} {
+      set best $tap
+      set best_length $length
+    }
+  }
+  return $best
+}
+
 # Time the base on estimated wires, for the order of binding
 read_scenes
 estimate_parasitics -placement
@@ -103,25 +183,53 @@ proc pin_slack {pin} {
 }
 
 # Gather the pins that each new cell joins, and the worst slack among them
+# Points and links on the input side are kept apart as well, since a cell
+# whose pins spread far is placed by its inputs and drives its loads through
+# a tree of spare buffers.
+set touched [dict create]
+set moved_pins [dict create]
+set freed_cells [dict create]
+foreach move [dict get $patch moves] {
+  set pin_name [lindex $move 0]
+  dict set moved_pins $pin_name 1
+  if {![string match port:* $pin_name]} {
+    dict set touched [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]] 1
+  }
+}
+foreach name [dict get $patch frees] {
+  dict set touched $name 1
+  dict set freed_cells $name 1
+}
 dict for {name cell} $cells {
+  dict set cells $name taps {}
   dict set cells $name points {}
   dict set cells $name links {}
+  dict set cells $name in_points {}
+  dict set cells $name in_links {}
   dict set cells $name slack 1e9
 }
-proc add_point {name point timing_pin} {
+proc add_point {name point timing_pin {side out}} {
   dict set ::cells $name points [linsert [dict get $::cells $name points] end $point]
+  if {$side eq "in"} {
+    dict set ::cells $name in_points [linsert [dict get $::cells $name in_points] end $point]
+  }
   dict set ::cells $name slack [expr {min([dict get $::cells $name slack], [pin_slack $timing_pin])}]
 }
-proc add_link {name other} {
+proc add_link {name other {side out}} {
   dict set ::cells $name links [linsert [dict get $::cells $name links] end $other]
+  if {$side eq "in"} {
+    dict set ::cells $name in_links [linsert [dict get $::cells $name in_links] end $other]
+  }
 }
 foreach name [dict keys $cells] {
   foreach {pin signal} [dict get $cells $name pins] {
     set source [signal_source $signal]
     if {[lindex $source 0] eq "net"} {
-      add_point $name [lindex $source 2] [lindex $source 3]
+      set taps [tap_points [signal_copies [lindex $source 1]]]
+      dict set cells $name taps [linsert [dict get $cells $name taps] end [list $pin $taps]]
+      dict set cells $name slack [expr {min([dict get $cells $name slack], [pin_slack [lindex $source 3]])}]
     } else {
-      add_link $name [lindex $source 1]
+      add_link $name [lindex $source 1] in
       add_link [lindex $source 1] $name
     }
   }
@@ -153,13 +261,36 @@ foreach move [dict get $patch moves] {
   lappend moves [list $pin_name $load $signal]
 }
 
+# Give the box round a list of points, and the distance of a point from a box
+proc eco_box {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+proc eco_box_distance {point box} {
+  lassign $point x y
+  lassign $box x0 y0 x1 y1
+  return [expr {max(0.0, $x0 - $x, $x - $x1) + max(0.0, $y0 - $y, $y - $y1)}]
+}
+
+# Give the half perimeter of the box round a list of points
+proc eco_span {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
 # Bind the cells, the tightest first
-# Each cell takes the free spare of its kind within the reach of the centre
-# of the pins it joins and of the spares already bound to its neighbours,
+# Each cell takes the free spare of its kind within the reach of the box
+# round the pins it joins and the spares already bound to its neighbours,
 # and among those the one with the least wire to them, counting the way
 # round any SRAM between. A cell whose pins all belong to unbound cells
-# waits for them.
+# waits for them, and a cell whose inputs are known goes first. A cell of
+# more than three loads whose known pins span more than the fanout span is
+# placed by its inputs alone: its loads are then reached by the buffer tree
+# below.
 set eco_sram_boxes [eco_srams]
+set fanout_span [expr {[info exists ::env(ECO_FANOUT_SPAN)] ? $::env(ECO_FANOUT_SPAN) : 60.0}]
 set bound [dict create]
 while {[dict size $bound] < [dict size $cells]} {
   set next ""
@@ -167,22 +298,63 @@ while {[dict size $bound] < [dict size $cells]} {
     if {[dict exists $bound $name]} {
       continue
     }
+    # Wire behind a new cell costs three times what wire in front of it
+    # does, since a small spare drives it: the pins it drives weigh 3
     set points [dict get $cell points]
+    set weights [lmap point $points {expr 3}]
     foreach link [dict get $cell links] {
       if {[dict exists $bound $link]} {
         lappend points [eco_centre [dict get $bound $link]]
+        lappend weights [expr {$link in [dict get $cell in_links] ? 1 : 3}]
       }
     }
+    set inputs [dict get $cell in_points]
+    foreach link [dict get $cell in_links] {
+      if {[dict exists $bound $link]} {
+        lappend inputs [eco_centre [dict get $bound $link]]
+      }
+    }
+    # Each base input joins at its tap nearest the other known pins. With
+    # none known, the taps start at their drivers and each moves twice to the
+    # one nearest the others.
+    set anchor $points
+    set tap_lists [lmap entry [dict get $cell taps] {lindex $entry 1}]
+    set chosen [lmap taps $tap_lists {lrange [lindex $taps 0] 0 1}]
+    for {set round 0} {$round < 2} {incr round} {
+      set index 0
+      foreach taps $tap_lists {
+        set others [concat $anchor [lreplace $chosen $index $index]]
+        if {[llength $others] > 0} {
+          set middle [list [expr {[tcl::mathop::+ {*}[lmap point $others {lindex $point 0}]] / [llength $others]}] \
+            [expr {[tcl::mathop::+ {*}[lmap point $others {lindex $point 1}]] / [llength $others]}]]
+          lset chosen $index [lrange [nearest_tap $taps $middle] 0 1]
+        }
+        incr index
+      }
+    }
+    lappend points {*}$chosen
+    lappend weights {*}[lmap point $chosen {expr 1}]
+    lappend inputs {*}$chosen
     if {[llength $points] == 0} {
       continue
     }
-    # A cell with pins on both sides goes before one known only by its driver
+    set outputs [expr {[llength [dict get $cell points]] + [llength [dict get $cell links]] - [llength [dict get $cell in_links]]}]
+    if {[llength $inputs] > 0 && $outputs > 3 && [eco_span $points] > $fanout_span} {
+      set points $inputs
+      set weights [lmap point $inputs {expr 1}]
+    }
+    # A cell that drives pins of the layout goes first, then one with bound
+    # neighbours besides its base inputs, then one with known inputs, then
+    # one with pins on both sides before one known only by its driver
+    set ready [expr {2 * ([llength [dict get $cell points]] > 0) + ([llength $anchor] > 0) + ([llength $inputs] > 0)}]
     set sided [expr {[llength $points] > 1}]
-    if {$next eq "" || $sided > $next_sided
-        || ($sided == $next_sided && [dict get $cell slack] < [dict get $cells $next slack])} {
+    if {$next eq "" || $ready > $next_ready || ($ready == $next_ready && $sided > $next_sided)
+        || ($ready == $next_ready && $sided == $next_sided && [dict get $cell slack] < [dict get $cells $next slack])} {
       set next $name
       set next_points $points
+      set next_weights $weights
       set next_sided $sided
+      set next_ready $ready
     }
   }
   if {$next eq ""} {
@@ -190,23 +362,22 @@ while {[dict size $bound] < [dict size $cells]} {
     error "eco: cells $waiting join no pin of the layout"
   }
   set kind [dict get $cells $next kind]
-  set centre [list [expr {[tcl::mathop::+ {*}[lmap point $next_points {lindex $point 0}]] / [llength $next_points]}] \
-    [expr {[tcl::mathop::+ {*}[lmap point $next_points {lindex $point 1}]] / [llength $next_points]}]]
+  set box [eco_box $next_points]
   set best ""
   foreach spare [dict get $free_spares $kind] {
     set place [eco_centre $spare]
-    if {[eco_distance $place $centre] > $eco_reach} {
+    if {[eco_box_distance $place $box] > $eco_reach} {
       continue
     }
-    set cost [tcl::mathop::+ {*}[lmap point $next_points {eco_wire_length $place $point}]]
+    set cost [tcl::mathop::+ {*}[lmap point $next_points weight $next_weights {expr {$weight * [eco_wire_length $place $point]}}]]
     if {$best eq "" || $cost < $best_cost} {
       set best $spare
       set best_cost $cost
     }
   }
   if {$best eq ""} {
-    error [format "eco: no free %s spare within %.0f um of (%.1f, %.1f), the centre of the pins of cell %s" \
-      $kind $eco_reach {*}$centre $next]
+    error [format "eco: no free %s spare within %.0f um of the box (%.1f, %.1f) to (%.1f, %.1f) round the pins of cell %s" \
+      $kind $eco_reach {*}$box $next]
   }
 
   # Refuse a spare that is not where the base put it
@@ -217,8 +388,238 @@ while {[dict size $bound] < [dict size $cells]} {
   }
   dict set bound $next $best
   dict set free_spares $kind [lsearch -all -inline -not -exact [dict get $free_spares $kind] $best]
-  puts [format "eco: %-16s %-8s on %-22s %5.1f um from the centre of its pins, %s" $next $kind $spare_name \
-    [eco_distance [eco_centre $best] $centre] [expr {[dict get $cells $next slack] < 1e8 ? [format "slack %.1f ps" [dict get $cells $next slack]] : "no slack"}]]
+  puts [format "eco: %-16s %-8s on %-22s %5.1f um from the box round its pins, %5.1f um of weighted wire, %s" $next $kind $spare_name \
+    [eco_box_distance [eco_centre $best] $box] $best_cost [expr {[dict get $cells $next slack] < 1e8 ? [format "slack %.1f ps" [dict get $cells $next slack]] : "no slack"}]]
+}
+
+# Buffer the loads that spread far
+# A spare of drive x1 reaches the design's 227 ps transition at SS with
+# about 15.5 fF of load from a 40 ps input, and BUFx2, XOR2x2 and the spare
+# flop's QN at 31, 31 and 15 fF (the kit's SS tables). Each new net is held
+# to LOAD_SHARE of that, estimated as 0.19 fF per um of a spanning tree of
+# its pins (round the SRAMs) and 0.6 fF per input pin. Where a driver's net
+# would exceed its share, its loads are gathered into groups round the load
+# farthest from the driver, each group within the share of a spare buffer
+# set within reach of the group's centre. There is one such level, so that
+# no path gains more than two buffers: loads that no group takes stay on the
+# driver, and when it still carries too much, a spare buffer next to it
+# takes the whole net.
+# Two spare inverters in series stand in for a buffer where no BUFx2 is
+# free within reach (or the tree's reach, twice that by default).
+set load_share [expr {[info exists ::env(ECO_LOAD_SHARE)] ? $::env(ECO_LOAD_SHARE) : 0.65}]
+set tree_reach [expr {[info exists ::env(ECO_TREE_REACH)] ? $::env(ECO_TREE_REACH) : 2 * $eco_reach}]
+set drive [dict create INVx1 15.5 NAND2x1 15.3 NOR2x1 15.9 AOI21x1 15.7 OAI21x1 15.6 AO32x1 15.7 XOR2x2 31.2 BUFx2 31.4 SDFHx1 15.3]
+
+proc eco_retarget {sink signal} {
+  lassign $sink type key
+  if {$type eq "move"} {
+    lset ::moves $key 2 $signal
+  } else {
+    lassign $key name pin
+    set pins [dict get $::cells $name pins]
+    set position [lsearch -exact [lmap {p s} $pins {set p}] $pin]
+    lset pins [expr {2 * $position + 1}] $signal
+    dict set ::cells $name pins $pins
+  }
+}
+
+# Give the estimated load of a net from a driver's place to its loads' places, in fF
+proc eco_net_load {origin points} {
+  set tree [list $origin]
+  set left $points
+  set length 0.0
+  while {[llength $left] > 0} {
+    set best ""
+    foreach point $left {
+      foreach node $tree {
+        set step [eco_wire_length $node $point]
+        if {$best eq "" || $step < $best_step} {
+          set best $point
+          set best_step $step
+        }
+      }
+    }
+    set length [expr {$length + $best_step}]
+    lappend tree $best
+    set index [lsearch -exact $left $best]
+    set left [lreplace $left $index $index]
+  }
+  return [expr {0.19 * $length + 0.6 * [llength $points]}]
+}
+
+# Give the free spare of a kind within reach of a centre with the least wire
+# to the targets, or nothing
+proc eco_tree_spare {kind centre targets {other ""} {reach ""}} {
+  set reach [expr {$reach eq "" ? $::eco_reach : $reach}]
+  set best ""
+  foreach spare [expr {[dict exists $::free_spares $kind] ? [dict get $::free_spares $kind] : {}}] {
+    set place [eco_centre $spare]
+    if {$spare eq $other || [eco_distance $place $centre] > $reach} {
+      continue
+    }
+    set cost [tcl::mathop::+ {*}[lmap target $targets {eco_wire_length $place $target}]]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $spare
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+# Bind a new cell of the tree to a spare, checked where the base put it
+proc eco_tree_cell {kind spare driver} {
+  set spare_name [$spare getName]
+  set planned [expr {[dict exists $::places $spare_name] ? [dict get $::places $spare_name] : "no place"}]
+  if {[list {*}[$spare getLocation] [$spare getOrient]] ne $planned || [$spare getPlacementStatus] ni {FIRM LOCKED}} {
+    error "eco: spare $spare_name for a buffer of $driver stands at [$spare getLocation] [$spare getOrient] ([string tolower [$spare getPlacementStatus]]), the base put it at $planned"
+  }
+  incr ::buffer_count
+  set buffer "eco_b$::buffer_count"
+  while {[dict exists $::cells $buffer] || [[block] findNet $buffer] ne "NULL" || [eco_inst $buffer] ne "NULL"} {
+    incr ::buffer_count
+    set buffer "eco_b$::buffer_count"
+  }
+  dict set ::cells $buffer [dict create kind $kind pins {A {}} output Y slack [dict get $::cells $driver slack]]
+  dict set ::bound $buffer $spare
+  dict set ::free_spares $kind [lsearch -all -inline -not -exact [dict get $::free_spares $kind] $spare]
+  return $buffer
+}
+
+# Put a buffer in front of a group of loads near a centre, pulled towards
+# the driver, and give it as a load of the level above
+proc eco_tree_buffer {group centre origin driver} {
+  set targets [concat [lmap sink $group {lindex $sink 2}] [list $origin]]
+  set best [eco_tree_spare BUFx2 $centre $targets]
+  if {$best eq ""} {
+    set best [eco_tree_spare BUFx2 $centre $targets "" $::tree_reach]
+  }
+  if {$best ne ""} {
+    set buffer [eco_tree_cell BUFx2 $best $driver]
+    set input $buffer
+  } else {
+    set second [eco_tree_spare INVx1 $centre [lmap sink $group {lindex $sink 2}]]
+    set first [expr {$second eq "" ? "" : [eco_tree_spare INVx1 $centre [list [eco_centre $second] $origin] $second]}]
+    if {$first eq ""} {
+      error [format "eco: no free BUFx2 spare within %.0f um, nor two INVx1 within %.0f um, of (%.1f, %.1f), for %d loads of cell %s" \
+        $::tree_reach $::eco_reach {*}$centre [llength $group] $driver]
+    }
+    set input [eco_tree_cell INVx1 $first $driver]
+    set buffer [eco_tree_cell INVx1 $second $driver]
+    eco_retarget [list cell [list $buffer A]] "cell:$input/Y"
+    set best $first
+  }
+  foreach sink $group {
+    eco_retarget $sink "cell:$buffer/Y"
+  }
+  set place [eco_centre [dict get $::bound $buffer]]
+  puts [format "eco: %-16s %-8s on %-22s %5.1f um from the centre of %d loads of %s, %.1f fF" $buffer \
+    [dict get $::cells $buffer kind] [[dict get $::bound $buffer] getName] [eco_distance $place $centre] [llength $group] $driver \
+    [eco_net_load $place [lmap sink $group {lindex $sink 2}]]]
+  if {$input ne $buffer} {
+    puts [format "eco: %-16s %-8s on %-22s in front of %s" $input INVx1 [$best getName] $buffer]
+  }
+  return [list cell [list $input A] [eco_centre $best]]
+}
+
+set buffer_count 0
+set buffer_share [expr {$load_share * [dict get $drive BUFx2]}]
+foreach driver [dict keys $cells] {
+  set kind [dict get $cells $driver kind]
+  set signal "cell:$driver/[dict get $cells $driver output]"
+  set origin [eco_centre [dict get $bound $driver]]
+  set share [expr {$load_share * [dict get $drive $kind]}]
+  set level {}
+  dict for {name cell} $cells {
+    foreach {pin source} [dict get $cell pins] {
+      if {$source eq $signal} {
+        lappend level [list cell [list $name $pin] [eco_centre [dict get $bound $name]]]
+      }
+    }
+  }
+  set index 0
+  foreach move $moves {
+    if {[lindex $move 2] eq $signal} {
+      lappend level [list move $index [eco_centre [lindex $move 1]]]
+    }
+    incr index
+  }
+  if {[llength $level] == 0} {
+    continue
+  }
+  set load [eco_net_load $origin [lmap sink $level {lindex $sink 2}]]
+  set radius 15.0
+  set levels 0
+  while {$load > $share && $radius <= 60.0 && $levels == 0} {
+    # Groups round the farthest loads, each within the buffer's share
+    set groups {}
+    set left [lsort -real -decreasing -index 3 [lmap sink $level {linsert $sink end [eco_distance [lindex $sink 2] $origin]}]]
+    while {[llength $left] > 0} {
+      set seed [lindex $left 0 2]
+      set group {}
+      foreach sink [lsort -real -index 4 [lmap sink $left {linsert $sink end [eco_distance [lindex $sink 2] $seed]}]] {
+        if {[lindex $sink 4] > $radius} {
+          break
+        }
+        set trial [linsert $group end [lrange $sink 0 2]]
+        if {[eco_net_load $seed [lmap member $trial {lindex $member 2}]] > $buffer_share} {
+          break
+        }
+        set group $trial
+      }
+      if {[llength $group] == 0} {
+        set group [list [lrange [lindex $left 0] 0 2]]
+      }
+      lappend groups $group
+      set left [lmap sink $left {expr {[lrange $sink 0 2] in $group ? [continue] : $sink}}]
+    }
+    set following {}
+    set buffered 0
+    foreach group $groups {
+      if {[llength $group] < 2} {
+        lappend following {*}$group
+        continue
+      }
+      set centre [list [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2 0}]] / [llength $group]}] \
+        [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2 1}]] / [llength $group]}]]
+      lappend following [eco_tree_buffer $group $centre $origin $driver]
+      incr buffered
+    }
+    set level $following
+    set load [eco_net_load $origin [lmap sink $level {lindex $sink 2}]]
+    if {$buffered == 0} {
+      set radius [expr {2 * $radius}]
+    } else {
+      incr levels
+    }
+  }
+  # Buffers next to the driver take what is still too much for it, the
+  # farther loads split by their direction from the driver into as many
+  # parts as the buffers' share needs
+  if {$load > $share} {
+    # Loads within 5 um of the driver, in its own cluster, stay on it
+    set direct [lmap sink $level {expr {[eco_distance [lindex $sink 2] $origin] <= 5.0 ? $sink : [continue]}}]
+    set level [lmap sink $level {expr {[eco_distance [lindex $sink 2] $origin] > 5.0 ? $sink : [continue]}}]
+  } else {
+    set direct {}
+  }
+  if {$load > $share && [llength $level] > 0} {
+    set load [eco_net_load $origin [lmap sink $level {lindex $sink 2}]]
+    set parts [expr {max(1, int(ceil($load / $buffer_share)))}]
+    set parts [expr {min($parts, [llength $level])}]
+    set around [lsort -real -index 3 [lmap sink $level {
+      linsert $sink end [expr {atan2([lindex $sink 2 1] - [lindex $origin 1], [lindex $sink 2 0] - [lindex $origin 0])}]}]]
+    set size [expr {int(ceil([llength $around] / double($parts)))}]
+    set roots {}
+    for {set first 0} {$first < [llength $around]} {incr first $size} {
+      set part [lmap sink [lrange $around $first [expr {$first + $size - 1}]] {lrange $sink 0 2}]
+      lappend roots [eco_tree_buffer $part $origin $origin $driver]
+    }
+    set level $roots
+  }
+  set level [concat $direct $level]
+  foreach sink $level {
+    eco_retarget $sink $signal
+  }
 }
 
 # Reconnect
@@ -275,9 +676,18 @@ proc signal_net {signal} {
   return [expr {[lindex $source 0] eq "net" ? [lindex $source 1] : [dict get $::outputs [lindex $source 1]]}]
 }
 dict for {name spare} $bound {
+  set taps [expr {[dict exists $cells $name taps] ? [dict get $cells $name taps] : {}}]
   foreach {pin signal} [dict get $cells $name pins] {
     set iterm [$spare findITerm $pin]
-    reconnect $iterm [signal_net $signal]
+    set net [signal_net $signal]
+    set entry [lsearch -inline -index 0 -exact $taps $pin]
+    if {$entry ne ""} {
+      set net [lindex [nearest_tap [lindex $entry 1] [eco_centre $spare]] 2]
+      if {$net ne [signal_net $signal]} {
+        puts "eco: $name/$pin joins [eco_net_name $net], a buffered copy of [eco_net_name [signal_net $signal]]"
+      }
+    }
+    reconnect $iterm $net
     record [eco_pin_name $iterm] [$iterm getNet]
   }
 }

@@ -8,6 +8,12 @@ ECO_PATCH ?= $(ECO_BUILD)/patch/layout.patch
 
 # Binding, routing and timing settings
 ECO_REACH ?= 25
+# The tree of spare buffers: the share of a spare's load at the transition
+# limit that a new net may take, the reach of a tree buffer, and the span of
+# pins beyond which a cell is placed by its inputs alone
+ECO_LOAD_SHARE ?= 0.65
+ECO_TREE_REACH ?= 50
+ECO_FANOUT_SPAN ?= 60
 ECO_FROZEN_LAYERS ?= V7 M8 V8 M9
 ECO_ROUTE_LAYERS ?= M2-M5
 ECO_CROSS_LAYERS ?= M2-M7
@@ -15,7 +21,7 @@ ECO_DETOUR ?= 20
 ECO_HOLD_MARGIN ?= 17
 ECO_SETUP_MARGIN ?= 0
 ECO_HOLD_ROUNDS ?= 3
-export ECO_REACH ECO_FROZEN_LAYERS ECO_ROUTE_LAYERS ECO_CROSS_LAYERS ECO_DETOUR ECO_HOLD_MARGIN ECO_SETUP_MARGIN
+export ECO_REACH ECO_LOAD_SHARE ECO_TREE_REACH ECO_FANOUT_SPAN ECO_FROZEN_LAYERS ECO_ROUTE_LAYERS ECO_CROSS_LAYERS ECO_DETOUR ECO_HOLD_MARGIN ECO_SETUP_MARGIN
 
 ECO_BASE_DB = $(ECO_BASE)/$(ECO_BASE_STAGE).odb
 ECO_BASE_DEF = $(ECO_BASE)/$(ECO_BASE_STAGE).def
@@ -44,7 +50,7 @@ ECO_BIND_INPUTS = eco/bind.tcl $(ECO_INPUTS) $(ECO_PATCH) $(ECO_BASE_DB) $(ECO_B
 $(ECO_BUILD)/eco_bind.stamp: $(ECO_PATCH) $(ECO_BASE_DB) FORCE
 	@test -f $(ECO_PATCH) || { echo "eco: no patch $(ECO_PATCH)"; exit 1; }
 	@test -f $(ECO_BASE_DB) || { echo "eco: no base layout $(ECO_BASE_DB)"; exit 1; }
-	@$(call stamp,$@,$(ECO_BIND_INPUTS),$(ECO_REACH) $(FLOW_THREADS))
+	@$(call stamp,$@,$(ECO_BIND_INPUTS),$(ECO_REACH) $(ECO_LOAD_SHARE) $(ECO_TREE_REACH) $(ECO_FANOUT_SPAN) $(FLOW_THREADS))
 
 $(ECO_BUILD)/eco_bind.odb: $(ECO_BUILD)/eco_bind.stamp
 	@echo "eco: binding $(ECO_PATCH) to the spares of $(ECO_BASE_DB)"

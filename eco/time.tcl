@@ -67,6 +67,19 @@ dict for {pin_name net_name} [dict get $binding pins] {
 }
 close $channel
 
+# Stop on a transition over the design's limit
+# The spares are small, so a long new net shows first as a slow edge; the
+# binding's buffer tree is meant to keep every new net within it.
+set over [slew_violators]
+if {[llength $over] > 0} {
+  report_check_types -max_slew -violators > $reports/${label}_slew.rpt
+  foreach pin [lrange $over 0 9] {
+    puts "eco: FAIL transition over [design_slew_limit] ps at $pin"
+  }
+  error "eco: [llength $over] pins over the transition limit of [design_slew_limit] ps; report in $reports/${label}_slew.rpt"
+}
+puts "eco: no pin over the transition limit of [design_slew_limit] ps"
+
 # Stop on a setup miss
 # The spares cannot speed a path up, so a setup miss is named and stops the
 # flow.
