@@ -34,11 +34,14 @@ VERILATOR ?= verilator
 VERILATOR_FLAGS := --binary --timing -j $(SIM_THREADS) -O2 --timescale 1ns/1ps -Wno-fatal -Wno-lint \
   -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-INITIALDLY -Wno-ZERODLY
 POPPY ?= poppy
+# Folder name and bench target of the four-state simulator, for makefiles
+# outside tools/
+SIM_FOUR_STATE := poppy
 POPPY_FLAGS := --threads 1 --timescale 1ns/1ps
 
 SIM_VERILATOR_BIN := $(SIM_BUILD)/verilator/obj/bench
 
-.PHONY: bench bench-verilator bench-poppy sim-build sim-run reset-check
+.PHONY: bench bench-verilator bench-poppy bench-four-state sim-build sim-run reset-check
 
 bench: bench-verilator bench-poppy
 
@@ -89,6 +92,8 @@ endef
 bench-verilator: SHELL := /bin/bash
 bench-verilator: $(SIM_VERILATOR_BIN)
 	$(call sim_all,verilator,$(SIM_VERILATOR_BIN) +verilator+quiet)
+
+bench-four-state: bench-poppy
 
 bench-poppy: SHELL := /bin/bash
 bench-poppy: $(SIM_BUILD)/poppy/files.f
