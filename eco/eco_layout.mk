@@ -135,6 +135,8 @@ eco-final: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final.gds
 eco-layout: eco-final
 
 # Each check of the ECO stages must fail on its bad input
+# The cases name cells, nets and spares of the base layout, so they must be
+# written again whenever the base is rebuilt.
 ECO_TEST_DIR = $(ECO_BUILD)/tests
 eco_test_session = FLOW_BUILD=$(ECO_TEST_DIR) $(call layout_run,$(1),$(ECO_TEST_DIR)/$(2).log)
 
@@ -144,7 +146,7 @@ test-eco-layout: $(ECO_BUILD)/eco_route.odb
 	@$(call expect_failure,more XOR gates than spares within reach must fail the binding, \
 	  ECO_INPUT_DB=$(ECO_BASE_DB) ECO_PATCH=tests/cases/eco_no_spare.patch ECO_STAGE=no_spare \
 	  $(call eco_test_session,eco/bind.tcl,no_spare), \
-	  $(ECO_TEST_DIR)/no_spare.log,"no free XOR2x2 spare within 25 um")
+	  $(ECO_TEST_DIR)/no_spare.log,"no free XOR2x2 spare within 25 um of the box" "round the pins of cell eco_parity")
 	@$(call expect_failure,a spare moved from its planned place must fail the binding, \
 	  ECO_INPUT_DB=$(ECO_BASE_DB) ECO_MOVED_DB=$(ECO_TEST_DIR)/moved.odb \
 	  $(call eco_test_session,tests/cases/eco_spare_moved.tcl,moved_base) && \

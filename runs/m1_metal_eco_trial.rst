@@ -4,9 +4,10 @@ M1: metal-only ECO stages on a trial base
 The ECO stages of the Barbet-HDC metal-only ECO guide were run on the routed
 layout of trial R14a of release 1.2 with its spare clusters (stage
 ``14_eco``, with its ``spares.plan`` and ``spares.places``), at 4 threads,
-with the trial patch ``tests/cases/eco_trial.patch``. The patch and the bad
-inputs of ``make test-eco-layout`` name cells and nets of that layout, so
-they must be written again for another base. The patch registers the AND of two flop
+with the trial patch of ``tests/cases/eco_trial.patch`` as it stood then.
+The patch and the bad inputs of ``make test-eco-layout`` name cells and nets
+of that layout; they were written again for the base of R14 in run M3, with
+the same recipe on other cells. The patch registers the AND of two flop
 outputs in a spare flop (a spare NAND2 into the flop's data input), registers
 a flop output again in a second spare flop, puts a spare BUFx2 in series with
 one load of ``net2734``, and moves the inverter ``_070763_`` onto a spare
