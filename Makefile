@@ -400,8 +400,10 @@ clean-flow:
 # make signoff rebuilds the layout from the committed files to GDS and the
 # hand-off views, runs the sign-off command on it, and then the project's own
 # checks. Every step runs, and the target fails unless the command's verdict
-# is SIGNOFF PASS and every check passes. SIGNOFF_ARGS=--record renews the
-# figures in runs/signoff.csv.
+# is SIGNOFF PASS and every check passes. It then builds the metal-only ECO
+# of release 1.2 on that layout and signs it off with its own configuration
+# (eco/eco_signoff.mk). SIGNOFF_ARGS=--record renews the figures of both in
+# runs/signoff.csv.
 SIGNOFF_DIR := build/signoff
 SIGNOFF_STEPS := final views check-bumps signoff-run check-readback check-routed check-clocks check-slvt check-utilization \
   check-floorplan scan-shift reset-check
@@ -416,7 +418,7 @@ signoff-run: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds $(SYNTH_NETLIST)
 
 signoff:
 	@passed=0; failed=0; failures=""; \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS); do \
 	  echo "signoff: $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); failures="$$failures $$step"; echo "signoff: $$step FAILED"; fi; \

@@ -89,7 +89,7 @@ eco-test: $(ECO_DESIGN)
 # The file list is written again on every call, because make would keep one that
 # names other RTL files older than itself.
 ECO_TEST_RUN := +test=axi
-ECO_TEST_LOG := $(ECO_BUILD)/tests/sim/poppy/test=axi.log
+ECO_TEST_LOG = $(ECO_BUILD)/tests/sim/$(SIM_FOUR_STATE)/test=axi.log
 ECO_TEST_PATTERNS := "write of 0x0018: response 3, expected 0" \
   "axi: counter freeze checks from both resets" \
   "reads [0-9]* while frozen, expected" \
@@ -99,8 +99,8 @@ ECO_TEST_PATTERNS := "write of 0x0018: response 3, expected 0" \
 test-eco-test: $(ECO_DESIGN)
 	@mkdir -p $(ECO_BUILD)/tests
 	@echo "test: the axi run of the patched testbench on the RTL without the ECO must fail"
-	@rm -f $(ECO_TEST_LOG) $(ECO_BUILD)/tests/sim/poppy/files.f
-	@$(MAKE) --no-print-directory bench-poppy RTL_FILES="$(RTL_FILES)" SIM_JSON=$(ECO_DESIGN) \
+	@rm -f $(ECO_TEST_LOG) $(ECO_BUILD)/tests/sim/$(SIM_FOUR_STATE)/files.f
+	@$(MAKE) --no-print-directory bench-four-state RTL_FILES="$(RTL_FILES)" SIM_JSON=$(ECO_DESIGN) \
 	  SIM_RUNS="$(ECO_TEST_RUN)" SIM_BUILD=$(ECO_BUILD)/tests/sim > $(ECO_BUILD)/tests/make.log 2>&1; \
 	if [ $$? -eq 0 ]; then echo "test: the axi run passed, log in $(ECO_TEST_LOG)"; exit 1; fi
 	@test -f $(ECO_TEST_LOG) || { tail -n 20 $(ECO_BUILD)/tests/make.log; echo "test: the axi run did not run"; exit 1; }
