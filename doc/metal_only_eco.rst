@@ -61,6 +61,17 @@ onto the spare kinds, writes the layout patch and runs the four stages:
 
     make eco-final ECO_BUILD=build/eco
 
+The search compares the two netlists register by register and output by
+output, with the base's buffers and inverter pairs joined to their inputs.
+For the changed points it substitutes base nets with new logic of the
+spare kinds, each substitution proven on every point that it reaches. Nets
+that feed new logic are tried first, widest cover first, and kept when they
+cost at most half a cell per covered point. The points left over then take
+the cheapest substitution per point among the nets near them, and a guess
+that grows dearer after a counterexample goes back behind cheaper ones. A
+single inverter whose loads all lie in the changed logic is moved whole, by
+its input, so that its output keeps its wire.
+
 ``make eco-patch`` stops after the search and prints the patch's cells by
 kind, and ``make eco-check`` proves the patch applied to the base netlist
 equal to the ECO netlist and to the patched RTL. A patch written by hand is
@@ -81,8 +92,21 @@ on the command line.
      - Meaning
    * - ``ECO_REACH``
      - 25
-     - Largest distance in um (Manhattan) from the centre of a gate's pins
-       to the spare that takes it, and from a freed cell to its tie cell.
+     - Largest distance in um (Manhattan) from the box round a gate's pins
+       to the spare that takes it, from a group's centre to its buffer, and
+       from a freed cell to its tie cell.
+   * - ``ECO_LOAD_SHARE``
+     - 0.65
+     - Share of the load at which a spare reaches the transition limit that
+       a new net may take before it is buffered.
+   * - ``ECO_TREE_REACH``
+     - 50
+     - Reach of a buffer of the tree when none is free within
+       ``ECO_REACH``.
+   * - ``ECO_FANOUT_SPAN``
+     - 60
+     - Span of pins in um beyond which a gate of more than three loads is
+       placed by its inputs.
    * - ``ECO_ROUTE_LAYERS``
      - M2-M5
      - Layers of the changed nets. M1 and V1 serve only to reach pins.
@@ -161,20 +185,42 @@ needs a high input takes the gate of the other polarity.
 Binding
 =======
 
-The gates are bound one at a time, the one with the least setup slack at
-its base pins first, on the base timed with estimated wires. Each takes the
-free spare of its kind, within the reach of the centre of its pins, that
-needs the least wire to them, where a wire between pins on both sides of
-an SRAM counts the way round it. A gate joined only to other new gates
-takes the places of their spares as its pins. A freed cell's output is left
+The gates are bound one at a time on the base timed with estimated wires.
+A gate that drives pins of the layout goes first, then one joined to gates
+already bound, then one known only by its inputs, and among equals the one
+with the least setup slack at its base pins. Each takes the free spare of
+its kind, within the reach of the box round its known pins, that needs the
+least wire to them. A wire between pins on both sides of an SRAM counts the
+way round it, and the wire that a gate drives counts three times, because
+a small spare drives it and a base cell of the usual drive the wire in
+front. A gate of more than three loads whose pins span more than
+``ECO_FANOUT_SPAN`` is placed by its inputs alone, and its loads are
+reached through buffers.
+
+A base signal may be joined on any net that carries it through buffers and
+inverter pairs, at the pin nearest the gate, unless the chain passes a cell
+that the patch frees or whose pins it moves. A freed cell's output is left
 open and its inputs are tied low by the tie cell of the nearest cluster
-that the ECO does not use. The binding records each spare in use and every
-pin that the ECO connects, and each later stage checks the layout against
-it.
+that the ECO does not use.
 
-The stage stops, and names the gate or spare, when:
+A spare of drive x1 reaches the design's 227 ps transition at SS with
+about 15.5 fF of load from a 40 ps input, and a ``BUFx2``, an ``XOR2x2`` and
+the spare flop's ``QN`` with 31, 31 and 15 fF. Each new net is estimated at
+0.19 fF per um of a spanning tree of its pins and 0.6 fF a pin, and may take
+``ECO_LOAD_SHARE`` of its driver's figure. Where it would take more, its
+loads are gathered into groups round the load farthest from the driver,
+each within a buffer's share, and each group of two or more takes a free
+spare ``BUFx2`` within reach of its centre (or within ``ECO_TREE_REACH``,
+or two spare inverters in series within reach). Loads left over go behind
+buffers beside the driver, split by direction, and loads within 5 um of the
+driver stay on it. The tree has one level of groups, so no path gains more
+than two buffers.
 
-- a gate has no free spare of its kind within reach;
+The binding records each spare in use and every pin that the ECO connects,
+and each later stage checks the layout against it. The stage stops, and
+names the gate or spare, when:
+
+- a gate has no free spare of its kind within reach, or a group no buffer;
 - the spare that a gate would take does not stand, fixed, where
   ``spares.places`` puts it;
 - a name of the patch is unknown, a pin is no input or output of the kind
@@ -186,7 +232,10 @@ The stage stops, and names the gate or spare, when:
 Routing
 =======
 
-The router moves wires of routed nets to make way for new ones. So the
+The router runs without its timing for this route: with it, a net at its
+limit of slew or load was moved to layers above its range. The timing stage
+checks slew and load instead. The router moves wires of routed nets to make
+way for new ones. So the
 stage sets every other net's wire aside and puts its shapes into special
 wires of the same net, which the router treats as fixed metal. It routes
 the changed nets from scratch, and then gives every other net its own wire
@@ -224,8 +273,9 @@ Timing
 
 Each round extracts the stage's DEF as sign-off does (the flow's
 extraction script) and times both modes at SS and FF, with the constraints
-read after the wires. A setup miss stops the flow with its paths named,
-because a spare cannot speed a path up. Each end with a hold slack under
+read after the wires. A pin over the design's transition limit stops the
+flow, and so does a setup miss, with its paths named, because a spare
+cannot speed a path up. Each end with a hold slack under
 ``ECO_HOLD_MARGIN`` gets a spare ``HB1xp67`` in series when it misses by
 more than 12 ps and its setup slack exceeds 100 ps, and a spare ``BUFx2``
 when its setup slack exceeds 40 ps. Into 3 fF the kit's tables give the
@@ -237,3 +287,25 @@ rounds. Figures of the base and of each round go to
 ``reports/eco_base_figures.txt`` and ``reports/eco_time_N_figures.txt``, and
 the slack at each pin that the patch connects to
 ``reports/eco_time_N_pins.txt``.
+
+
+Sign-off
+========
+
+The ECO has its own sign-off configuration, ``signoff/barbet_hdc_eco.toml``.
+It includes the block's limits and bump feed points, reads the design
+description and testbench of the patched copies (``make eco-design``), takes
+the synthesis of the patched RTL as its synthesis netlist, and the ECO's
+final DEF and GDS. Its ``[frozen]`` table starts from the base's final DEF
+and keeps the base layers, pins, pin order and outline, and the layers V7,
+M8, V8, M9, V9 and Pad above the changed ones, and V0 inside the cells. Its goals allow no cell added, removed, moved or
+resized, and at most 120 nets routed again.
+
+``make signoff`` signs off the base and then the ECO, each into its own
+folder (``build/signoff`` and ``build/signoff_eco``). For the ECO it builds
+the ECO layout, proves the patch on the netlist, runs the sign-off
+command, builds the hand-off views from the ECO's layout and reads them
+back against the ECO's report (``build/eco/handoff``), shifts through the
+scan chains of the ECO's final netlist and runs the four-state reset check
+on the patched RTL. ``make eco-signoff`` runs the ECO's part alone.
+

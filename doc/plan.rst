@@ -1562,3 +1562,47 @@ of the base layout (NAND2, NOR2, INV, BUF, AOI21, OAI21, XOR2, the scan flop
 SDFHx1 and delay cells), so only metal and via layers change. The change
 needs one flop, a gate on each of the thirteen event lines, the decode of
 one more word address, and one more term in the mapped and read-back logic.
+
+The patch that the ECO flow finds on the routed netlist of the base has 16
+substitutions and the new register: each event flop's output becomes
+``QN | freeze`` for the counter logic that it feeds (a NOR2 and an
+inverter), and the decode, the response and read data bit 0 take 8 more
+gates. Mapped, that is 38 gates and one flop of the spare kinds, with 37
+moved pins and no base cell left unused. The spares are x1 cells, so the
+binding adds 13 spare buffers where a new net would carry more than 65% of
+the load at which its spare reaches the 227 ps transition limit: a tree of
+eight for the freeze bit, which reaches thirteen event lines across the
+die, one for the decode of 0x0018, and four for gated event lines that run
+from the planes to the registers.
+
+.. list-table:: ECO sizes and margins (run M3, sign-off of the ECO in run G10)
+   :header-rows: 1
+
+   * - Figure
+     - Base (R14)
+     - ECO
+   * - Spares in use
+     - 0 of 1,886
+     - 52 (39 cells of the patch, 13 buffers)
+   * - Nets routed again
+     - none
+     - 91, on M2 to M5 (1,789 um of new wire)
+   * - Layers changed
+     - none
+     - M1 to M7 and V1 to V6 (M6 and M7 only lose old wire)
+   * - Setup at SS
+     - +51.5 ps
+     - +27.1 ps, on the read path of bit 0 through the 0x0018 decode
+   * - Hold at FF
+     - +16.8 ps
+     - +16.7 ps
+   * - Power
+     - 143.4 mW
+     - 143.4 mW
+
+The ECO gives away 24 ps of setup on the register read path, below the
+release target of +30 ps. The decode of 0x0018 (a NAND2 and a NOR2 from a
+base decode term), a spare buffer for its three loads and the AO32x1 and
+XOR2x2 of read data bit 0 take 330 ps at SS on that path (60, 33, 69, 94
+and 73 ps). Faster spares would need larger drive strengths in the
+clusters of the next base.
