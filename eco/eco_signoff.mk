@@ -4,14 +4,14 @@
 # that these steps build in build/eco, so ECO_BUILD stays at its default
 # there.
 
-.PHONY: eco-signoff eco-signoff-run eco-views eco-readback eco-scan-shift eco-reset-check
+.PHONY: eco-signoff eco-signoff-run eco-views eco-readback eco-check-routed eco-check-clocks eco-scan-shift eco-reset-check
 
 ECO_SIGNOFF_CONFIG := signoff/barbet_hdc_eco.toml
 ECO_SIGNOFF_DIR := build/signoff_eco
 # The patch is proven on the netlist by ABC (eco-check's first half); the
 # sign-off's own equiv and rtl checks prove the ECO's final netlist.
 ECO_SIGNOFF_STEPS := eco-final eco-design $(ECO_CHECK_DIR)/netlist.pass eco-signoff-run eco-views eco-readback \
-  eco-scan-shift eco-reset-check
+  eco-check-routed eco-check-clocks eco-scan-shift eco-reset-check
 
 # The configuration names build/eco; another ECO_BUILD would sign off stale files
 eco-signoff-run: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final.gds $(ECO_NETLIST) $(ECO_DESIGN)
@@ -44,6 +44,13 @@ eco-views: $(ECO_HANDOFF)/copied.stamp
 
 eco-readback: $(ECO_HANDOFF)/copied.stamp
 	@$(eco_handoff_make) check-readback
+
+# Routed-design counts and the clock check on the ECO's last database
+eco-check-routed: $(ECO_HANDOFF)/copied.stamp
+	@$(eco_handoff_make) check-routed
+
+eco-check-clocks: $(ECO_HANDOFF)/copied.stamp
+	@$(eco_handoff_make) check-clocks
 
 # Scan shift through the chains of the ECO's final netlist, whose spare flop
 # now holds COUNTER_FREEZE
