@@ -1,6 +1,6 @@
 # Metal-only ECO on the routed layout
 
-.PHONY: eco-bind eco-route eco-time eco-final eco-layout eco-base-time test-eco-layout
+.PHONY: eco-bind eco-route eco-time eco-final eco-layout eco-base-time eco-image test-eco-layout
 
 ECO_BUILD ?= build/eco
 ECO_BASE_STAGE ?= $(ROUTED_STAGE)
@@ -179,3 +179,11 @@ test-eco-layout: $(ECO_BUILD)/eco_route.odb
 	  ECO_HOLD_PATCH=$(ECO_TEST_DIR)/hold.patch $(call eco_test_session,eco/time.tcl,hold), \
 	  $(ECO_TEST_DIR)/hold.log,"hold misses under 30 ps. more than the 20 that spares may mend")
 	@echo "test: every ECO check failed on its bad input"
+
+# Picture of the ECO: the nets routed again and the spares in use, over the SRAMs
+$(ECO_BUILD)/final.eco.png: $(ECO_BUILD)/final.def eco/eco_image.tcl
+	IMAGE_DEF=$(ECO_BUILD)/final.def IMAGE_BASE=$(CURDIR)/$(ECO_BUILD)/final.eco \
+	  IMAGE_BINDING=$(ECO_BUILD)/eco_time.binding IMAGE_NETS=$(ECO_BUILD)/eco_route.nets \
+	  $(call picture,eco/eco_image.tcl,$(ECO_BUILD)/final_image.log)
+
+eco-image: $(ECO_BUILD)/final.eco.png

@@ -139,4 +139,12 @@ buffers. M6, V6 and M7 change only where changed nets lost their old wire
 AO32x1 and the XOR2x2), under the release's target of +30 ps. Hold is the
 base's. No hold repair was needed.
 
+``make eco-image`` draws the nets routed again and the spares over the
+SRAM outlines (``build/eco/final.eco.png``, below): the changed nets gather
+round the control registers in the middle of the die and reach out to the
+event flops of the planes, the resync and the assembler.
+
+.. image:: m3_eco.png
+   :alt: Nets routed again and spares in use of the ECO, over the SRAM outlines
+
 Not done in this run: the ECO's sign-off, which is run G10.
