@@ -503,8 +503,10 @@ in run R1 ended with no violation.
        only where it must cross an SRAM, on tracks that are not reserved.
        The ECO lists every layer that it changed, and its [frozen] table
        names the rest.
-     - the ECO's layer list and the frozen check of its sign-off
-     - open: the ECO of release 1.2 has not been signed off
+     - run M3: 91 changed nets on M2 to M5, M6 and M7 only lose old wire;
+       sign-off run G10: frozen passes with V0, V7, M8, V8, M9, V9 and Pad
+       unchanged
+     - closed: run G10
    * - 41
      - A keep-out from every SRAM pin edge leaves the template lane channels
        without a cluster within reach.
@@ -522,8 +524,10 @@ in run R1 ended with no violation.
      - The ECO's own sign-off configuration runs the patched bench,
        gate-level simulation of the ECO's final netlist, equivalence and
        RTL checks.
-     - the whole sign-off of the ECO's configuration
-     - open: the ECO of release 1.2 has not been signed off
+     - sign-off run G10 of ``signoff/barbet_hdc_eco.toml``: bench (12 runs),
+       gate-level simulation, equivalence and RTL checks pass on the ECO
+       layout, which ends in SIGNOFF PASS
+     - closed: run G10
    * - 43
      - A spare flop behind a regional clock gate would clock a new register
        only when that gate opens.
@@ -531,9 +535,31 @@ in run R1 ended with no violation.
      - The spare flops hang on the free-running ``clk_core`` tree, and the
        guard stops any stage that puts a clock gate on a spare flop's clock.
      - the guard line of every stage in run R14; the clock of each spare
-       flop in the integration notes; the freeze tests on the ECO's final
-       netlist
-     - open: the freeze tests have not run on an ECO netlist
+       flop in the integration notes; sign-off run G10: the freeze tests of
+       the ``axi`` run pass in gate-level simulation of the ECO's final
+       netlist, whose freeze register is ``spare_full065_flop``
+     - closed: run G10
+   * - 44
+     - The spares are x1 cells. Bound by distance alone, the freeze bit
+       reached its thirteen event lines through one spare inverter, and
+       each gated event line ran back to the registers from a spare NOR2
+       and inverter: 22.8 fF at 346 ps, setup -215 ps.
+     - high
+     - The binding holds each new net to 65% of the load at which its spare
+       reaches 227 ps, with one level of spare buffers, and places a gate by
+       its inputs when it has many loads spread far. The ECO's timing stage
+       stops on any pin over the transition limit.
+     - run M3: 13 spare buffers, no pin over 227 ps; sign-off run G10:
+       electrical passes, setup +27.1 ps
+     - closed: run G10, setup target of +30 ps missed (release notes)
+   * - 45
+     - With its timing on, the router moved a changed net at its limit of
+       slew or load onto M6, against the layers that the ECO allows.
+     - medium
+     - The ECO's route runs without timing, and its timing stage checks
+       slew and load.
+     - run M3: every changed net on M2 to M5 by the route check
+     - closed: run M3
 
 The review also recomputed the following and found them sound: the beat-0
 fields total 128 bits, an egress cell takes one or two beats with a 7-bit

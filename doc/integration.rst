@@ -601,6 +601,50 @@ clusters stand.
    :alt: Spare clusters of run R14 over the SRAM outlines
 
 
+Metal-only ECO of release 1.2
+=============================
+
+Release 1.2 is the counter freeze (``COUNTER_FREEZE``, Barbet-HDC interface,
+Counter freeze) brought into the base layout by reconnecting spares. Its
+cells, their places, the pins, the outline and the layers V0, V7 to V9 and
+Pad are the base's, so the block's footprint, grid, bumps and reserved
+tracks are unchanged. Only the metal and via masks from M1 to M7 differ
+(M6 and M7 only lose wire). The
+timing, extraction and constraint views must be taken from the ECO's
+layout (``build/eco/handoff/views``), which ``make signoff`` builds and
+reads back against the ECO's sign-off.
+
+.. list-table:: The ECO on the base layout (runs M3 and G10)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Spares in use
+     - 52 of 1,886: 16 ``NOR2x1``, 15 ``INVx1``, 13 ``BUFx2``, 3
+       ``NAND2x1``, one each of ``AO32x1``, ``AOI21x1``, ``OAI21x1`` and
+       ``XOR2x2``, and the ``SDFHx1`` ``spare_full065_flop``
+   * - ``COUNTER_FREEZE`` register
+     - ``spare_full065_flop``, on ``clk_core`` chain 6, clocked from a leaf
+       of the free-running tree. It keeps its scan enable and its place on
+       the chain, so the chain table below holds.
+   * - Nets routed again
+     - 93, on M2 to M5
+   * - Setup, hold (worst mode and corner)
+     - +27.1 ps at SS, +16.7 ps at FF
+   * - Power in the workload at TT
+     - 143.4 mW
+   * - Static drop, VDD and VSS
+     - 1.99%, 1.98%
+
+To run another metal-only ECO on this base, put the RTL and testbench
+changes as patches in ``eco/``, name them in ``ECO_RTL_PATCH`` and
+``ECO_TB_PATCHES``, and run ``make eco-final`` and then ``make eco-signoff``
+(Barbet-HDC metal-only ECO guide). The flow stops with the gate, net or path
+named when a gate finds no free spare within reach, when a spare is not
+where the base put it, when a changed net would need a frozen layer, and on
+a transition or setup miss.
+
 Scan
 ====
 

@@ -13,24 +13,22 @@ commit in a fresh clone and run ``make signoff``, which builds every result
 from the committed files.
 
 
-Release 1.2 (in progress)
-=========================
+Release 1.2
+===========
 
 Release 1.2 adds spare cells to the base layout, so that a change found
 after the base masks are made can be brought in metal alone, and brings a
 counter freeze (``COUNTER_FREEZE``, Barbet-HDC interface, Counter freeze) as
 the block's first metal-only ECO. The RTL of the base stays that of commit
 9f024f3 and the testbench stays locked; the RTL, testbench and reference
-model changes are patches in ``eco/``.
+model changes are patches in ``eco/``. The release is the ECO's layout on
+the base of run R14.
 
-The base layout is that of run R14, built by the flow of commit f251527 and
-signed off in run G9 with SIGNOFF PASS in both modes at SS, TT and FF
-against the locked limits and the outline goal, with the project's 12 steps
-passed. The ECO is not closed, so release 1.2 is not released: its patch
-is found and proven on the routed netlist, but not yet bound to spares
-within reach (run record M2), and the ECO has no layout and no sign-off of
-its own. No release run
-has been made.
+``make signoff SIGNOFF_ARGS=--record`` builds the base and signs it off with
+the block's configuration, then builds the ECO on it and signs it off with
+its own (``signoff/barbet_hdc_eco.toml``). Both ended in SIGNOFF PASS in run
+G10, with every project step passed. The fresh-clone release run has not
+been made.
 
 Changes of the base
 -------------------
@@ -53,119 +51,168 @@ Changes of the base
 * ``make report-cells`` counts the spare cells by kind and prints their
   reach, and the final layout pictures include a map of the spares.
 
+Changes of the ECO
+------------------
+
+* ``COUNTER_FREEZE`` at 0x0018, reset by ``rst_core_n``: while its bit 0 is
+  set no counter counts and the events of those cycles are lost, and a
+  clearing write still clears (interface document).
+* The patch is found on the base's routed netlist, proven equal to the
+  synthesis of the patched RTL with ABC, mapped onto the spare kinds and bound to the
+  spares within reach: 38 gates, one flop and 13 spare buffers, 37 moved
+  pins, no base cell freed (run M3).
+* Only the 93 nets whose pins changed are routed again, on M2 to M5. M6 and
+  M7 only lose wire of those nets, and V0, V7 to V9 and Pad are untouched,
+  which the sign-off's frozen check holds against the base's final DEF.
+* The ECO's stages, its checks and its sign-off are scripted (Barbet-HDC
+  metal-only ECO guide), and each check was seen to fail on a bad input
+  (``make test-eco-layout``).
+
 Figures
 -------
 
-.. list-table:: Release 1.1 against the base of release 1.2
+.. list-table:: Release 1.1 against the base and the ECO layout of release 1.2
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 24 19 19 19 19
 
    * - Figure
      - 1.1 (layout R13)
      - 1.2 base (layout R14)
+     - 1.2 ECO (layout M3)
      - Runs
    * - Setup slack, worst
      - +42.9 ps
      - +51.5 ps
-     - G6, G9
+     - +27.1 ps
+     - G6, G9, G10
    * - Hold slack at SS, TT, FF
      - +42.1, +27.0, +18.9 ps
      - +41.3, +27.3, +16.8 ps
-     - G6, G9
+     - +41.3, +27.3, +16.7 ps
+     - G6, G9, G10
    * - ``clk_core`` insertion delay and skew at SS (project check)
      - 322.2 ps, 55.8 ps
      - 341.0 ps, 61.7 ps
-     - G6, G9
+     - 341.0 ps, 61.7 ps
+     - G6, G9, G10
    * - ``clk_axi`` insertion delay and skew at SS (project check)
      - 312.0 ps, 4.2 ps
      - 326.6 ps, 6.7 ps
-     - G6, G9
+     - 326.6 ps, 6.7 ps
+     - G6, G9, G10
    * - Mean clock arrival at SS, ``clk_core`` / ``clk_axi``
      - 281.4 / 302.5 ps
      - 297.9 / 312.9 ps
-     - G6, G9
+     - 297.9 / 312.9 ps
+     - G6, G9, G10
    * - Clock skew, port skew, clock slew (sign-off)
      - 42.2, 21.6, 38.9 ps
      - 39.0, 23.2, 41.7 ps
-     - G6, G9
+     - 39.0, 23.2, 41.7 ps
+     - G6, G9, G10
    * - Power in the workload at TT (estimate)
      - 143.7 mW, 35.3 mW of it in standard cells
      - 143.4 mW, 35.0 mW of it in standard cells, 0.18 mW in spares
-     - G6, G9
+     - 143.4 mW
+     - G6, G9, G10
    * - Static IR drop, VDD / VSS (estimate)
      - 2.01% / 1.97%
      - 1.99% / 1.98%
-     - G6, G9
+     - 1.99% / 1.98%
+     - G6, G9, G10
    * - Standard cells of the design (taps, end caps, fill and spares aside)
      - 80,174
      - 79,120, and 1,886 spare cells
-     - R13, R14
+     - the base's 79,120, and 52 spares in use
+     - R13, R14, G10
    * - Hold buffers
      - 5,957
      - 5,046
-     - R13, R14
+     - 5,046, no spare added for hold
+     - R13, R14, G10
    * - Cell area
      - 13,572.0 um2
      - 13,671.3 um2, 199.4 um2 of it spare
-     - G6, G9
+     - 13,671.3 um2, the base's cells
+     - G6, G9, G10
    * - SLVT share
      - 9.7%
      - 10.2%
-     - G6, G9
+     - 10.2%, the base's cells
+     - G6, G9, G10
    * - Utilization after routing (standard cells, with taps)
      - 56.4%, 56.8%
      - 56.5%, 57.0%
-     - G6, G9
+     - 56.5%, 57.0%, the base's cells
+     - G6, G9, G10
    * - Hottest global-route area
      - 119%
      - 119%
-     - R13, R14
+     - not measured (the ECO routes its changed nets alone)
+     - R13, R14, G10
    * - Routed-design counts
      - 0, 0, 0 (2 stack joints)
      - 0, 0, 0 (1 stack joint)
-     - G6, G9
+     - 0, 0, 0 (1 stack joint)
+     - G6, G9, G10
    * - Worst SRAM input transition
      - 216.1 ps, judged against 320 ps
      - within 227 ps, judged by sign-off
-     - G6, G9
+     - within 227 ps, judged by sign-off
+     - G6, G9, G10
    * - Second placement, routed repair at FF
      - +18.0 ps against 17 ps
      - +19.6 ps against 17 ps, routed clean
+     - not applicable
      - R13s2, R14s2
    * - DRC, LVS, router violations
      - 0, passed, 0
      - 0, passed, 0
-     - G6, G9
+     - 0, passed, 0
+     - G6, G9, G10
    * - Throughput, latency
      - 550.05 Mcells/s, 10 cycles
      - 550.05 Mcells/s, 10 cycles
-     - G6, G9
+     - 550.05 Mcells/s, 10 cycles
+     - G6, G9, G10
    * - Coverage, mutants
      - 100% lines, 99.6% branches; 96.7%, 95%
      - 100% lines, 99.6% branches; 96.7%, 95%
-     - G6, G9
+     - 100% lines, 99.6% branches; 100%, 90% (patched bench)
+     - G6, G9, G10
    * - Hand-off views read back
      - within 1.7 ps of sign-off
      - within 0.6 ps of sign-off
-     - G6, G9
+     - within 0.9 ps of sign-off
+     - G6, G9, G10
    * - ECO layout
      - none
-     - not made
-     - M1, M2
+     - none, base of the ECO
+     - 52 spares, 93 nets routed again, no cell added, moved or removed
+     - M3, G10
 
 Targets not met
 ---------------
 
-* The metal-only ECO: the patch of the counter freeze is found and proven
-  on the routed netlist (60 gates and one flop of the spare kinds, 72 moved
-  pins), but it needs 18 ``AO32x1``, of which each cluster holds one, near
-  the counters, and the binding finds no free one within reach for the 7th
-  (run record M2).
+* Setup on the ECO layout is +27.1 ps against the target of +30 ps, so the
+  ECO gives away 24 ps of release 1.1's margin on one path: the register
+  read of bit 0, through the new decode of 0x0018 (a spare NAND2 and NOR2), a
+  spare buffer for its three loads and the spare AO32x1 and XOR2x2 of the
+  read data, 330 ps at SS. Three attempts were made: the buffer tree in its
+  forms of run M3, keeping the loads within 5 um of a driver on it (+16.9 ps,
+  other paths worse) and weighing wire from spare drivers three times (the
+  same binding, +27.1 ps). The spares are x1 cells, and a faster path needs
+  larger spares in the next base.
+* The patched bench kills 18 of 20 control mutants (90%) on the ECO's
+  configuration, against 19 of 20 on the base's. The two survivors (the
+  AXI reset of ``request_write``, ``more_occupancy == 6`` of a plane) are
+  argued unreachable at the ports, not proven.
 * ``clk_core`` insertion delay and skew at SS, 341.0 and 61.7 ps against
-  the targets of 330 and 60 ps. The tree of the northern egress tap is
-  about 19 ps later than in release 1.1 and the other taps are delayed to
-  it; hanging the spare flops on the leaves after the tree did not help
-  (run record G9). One attempt was made.
+  the targets of 330 and 60 ps, on the base and the ECO alike. The tree of
+  the northern egress tap is about 19 ps later than in release 1.1 and the
+  other taps are delayed to it; hanging the spare flops on the leaves after
+  the tree did not help (run record G9). One attempt was made.
+
 
 Release 1.1
 ===========

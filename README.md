@@ -18,19 +18,17 @@ notes for chip integration, with the hand-off views, are in
 
 ## Status
 
-**Release 1.2 is in progress and not released.** It adds spare cells to
-the base layout and brings a counter freeze (`COUNTER_FREEZE`, see the
-interface document) as the block's first metal-only ECO. Its base layout,
-run R14 with 133 spare clusters and the SRAM inputs' transition limit held
-in both modes, is signed off: `make signoff SIGNOFF_ARGS=--record` on commit
-f251527 gave SIGNOFF PASS with 28 checks passed and the project's 12 steps
-passed (run G9, 39 minutes). The ECO is open: the RTL, testbench and
-reference model changes are patches in `eco/`, and the stages that apply a
-patch to the routed layout run on a trial patch (run M1). The freeze's
-patch is found and proven on the routed netlist, but it cannot yet be
-bound to the spares within reach (run M2), so the ECO has no layout, no
-sign-off configuration and no sign-off run yet. No release run of 1.2 has been made. The figures below
-come from commit f251527 (runs R14 and G9).
+**Release 1.2 is signed off and not yet released.** It adds spare cells
+to the base layout and brings a counter freeze (`COUNTER_FREEZE`, see the
+interface document) as the block's first metal-only ECO: the RTL of commit
+9f024f3 laid out with 133 spare clusters (run R14), and the freeze brought
+into that layout by reconnecting 52 spares and routing 93 nets again on M2
+to M5 (run M3). `make signoff SIGNOFF_ARGS=--record` signs off the base with
+`signoff/barbet_hdc.toml` and then the ECO with
+`signoff/barbet_hdc_eco.toml`; both gave SIGNOFF PASS, with every project
+step passed, in run G10 (20 steps, 72 minutes). The fresh-clone release run of 1.2
+(`make signoff SIGNOFF_ARGS=--release`) has not been made. The figures below
+come from run G10.
 
 **Release 1.1** is commit f6b01fe (layout R13, sign-off run G6, release run
 G7), and **release 1.0** is commit b54a7a3 (layout R8, sign-off run G4,
@@ -45,33 +43,34 @@ in `signoff/pending`.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup at SS | >= 0 ps (release target +30 ps) | +51.5 ps (sign-off, worst mode and corner) | G9 | closed |
-| Hold at SS, TT and FF | >= 0 ps (release targets +25, +25, +15 ps) | +41.3, +27.3, +16.8 ps (sign-off, both modes) | G9 | closed |
-| Port budgets | planes 410, egress 365, resync 410, AXI 900 ps | in the SDC, sign-off sdc and clocks checks pass, port skew 23.2 ps | G9 | closed |
-| Insertion delay, skew | <= 350 ps, <= 80 ps at SS | `clk_core` 341.0 ps, 61.7 ps; `clk_axi` 326.6 ps, 6.7 ps | G9 | closed |
-| Insertion delay, skew (release targets) | <= 330 ps, <= 60 ps at SS | `clk_core` 341.0 ps, 61.7 ps (release 1.1: 322.2, 55.8) | G9 | open: the northern egress tree, one attempt |
-| SRAM input transition | <= 227 ps | held on every pin in both modes; sign-off electrical passes | G9 | closed |
-| Throughput | >= 550 Mcells/s | 550.05 Mcells/s, RTL and both netlists | G9 | closed |
-| Latency | <= 12 cycles | 10 cycles | G9 | closed |
-| SLVT share | <= 28% of cells | 10.2% of 81,006 standard cells | G9 | closed |
-| Static IR drop | <= 3% per rail, 2.1% as release target | 1.99% VDD, 1.98% VSS (estimate: typical-only SRAM views) | G9 | closed |
-| Routed-design counts | 0, 0, 0 | 0 trunk wire segments below M6 (1 stack joint, listed), 0, 0 | G9 | closed |
-| DRC, LVS | no violation | 0 in the judged rules, LVS passes | G9 | closed |
-| Die area (outline goal) | <= 68,500 um2 | 68,482 um2 (305.6 by 224.1 um), release 1.1's core kept | G9 | closed |
-| Utilization at floorplan | 54% | 54.0%, 56.5% after routing | G9 | closed |
-| Cells | about 50,000 (limit 100,000) | 63,600 synthesized, 81,006 placed | G9, R14 | closed within the limit |
+| Setup at SS | >= 0 ps (release target +30 ps) | base +51.5 ps; ECO +27.1 ps (sign-off, worst mode and corner) | G10 | closed; ECO's release target missed, three attempts |
+| Hold at SS, TT and FF | >= 0 ps (release targets +25, +25, +15 ps) | base +41.3, +27.3, +16.8 ps; ECO +41.3, +27.3, +16.7 ps (sign-off, both modes) | G10 | closed |
+| Port budgets | planes 410, egress 365, resync 410, AXI 900 ps | in the SDC, sign-off sdc and clocks checks pass, port skew 23.2 ps | G10 | closed |
+| Insertion delay, skew | <= 350 ps, <= 80 ps at SS | `clk_core` 341.0 ps, 61.7 ps; `clk_axi` 326.6 ps, 6.7 ps | G10 | closed |
+| Insertion delay, skew (release targets) | <= 330 ps, <= 60 ps at SS | `clk_core` 341.0 ps, 61.7 ps (release 1.1: 322.2, 55.8) | G10 | open: the northern egress tree, one attempt |
+| SRAM input transition | <= 227 ps | held on every pin in both modes; sign-off electrical passes | G10 | closed |
+| Throughput | >= 550 Mcells/s | 550.05 Mcells/s, RTL and both netlists | G10 | closed |
+| Latency | <= 12 cycles | 10 cycles | G10 | closed |
+| SLVT share | <= 28% of cells | 10.2% of 81,006 standard cells | G10 | closed |
+| Static IR drop | <= 3% per rail, 2.1% as release target | 1.99% VDD, 1.98% VSS (estimate: typical-only SRAM views) | G10 | closed |
+| Routed-design counts | 0, 0, 0 | 0 trunk wire segments below M6 (1 stack joint, listed), 0, 0 | G10 | closed |
+| DRC, LVS | no violation | 0 in the judged rules, LVS passes | G10 | closed |
+| Die area (outline goal) | <= 68,500 um2 | 68,482 um2 (305.6 by 224.1 um), release 1.1's core kept | G10 | closed |
+| Utilization at floorplan | 54% | 54.0%, 56.5% after routing | G10 | closed |
+| Cells | about 50,000 (limit 100,000) | 63,600 synthesized, 81,006 placed | G10, R14 | closed within the limit |
 | Standard cells of the design (release target) | <= 80,174 (and 80,000) | 79,120, spares apart | R14 | closed |
 | Hold buffers (release target) | <= 6,000 | 5,046 | R14 | closed |
 | Spare cells | about 1.5% of the cell area, a full cluster within 25 um of every register outside the lane channels | 1,886 cells, 199.4 um2; worst reach 21.8 um; lane channels 45.3 um to their cluster | R14 | closed |
-| Power, cell area (release targets) | below 143.7 mW and 13,572 um2 plus the spares' share | 143.4 mW (spares 0.18 mW), 13,671 um2 (spares 199.4 um2) | G9 | closed |
+| Power, cell area (release targets) | below 143.7 mW and 13,572 um2 plus the spares' share | 143.4 mW (spares 0.18 mW), 13,671 um2 (spares 199.4 um2) | G10 | closed |
 | Global-route hot spot | no worse than release 1.1's 119% | 119% at a plane SRAM pin edge, 7.4% of the die above 100% | R14 | closed |
 | Second placement | routes clean, routed repair ends at its aim | 0 violations, 0 routed-design counts, +19.6 ps at FF against 17 ps | R14 | closed |
-| Scan | 16 chains, no chain mixing clocks | 16 chains of 115 to 1,348 flops with the spare flops, shift in simulation | G9 | closed |
-| Testbench | every run passes | 12 of 12 runs on RTL, synthesized and final netlists | G9 | closed |
-| Coverage | 90% of lines and branches | 100% lines, 99.6% branches | G9 | closed |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95% (19 of 20) | G9 | closed |
-| Hand-off views | load as delivered | read back within 0.6 ps of sign-off, LEF and Liberty pins agree | G9 | closed |
-| Metal-only ECO (counter freeze) | layout on the base, whole sign-off of its own configuration | patch found and proven on the routed netlist; binding stops on the AO32x1 within reach | M1, M2 | open |
+| Scan | 16 chains, no chain mixing clocks | 16 chains of 115 to 1,348 flops with the spare flops, shift in simulation | G10 | closed |
+| Testbench | every run passes | 12 of 12 runs on RTL, synthesized and final netlists | G10 | closed |
+| Coverage | 90% of lines and branches | 100% lines, 99.6% branches | G10 | closed |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95% (19 of 20) | G10 | closed |
+| Hand-off views | load as delivered | read back within 0.6 ps (base) and 0.9 ps (ECO) of sign-off, LEF and Liberty pins agree | G10 | closed |
+| Metal-only ECO (counter freeze) | layout on the base, whole sign-off of its own configuration, no cell added, removed, moved or resized, M8, M9 and their vias untouched | 38 gates, a flop and 13 buffers bound to spares, 93 nets routed on M2 to M5, 0 cells added, removed, moved or resized, V0, V7 to V9 and Pad unchanged; SIGNOFF PASS | M3, G10 | closed |
+| Mutants on the ECO's bench | 85% of 30, 70% of 20 in control (1.1: 96.7%, 95%) | 100% (30 of 30), 90% (18 of 20) | G10 | closed; control below release 1.1's |
 
 The layout figures are sign-off's or the router's own, as the run records
 say. Power is 143.4 mW in the workload, 108.4 mW of it in the SRAMs, an
@@ -87,16 +86,19 @@ integration notes comes from that netlist.
 
 Left open or noted:
 
-* The metal-only ECO of release 1.2 is not closed. The patch search now
-  finds and proves a patch on the routed netlist of R14 (60 gates and one
-  flop of the spare kinds, 72 moved pins), but it needs 18 `AO32x1`, one
-  in each cluster, near the counters, and the binding finds no free one
-  within reach for the 7th (run record M2). The patched testbench has its
-  own freeze tests (see `eco/`).
+* Setup on the ECO layout is +27.1 ps against the release target of
+  +30 ps: the register read of bit 0 runs through the new decode, a spare
+  buffer and the spare AO32x1 and XOR2x2, all x1 spares (release notes,
+  run record M3).
+* The fresh-clone release run of 1.2 has not been made.
+* The patched bench kills 18 of 20 control mutants on the ECO's
+  configuration (release 1.1: 19 of 20); the two survivors are argued
+  unreachable at the ports, not proven.
 * `clk_core` insertion delay and skew at SS, 341.0 and 61.7 ps, miss the
   release's targets of 330 and 60 ps (run record G9).
 * The ECO stages' own bad-input tests (`make test-eco-layout`) name cells of
-  the trial layout R14a and must be written again for the base of R14.
+  the base of R14 and must be written again for another base. They are not
+  in CI, since they need the routed base.
 * The equivalence proof of the routed netlist (`make equiv-final`) was not
   run on R14. The placed netlist is proved in CI, and sign-off's
   equivalence and RTL checks pass on the final layout.
@@ -146,16 +148,20 @@ and failed. Other targets:
 | `make eco-rtl`, `make eco-tb`, `make eco-test` | the RTL and testbench patches of `eco/` applied to copies, and the patched bench on the patched RTL |
 | `make eco-patch`, `make eco-check` | the patch of the base netlist towards the patched RTL's, on the spare kinds, and its proofs |
 | `make eco-final` | the metal-only ECO on the routed base: binding, routing of the changed nets, timing with hold repair by spares, final DEF, netlist and GDS |
+| `make eco-signoff`, `make eco-image` | the ECO's part of `make signoff` alone; a picture of the ECO's changed nets and spares |
+| `make test-eco-layout` | each check of the ECO stages on its bad input |
 | `make FLOW_BUILD=build/seed2 FLOW_PLACE_SEED=2 eco` | the layout from another global placement draw, in a build folder of its own (the seed is part of every stage's stamp) |
 | `make model` | the Murphi models (outside CI) |
 
 A metal-only ECO is run as the Barbet-HDC metal-only ECO guide
-(`doc/metal_only_eco.rst`) describes: its patches stand in `eco/`, and
-`make eco-final` builds its layout on the routed base in `build/eco`.
+(`doc/metal_only_eco.rst`) describes: its patches stand in `eco/`,
+`make eco-final` builds its layout on the routed base in `build/eco`, and
+`make eco-signoff` signs it off with `signoff/barbet_hdc_eco.toml`.
 
 The block is one level, so no timing is run across a hierarchy. A whole
-`make signoff` from a fresh clone takes 50 to 60 minutes on 8 threads,
-most of it in the sign-off command, and needs about 30 GB of memory.
+`make signoff`, base and ECO, takes about 75 minutes on 8 threads when the
+base is built (run G10) and more from a fresh clone, most of it in the
+sign-off command, and needs about 30 GB of memory.
 
 ## Tools
 
