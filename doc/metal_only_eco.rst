@@ -309,3 +309,22 @@ back against the ECO's report (``build/eco/handoff``), shifts through the
 scan chains of the ECO's final netlist and runs the four-state reset check
 on the patched RTL. ``make eco-signoff`` runs the ECO's part alone.
 
+
+Known limits
+============
+
+- A new gate whose output drives nothing is bound like any other and keeps
+  one pin on its net.
+- On the base of R14 the ECO layout's worst hold at FF is +17.1 ps against
+  ``ECO_HOLD_MARGIN`` of 17 ps, so an extraction that moves base ends by
+  0.1 ps would start hold repair on base paths, which stops at 20 ends.
+- The setup stop names the worst paths whether or not they pass a new
+  gate.
+- The spare guard leaves the pins of used spares to the binding check
+  (``binding_faults``), and the route's wire check is tested directly, not
+  through a whole route.
+- A wire on a reserved track is reported at the corner of the track's
+  box, not where the wire lies.
+- The bad inputs of ``make test-eco-layout`` name cells of the base and must
+  be written again for another base.
+
