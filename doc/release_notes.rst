@@ -27,8 +27,10 @@ the base of run R14.
 ``make signoff SIGNOFF_ARGS=--record`` builds the base and signs it off with
 the block's configuration, then builds the ECO on it and signs it off with
 its own (``signoff/barbet_hdc_eco.toml``). Both ended in SIGNOFF PASS in run
-G10, with every project step passed. The fresh-clone release run has not
-been made.
+G10, with every project step passed. Release 1.2 is commit 10f4424: a fresh
+clone of it passed ``make signoff SIGNOFF_ARGS=--release`` on both
+configurations with all 22 project steps in 110 minutes (run G11), and
+rebuilt both final layouts byte for byte.
 
 Changes of the base
 -------------------

@@ -97,4 +97,4 @@ survive on the patched bench are the AXI reset of ``request_write`` and
 ``more_occupancy == 6`` of a plane's ready flag, as on the patched bench
 before the layout.
 
-Not run: the fresh-clone release run with ``--release``.
+The fresh-clone release run with ``--release`` is run G11.

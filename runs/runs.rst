@@ -381,6 +381,15 @@ Area is the die's.
      - 0
      - 0
      - 68,482
+   * - G11
+     - commit 9f024f3 and its patched copy
+     - release run of 1.2 from a fresh clone
+     - +51.5 (base), +27.1 (ECO)
+     - 0
+     - +41.3 (SS), +27.3 (TT), +16.8 (FF) base; +16.7 (FF) ECO
+     - 0
+     - 0
+     - 68,482
 
 A record of each run, under the run's name and title, gives its cause and
 fix: S1, first synthesis of the whole block; P1, first placement; P2, repair
@@ -401,7 +410,7 @@ metal-only ECO stages on a trial base; R14, the base layout of release 1.2
 with its trials (R14a to R14g) and second placement (R14s2); G9, sign-off
 of that base; M2, the patch search for the counter freeze; M3, the counter
 freeze as a metal-only ECO on R14; G10, sign-off of the base and of the ECO
-for release 1.2. Run G2 is
+for release 1.2; G11, the release run of 1.2. Run G2 is
 described with R3 and R4 and in G3. The figures of the last whole sign-off
 run stand in ``runs/signoff.csv``, written by the sign-off command (``make
 signoff SIGNOFF_ARGS=--record``), against which each later run checks its

@@ -18,21 +18,25 @@ notes for chip integration, with the hand-off views, are in
 
 ## Status
 
-**Release 1.2 is signed off and not yet released.** It adds spare cells
-to the base layout and brings a counter freeze (`COUNTER_FREEZE`, see the
-interface document) as the block's first metal-only ECO: the RTL of commit
-9f024f3 laid out with 133 spare clusters (run R14), and the freeze brought
-into that layout by reconnecting 52 spares and routing 93 nets again on M2
-to M5 (run M3). `make signoff SIGNOFF_ARGS=--record` signs off the base with
-`signoff/barbet_hdc.toml` and then the ECO with
-`signoff/barbet_hdc_eco.toml`; both gave SIGNOFF PASS, with every project
-step passed, in run G10 (20 steps, 72 minutes). The fresh-clone release run of 1.2
-(`make signoff SIGNOFF_ARGS=--release`) has not been made. The figures below
-come from run G10.
+**Release 1.2 is commit 10f4424** (base layout R14, ECO layout M3, sign-off
+run G10, release run G11). It adds spare cells to the base layout and brings
+a counter freeze (`COUNTER_FREEZE`, see the interface document) as the
+block's first metal-only ECO: the RTL of commit 9f024f3 laid out with 133
+spare clusters (run R14), and the freeze brought into that layout by
+reconnecting 52 spares and routing 93 nets again on M2 to M5 (run M3).
+`make signoff` signs off the base with `signoff/barbet_hdc.toml` and then
+the ECO with `signoff/barbet_hdc_eco.toml`. From a fresh clone of 10f4424,
+`make signoff SIGNOFF_ARGS=--release` gave SIGNOFF PASS on both, with all
+22 project steps passed, in 110 minutes (run G11), and rebuilt the final
+DEF and netlist of both layouts byte for byte. The figures below come from
+run G10, which G11 repeated. One release target is missed after three
+attempts (setup on the ECO layout) and two stay open (`clk_core` insertion
+and skew, and the control mutants of the ECO's bench), as listed below and
+in the release notes.
 
 **Release 1.1** is commit f6b01fe (layout R13, sign-off run G6, release run
 G7), and **release 1.0** is commit b54a7a3 (layout R8, sign-off run G4,
-release run G5). To rebuild either, clone the repository, check out its
+release run G5). To rebuild any release, clone the repository, check out its
 commit and run `make signoff` in the clone. The release notes are
 `doc/release_notes.rst`.
 
@@ -90,7 +94,6 @@ Left open or noted:
   +30 ps: the register read of bit 0 runs through the new decode, a spare
   buffer and the spare AO32x1 and XOR2x2, all x1 spares (release notes,
   run record M3).
-* The fresh-clone release run of 1.2 has not been made.
 * The patched bench kills 18 of 20 control mutants on the ECO's
   configuration (release 1.1: 19 of 20); the two survivors are argued
   unreachable at the ports, not proven.
@@ -165,8 +168,8 @@ A metal-only ECO is run as the Barbet-HDC metal-only ECO guide
 
 The block is one level, so no timing is run across a hierarchy. A whole
 `make signoff`, base and ECO, takes about 75 minutes on 8 threads when the
-base is built (run G10) and more from a fresh clone, most of it in the
-sign-off command, and needs about 30 GB of memory.
+base is built (run G10) and 110 minutes from a fresh clone (run G11), most
+of it in the sign-off command, and needs about 30 GB of memory.
 
 ## Tools
 
