@@ -39,3 +39,18 @@ proc repair_routed {rounds setup_margin hold_margin rules extract_command} {
 proc route_eco_nets {report} {
   detailed_route -output_drc $report -bridge_antennas -no_timing -verbose 1
 }
+
+# Estimate clock wires with the values of given layers
+# The router's default estimate model (forecast) takes no set_wire_rc -clock
+# values: on the clock tree of R14 no arrival moved when they changed. Its
+# OpenROAD model does take them. Against the routed and extracted tree of
+# R14 at SS, the default estimate put the tap inputs 22 to 46 ps late, the
+# farthest taps latest, and the OpenROAD model with the values of M6 and M7
+# 9 to 15 ps late, evenly. The default comes back with the second proc.
+proc estimate_clock_wires_as {layers} {
+  set_estimate_model openroad
+  set_wire_rc -clock -layers $layers
+}
+proc estimate_clock_wires_default {} {
+  set_estimate_model forecast
+}
