@@ -145,9 +145,25 @@ proc signal_copies {net} {
 
 # Give the places where a new pin may join a list of nets: their pins
 # Pins that the patch moves to another net, or frees, are no places to join.
+# A copy whose loads the patch all moves is left out too, since its chain
+# then serves the new pin alone, and a new pin on it comes behind the whole
+# chain on a small driver (run M4: an INVx1 with 54 um of new wire to one
+# spare read 244 ps of transition).
 proc tap_points {nets} {
   set points {}
   foreach net $nets {
+    if {$net ne [lindex $nets 0]} {
+      set kept 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![dict exists $::moved_pins [eco_pin_name $iterm]]
+            && ![dict exists $::freed_cells [[$iterm getInst] getName]]} {
+          incr kept
+        }
+      }
+      if {$kept == 0} {
+        continue
+      }
+    }
     foreach iterm [lsort -command {apply {{a b} {expr {[$b isOutputSignal] - [$a isOutputSignal]}}}} [$net getITerms]] {
       if {[dict exists $::moved_pins [eco_pin_name $iterm]] || [dict exists $::freed_cells [[$iterm getInst] getName]]} {
         continue
@@ -292,6 +308,7 @@ proc eco_span {points} {
 set eco_sram_boxes [eco_srams]
 set fanout_span [expr {[info exists ::env(ECO_FANOUT_SPAN)] ? $::env(ECO_FANOUT_SPAN) : 60.0}]
 set bound [dict create]
+set bound_shapes [dict create]
 while {[dict size $bound] < [dict size $cells]} {
   set next ""
   dict for {name cell} $cells {
@@ -375,6 +392,52 @@ while {[dict size $bound] < [dict size $cells]} {
       set best_cost $cost
     }
   }
+
+  # Take a spare within reach from a bound cell of the kind
+  # Cells bound earlier can hold every spare of a kind near a late cell. The
+  # late cell then takes the spare of a bound cell that can move to another
+  # free spare within the reach of its own box, at the least extra wire of
+  # that cell (run M4: the NOR2x1 spares round one gate of the patch).
+  if {$best eq ""} {
+    set move_cost ""
+    dict for {other other_spare} $bound {
+      if {[dict get $cells $other kind] ne $kind
+          || [eco_box_distance [eco_centre $other_spare] $box] > $eco_reach} {
+        continue
+      }
+      lassign [dict get $bound_shapes $other] other_points other_weights other_box
+      set other_cost [tcl::mathop::+ {*}[lmap point $other_points weight $other_weights \
+        {expr {$weight * [eco_wire_length [eco_centre $other_spare] $point]}}]]
+      foreach spare [dict get $free_spares $kind] {
+        set place [eco_centre $spare]
+        if {[eco_box_distance $place $other_box] > $eco_reach} {
+          continue
+        }
+        set cost [expr {[tcl::mathop::+ {*}[lmap point $other_points weight $other_weights \
+          {expr {$weight * [eco_wire_length $place $point]}}]] - $other_cost}]
+        if {$move_cost eq "" || $cost < $move_cost} {
+          set move_cost $cost
+          set move_cell $other
+          set move_spare $spare
+        }
+      }
+    }
+    if {$move_cost ne ""} {
+      set best [dict get $bound $move_cell]
+      set best_cost [tcl::mathop::+ {*}[lmap point $next_points weight $next_weights \
+        {expr {$weight * [eco_wire_length [eco_centre $best] $point]}}]]
+      set moved_name [$move_spare getName]
+      set planned [expr {[dict exists $places $moved_name] ? [dict get $places $moved_name] : "no place"}]
+      if {[list {*}[$move_spare getLocation] [$move_spare getOrient]] ne $planned
+          || [$move_spare getPlacementStatus] ni {FIRM LOCKED}} {
+        error "eco: spare $moved_name for cell $move_cell stands at [$move_spare getLocation] [$move_spare getOrient] ([string tolower [$move_spare getPlacementStatus]]), the base put it at $planned"
+      }
+      dict set bound $move_cell $move_spare
+      dict set free_spares $kind [lsearch -all -inline -not -exact [dict get $free_spares $kind] $move_spare]
+      dict set free_spares $kind [linsert [dict get $free_spares $kind] end $best]
+      puts [format "eco: %-16s %-8s moves to %-22s for %s, %+.1f um of weighted wire" $move_cell $kind $moved_name $next $move_cost]
+    }
+  }
   if {$best eq ""} {
     error [format "eco: no free %s spare within %.0f um of the box (%.1f, %.1f) to (%.1f, %.1f) round the pins of cell %s" \
       $kind $eco_reach {*}$box $next]
@@ -387,6 +450,7 @@ while {[dict size $bound] < [dict size $cells]} {
     error "eco: spare $spare_name for cell $next stands at [$best getLocation] [$best getOrient] ([string tolower [$best getPlacementStatus]]), the base put it at $planned"
   }
   dict set bound $next $best
+  dict set bound_shapes $next [list $next_points $next_weights $box]
   dict set free_spares $kind [lsearch -all -inline -not -exact [dict get $free_spares $kind] $best]
   puts [format "eco: %-16s %-8s on %-22s %5.1f um from the box round its pins, %5.1f um of weighted wire, %s" $next $kind $spare_name \
     [eco_box_distance [eco_centre $best] $box] $best_cost [expr {[dict get $cells $next slack] < 1e8 ? [format "slack %.1f ps" [dict get $cells $next slack]] : "no slack"}]]
