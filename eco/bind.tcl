@@ -145,25 +145,9 @@ proc signal_copies {net} {
 
 # Give the places where a new pin may join a list of nets: their pins
 # Pins that the patch moves to another net, or frees, are no places to join.
-# A copy whose loads the patch all moves is left out too, since its chain
-# then serves the new pin alone, and a new pin on it comes behind the whole
-# chain on a small driver (run M4: an INVx1 with 54 um of new wire to one
-# spare read 244 ps of transition).
 proc tap_points {nets} {
   set points {}
   foreach net $nets {
-    if {$net ne [lindex $nets 0]} {
-      set kept 0
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && ![dict exists $::moved_pins [eco_pin_name $iterm]]
-            && ![dict exists $::freed_cells [[$iterm getInst] getName]]} {
-          incr kept
-        }
-      }
-      if {$kept == 0} {
-        continue
-      }
-    }
     foreach iterm [lsort -command {apply {{a b} {expr {[$b isOutputSignal] - [$a isOutputSignal]}}}} [$net getITerms]] {
       if {[dict exists $::moved_pins [eco_pin_name $iterm]] || [dict exists $::freed_cells [[$iterm getInst] getName]]} {
         continue
