@@ -560,6 +560,30 @@ in run R1 ended with no violation.
        slew and load.
      - run M3: every changed net on M2 to M5 by the route check
      - closed: run M3
+   * - 46
+     - Built in one call, the taps' clock trees were balanced against one
+       another, and the clock tree stage balanced the taps on an estimate
+       that put the far egress taps 20 ps later than the rest, so every tap
+       was delayed to the north egress tap: ``clk_core`` 341.0 ps of
+       insertion and 61.7 ps of skew at SS.
+     - medium
+     - Each tap's tree built alone, the taps balanced on estimates with the
+       trunk layers' values to a target held through the rounds.
+     - run R17: 311.0 ps and 42.0 ps at SS by the project's clock check;
+       the ECO on R17 stops at its timing stage (run M4), so the stage of
+       R14 stands for release 1.2
+     - open: run R17 not signed off, the ECO does not close on it
+   * - 47
+     - The ECO's binding joins a base signal at the copy nearest to the
+       spare and does not weigh its driver, so a weak driver in the base
+       takes a new load far away. On R17 a register's QN and an INVx1
+       reached 244 to 250 ps against 227 ps.
+     - high
+     - Not fixed. The timing stage stops on such a pin, as it did on R17.
+       A cell with no free spare within reach now takes a bound cell's
+       spare where that cell can move.
+     - run M4 (M4b, M4c)
+     - open
 
 The review also recomputed the following and found them sound: the beat-0
 fields total 128 bits, an egress cell takes one or two beats with a 7-bit

@@ -195,7 +195,10 @@ way round it, and the wire that a gate drives counts three times, because
 a small spare drives it and a base cell of the usual drive the wire in
 front. A gate of more than three loads whose pins span more than
 ``ECO_FANOUT_SPAN`` is placed by its inputs alone, and its loads are
-reached through buffers.
+reached through buffers. Where gates bound earlier hold every spare of a
+kind within a gate's reach, the gate takes the spare of one of them that
+can move to another free spare within its own reach, the move that adds the
+least wire to that gate (run M4a).
 
 A base signal may be joined on any net that carries it through buffers and
 inverter pairs, at the pin nearest the gate, unless the chain passes a cell
@@ -327,4 +330,9 @@ Known limits
   box, not where the wire lies.
 - The bad inputs of ``make test-eco-layout`` name cells of the base and must
   be written again for another base.
+- A base signal is joined at the copy nearest to the gate, whatever drives
+  that copy. A weak driver of the base, such as a register's ``QN`` or an
+  ``INVx1``, can then take a new load far away. The timing stage stops on
+  the pin, as it did on the base of R17, where the patch did not close
+  (run M4).
 

@@ -1226,10 +1226,13 @@ sign-off run G9 (run R14) measures 341.0 ps of insertion delay and 61.7 ps of
 skew for ``clk_core`` at SS, and 326.6 ps and 6.7 ps for ``clk_axi``
 (release 1.1, run G6: 322.2, 55.8, 312.0 and 4.2 ps). The earliest
 ``clk_core`` sink is the clock pin of a plane SRAM, which is clocked ahead
-on purpose (Hold repair and margins), and the latest a plane register
-behind the tap that the northern egress tap's tree sets: that tree reaches
-its registers about 19 ps later than in release 1.1, and the other taps are
-delayed to it.
+on purpose (Hold repair and margins), and the latest a plane register. The
+taps are delayed to the north egress tap, whose tree, built in one call
+with the others, comes 18 ps slower than alone, and the estimate that
+balances them puts the far egress taps about 20 ps later than the rest. With
+each tap's tree built alone and the taps balanced on estimates with the
+trunk layers' values, the trial base R17 reads 311.0 ps and 42.0 ps, but the
+ECO does not close on that base (run record R15 to R17).
 
 IR drop and bump feed
 ---------------------

@@ -210,10 +210,16 @@ Targets not met
   AXI reset of ``request_write``, ``more_occupancy == 6`` of a plane) are
   argued unreachable at the ports, not proven.
 * ``clk_core`` insertion delay and skew at SS, 341.0 and 61.7 ps against
-  the targets of 330 and 60 ps, on the base and the ECO alike. The tree of
-  the northern egress tap is about 19 ps later than in release 1.1 and the
-  other taps are delayed to it; hanging the spare flops on the leaves after
-  the tree did not help (run record G9). One attempt was made.
+  the targets of 330 and 60 ps, on the base and the ECO alike. The taps are
+  delayed to the north egress tap, whose tree, built in one call with the
+  others, comes 18 ps slower than alone, on an estimate that puts the far
+  taps about 20 ps late. Three attempts were made: hanging the spare flops
+  on the leaves after the tree (run record G9), balancing the taps on
+  estimates with the trunk layers' values to a fixed target (R16, 330.1 and
+  48.1 ps), and building each tap's tree alone as well (R17, 311.0 and
+  42.0 ps). R17 meets the targets on the base, but the ECO does not close on
+  it (run M4: a weak driver of the base with a far new load reads over
+  227 ps), so release 1.2 keeps the tree of R14 (run record R15 to R17).
 
 
 Release 1.1

@@ -390,6 +390,51 @@ Area is the die's.
      - 0
      - 0
      - 68,482
+   * - R15
+     - commit 9f024f3, with spare cells
+     - routed repair, taps balanced on M6 and M7 estimates (trial)
+     - +42.0
+     - 0
+     - +38.1 (SS), +17.1 (FF)
+     - not read
+     - 0
+     - 68,482
+   * - R16
+     - commit 9f024f3, with spare cells
+     - routed repair, and a tap target held through the rounds (trial)
+     - +34.7
+     - 0
+     - +44.7 (SS), +18.3 (FF)
+     - not read
+     - 0
+     - 68,482
+   * - R17
+     - commit 9f024f3, with spare cells
+     - routed repair, and each tap's tree built alone
+     - +37.6
+     - 0
+     - +40.4 (SS), +17.2 (FF)
+     - not read
+     - 0
+     - 68,482
+   * - R17s2
+     - commit 9f024f3, with spare cells
+     - routed repair, second placement of R17
+     - +36.7
+     - 0
+     - +40.3 (SS), +17.0 (FF)
+     - not read
+     - 0
+     - 68,482
+   * - M4
+     - patched copy of commit 9f024f3
+     - counter freeze on R17, stopped at binding (M4a) and at timing (M4b, M4c)
+     - -65.6 (M4b)
+     - -1,013.1 (M4b)
+     - +40.4 (SS), +17.2 (FF) (M4b)
+     - not read
+     - 0
+     - 68,482
 
 A record of each run, under the run's name and title, gives its cause and
 fix: S1, first synthesis of the whole block; P1, first placement; P2, repair
@@ -410,7 +455,8 @@ metal-only ECO stages on a trial base; R14, the base layout of release 1.2
 with its trials (R14a to R14g) and second placement (R14s2); G9, sign-off
 of that base; M2, the patch search for the counter freeze; M3, the counter
 freeze as a metal-only ECO on R14; G10, sign-off of the base and of the ECO
-for release 1.2; G11, the release run of 1.2. Run G2 is
+for release 1.2; G11, the release run of 1.2; R15 to R17, the clock taps'
+balance, with R17's second placement (R17s2) and the ECO on R17 (M4). Run G2 is
 described with R3 and R4 and in G3. The figures of the last whole sign-off
 run stand in ``runs/signoff.csv``, written by the sign-off command (``make
 signoff SIGNOFF_ARGS=--record``), against which each later run checks its

@@ -29,10 +29,15 @@ the ECO with `signoff/barbet_hdc_eco.toml`. From a fresh clone of 10f4424,
 `make signoff SIGNOFF_ARGS=--release` gave SIGNOFF PASS on both, with all
 22 project steps passed, in 110 minutes (run G11), and rebuilt the final
 DEF and netlist of both layouts byte for byte. The figures below come from
-run G10, which G11 repeated. One release target is missed after three
-attempts (setup on the ECO layout) and two stay open (`clk_core` insertion
-and skew, and the control mutants of the ECO's bench), as listed below and
-in the release notes.
+run G10, which G11 repeated. Two release targets are missed after three
+attempts each (setup on the ECO layout, and `clk_core` insertion and skew on
+the released layouts) and one stays open (the control mutants of the ECO's
+bench), as listed below and in the release notes. The third clock attempt,
+R17, meets its targets on a trial base, on which the ECO does not yet close
+(run record R15 to R17). Main after 10f4424 adds that trial's history, a
+hook and the binding's spare exchange, and builds the layouts of release 1.2
+again: on commit 9b7a519 the final DEF and netlist of the base and of the
+ECO came out byte for byte as in G11.
 
 **Release 1.1** is commit f6b01fe (layout R13, sign-off run G6, release run
 G7), and **release 1.0** is commit b54a7a3 (layout R8, sign-off run G4,
@@ -51,7 +56,7 @@ in `signoff/pending`.
 | Hold at SS, TT and FF | >= 0 ps (release targets +25, +25, +15 ps) | base +41.3, +27.3, +16.8 ps; ECO +41.3, +27.3, +16.7 ps (sign-off, both modes) | G10 | closed |
 | Port budgets | planes 410, egress 365, resync 410, AXI 900 ps | in the SDC, sign-off sdc and clocks checks pass, port skew 23.2 ps | G10 | closed |
 | Insertion delay, skew | <= 350 ps, <= 80 ps at SS | `clk_core` 341.0 ps, 61.7 ps; `clk_axi` 326.6 ps, 6.7 ps | G10 | closed |
-| Insertion delay, skew (release targets) | <= 330 ps, <= 60 ps at SS | `clk_core` 341.0 ps, 61.7 ps (release 1.1: 322.2, 55.8) | G10 | open: the northern egress tree, one attempt |
+| Insertion delay, skew (release targets) | <= 330 ps, <= 60 ps at SS | `clk_core` 341.0 ps, 61.7 ps (release 1.1: 322.2, 55.8); 311.0 ps, 42.0 ps on the trial base R17 | G10, R17 | missed on the released layouts after three attempts; met on R17, on which the ECO does not close |
 | SRAM input transition | <= 227 ps | held on every pin in both modes; sign-off electrical passes | G10 | closed |
 | Throughput | >= 550 Mcells/s | 550.05 Mcells/s, RTL and both netlists | G10 | closed |
 | Latency | <= 12 cycles | 10 cycles | G10 | closed |
@@ -98,8 +103,15 @@ Left open or noted:
   configuration (release 1.1: 19 of 20); the two survivors are argued
   unreachable at the ports, not proven.
 * `clk_core` insertion delay and skew at SS, 341.0 and 61.7 ps, miss the
-  release's targets of 330 and 60 ps on the base and the ECO (run record
-  G9). One attempt was made, so the target stays open rather than missed.
+  release's targets of 330 and 60 ps on the base and the ECO. Three
+  attempts were made (run records G9 and R15 to R17). The third, R17,
+  builds each tap's tree on its own and balances the taps on estimates with
+  the trunk layers' values, and meets the targets on the base with 311.0 and
+  42.0 ps (router's setup +37.6 ps, 4,800 hold buffers, hottest global-route
+  area 120% against 119%), but the counter freeze ECO does not close on it:
+  a weak driver of the base takes a far new load and the timing stage stops
+  on 227 ps of transition (run M4). The clock tree stage of R14 therefore
+  stands on main, and R17 is rebuilt from commit 86b3d2c.
 * The ECO flow has known limits, listed in the metal-only ECO guide (Known
   limits): a new cell that drives nothing is bound, the hold margin of the
   ECO's timing has 0.1 ps of room at FF on R14, and its setup stop does not
