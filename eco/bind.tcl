@@ -214,6 +214,10 @@ proc add_point {name point timing_pin {side out}} {
     dict set ::cells $name in_points [linsert [dict get $::cells $name in_points] end $point]
   }
   dict set ::cells $name slack [expr {min([dict get $::cells $name slack], [pin_slack $timing_pin])}]
+  if {$side eq "out" && (![dict exists $::cells $name critical]
+      || [pin_slack $timing_pin] < [lindex [dict get $::cells $name critical] 1])} {
+    dict set ::cells $name critical [list $point [pin_slack $timing_pin]]
+  }
 }
 proc add_link {name other {side out}} {
   dict set ::cells $name links [linsert [dict get $::cells $name links] end $other]
@@ -374,6 +378,34 @@ while {[dict size $bound] < [dict size $cells]} {
     if {$best eq "" || $cost < $best_cost} {
       set best $spare
       set best_cost $cost
+    }
+  }
+
+  # Break a tie of wire towards the load of least setup slack
+  # Spares within a micron of the least weighted wire are equal, given the
+  # estimate. A cell that lies beyond reach of its load of least slack takes
+  # the one nearest that load, and the tree buffers the others (run M4: a
+  # gate placed 50 um from the counter that it feeds).
+  if {$best ne "" && [dict exists $cells $next critical]} {
+    lassign [dict get $cells $next critical] critical critical_slack
+    if {$critical in $next_points && [eco_wire_length [eco_centre $best] $critical] > $eco_reach} {
+      set first $best
+      set first_cost $best_cost
+      foreach spare [dict get $free_spares $kind] {
+        set place [eco_centre $spare]
+        if {[eco_box_distance $place $box] > $eco_reach} {
+          continue
+        }
+        set cost [tcl::mathop::+ {*}[lmap point $next_points weight $next_weights {expr {$weight * [eco_wire_length $place $point]}}]]
+        if {$cost - $first_cost < 1.0 && [eco_wire_length $place $critical] < [eco_wire_length [eco_centre $best] $critical]} {
+          set best $spare
+          set best_cost $cost
+        }
+      }
+      if {$best ne $first} {
+        puts [format "eco: %-16s %-8s takes %s, not %s, within a micron of its wire and nearer its load of least slack (%.1f ps)" \
+          $next $kind [$best getName] [$first getName] $critical_slack]
+      }
     }
   }
 
@@ -656,10 +688,22 @@ foreach driver [dict keys $cells] {
     set parts [expr {min($parts, [llength $level])}]
     set around [lsort -real -index 3 [lmap sink $level {
       linsert $sink end [expr {atan2([lindex $sink 2 1] - [lindex $origin 1], [lindex $sink 2 0] - [lindex $origin 0])}]}]]
-    set size [expr {int(ceil([llength $around] / double($parts)))}]
+    # Split again while a part would take more than a buffer's share (run
+    # M4: a part of three loads around the driver, 25.6 fF)
+    while {1} {
+      set size [expr {int(ceil([llength $around] / double($parts)))}]
+      set sections {}
+      for {set first 0} {$first < [llength $around]} {incr first $size} {
+        lappend sections [lmap sink [lrange $around $first [expr {$first + $size - 1}]] {lrange $sink 0 2}]
+      }
+      if {$parts >= [llength $around] || [tcl::mathfunc::max {*}[lmap part $sections {
+            eco_net_load $origin [lmap sink $part {lindex $sink 2}]}]] <= $buffer_share} {
+        break
+      }
+      incr parts
+    }
     set roots {}
-    for {set first 0} {$first < [llength $around]} {incr first $size} {
-      set part [lmap sink [lrange $around $first [expr {$first + $size - 1}]] {lrange $sink 0 2}]
+    foreach part $sections {
       lappend roots [eco_tree_buffer $part $origin $origin $driver]
     }
     set level $roots
@@ -669,6 +713,212 @@ foreach driver [dict keys $cells] {
     eco_retarget $sink $signal
   }
 }
+
+# Join each base input on a copy whose driver can take the new load
+# A base signal is joined at the copy nearest to its cell while that copy's
+# net, with the new pins and the wire to them, stays within the load share of
+# what its driver takes at the transition limit, as a new net is (run M4: an
+# INVx1 copy and a register's QN took a pin 50 um away, at 244 to 250 ps).
+# Otherwise the nearest copy that can take it within ECO_REACH more wire is
+# joined, or a spare BUFx2 between a copy and the cell drives the pin. A
+# master of the spares keeps its figure above, another is read from the
+# kit's SS table in the same way, and a port or an SRAM is not weighed.
+set liberty_texts [dict create]
+set drive_limits [dict create]
+proc eco_interpolate {xs ys x} {
+  for {set index 1} {$index < [llength $xs] - 1 && [lindex $xs $index] < $x} {incr index} {}
+  lassign [lrange $xs [expr {$index - 1}] $index] x0 x1
+  lassign [lrange $ys [expr {$index - 1}] $index] y0 y1
+  return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / double($x1 - $x0)}]
+}
+proc eco_drive_limit {master pin} {
+  if {[dict exists $::drive_limits $master/$pin]} {
+    return [dict get $::drive_limits $master/$pin]
+  }
+  set limit ""
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} $master -> threshold]} {
+    foreach group $::cell_groups {
+      set file $::platform/lib/NLDM/asap7sc7p5t_[format $group [dict get {R RVT L LVT SL SLVT} $threshold]]
+      if {![dict exists $::liberty_texts $file]} {
+        set channel [open $file rb]
+        set text [read $channel]
+        close $channel
+        dict set ::liberty_texts $file [expr {[string match *.gz $file] ? [zlib gunzip $text] : $text}]
+      }
+      set text [dict get $::liberty_texts $file]
+      set start [string first "cell ($master)" $text]
+      if {$start < 0} {
+        continue
+      }
+      set end [string first "\n  cell (" $text $start]
+      set text [string range $text $start [expr {$end < 0 ? [string length $text] : $end}]]
+      set start [string first "pin ($pin)" $text]
+      if {$start < 0} {
+        break
+      }
+      set end [string first "\n    pin (" $text $start]
+      set text [string range $text $start [expr {$end < 0 ? [string length $text] : $end}]]
+      foreach {all slews loads values} [regexp -all -inline \
+          {(?:rise|fall)_transition \([^)]*\) \{\s*index_1 \("([^"]*)"\);\s*index_2 \("([^"]*)"\);\s*values \(([^)]*)\)} $text] {
+        set slews [split [string map {" " ""} $slews] ,]
+        set loads [split [string map {" " ""} $loads] ,]
+        set rows [lmap row [regexp -all -inline {"[^"]*"} $values] {split [string map {"\"" "" " " ""} $row] ,}]
+        set column [lmap index [lsearch -all $loads *] {eco_interpolate $slews [lmap row $rows {lindex $row $index}] 40.0}]
+        set load [eco_interpolate $column $loads [design_slew_limit]]
+        set limit [expr {$limit eq "" ? $load : min($limit, $load)}]
+      }
+      break
+    }
+  }
+  dict set ::drive_limits $master/$pin $limit
+  return $limit
+}
+
+# Give the estimated load of a base net with new pins at some places, and its driver's share
+# Pins that the patch moves away, and those of freed cells, no longer count.
+proc eco_copy_load {net places} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return [list 0.0 "" port]
+  }
+  set points $places
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver && ![dict exists $::moved_pins [eco_pin_name $iterm]]
+        && ![dict exists $::freed_cells [[$iterm getInst] getName]]} {
+      lappend points [eco_centre $iterm]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lappend points [eco_centre $bterm]
+  }
+  set count [llength $points]
+  set distances [lmap point $points {eco_wire_length [eco_centre $driver] $point}]
+  set length 0.0
+  while {[llength $points] > 0} {
+    set nearest [lsearch -exact -real $distances [tcl::mathfunc::min {*}$distances]]
+    set length [expr {$length + [lindex $distances $nearest]}]
+    set reached [lindex $points $nearest]
+    set points [lreplace $points $nearest $nearest]
+    set distances [lmap point $points distance [lreplace $distances $nearest $nearest] {
+      expr {min($distance, [eco_wire_length $reached $point])}}]
+  }
+  set master [[[$driver getInst] getMaster] getName]
+  if {[regexp {^(.*)_ASAP7_75t_R$} $master -> kind] && [dict exists $::drive $kind]} {
+    set figure [dict get $::drive $kind]
+  } else {
+    set figure [eco_drive_limit $master [[$driver getMTerm] getName]]
+  }
+  return [list [expr {0.19 * $length + 0.6 * $count}] [expr {$figure eq "" ? "" : $::load_share * $figure}] \
+    "[[$driver getInst] getName] ([regsub {_ASAP7_75t_.*$} [[[$driver getInst] getMaster] getName] {}])"]
+}
+
+set joined [dict create]
+set nearest_count 0
+set fullest ""
+dict for {name spare} $bound {
+  if {![dict exists $cells $name taps]} {
+    continue
+  }
+  set place [eco_centre $spare]
+  set kept {}
+  foreach entry [dict get $cells $name taps] {
+    lassign $entry pin taps
+    set nearest [nearest_tap $taps $place]
+    set net [lindex $nearest 2]
+    set earlier [expr {[dict exists $joined $net] ? [dict get $joined $net] : {}}]
+    lassign [eco_copy_load $net [linsert $earlier end $place]] load share driver
+    if {$share eq "" || $load <= $share} {
+      dict lappend joined $net $place
+      lappend kept $entry
+      incr nearest_count
+      if {$share ne "" && ($fullest eq "" || $load / $share > [lindex $fullest 0])} {
+        set fullest [list [expr {$load / $share}] [format "%s/%s on %s (%s, %.1f fF of %.1f)" $name $pin [eco_net_name $net] $driver $load $share]]
+      }
+      continue
+    }
+    set length [eco_wire_length $place [lrange $nearest 0 1]]
+    set refused [format "%s (%s, %.1f fF of %.1f) %.1f um away" [eco_net_name $net] $driver $load $share $length]
+
+    # Take the nearest copy that can, within reach of the nearest
+    set copies [dict create]
+    foreach tap $taps {
+      set copy [lindex $tap 2]
+      set copy_length [eco_wire_length $place [lrange $tap 0 1]]
+      if {![dict exists $copies $copy] || $copy_length < [lindex [dict get $copies $copy] 0]} {
+        dict set copies $copy [list $copy_length $tap]
+      }
+    }
+    set copies [lsort -real -index 1 [lmap {copy data} $copies {list $copy {*}$data}]]
+    set choice ""
+    foreach candidate $copies {
+      lassign $candidate copy copy_length
+      if {$copy eq $net} {
+        continue
+      }
+      if {$copy_length > $length + $eco_reach} {
+        break
+      }
+      set earlier [expr {[dict exists $joined $copy] ? [dict get $joined $copy] : {}}]
+      lassign [eco_copy_load $copy [linsert $earlier end $place]] load share driver
+      if {$share eq "" || $load <= $share} {
+        set choice $copy
+        break
+      }
+    }
+    if {$choice ne ""} {
+      dict lappend joined $choice $place
+      lappend kept [list $pin [lmap tap $taps {expr {[lindex $tap 2] eq $choice ? $tap : [continue]}}]]
+      puts [format "eco: %s/%s joins %s (%s, %.1f fF of %.1f) %.1f um away, not %s" $name $pin [eco_net_name $choice] \
+        $driver $load $share $copy_length $refused]
+      continue
+    }
+
+    # Else drive the pin from a spare buffer between a copy and the cell
+    # The buffer is the free BUFx2 that leaves the more loaded of its two nets
+    # the most headroom, on the nearest copy where one fits.
+    set signal [dict get [dict get $cells $name pins] $pin]
+    foreach candidate $copies {
+      lassign $candidate copy
+      set earlier [expr {[dict exists $joined $copy] ? [dict get $joined $copy] : {}}]
+      set buffer_spare ""
+      foreach spare_buffer [dict get $free_spares BUFx2] {
+        set buffer_place [eco_centre $spare_buffer]
+        set buffer_load [eco_net_load $buffer_place [list $place]]
+        if {$buffer_load > $buffer_share} {
+          continue
+        }
+        set figures [eco_copy_load $copy [linsert $earlier end $buffer_place]]
+        set fullness [expr {$buffer_load / $buffer_share}]
+        if {[lindex $figures 1] ne ""} {
+          set fullness [expr {max($fullness, [lindex $figures 0] / [lindex $figures 1])}]
+        }
+        if {$fullness <= 1.0 && ($buffer_spare eq "" || $fullness < $buffer_fullness)} {
+          set buffer_spare $spare_buffer
+          set buffer_fullness $fullness
+          lassign $figures load share driver
+        }
+      }
+      if {$buffer_spare ne ""} {
+        set choice $copy
+        break
+      }
+    }
+    if {$choice eq ""} {
+      error [format "eco: no copy of %s within reach can take %s/%s, and no free BUFx2 by one can drive it; nearest %s" \
+        $signal $name $pin $refused]
+    }
+    set buffer [eco_tree_cell BUFx2 $buffer_spare $name]
+    dict set cells $buffer pins [list A $signal]
+    dict set cells $buffer taps [list [list A [lmap tap $taps {expr {[lindex $tap 2] eq $choice ? $tap : [continue]}}]]]
+    eco_retarget [list cell [list $name $pin]] "cell:$buffer/Y"
+    dict lappend joined $choice [eco_centre $buffer_spare]
+    puts [format "eco: %-16s %-8s on %-22s joins %s (%s, %.1f fF of %.1f), %.1f fF to %s/%s, not %s" \
+      $buffer BUFx2 [$buffer_spare getName] [eco_net_name $choice] $driver $load $share \
+      [eco_net_load [eco_centre $buffer_spare] [list $place]] $name $pin $refused]
+  }
+  dict set cells $name taps $kept
+}
+puts "eco: $nearest_count base inputs join their nearest copies[expr {$fullest eq "" ? "" : ", the fullest [lindex $fullest 1]"}]"
 
 # Reconnect
 # Each spare's inputs leave its tie net for their signals and its output
