@@ -570,20 +570,23 @@ in run R1 ended with no violation.
      - Each tap's tree built alone, the taps balanced on estimates with the
        trunk layers' values to a target held through the rounds.
      - run R17: 311.0 ps and 42.0 ps at SS by the project's clock check;
-       the ECO on R17 stops at its timing stage (run M4), so the stage of
-       R14 stands for release 1.2
-     - open: run R17 not signed off, the ECO does not close on it
+       the ECO closes on R17 only with new rules of the binding (run M5),
+       and the stage of R14 stands for release 1.2
+     - open: runs R17 and M5 not signed off
    * - 47
      - The ECO's binding joins a base signal at the copy nearest to the
        spare and does not weigh its driver, so a weak driver in the base
        takes a new load far away. On R17 a register's QN and an INVx1
        reached 244 to 250 ps against 227 ps.
      - high
-     - Not fixed. The timing stage stops on such a pin, as it did on R17.
-       A cell with no free spare within reach now takes a bound cell's
+     - A base input joins a copy whose driver can take the new load within
+       the load share, or a spare BUFx2 drives it; ties of wire go towards
+       the load of least slack, and the buffers beside a driver are split
+       by load. A cell with no free spare within reach takes a bound cell's
        spare where that cell can move.
-     - run M4 (M4b, M4c)
-     - open
+     - run M5: no pin over 227 ps, setup +36.1 ps on R17; release 1.2's ECO
+       unchanged on R14
+     - open: M5 not signed off
 
 The review also recomputed the following and found them sound: the beat-0
 fields total 128 bits, an egress cell takes one or two beats with a 7-bit

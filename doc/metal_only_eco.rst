@@ -202,7 +202,14 @@ least wire to that gate (run M4a).
 
 A base signal may be joined on any net that carries it through buffers and
 inverter pairs, at the pin nearest the gate, unless the chain passes a cell
-that the patch frees or whose pins it moves. A freed cell's output is left
+that the patch frees or whose pins it moves. The copy must take the new
+pins and wire within ``ECO_LOAD_SHARE`` of its driver's figure, read from
+the kit's SS table as for the spares. Otherwise the nearest copy that can
+take them within ``ECO_REACH`` more wire is joined, or a free spare
+``BUFx2`` beside a copy drives the pin, and with neither the stage stops
+and names the pin. Among spares within 1 um of the least wire, a gate that
+lies beyond reach of its load of least setup slack takes the spare nearest
+that load. A freed cell's output is left
 open and its inputs are tied low by the tie cell of the nearest cluster
 that the ECO does not use.
 
@@ -330,9 +337,8 @@ Known limits
   box, not where the wire lies.
 - The bad inputs of ``make test-eco-layout`` name cells of the base and must
   be written again for another base.
-- A base signal is joined at the copy nearest to the gate, whatever drives
-  that copy. A weak driver of the base, such as a register's ``QN`` or an
-  ``INVx1``, can then take a new load far away. The timing stage stops on
-  the pin, as it did on the base of R17, where the patch did not close
-  (run M4).
+- The load check on base copies rests on the same estimate as the tree,
+  which read 0.8 to 1.5 times below the extraction on R17, so it separates
+  good joins from bad ones only roughly (run M5). The timing stage still
+  stops on any pin over the limit.
 

@@ -217,9 +217,11 @@ Targets not met
   on the leaves after the tree (run record G9), balancing the taps on
   estimates with the trunk layers' values to a fixed target (R16, 330.1 and
   48.1 ps), and building each tap's tree alone as well (R17, 311.0 and
-  42.0 ps). R17 meets the targets on the base, but the ECO does not close on
-  it (run M4: a weak driver of the base with a far new load reads over
-  227 ps), so release 1.2 keeps the tree of R14 (run record R15 to R17).
+  42.0 ps). R17 meets the targets on the base. The ECO first stopped on it
+  (run M4: a weak driver of the base with a far new load read over 227 ps)
+  and closes there only with new rules of the binding (run M5, +36.1 ps of
+  setup at the ECO's timing stage). Neither is signed off, so release 1.2
+  keeps the tree of R14 (run record R15 to R17).
 
 
 Release 1.1

@@ -1,5 +1,5 @@
 R15 to R17: the clock taps' balance, and the ECO on R17
-========================================================
+=======================================================
 
 Release 1.2 asks ``clk_core`` for at most 330 ps of insertion delay and
 60 ps of skew at SS by the project's clock check (``make check-clocks``).
@@ -147,15 +147,85 @@ The counter freeze patch found on R17's routed netlist has the size of M3's
 * M4c: with such copies left out, the gate joined the register's own QN,
   and four pins read over 227 ps, the register's QN among them.
 
-The binding joins a base signal at the copy nearest to the spare and does
-not weigh the strength of its driver, which is a limit of the ECO flow on
-any base. The clock tree stage is therefore back to R14's (commit 9b7a519),
-so that ``make signoff`` builds the layouts of release 1.2. R17 and the
-ECO trial M4c are rebuilt from commit 86b3d2c.
+The binding joined a base signal at the copy nearest to the spare without
+weighing its driver, and on M4b all 32 setup misses started at the freeze
+flop and ended at ``u_csr.counter[0]``, through a gate placed 50 um from the
+counter's buffer, where one spare BUFx2 drove both loads (25.4 fF, 203 ps).
+R17's clock also takes about 40 ps from that path: it launches on the
+context tap and is captured on the delta tap. Three rules of the binding
+followed, each needed in turn on R17:
+
+* A base input joins the nearest copy while that copy's net, with the new
+  pins and wire, stays within ``ECO_LOAD_SHARE`` of its driver's figure
+  (masters other than the spares' read from the kit's SS table at a 40 ps
+  input). Otherwise it joins the nearest copy that can take the load within
+  ``ECO_REACH`` more wire, or a free spare BUFx2 drives it; with none, the
+  stage stops and names the pin.
+* Among spares within 1 um of the least weighted wire, a cell beyond reach
+  of its load of least setup slack takes the spare nearest that load.
+* The buffers beside a driver are split into more parts while any part
+  would carry more than a buffer's share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Binding
+     - Pins over 227 ps
+     - Setup, func at SS
+   * - M4b
+     - 2 (243.6, 250.0 ps)
+     - -65.6 ps, 32 ends at ``counter[0]``
+   * - with the load check
+     - 0
+     - -58.3 ps, 30 ends at ``counter[0]``
+   * - and the tie towards the critical load, exact ties only
+     - 0
+     - -0.3 ps, 1 end at ``counter[12][8]``
+   * - and ties within 1 um
+     - 1 (233.8 ps)
+     - +36.0 ps
+   * - and the split by load (M5)
+     - 0
+     - +36.1 ps
+
+M5 is the ECO with all three rules, at 4 threads on R17, in an ECO folder of
+its own:
+
+.. code-block:: text
+
+    eco: eco_b14 BUFx2 on spare_full048_buf joins _018997_ (g_plane\[3\].u_plane_rx.framing_error$_SDFF_PP0_ (SDFHx3), 17.0 fF of 27.9), 11.6 fF to eco_g35/B, not _018997_ (... 28.0 fF of 27.9) 138.8 um away
+    eco: eco_bind holds the 53 used spares and 171 pins as patched
+    eco: 94 changed nets, 0 of them across an SRAM
+    eco: wire of the changed nets: M2 362.6 um, M3 517.4 um, M4 586.4 um, M5 343.7 um
+    eco: 0 routing violations in the whole layout
+    eco: no pin over the transition limit of 227 ps
+    eco_time_0: func_ss   setup WNS     36.1 TNS        0.0  hold WNS     40.4 TNS        0.0
+    eco_time_0: func_ff   setup WNS    202.0 TNS        0.0  hold WNS     17.2 TNS        0.0
+    unchanged: V7 M8 V8 M9 V9
+
+Its worst setup path is a base path (``rst_core_n`` to a plane's
+``write_slot``, +36.1 ps against the base's +37.6 ps), and the worst slack
+at a pin that the patch connects is +53.8 ps. The rules do not act on R14:
+the ECO of release 1.2 (M3) came out with the same final DEF and netlist,
+and ``make test-eco-layout`` failed every check on its bad input. The load
+check stops, as it should, on a trial patch that joins a register's QN at
+the west edge from a gate 290 um east.
+
+The margins of the rules are thin. One join was refused at 28.0 fF against
+a share of 27.9 fF although that net read 197 ps on M4b, the estimates ran
+0.8 to 1.5 times below the extraction, and without the move of one
+inverter within its cluster the freeze inverter would have taken another
+spare, 0.1 um farther, and ``counter[12]`` would read -0.3 ps.
+
+Because the ECO did not close on R17 until after the base had been
+returned, the clock tree stage of release 1.2 stays R14's (commit 9b7a519),
+and ``make signoff`` builds the layouts of release 1.2. R17 and M5 are
+rebuilt from the commit that adds the three rules with ``flow/cts.tcl`` of
+commit 73a2921 checked out.
 
 Not checked
 -----------
 
-R15 to R17 were judged by the router's figures and the project's clock
-check; no sign-off run read them, and their power, drop and SLVT share were
+R15 to R17 and M5 were judged by the router's figures, the ECO's timing
+stage and the project's clock check; no sign-off run read them, and their power, drop and SLVT share were
 not read. The clock trees were compared on one placement draw.

@@ -35,9 +35,9 @@ the released layouts) and one stays open (the control mutants of the ECO's
 bench), as listed below and in the release notes. The third clock attempt,
 R17, meets its targets on a trial base, on which the ECO does not yet close
 (run record R15 to R17). Main after 10f4424 adds that trial's history, a
-hook and the binding's spare exchange, and builds the layouts of release 1.2
-again: on commit 9b7a519 the final DEF and netlist of the base and of the
-ECO came out byte for byte as in G11.
+hook and new rules of the ECO's binding, and builds the layouts of release
+1.2 again: the final DEF and netlist of the base and of the ECO came out
+byte for byte as in G11 (base on commit 9b7a519, ECO on commit 0b11301).
 
 **Release 1.1** is commit f6b01fe (layout R13, sign-off run G6, release run
 G7), and **release 1.0** is commit b54a7a3 (layout R8, sign-off run G4,
@@ -108,10 +108,12 @@ Left open or noted:
   builds each tap's tree on its own and balances the taps on estimates with
   the trunk layers' values, and meets the targets on the base with 311.0 and
   42.0 ps (router's setup +37.6 ps, 4,800 hold buffers, hottest global-route
-  area 120% against 119%), but the counter freeze ECO does not close on it:
-  a weak driver of the base takes a far new load and the timing stage stops
-  on 227 ps of transition (run M4). The clock tree stage of R14 therefore
-  stands on main, and R17 is rebuilt from commit 86b3d2c.
+  area 120% against 119%). The counter freeze ECO first stopped on it at
+  227 ps of transition (run M4); with three new rules of the binding it
+  closes there at the ECO's timing stage with +36.1 ps of setup (run M5),
+  and the rules leave release 1.2's ECO unchanged. Neither R17 nor M5 has
+  been signed off, so the clock tree stage of R14 stands on main (run
+  record R15 to R17 says how R17 and M5 are rebuilt).
 * The ECO flow has known limits, listed in the metal-only ECO guide (Known
   limits): a new cell that drives nothing is bound, the hold margin of the
   ECO's timing has 0.1 ps of room at FF on R14, and its setup stop does not
