@@ -34,4 +34,10 @@ equivalence_with = EQUIV_TOP=$(TOP) EQUIV_CLOCKS="$(CLOCK_PORTS)" EQUIV_HOLD="$(
   EQUIV_REMOVE_PORTS="$(SCAN_OUTPUTS)" EQUIV_HINTS=$(3) EQUIV_LIBS="$(LIBERTY_FILES)" \
   EQUIV_THREADS=$(FLOW_THREADS) EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) tools/equiv.sh $(1) $(2) $(4)
 
+# A netlist against a netlist already proved, register by register:
+# $(call equivalence_of_netlists,WORK_DIR,GOLDEN_NETLIST,NETLIST)
+equivalence_of_netlists = EQUIV_GOLDEN_NETLIST=$(2) EQUIV_TOP=$(TOP) EQUIV_CLOCKS="$(CLOCK_PORTS)" \
+  EQUIV_HOLD="$(SCAN_HOLD)" EQUIV_LIBS="$(LIBERTY_FILES)" EQUIV_THREADS=$(FLOW_THREADS) \
+  EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) tools/equiv.sh $(1) $(3)
+
 TOOL_VERSIONS := $(SYNTHESIS) --version; $(LAYOUT) -version; $(PICTURE) -version; $(EQUIVALENCE) --version
