@@ -226,11 +226,15 @@ $(FLOW_BUILD)/equiv.pass: $(FLOW_BUILD)/equiv.stamp $(NETLIST)
 # The chains are reordered after the placed netlist is written, so this proof
 # reads the routed netlist. Its copy without the scan outputs is written with
 # final.v.
+# The routed netlist is proved equal to the placed netlist register by
+# register, and the placed netlist equal to the RTL. A direct proof against
+# the RTL finds no relation between the registers, because the clock gate
+# stage splits each gate into regional copies that the RTL lacks.
 FINAL_FUNCTIONAL = $(NETLIST_DIR)/$(ROUTED_STAGE).functional.v
 
-equiv-final: $(FLOW_BUILD)/final.v
+equiv-final: $(FLOW_BUILD)/final.v $(FLOW_BUILD)/equiv.pass
 	@test -f $(FINAL_FUNCTIONAL) || { echo "equiv: $(FINAL_FUNCTIONAL) was not written"; exit 1; }
-	@$(call equivalence,$(EQUIV_DIR)/final,$(FINAL_FUNCTIONAL))
+	@$(call equivalence_of_netlists,$(EQUIV_DIR)/final,$(NETLIST),$(FINAL_FUNCTIONAL))
 
 # The proof must fail on a netlist with two outputs swapped
 test-equiv: $(NETLIST)
