@@ -436,6 +436,9 @@ include $(filter-out flow/config.mk,$(sort $(wildcard flow/*.mk)))
 # Metal-only ECO of release 1.2
 include $(sort $(wildcard eco/*.mk))
 
+# Proofs outside CI
+include $(sort $(wildcard tests/*.mk))
+
 # Murphi models of the context protocol and pipeline, outside CI
 .PHONY: model
 model:

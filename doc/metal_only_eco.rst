@@ -319,6 +319,21 @@ back against the ECO's report (``build/eco/handoff``), shifts through the
 scan chains of the ECO's final netlist and runs the four-state reset check
 on the patched RTL. ``make eco-signoff`` runs the ECO's part alone.
 
+The mutant check of the ECO's configuration leaves two control mutants
+alive, and ``make prove-mutants`` proves both equivalent with SymbiYosys on
+the copies of ``make eco-design``, each mutant applied by a patch from
+``tests/cases``. Mutant 104 (no AXI reset on ``request_write``) is proven on
+a miter of the AXI slave and register block, from a start of zeros with
+both resets free. Mutant 109 (the buffer-full term of ``ready_more`` held at
+0 in plane 2) is proven by showing that the term is never true. Both proofs
+over-approximate: the rest of the core is free inputs, and plane 2 runs on
+the real resequencer with the other lanes free and a copy of the context
+store's issue rule, which the target checks against the RTL. The address
+fields that the core reads only during an access are compared only then.
+``make test-prove-mutants`` sees each proof fail on a copy with a real
+fault. The sign-off command does not read these proofs, so its figure stays
+at 18 of 20.
+
 
 Known limits
 ============

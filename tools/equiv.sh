@@ -77,6 +77,10 @@ constants=""
 for pair in ${EQUIV_HOLD:-}; do
   constants="$constants${constants:+, }${pair%%=*}: ${pair#*=}"
 done
+resets=""
+for pair in ${EQUIV_RESET:-}; do
+  resets="$resets${resets:+, }${pair%%=*}: ${pair#*=}"
+done
 {
   echo "input_paths:"
   if [ -n "$golden" ]; then
@@ -96,7 +100,11 @@ done
     echo "registers: paired"
     echo "cloned_gates: allow"
   else
-    echo "mode: replace"
+    echo "mode: ${EQUIV_MODE:-replace}"
+    if [ -n "$resets" ]; then
+      echo "reset: {$resets}"
+      echo "reset_cycles: ${EQUIV_RESET_CYCLES:-1}"
+    fi
     echo "golden_x: free"
     echo "coarse_cells: true"
   fi
