@@ -208,7 +208,8 @@ Targets not met
 * The patched bench kills 18 of 20 control mutants (90%) on the ECO's
   configuration, against 19 of 20 on the base's. The two survivors (the
   AXI reset of ``request_write``, ``more_occupancy == 6`` of a plane) are
-  argued unreachable at the ports, not proven.
+  proven equivalent by ``make prove-mutants`` (Barbet-HDC metal-only ECO
+  guide, Sign-off), which the sign-off command does not read.
 * ``clk_core`` insertion delay and skew at SS, 341.0 and 61.7 ps against
   the targets of 330 and 60 ps, on the base and the ECO alike. The taps are
   delayed to the north egress tap, whose tree, built in one call with the

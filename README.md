@@ -100,8 +100,13 @@ Left open or noted:
   buffer and the spare AO32x1 and XOR2x2, all x1 spares (release notes,
   run record M3).
 * The patched bench kills 18 of 20 control mutants on the ECO's
-  configuration (release 1.1: 19 of 20); the two survivors are argued
-  unreachable at the ports, not proven.
+  configuration (release 1.1: 19 of 20). The two survivors are proven
+  equivalent by `make prove-mutants` (SymbiYosys, over-approximated
+  harnesses, as the metal-only ECO guide says), which the sign-off command
+  does not read, so its figure stays 90%. A second draw of the ECO's
+  mutants (`signoff run ... --only mutants --seed 2`) caught 29 of 30 and 20
+  of 20 in control; its survivor, bit 1 of a plane's `pending_base` mask,
+  was not analysed.
 * `clk_core` insertion delay and skew at SS, 341.0 and 61.7 ps, miss the
   release's targets of 330 and 60 ps on the base and the ECO. Three
   attempts were made (run records G9 and R15 to R17). The third, R17,
@@ -121,9 +126,15 @@ Left open or noted:
 * The ECO stages' own bad-input tests (`make test-eco-layout`) name cells of
   the base of R14 and must be written again for another base. They are not
   in CI, since they need the routed base.
-* The equivalence proof of the routed netlist (`make equiv-final`) was not
-  run on R14. The placed netlist is proved in CI, and sign-off's
-  equivalence and RTL checks pass on the final layout.
+* Proved against the RTL, the routed netlist of R14 ended undecided (9,266
+  registers without a partner, 434 s), because the clock gate stage splits
+  each gate into regional copies. `make equiv-final` now proves the routed
+  netlist equal to the placed netlist, register by register with the gate
+  copies taken to power up alike, and the placed netlist is proved against
+  the RTL in CI. On R14, rebuilt on commit c097b22 with the same final DEF
+  and netlist, both proofs ended EQUIVALENT. The netlist proof was seen to
+  fail on routed netlists with two outputs or two register inputs swapped,
+  by hand; no make test holds that.
 * The routed-design check counts stack joints no longer than the track
   pitch of the layer above as part of a via stack; R14 has one, of
   0.036 um, listed by the check (run record G9).
@@ -161,7 +172,7 @@ and failed. Other targets:
 | `make scan-shift` | a pattern shifted through every chain of the final netlist |
 | `make bench` | every testbench run in both simulators |
 | `make reset-check` | four-state check that no control output is unknown after reset |
-| `make equiv`, `make equiv-final` | equivalence of the placed netlist, or of the routed netlist, and the RTL |
+| `make equiv`, `make equiv-final` | equivalence of the placed netlist and the RTL; of the routed netlist and the placed netlist, once that is proved |
 | `make early` | early sign-off on the placed layout |
 | `make check-bumps` | the committed bump feed points against those of the power grid stage (`make bumps` writes them) |
 | `make report-congestion`, `make estimate-ir` | global-route usage by layer with its map, and a static drop estimate of a layout stage |
@@ -174,6 +185,7 @@ and failed. Other targets:
 | `make test-eco-layout` | each check of the ECO stages on its bad input |
 | `make FLOW_BUILD=build/seed2 FLOW_PLACE_SEED=2 eco` | the layout from another global placement draw, in a build folder of its own (the seed is part of every stage's stamp) |
 | `make model` | the Murphi models (outside CI) |
+| `make prove-mutants`, `make test-prove-mutants` | proofs that the ECO bench's two surviving control mutants change nothing, and their failure on faulty copies (outside CI, about 25 minutes) |
 
 A metal-only ECO is run as the Barbet-HDC metal-only ECO guide
 (`doc/metal_only_eco.rst`) describes: its patches stand in `eco/`,
@@ -192,3 +204,6 @@ against the specification's limits in `signoff/barbet_hdc.limits.toml`.
 Only its verdict SIGNOFF PASS counts as signed off. Open items stand in
 `signoff/pending`. The synthesis, layout, simulation and equivalence tools,
 their versions and the steps each one runs are described in `tools/`.
+The proofs of the surviving mutants (`make prove-mutants`) need SymbiYosys
+with the yices and z3 solvers, since the equivalence tool could not decide
+them.
