@@ -572,7 +572,7 @@ in run R1 ended with no violation.
      - run R17: 311.0 ps and 42.0 ps at SS by the project's clock check;
        the ECO closes on R17 only with new rules of the binding (run M5),
        and the stage of R14 stands for release 1.2
-     - open: runs R17 and M5 not signed off
+     - open: R17 and M5 signed off in trial run G12, not released
    * - 47
      - The ECO's binding joins a base signal at the copy nearest to the
        spare and does not weigh its driver, so a weak driver in the base
@@ -586,7 +586,7 @@ in run R1 ended with no violation.
        spare where that cell can move.
      - run M5: no pin over 227 ps, setup +36.1 ps on R17; release 1.2's ECO
        unchanged on R14
-     - open: M5 not signed off
+     - open: M5 signed off in trial run G12, not released
 
 The review also recomputed the following and found them sound: the beat-0
 fields total 128 bits, an egress cell takes one or two beats with a 7-bit

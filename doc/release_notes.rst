@@ -221,8 +221,10 @@ Targets not met
   42.0 ps). R17 meets the targets on the base. The ECO first stopped on it
   (run M4: a weak driver of the base with a far new load read over 227 ps)
   and closes there only with new rules of the binding (run M5, +36.1 ps of
-  setup at the ECO's timing stage). Neither is signed off, so release 1.2
-  keeps the tree of R14 (run record R15 to R17).
+  setup at the ECO's timing stage). Both passed a whole sign-off in trial
+  run G12, with +37.7 ps of setup on the ECO, but R17's hottest
+  global-route area reads 120% against 119% and no release run was made of
+  it, so release 1.2 keeps the tree of R14 (run records R15 to R17 and G12).
 
 
 Release 1.1

@@ -52,11 +52,11 @@ in `signoff/pending`.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup at SS | >= 0 ps (release target +30 ps) | base +51.5 ps; ECO +27.1 ps (sign-off, worst mode and corner) | G10 | closed; ECO's release target missed, three attempts |
+| Setup at SS | >= 0 ps (release target +30 ps) | base +51.5 ps; ECO +27.1 ps (sign-off, worst mode and corner) | G10, G12 | closed; ECO's release target missed on M3 after three attempts, met on the trial ECO M5 (+37.7 ps, G12), not released |
 | Hold at SS, TT and FF | >= 0 ps (release targets +25, +25, +15 ps) | base +41.3, +27.3, +16.8 ps; ECO +41.3, +27.3, +16.7 ps (sign-off, both modes) | G10 | closed |
 | Port budgets | planes 410, egress 365, resync 410, AXI 900 ps | in the SDC, sign-off sdc and clocks checks pass, port skew 23.2 ps | G10 | closed |
 | Insertion delay, skew | <= 350 ps, <= 80 ps at SS | `clk_core` 341.0 ps, 61.7 ps; `clk_axi` 326.6 ps, 6.7 ps | G10 | closed |
-| Insertion delay, skew (release targets) | <= 330 ps, <= 60 ps at SS | `clk_core` 341.0 ps, 61.7 ps (release 1.1: 322.2, 55.8); 311.0 ps, 42.0 ps on the trial base R17 | G10, R17 | missed on the released layouts after three attempts; met on R17, on which the ECO does not close |
+| Insertion delay, skew (release targets) | <= 330 ps, <= 60 ps at SS | `clk_core` 341.0 ps, 61.7 ps (release 1.1: 322.2, 55.8); 311.0 ps, 42.0 ps on the trial base R17 | G10, R17, G12 | missed on the released layouts after three attempts; met on the trial base R17 and its ECO M5, signed off in G12, not released |
 | SRAM input transition | <= 227 ps | held on every pin in both modes; sign-off electrical passes | G10 | closed |
 | Throughput | >= 550 Mcells/s | 550.05 Mcells/s, RTL and both netlists | G10 | closed |
 | Latency | <= 12 cycles | 10 cycles | G10 | closed |
@@ -116,9 +116,13 @@ Left open or noted:
   area 120% against 119%). The counter freeze ECO first stopped on it at
   227 ps of transition (run M4); with three new rules of the binding it
   closes there at the ECO's timing stage with +36.1 ps of setup (run M5),
-  and the rules leave release 1.2's ECO unchanged. Neither R17 nor M5 has
-  been signed off, so the clock tree stage of R14 stands on main (run
-  record R15 to R17 says how R17 and M5 are rebuilt).
+  and the rules leave release 1.2's ECO unchanged. In trial run G12, R17
+  and M5 passed a whole `make signoff` (SIGNOFF PASS on both; setup +38.7
+  and +37.7 ps, hold +17.2 ps at FF, power 143.8 mW), so that base also
+  meets the ECO's setup target; its hottest global-route area, 120%, misses
+  release 1.1's 119% by a point, and no release run was made of it. Main
+  keeps the clock tree stage of R14 until then (run records R15 to R17 and
+  G12 say how R17 and M5 are rebuilt).
 * The ECO flow has known limits, listed in the metal-only ECO guide (Known
   limits): a new cell that drives nothing is bound, the hold margin of the
   ECO's timing has 0.1 ps of room at FF on R14, and its setup stop does not
