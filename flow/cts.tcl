@@ -36,16 +36,25 @@ foreach inst [[block] getInsts] {
 puts "cts: [llength $sram_clocks] SRAM clock pins taken off their taps"
 
 # Build the trees below the taps
-# Clock wires are estimated as M5, which the trees mostly use, in place of
-# the kit's average for clocks. The regional clock gates drive their flops
-# without a tree, so only the tap nets are listed, and the builder counts each
-# gate's own delay as it balances. The trees take SLVT buffers, which keep
-# the insertion delay from the corner within its limit.
+# Clock wires are given M5's values, which the trees mostly use, in place of
+# the kit's average for clocks. The timer's estimates after the tree do not
+# take these values (see the estimate of the clock wires below). The regional
+# clock gates drive their flops without a tree, so only the tap nets are
+# listed, and the builder counts each gate's own delay as it balances. The
+# trees take SLVT buffers, which keep the insertion delay from the corner
+# within its limit.
+# Each tap's tree is built in a call of its own. Built in one call, the trees
+# were balanced against one another, and the north egress tree, the latest,
+# came out 18 ps slower than alone (147.5 against 129.6 ps from its tap input
+# at placement, on the trunk of run R16), a delay that the tap delays below
+# then passed on to every other tree.
 set_wire_rc -clock -layer M5
 set tree_nets [lmap net $tap_nets {$net getName}]
 set tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set cts_start [clock seconds]
-clock_tree_synthesis -clk_nets $tree_nets -buf_list $tree_buffers -max_skew 40 -max_sink_slew 60
+foreach tree_net $tree_nets {
+  clock_tree_synthesis -clk_nets [list $tree_net] -buf_list $tree_buffers -max_skew 40 -max_sink_slew 60
+}
 puts "cts: [llength $tree_nets] nets in [expr {[clock seconds] - $cts_start}] s"
 
 # Find the register clock pins and the tree nets below a net
@@ -109,6 +118,21 @@ proc net_driver {net} {
   }
   return ""
 }
+
+# Estimate of the clock wires
+# The arrivals that place the SRAM buffers and delay the early taps are
+# estimated with clock wires of M6's and M7's values, which the trunks use,
+# through a hook of the layout tool. Timed against the routed and extracted
+# tree of R14 at SS, the tool's default estimate put the tap inputs 22 to 46
+# ps late, the far egress taps latest, so the taps near the corner were
+# delayed about 20 ps too much: the plane taps' median came 21 ps after the
+# north egress tap's, and clk_core's insertion read 341.0 ps. The estimate
+# with M6 and M7 values was 9 to 15 ps late at every tap input and 12 to 17
+# ps late at every tap's median register, within 5 ps of one another.
+if {[info commands estimate_clock_wires_as] eq ""} {
+  error "cts: no hook estimates clock wires with a layer's values"
+}
+estimate_clock_wires_as {M6 M7}
 
 # Give each SRAM a clock buffer at its clock pin
 # The buffer is large because an SRAM clock pin takes 25 fF.
@@ -256,8 +280,13 @@ proc report_taps {} {
 # buffer delay its whole tree, so that both clocks meet at the registers
 # without delay cells at the leaves. One buffer is added at a time, since its
 # delay depends on the tree that it drives.
+# The target stays the latest median before any delay, and a tap takes a
+# buffer while it lies more than half a buffer's delay short of it, that delay
+# measured on the tap's own tree. With a fixed 12 ps tolerance and the target
+# taken again each round, a tap that came out late raised the target, and the
+# taps ratcheted from 323 to 344 ps (run R15).
 set delay_master BUFx16f_ASAP7_75t_SL
-set delay_tolerance 12.0
+set first_delay 18.0
 set tap_buffers {}
 foreach inst [[block] getInsts] {
   if {[string match {clk_*_tap_buffer_*} [$inst getName]]} {
@@ -266,27 +295,34 @@ foreach inst [[block] getInsts] {
 }
 estimate_parasitics -placement
 report_taps
+set medians [dict create]
+foreach tap_buffer $tap_buffers {
+  dict set medians $tap_buffer [median_arrival [tap_sinks $tap_buffer]]
+}
+set target [tcl::mathfunc::max {*}[dict values $medians]]
+set steps [dict create]
 set delays 0
 for {set round 1} {$round <= 8} {incr round} {
-  estimate_parasitics -placement
-  set medians [dict create]
-  foreach tap_buffer $tap_buffers {
-    dict set medians $tap_buffer [median_arrival [tap_sinks $tap_buffer]]
-  }
-  set target [tcl::mathfunc::max {*}[dict values $medians]]
-  set added 0
+  set delayed {}
   dict for {tap_buffer median} $medians {
-    if {$target - $median > $delay_tolerance} {
+    set step [expr {[dict exists $steps $tap_buffer] ? [dict get $steps $tap_buffer] : $first_delay}]
+    if {$target - $median > $step / 2} {
       set tap_net [[$tap_buffer findITerm Y] getNet]
       insert_buffer -net [get_nets [$tap_net getName]] -buffer_cell $delay_master \
         -buffer_name [$tap_buffer getName]_delay -net_name [$tap_net getName]_delay
-      incr added
+      lappend delayed $tap_buffer
     }
   }
-  puts [format "cts: round %d, target %.1f ps, %d delay buffers" $round $target $added]
-  incr delays $added
-  if {$added == 0} {
+  puts [format "cts: round %d, target %.1f ps, %d delay buffers" $round $target [llength $delayed]]
+  incr delays [llength $delayed]
+  if {[llength $delayed] == 0} {
     break
+  }
+  estimate_parasitics -placement
+  foreach tap_buffer $delayed {
+    set median [median_arrival [tap_sinks $tap_buffer]]
+    dict set steps $tap_buffer [expr {$median - [dict get $medians $tap_buffer]}]
+    dict set medians $tap_buffer $median
   }
 }
 detailed_placement
@@ -295,6 +331,9 @@ report_taps
 puts "cts: $delays delay buffers after early taps"
 
 # Read every mode at both corners
+# The tool's default estimate comes back for the report, as in the later
+# stages.
+estimate_clock_wires_default
 read_scenes
 set_wire_rc -clock -layer M5
 
