@@ -1,11 +1,12 @@
 # Proofs of the ECO's surviving mutants
 # The mutant check of signoff/barbet_hdc_eco.toml leaves two control mutants
-# alive. make prove-mutants proves with SymbiYosys that neither changes what
-# the block does, and make test-prove-mutants sees each proof fail on a copy
-# with a real fault. The proofs read the patched copies of make eco-design,
-# and each mutant is applied by a patch to a copy of them in MUTANT_BUILD.
-# Both targets stay out of CI, because the proof of mutant 104 alone takes
-# over 15 minutes.
+# alive (104 and 109), and its second draw (--seed 2) one more, named s2_19
+# here. make prove-mutants proves with SymbiYosys that none changes what the
+# block does, and make test-prove-mutants sees each proof fail on a copy with
+# a real fault. The proofs read the patched copies of make eco-design, and
+# each mutant is applied by a patch to a copy of them in MUTANT_BUILD. Both
+# targets stay out of CI, because the proof of mutant 104 alone takes over
+# 15 minutes.
 
 MUTANT_BUILD ?= $(ECO_BUILD)/mutants
 MUTANT_HARNESS := tests/equivalent_mutants
@@ -41,8 +42,10 @@ MUTANT_104 := $(MUTANT_BUILD)/104/rtl/patched.stamp
 MUTANT_104_BAD := $(MUTANT_BUILD)/104_bad/rtl/patched.stamp
 MUTANT_109 := $(MUTANT_BUILD)/109/rtl/patched.stamp
 MUTANT_109_BAD := $(MUTANT_BUILD)/109_bad/rtl/patched.stamp
+MUTANT_S2_19 := $(MUTANT_BUILD)/s2_19/rtl/patched.stamp
+MUTANT_S2_19_BAD := $(MUTANT_BUILD)/s2_19_bad/rtl/patched.stamp
 
-mutant-copies: $(MUTANT_104) $(MUTANT_104_BAD) $(MUTANT_109) $(MUTANT_109_BAD)
+mutant-copies: $(MUTANT_104) $(MUTANT_104_BAD) $(MUTANT_109) $(MUTANT_109_BAD) $(MUTANT_S2_19) $(MUTANT_S2_19_BAD)
 
 $(MUTANT_104): $(ECO_PATCHED) tests/cases/mutant_104.patch
 	$(call mutant_copy,$(MUTANT_BUILD)/104,tests/cases/mutant_104.patch)
@@ -55,6 +58,12 @@ $(MUTANT_109): $(ECO_PATCHED) tests/cases/mutant_109.patch
 
 $(MUTANT_109_BAD): $(ECO_PATCHED) tests/cases/mutant_109_bad.patch
 	$(call mutant_copy,$(MUTANT_BUILD)/109_bad,tests/cases/mutant_109_bad.patch)
+
+$(MUTANT_S2_19): $(ECO_PATCHED) tests/cases/mutant_s2_19.patch
+	$(call mutant_copy,$(MUTANT_BUILD)/s2_19,tests/cases/mutant_s2_19.patch)
+
+$(MUTANT_S2_19_BAD): $(ECO_PATCHED) tests/cases/mutant_s2_19.patch tests/cases/mutant_s2_19_bad.patch
+	$(call mutant_copy,$(MUTANT_BUILD)/s2_19_bad,tests/cases/mutant_s2_19.patch tests/cases/mutant_s2_19_bad.patch)
 
 # Run one task of a proof and judge its end
 # $(call mutant_task,SBY_FILE,TASK,EXPECTED,RUN) passes when the task ends in
@@ -80,41 +89,49 @@ define mutant_task
 	esac || { echo "mutants: FAIL $(2) of $(notdir $(1)) should end in $(3), log in $$log"; exit 1; }
 endef
 
-# Prove both survivors
+# Tasks that must pass and tasks that must fail, each as FILE:TASK
+# Give a shorter list to run one mutant alone, for example
+# MUTANT_PROOFS='mutant_s2_19.sby:cover mutant_s2_19.sby:prove'.
+MUTANT_PROOFS ?= mutant_109.sby:cover mutant_109.sby:prove mutant_109.sby:prove_z3 \
+  mutant_s2_19.sby:cover mutant_s2_19.sby:prove mutant_104.sby:prove
+MUTANT_BAD_PROOFS ?= mutant_109.sby:bad mutant_s2_19.sby:bad mutant_104.sby:bad
+
+# Run each task of a list and count those that do not end as expected
+# $(call mutant_tasks,LIST,EXPECTED) fails on an empty list too.
+define mutant_tasks
+	@start=$$(date +%s); failed=0; count=0; \
+	for proof in $(1); do \
+	  count=$$((count + 1)); \
+	  $(MAKE) --no-print-directory mutant-task MUTANT_FILE=$(MUTANT_HARNESS)/$${proof%%:*} MUTANT_TASK=$${proof#*:} \
+	    MUTANT_EXPECTED=$(2) || failed=$$((failed + 1)); \
+	done; \
+	echo "mutants: $$(( $$(date +%s) - start )) s in all, $$failed of $$count tasks did not end in $(2)"; \
+	test $$count -gt 0 && test $$failed -eq 0
+endef
+
+# Prove every survivor
 # The plane harness holds a copy of the context store's issue rule, so the
 # proof stops when the rule in the RTL is no longer the copied line.
 MUTANT_ISSUE_RULE := assign issue = run && !write_phase && pick_valid && !slot_take;
 
-prove-mutants: $(ECO_PATCHED) $(MUTANT_104)
+prove-mutants: $(ECO_PATCHED) $(MUTANT_104) $(MUTANT_S2_19)
 	@command -v $(MUTANT_SBY) > /dev/null || { echo "mutants: $(MUTANT_SBY) not found"; exit 1; }
 	@for file in $(ECO_BUILD)/rtl/hdc_ctx_store.sv $(MUTANT_HARNESS)/plane_harness.sv; do \
 	  grep -qF '$(MUTANT_ISSUE_RULE)' $$file \
 	    || { echo "mutants: FAIL $$file lacks the issue rule '$(MUTANT_ISSUE_RULE)'"; exit 1; }; \
 	done
-	@start=$$(date +%s); failed=0; \
-	for task in cover prove prove_z3; do \
-	  $(MAKE) --no-print-directory mutant-task MUTANT_FILE=$(MUTANT_HARNESS)/mutant_109.sby MUTANT_TASK=$$task \
-	    MUTANT_EXPECTED=PASS || failed=$$((failed + 1)); \
-	done; \
-	$(MAKE) --no-print-directory mutant-task MUTANT_FILE=$(MUTANT_HARNESS)/mutant_104.sby MUTANT_TASK=prove \
-	  MUTANT_EXPECTED=PASS || failed=$$((failed + 1)); \
-	echo "mutants: $$(( $$(date +%s) - start )) s in all, $$failed of 4 tasks failed"; \
-	test $$failed -eq 0
+	$(call mutant_tasks,$(MUTANT_PROOFS),PASS)
 
 # See each proof fail on a real fault, and the judge fail what is not a pass
-# The bad copy of mutant 104 also drops the reset of request_toggle, and the
-# bad copy for mutant 109 lets the resequencer issue a cell before the plane
-# has stored it. The plane proof without its lemmas ends undecided, and the
-# proof of mutant 104 cannot end within 30 s.
-test-prove-mutants: $(ECO_PATCHED) $(MUTANT_104_BAD) $(MUTANT_109_BAD)
+# The bad copy of mutant 104 also drops the reset of request_toggle, the bad
+# copy for mutant 109 lets the resequencer issue a cell before the plane has
+# stored it, and the bad copy of mutant s2_19 lets ready_idle ignore a queued
+# row on both sides of its miter. The plane proof without its lemmas ends
+# undecided, and the proof of mutant 104 cannot end within 30 s.
+test-prove-mutants: $(ECO_PATCHED) $(MUTANT_104) $(MUTANT_104_BAD) $(MUTANT_109_BAD) $(MUTANT_S2_19_BAD)
 	@command -v $(MUTANT_SBY) > /dev/null || { echo "mutants: $(MUTANT_SBY) not found"; exit 1; }
-	@failed=0; \
-	$(MAKE) --no-print-directory mutant-task MUTANT_FILE=$(MUTANT_HARNESS)/mutant_109.sby MUTANT_TASK=bad \
-	  MUTANT_EXPECTED=FAIL || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory mutant-task MUTANT_FILE=$(MUTANT_HARNESS)/mutant_104.sby MUTANT_TASK=bad \
-	  MUTANT_EXPECTED=FAIL || failed=$$((failed + 1)); \
-	test $$failed -eq 0 || { echo "mutants: $$failed of 2 bad copies were not caught"; exit 1; }
-	@echo "mutants: both proofs failed on their bad copies as they should"
+	$(call mutant_tasks,$(MUTANT_BAD_PROOFS),FAIL)
+	@echo "mutants: every proof failed on its bad copy as it should"
 	@echo "mutants: a proof left undecided must fail"
 	@$(MAKE) --no-print-directory mutant-task MUTANT_FILE=$(MUTANT_HARNESS)/mutant_109.sby MUTANT_TASK=no_lemmas \
 	  MUTANT_EXPECTED=PASS > $(MUTANT_BUILD)/undecided.log 2>&1; \
@@ -125,7 +142,7 @@ test-prove-mutants: $(ECO_PATCHED) $(MUTANT_104_BAD) $(MUTANT_109_BAD)
 	@$(MAKE) --no-print-directory mutant-task MUTANT_FILE=$(MUTANT_HARNESS)/mutant_104.sby MUTANT_TASK=prove \
 	  MUTANT_RUN=mutant_104_time_limit MUTANT_TIMEOUT_S=30 MUTANT_EXPECTED=PASS > $(MUTANT_BUILD)/time_limit.log 2>&1; \
 	status=$$?; grep '^mutants: ' $(MUTANT_BUILD)/time_limit.log | head -n 2 | sed 's/^mutants:/    /'; \
-	test $$status -ne 0 && grep -q 'ended with no verdict' $(MUTANT_BUILD)/time_limit.log \
+	test $$status -ne 0 && grep -q 'ended with no verdict after .* (sby exit 124)' $(MUTANT_BUILD)/time_limit.log \
 	  || { echo "mutants: the stopped proof was not failed, log in $(MUTANT_BUILD)/time_limit.log"; exit 1; }
 	@echo "mutants: the undecided and the stopped proof both failed as they should"
 
