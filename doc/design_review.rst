@@ -479,8 +479,8 @@ in run R1 ended with no violation.
      - The repairs run against the cells' limits as row 37 says, the core of
        release 1.1 is kept, and the global routes are padded by 20 ps.
      - run R14: 79,120 cells of the design, 5,046 hold buffers, die
-       305.586 by 224.100 um
-     - closed: run G9 on RTL commit 9f024f3
+       305.586 by 224.100 um; run R17: 79,086 and 4,800
+     - closed: runs G9 and G13 on RTL commit 9f024f3
    * - 39
      - Spare flops left off the chains fail the locked scan tracer ("scan
        flops are on no chain") and stop the stitch and reorder stages, and
@@ -491,10 +491,10 @@ in run R1 ended with no violation.
      - Each spare flop is clocked from the ``clk_core`` port net before the
        trunk and stitched into the chain of the nearest flop of the design;
        no clock gate is spared.
-     - sign-off run G9: the scan shift of the final base netlist with the
-       spare flops on the chains, and the clock check with them among the
-       sinks
-     - closed: run G9 on RTL commit 9f024f3
+     - sign-off runs G9 and G13: the scan shift of the final base netlist
+       with the spare flops on the chains, and the clock check with them
+       among the sinks
+     - closed: runs G9 and G13 on RTL commit 9f024f3
    * - 40
      - Routing the changed nets on M1 to M5 with M6 to M9 frozen fails where
        a changed net already has M6 or M7 wire or must cross a macro.
@@ -504,9 +504,9 @@ in run R1 ended with no violation.
        The ECO lists every layer that it changed, and its [frozen] table
        names the rest.
      - run M3: 91 changed nets on M2 to M5, M6 and M7 only lose old wire;
-       sign-off run G10: frozen passes with V0, V7, M8, V8, M9, V9 and Pad
-       unchanged
-     - closed: run G10
+       run M5: 94; sign-off runs G10 and G13: frozen passes with V0, V7, M8,
+       V8, M9, V9 and Pad unchanged
+     - closed: runs G10 and G13
    * - 41
      - A keep-out from every SRAM pin edge leaves the template lane channels
        without a cluster within reach.
@@ -515,8 +515,9 @@ in run R1 ended with no violation.
        the channels' own.
      - run R14: 668 registers in the channels, worst reach 45.3 um to their
        cluster; the congestion map of run R14 (hottest area 119%, at a
-       plane SRAM pin edge)
-     - closed: run R14
+       plane SRAM pin edge) and of run R17 (120%, inside a template SRAM's
+       pin edge, not in a channel; row 48)
+     - closed: runs R14 and R17
    * - 42
      - An ECO signed off with the function checks left out never tests its
        new register, and ``make signoff`` could not end in SIGNOFF PASS.
@@ -524,10 +525,10 @@ in run R1 ended with no violation.
      - The ECO's own sign-off configuration runs the patched bench,
        gate-level simulation of the ECO's final netlist, equivalence and
        RTL checks.
-     - sign-off run G10 of ``signoff/barbet_hdc_eco.toml``: bench (12 runs),
-       gate-level simulation, equivalence and RTL checks pass on the ECO
-       layout, which ends in SIGNOFF PASS
-     - closed: run G10
+     - sign-off runs G10 and G13 of ``signoff/barbet_hdc_eco.toml``: bench
+       (12 runs), gate-level simulation, equivalence and RTL checks pass on
+       the ECO layout, which ends in SIGNOFF PASS
+     - closed: runs G10 and G13
    * - 43
      - A spare flop behind a regional clock gate would clock a new register
        only when that gate opens.
@@ -537,8 +538,9 @@ in run R1 ended with no violation.
      - the guard line of every stage in run R14; the clock of each spare
        flop in the integration notes; sign-off run G10: the freeze tests of
        the ``axi`` run pass in gate-level simulation of the ECO's final
-       netlist, whose freeze register is ``spare_full065_flop``
-     - closed: run G10
+       netlist, whose freeze register is ``spare_full065_flop`` (M3) and
+       ``spare_full072_flop`` (M5, sign-off run G13)
+     - closed: runs G10 and G13
    * - 44
      - The spares are x1 cells. Bound by distance alone, the freeze bit
        reached its thirteen event lines through one spare inverter, and
@@ -550,8 +552,10 @@ in run R1 ended with no violation.
        its inputs when it has many loads spread far. The ECO's timing stage
        stops on any pin over the transition limit.
      - run M3: 13 spare buffers, no pin over 227 ps; sign-off run G10:
-       electrical passes, setup +27.1 ps
-     - closed: run G10, setup target of +30 ps missed (release notes)
+       electrical passes, setup +27.1 ps; run M5 with row 47's rules: 14
+       buffers, sign-off run G13: setup +37.7 ps
+     - closed: run G13, the setup target of +30 ps met on release 1.2's
+       layout
    * - 45
      - With its timing on, the router moved a changed net at its limit of
        slew or load onto M6, against the layers that the ECO allows.
@@ -570,9 +574,9 @@ in run R1 ended with no violation.
      - Each tap's tree built alone, the taps balanced on estimates with the
        trunk layers' values to a target held through the rounds.
      - run R17: 311.0 ps and 42.0 ps at SS by the project's clock check;
-       the ECO closes on R17 only with new rules of the binding (run M5),
-       and the stage of R14 stands for release 1.2
-     - open: R17 and M5 signed off in trial run G12, not released
+       the ECO closes on R17 only with new rules of the binding (run M5);
+       sign-off run G13 of both
+     - closed: run G13
    * - 47
      - The ECO's binding joins a base signal at the copy nearest to the
        spare and does not weigh its driver, so a weak driver in the base
@@ -584,9 +588,21 @@ in run R1 ended with no violation.
        the load of least slack, and the buffers beside a driver are split
        by load. A cell with no free spare within reach takes a bound cell's
        spare where that cell can move.
-     - run M5: no pin over 227 ps, setup +36.1 ps on R17; release 1.2's ECO
-       unchanged on R14
-     - open: M5 signed off in trial run G12, not released
+     - run M5: no pin over 227 ps, setup +36.1 ps on R17; the first ECO of
+       release 1.2 (M3) unchanged on R14; sign-off run G13: setup +37.7 ps
+     - closed: run G13
+   * - 48
+     - On R17 the router's hottest area reads 120% against release 1.1's
+       119% (R14: 119% at a plane SRAM's pin edge), inside the west pin edge of
+       the lower bank's fourth template SRAM, where M6 wires that cross the
+       macro pass over the GCells of its pins.
+     - medium
+     - A cut of 30% of the M6 capacity in a 3 um strip inside every SRAM pin
+       edge was tried and taken out again, since the routed repair then
+       added 1,320 hold buffers.
+     - run R18: 116%, but 6,083 hold buffers and 80,261 standard cells of
+       the design; run R18b (15%): 117%, 6,073 and 80,298
+     - open: 120% on release 1.2's base (run R17)
 
 The review also recomputed the following and found them sound: the beat-0
 fields total 128 bits, an egress cell takes one or two beats with a 7-bit

@@ -334,24 +334,42 @@ fields that the core reads only during an access are compared only then.
 fault. The sign-off command does not read these proofs, so its figure stays
 at 18 of 20.
 
+A second draw of the mutant check (``--only mutants --seed 2``) caught 49 of
+50 mutants. Its survivor, mutant 19, clears bit 1 of ``pending_base`` in
+plane 2 at every write of a queued row, and is named ``s2_19`` in
+``tests``. It differs from the block only while both rows wait with row 0 at
+the head. The row being filled is then row 0, so ``beat_ready`` is low and
+only ``ready_idle`` reads ``pending_base``, at bit 0. It is proven on a miter
+of plane 2 against its mutant, with every input free and from a start of
+zeros. The miter compares every port but the read data, the terms that open
+the clock gates of the beat and descriptor registers, and the pins of the
+plane buffer. Its bad copy lets ``ready_idle`` ignore a queued row on both
+sides. To run the proofs of one mutant alone, give ``MUTANT_PROOFS`` or
+``MUTANT_BAD_PROOFS`` a shorter list (for example
+``MUTANT_PROOFS='mutant_s2_19.sby:cover mutant_s2_19.sby:prove'``).
+
 
 Known limits
 ============
 
 - A new gate whose output drives nothing is bound like any other and keeps
   one pin on its net.
-- On the base of R14 the ECO layout's worst hold at FF is +17.1 ps against
-  ``ECO_HOLD_MARGIN`` of 17 ps, so an extraction that moves base ends by
-  0.1 ps would start hold repair on base paths, which stops at 20 ends.
+- On the base of R17 the ECO layout's worst hold at FF is +17.2 ps against
+  ``ECO_HOLD_MARGIN`` of 17 ps (R14: +17.1 ps), so an extraction that moves
+  base ends by 0.2 ps would start hold repair on base paths, which stops at
+  20 ends.
 - The setup stop names the worst paths whether or not they pass a new
   gate.
+- The proof of mutant 109 reads the RTL without the mutation and shows that
+  the term is never true; its patch in ``tests/cases`` is not read by it.
 - The spare guard leaves the pins of used spares to the binding check
   (``binding_faults``), and the route's wire check is tested directly, not
   through a whole route.
 - A wire on a reserved track is reported at the corner of the track's
   box, not where the wire lies.
 - The bad inputs of ``make test-eco-layout`` name cells of the base and must
-  be written again for another base.
+  be written again for another base. They serve on R14 and on R17, where
+  each check failed on its bad input.
 - The load check on base copies rests on the same estimate as the tree,
   which read 0.8 to 1.5 times below the extraction on R17, so it separates
   good joins from bad ones only roughly (run M5). The timing stage still

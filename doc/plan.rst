@@ -1137,7 +1137,8 @@ repair run against the cells' own 320 ps, and each stage that repairs ends
 by repairing the pins left over 227 ps, which were none after detailed
 placement and after the tree and 11 on the global routes in run R14.
 Repaired against 227 ps throughout, the layout took 88,555 cells and 8,066
-hold buffers, against 81,006 and 5,046 (run R14). Synthesis reads the limit
+hold buffers, against 81,006 and 5,046 (run R14; R17 has 80,972 and
+4,800). Synthesis reads the limit
 too, which changes its netlist and area slightly, so the floorplan keeps
 the core of release 1.1 (Die).
 
@@ -1149,7 +1150,8 @@ Hold is repaired three times, each over the 8 ps of hold uncertainty: by
 routes, and by 17 ps after detailed routing, on the extraction and
 constraints that sign-off reads. Detailed routing takes up to about 12 ps
 of the padding on the global routes at FF, and the routed repair, which may
-use buffers only, added 2,894 with 15 ps there and 128 with 20 ps (run R14). The routed margin is the 15 ps that the
+use buffers only, added 2,894 with 15 ps there and 128 with 20 ps (run R14;
+110 on R17). The routed margin is the 15 ps that the
 block keeps at FF plus the largest difference seen between the routed
 repair's timing and sign-off's, 1.1 ps (run R12). No typical corner is timed
 in the flow, so the +25 ps that the block keeps at TT is read at sign-off.
@@ -1221,18 +1223,20 @@ gate, about 30 ps each in SLVT.
      - Limit of the specification
 
 The 5% derate on the part of the tree that two registers do not share (at most
-about 16 ps) is taken by timing, not by this budget. The layout of
-sign-off run G9 (run R14) measures 341.0 ps of insertion delay and 61.7 ps of
-skew for ``clk_core`` at SS, and 326.6 ps and 6.7 ps for ``clk_axi``
-(release 1.1, run G6: 322.2, 55.8, 312.0 and 4.2 ps). The earliest
-``clk_core`` sink is the clock pin of a plane SRAM, which is clocked ahead
-on purpose (Hold repair and margins), and the latest a plane register. The
-taps are delayed to the north egress tap, whose tree, built in one call
-with the others, comes 18 ps slower than alone, and the estimate that
-balances them puts the far egress taps about 20 ps later than the rest. With
-each tap's tree built alone and the taps balanced on estimates with the
-trunk layers' values, the trial base R17 reads 311.0 ps and 42.0 ps, but the
-ECO does not close on that base (run record R15 to R17).
+about 16 ps) is taken by timing, not by this budget. Each tap's tree is
+built in a call of its own, since built together the trees were balanced
+against one another and the north egress tree came 18 ps slower than
+alone. The taps are then balanced to a target held through the rounds, on
+estimates of the tree wires with the trunk layers' values (M6 and M7),
+since the default estimate put the far egress taps about 20 ps later than
+the rest. The layout of sign-off run G13 (run R17) measures 311.0 ps of
+insertion delay and 42.0 ps of skew for ``clk_core`` at SS, and 294.8 ps
+and 7.8 ps for ``clk_axi`` (release 1.1, run G6: 322.2, 55.8, 312.0 and
+4.2 ps; the first base of release 1.2, R14: 341.0, 61.7, 326.6 and 6.7 ps).
+The earliest ``clk_core`` sink is the clock pin of a plane SRAM, which is
+clocked ahead on purpose (Hold repair and margins), and the latest a plane
+register. The trees built alone have more buffers, and the clock network
+draws 10.6 mW against 10.2 mW on R14.
 
 IR drop and bump feed
 ---------------------
@@ -1572,40 +1576,41 @@ substitutions and the new register: each event flop's output becomes
 inverter), and the decode, the response and read data bit 0 take 8 more
 gates. Mapped, that is 38 gates and one flop of the spare kinds, with 37
 moved pins and no base cell left unused. The spares are x1 cells, so the
-binding adds 13 spare buffers where a new net would carry more than 65% of
-the load at which its spare reaches the 227 ps transition limit: a tree of
-eight for the freeze bit, which reaches thirteen event lines across the
-die, one for the decode of 0x0018, and four for gated event lines that run
-from the planes to the registers.
+binding adds a spare buffer where a new net would carry more than 65% of
+the load at which its spare reaches the 227 ps transition limit, and where
+a base signal's driver has no share of its load left for a new pin. On R17
+that is 14 buffers, nine of them in the tree of the freeze bit, which
+reaches thirteen event lines across the die.
 
-.. list-table:: ECO sizes and margins (run M3, sign-off of the ECO in run G10)
+.. list-table:: ECO sizes and margins (run M5, sign-off of the ECO in run G13)
    :header-rows: 1
 
    * - Figure
-     - Base (R14)
+     - Base (R17)
      - ECO
    * - Spares in use
      - 0 of 1,886
-     - 52 (39 cells of the patch, 13 buffers)
+     - 53 (39 cells of the patch, 14 buffers)
    * - Nets routed again
      - none
-     - 91, on M2 to M5 (1,789 um of new wire)
+     - 94, on M2 to M5 (1,810 um of new wire)
    * - Layers changed
      - none
      - M1 to M7 and V1 to V6 (M6 and M7 only lose old wire)
    * - Setup at SS
-     - +51.5 ps
-     - +27.1 ps, on the read path of bit 0 through the 0x0018 decode
+     - +38.7 ps
+     - +37.7 ps
    * - Hold at FF
-     - +16.8 ps
-     - +16.7 ps
+     - +17.2 ps
+     - +17.2 ps
    * - Power
-     - 143.4 mW
-     - 143.4 mW
+     - 143.8 mW
+     - 143.8 mW
 
-The ECO gives away 24 ps of setup on the register read path, below the
-release target of +30 ps. The decode of 0x0018 (a NAND2 and a NOR2 from a
-base decode term), a spare buffer for its three loads and the AO32x1 and
-XOR2x2 of read data bit 0 take 330 ps at SS on that path (60, 33, 69, 94
-and 73 ps). Faster spares would need larger drive strengths in the
-clusters of the next base.
+On the first base of release 1.2 (R14, run M3) the ECO gave away 24 ps of
+setup on the register read path of bit 0, through the decode of 0x0018, a
+spare buffer and the AO32x1 and XOR2x2 of read data bit 0 (330 ps at SS).
+On R17, whose clock reaches the register block earlier, the ECO's worst path
+is a path of the base, and the worst slack at a pin that the patch connects
+is +53.8 ps at the ECO's timing stage (run record R15 to R17). Faster spares
+would still need larger drive strengths in the clusters of a next base.

@@ -21,16 +21,21 @@ after the base masks are made can be brought in metal alone, and brings a
 counter freeze (``COUNTER_FREEZE``, Barbet-HDC interface, Counter freeze) as
 the block's first metal-only ECO. The RTL of the base stays that of commit
 9f024f3 and the testbench stays locked; the RTL, testbench and reference
-model changes are patches in ``eco/``. The release is the ECO's layout on
-the base of run R14.
+model changes are patches in ``eco/``. The release is the ECO's layout M5
+on the base of run R17.
 
 ``make signoff SIGNOFF_ARGS=--record`` builds the base and signs it off with
 the block's configuration, then builds the ECO on it and signs it off with
 its own (``signoff/barbet_hdc_eco.toml``). Both ended in SIGNOFF PASS in run
-G10, with every project step passed. Release 1.2 is commit 10f4424: a fresh
-clone of it passed ``make signoff SIGNOFF_ARGS=--release`` on both
-configurations with all 22 project steps in 110 minutes (run G11), and
-rebuilt both final layouts byte for byte.
+G13, with every project step passed. The fresh-clone release run has not
+been made yet.
+
+A first cut of release 1.2, commit 10f4424 (base R14, ECO M3, sign-off run
+G10, release run G11), passed the same runs but missed two of its targets,
+``clk_core`` insertion delay and skew (341.0 and 61.7 ps against 330 and
+60 ps) and setup on the ECO layout (+27.1 ps against +30 ps). Its figures
+stand in runs G10 and G11. Release 1.2 differs from it in the clock tree
+stage of the base and in the ECO's binding rules.
 
 Changes of the base
 -------------------
@@ -49,7 +54,11 @@ Changes of the base
 * The core of release 1.1 is kept for any netlist that fills it to 54%,
   since synthesis with the transition limit gives a netlist of 14 um2 more.
 * Hold is padded by 20 ps on the global routes, where the delay cells are
-  allowed, which leaves the routed repair 128 buffers to add (run R14).
+  allowed, which leaves the routed repair 110 buffers to add (run R17).
+* Each clock tap's tree is built in a call of its own, and the taps are
+  balanced on estimates with the trunk layers' values to a target held
+  through the rounds: ``clk_core`` 311.0 ps of insertion and 42.0 ps of
+  skew at SS (run record R15 to R17).
 * ``make report-cells`` counts the spare cells by kind and prints their
   reach, and the final layout pictures include a map of the spares.
 
@@ -60,10 +69,14 @@ Changes of the ECO
   set no counter counts and the events of those cycles are lost, and a
   clearing write still clears (interface document).
 * The patch is found on the base's routed netlist, proven equal to the
-  synthesis of the patched RTL with ABC, mapped onto the spare kinds and bound to the
-  spares within reach: 38 gates, one flop and 13 spare buffers, 37 moved
-  pins, no base cell freed (run M3).
-* Only the 93 nets whose pins changed are routed again, on M2 to M5. M6 and
+  synthesis of the patched RTL with ABC, mapped onto the spare kinds and
+  bound to the spares within reach: 39 cells of the patch (the flop among
+  them) and 14 spare buffers, 37 moved pins, no base cell freed (run M5).
+* A base signal is joined where its driver can take the new load within
+  its share, or through a spare buffer, ties of wire go towards the load of
+  least setup slack, and a cell with no free spare within reach takes a
+  bound cell's spare where that cell can move (run record R15 to R17).
+* Only the 94 nets whose pins changed are routed again, on M2 to M5. M6 and
   M7 only lose wire of those nets, and V0, V7 to V9 and Pad are untouched,
   which the sign-off's frozen check holds against the base's final DEF.
 * The ECO's stages, its checks and its sign-off are scripted (Barbet-HDC
@@ -79,152 +92,143 @@ Figures
 
    * - Figure
      - 1.1 (layout R13)
-     - 1.2 base (layout R14)
-     - 1.2 ECO (layout M3)
+     - 1.2 base (layout R17)
+     - 1.2 ECO (layout M5)
      - Runs
    * - Setup slack, worst
      - +42.9 ps
-     - +51.5 ps
-     - +27.1 ps
-     - G6, G9, G10
+     - +38.7 ps
+     - +37.7 ps
+     - G6, G13
    * - Hold slack at SS, TT, FF
      - +42.1, +27.0, +18.9 ps
-     - +41.3, +27.3, +16.8 ps
-     - +41.3, +27.3, +16.7 ps
-     - G6, G9, G10
+     - +40.4, +27.3, +17.2 ps
+     - +40.4, +27.3, +17.2 ps
+     - G6, G13
    * - ``clk_core`` insertion delay and skew at SS (project check)
      - 322.2 ps, 55.8 ps
-     - 341.0 ps, 61.7 ps
-     - 341.0 ps, 61.7 ps
-     - G6, G9, G10
+     - 311.0 ps, 42.0 ps
+     - 311.0 ps, 42.0 ps
+     - G6, G13
    * - ``clk_axi`` insertion delay and skew at SS (project check)
      - 312.0 ps, 4.2 ps
-     - 326.6 ps, 6.7 ps
-     - 326.6 ps, 6.7 ps
-     - G6, G9, G10
+     - 294.8 ps, 7.8 ps
+     - 294.8 ps, 7.8 ps
+     - G6, G13
    * - Mean clock arrival at SS, ``clk_core`` / ``clk_axi``
      - 281.4 / 302.5 ps
-     - 297.9 / 312.9 ps
-     - 297.9 / 312.9 ps
-     - G6, G9, G10
+     - 276.4 / 283.4 ps
+     - 276.5 / 283.4 ps
+     - G6, G13
    * - Clock skew, port skew, clock slew (sign-off)
      - 42.2, 21.6, 38.9 ps
-     - 39.0, 23.2, 41.7 ps
-     - 39.0, 23.2, 41.7 ps
-     - G6, G9, G10
+     - 38.7, 22.7, 42.2 ps
+     - 38.7, 22.7, 42.2 ps
+     - G6, G13
    * - Power in the workload at TT (estimate)
      - 143.7 mW, 35.3 mW of it in standard cells
-     - 143.4 mW, 35.0 mW of it in standard cells, 0.18 mW in spares
-     - 143.4 mW
-     - G6, G9, G10
+     - 143.8 mW, 35.4 mW of it in standard cells, 0.18 mW in spares
+     - 143.8 mW
+     - G6, G13
    * - Static IR drop, VDD / VSS (estimate)
      - 2.01% / 1.97%
      - 1.99% / 1.98%
      - 1.99% / 1.98%
-     - G6, G9, G10
+     - G6, G13
    * - Standard cells of the design (taps, end caps, fill and spares aside)
      - 80,174
-     - 79,120, and 1,886 spare cells
-     - the base's 79,120, and 52 spares in use
-     - R13, R14, G10
+     - 79,086, and 1,886 spare cells
+     - the base's 79,086, and 53 spares in use
+     - R13, R17, G13
    * - Hold buffers
      - 5,957
-     - 5,046
-     - 5,046, no spare added for hold
-     - R13, R14, G10
+     - 4,800
+     - 4,800, no spare added for hold
+     - R13, R17, G13
    * - Cell area
      - 13,572.0 um2
-     - 13,671.3 um2, 199.4 um2 of it spare
-     - 13,671.3 um2, the base's cells
-     - G6, G9, G10
+     - 13,657.7 um2, 199.4 um2 of it spare
+     - 13,657.7 um2, the base's cells
+     - G6, G13
    * - SLVT share
      - 9.7%
-     - 10.2%
-     - 10.2%, the base's cells
-     - G6, G9, G10
+     - 10.1%
+     - 10.1%, the base's cells
+     - G6, G13
    * - Utilization after routing (standard cells, with taps)
      - 56.4%, 56.8%
      - 56.5%, 57.0%
      - 56.5%, 57.0%, the base's cells
-     - G6, G9, G10
+     - G6, G13
    * - Hottest global-route area
      - 119%
-     - 119%
+     - 120%
      - not measured (the ECO routes its changed nets alone)
-     - R13, R14, G10
+     - R13, R17
    * - Routed-design counts
      - 0, 0, 0 (2 stack joints)
-     - 0, 0, 0 (1 stack joint)
-     - 0, 0, 0 (1 stack joint)
-     - G6, G9, G10
+     - 0, 0, 0 (3 stack joints)
+     - 0, 0, 0 (3 stack joints)
+     - G6, G13
    * - Worst SRAM input transition
      - 216.1 ps, judged against 320 ps
      - within 227 ps, judged by sign-off
      - within 227 ps, judged by sign-off
-     - G6, G9, G10
+     - G6, G13
    * - Second placement, routed repair at FF
      - +18.0 ps against 17 ps
-     - +19.6 ps against 17 ps, routed clean
+     - +17.0 ps against 17 ps, routed clean
      - not applicable
-     - R13s2, R14s2
+     - R13s2, R17s2
    * - DRC, LVS, router violations
      - 0, passed, 0
      - 0, passed, 0
      - 0, passed, 0
-     - G6, G9, G10
+     - G6, G13
    * - Throughput, latency
      - 550.05 Mcells/s, 10 cycles
      - 550.05 Mcells/s, 10 cycles
      - 550.05 Mcells/s, 10 cycles
-     - G6, G9, G10
+     - G6, G13
    * - Coverage, mutants
      - 100% lines, 99.6% branches; 96.7%, 95%
      - 100% lines, 99.6% branches; 96.7%, 95%
      - 100% lines, 99.6% branches; 100%, 90% (patched bench)
-     - G6, G9, G10
+     - G6, G13
    * - Hand-off views read back
      - within 1.7 ps of sign-off
-     - within 0.6 ps of sign-off
-     - within 0.9 ps of sign-off
-     - G6, G9, G10
+     - within 0.4 ps of sign-off
+     - within 1.2 ps of sign-off
+     - G6, G13
    * - ECO layout
      - none
      - none, base of the ECO
-     - 52 spares, 93 nets routed again, no cell added, moved or removed
-     - M3, G10
+     - 53 spares, 94 nets routed again (97 differ), no cell added, moved or removed
+     - M5, G13
 
 Targets not met
 ---------------
 
-* Setup on the ECO layout is +27.1 ps against the target of +30 ps, so the
-  ECO gives away 24 ps of release 1.1's margin on one path: the register
-  read of bit 0, through the new decode of 0x0018 (a spare NAND2 and NOR2), a
-  spare buffer for its three loads and the spare AO32x1 and XOR2x2 of the
-  read data, 330 ps at SS. Three attempts were made: the buffer tree in its
-  forms of run M3, keeping the loads within 5 um of a driver on it (+16.9 ps,
-  other paths worse) and weighing wire from spare drivers three times (the
-  same binding, +27.1 ps). The spares are x1 cells, and a faster path needs
-  larger spares in the next base.
+* The hottest global-route area of the base reads 120% against release
+  1.1's 119%, inside the lower bank's fourth template SRAM near its west
+  pin edge, where M6 wires that cross the macro pass over the GCells of its
+  pins. One attempt was made (run record R18): a cut of 30% of the M6
+  capacity in a 3 um strip inside every SRAM pin edge took the figure to
+  116%, but the routed repair then added 1,320 hold buffers, and the layout
+  had 6,083 hold buffers and 80,261 standard cells of the design, over both
+  of their targets; a 15% cut gave 117% at the same cost. The cut was taken
+  out again.
 * The patched bench kills 18 of 20 control mutants (90%) on the ECO's
   configuration, against 19 of 20 on the base's. The two survivors (the
   AXI reset of ``request_write``, ``more_occupancy == 6`` of a plane) are
   proven equivalent by ``make prove-mutants`` (Barbet-HDC metal-only ECO
-  guide, Sign-off), which the sign-off command does not read.
-* ``clk_core`` insertion delay and skew at SS, 341.0 and 61.7 ps against
-  the targets of 330 and 60 ps, on the base and the ECO alike. The taps are
-  delayed to the north egress tap, whose tree, built in one call with the
-  others, comes 18 ps slower than alone, on an estimate that puts the far
-  taps about 20 ps late. Three attempts were made: hanging the spare flops
-  on the leaves after the tree (run record G9), balancing the taps on
-  estimates with the trunk layers' values to a fixed target (R16, 330.1 and
-  48.1 ps), and building each tap's tree alone as well (R17, 311.0 and
-  42.0 ps). R17 meets the targets on the base. The ECO first stopped on it
-  (run M4: a weak driver of the base with a far new load read over 227 ps)
-  and closes there only with new rules of the binding (run M5, +36.1 ps of
-  setup at the ECO's timing stage). Both passed a whole sign-off in trial
-  run G12, with +37.7 ps of setup on the ECO, but R17's hottest
-  global-route area reads 120% against 119% and no release run was made of
-  it, so release 1.2 keeps the tree of R14 (run records R15 to R17 and G12).
+  guide, Sign-off), which the sign-off command does not read. The survivor
+  of a second draw (seed 2, 49 of 50 caught) is proven equivalent there as
+  well.
+
+The workload power meets its target (143.7 mW plus the spares' 0.18 mW) by
+0.1 mW only: R17's clock network takes 10.6 mW, 0.4 mW more than R14's,
+since each tap's tree built alone has more buffers.
 
 
 Release 1.1

@@ -221,7 +221,9 @@ Because the ECO did not close on R17 until after the base had been
 returned, the clock tree stage of release 1.2 stays R14's (commit 9b7a519),
 and ``make signoff`` builds the layouts of release 1.2. R17 and M5 are
 rebuilt from the commit that adds the three rules with ``flow/cts.tcl`` of
-commit 73a2921 checked out.
+commit 73a2921 checked out. Commit 3c70210 later took that clock tree stage back on main,
+and R17 and M5 became the base and the ECO of release 1.2 (sign-off run
+G13).
 
 Not checked
 -----------

@@ -453,6 +453,33 @@ Area is the die's.
      - not read
      - 0
      - 68,482
+   * - R18
+     - commit 9f024f3, with spare cells
+     - routed repair, with an M6 cut over the SRAM pin edges (trial)
+     - +30.9
+     - 0
+     - +45.2 (SS), +18.3 (FF)
+     - not read
+     - 0
+     - 68,482
+   * - R18b
+     - commit 9f024f3, with spare cells
+     - routed repair, with the cut at 15% (trial)
+     - +32.0
+     - 0
+     - +45.3 (SS), +18.2 (FF)
+     - not read
+     - 0
+     - 68,482
+   * - G13
+     - commit 9f024f3 and its patched copy
+     - sign-off of R17 and of the ECO M5 for release 1.2
+     - +38.7 (base), +37.7 (ECO)
+     - 0
+     - +40.4 (SS), +27.3 (TT), +17.2 (FF) base and ECO
+     - not read
+     - 0
+     - 68,482
 
 A record of each run, under the run's name and title, gives its cause and
 fix: S1, first synthesis of the whole block; P1, first placement; P2, repair
@@ -475,7 +502,9 @@ of that base; M2, the patch search for the counter freeze; M3, the counter
 freeze as a metal-only ECO on R14; G10, sign-off of the base and of the ECO
 for release 1.2; G11, the release run of 1.2; R15 to R17, the clock taps'
 balance, with R17's second placement (R17s2) and the ECO on R17 (M4, M5);
-G12, the sign-off of R17 and M5 as a trial. Run G2 is
+G12, the sign-off of R17 and M5 as a trial; R18, an M6 cut over the SRAM
+pin edges (R18 and R18b); G13, the sign-off of R17 and M5 for release 1.2.
+Run G2 is
 described with R3 and R4 and in G3. The figures of the last whole sign-off
 run stand in ``runs/signoff.csv``, written by the sign-off command (``make
 signoff SIGNOFF_ARGS=--record``), against which each later run checks its

@@ -9,7 +9,7 @@ Software loads templates, the edit table and the control registers over
 AXI4-Lite. The block is hardened as one flat level, `barbet_hdc`, on ASAP7
 with 18 SRAM macros.
 
-![Final layout of run R14: the SRAMs and the routed clock network](runs/r14_final.png)
+![Final layout of run R17: the SRAMs and the routed clock network](runs/r17_final.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the review table is `doc/design_review.rst`, and the
@@ -18,26 +18,28 @@ notes for chip integration, with the hand-off views, are in
 
 ## Status
 
-**Release 1.2 is commit 10f4424** (base layout R14, ECO layout M3, sign-off
-run G10, release run G11). It adds spare cells to the base layout and brings
-a counter freeze (`COUNTER_FREEZE`, see the interface document) as the
-block's first metal-only ECO: the RTL of commit 9f024f3 laid out with 133
-spare clusters (run R14), and the freeze brought into that layout by
-reconnecting 52 spares and routing 93 nets again on M2 to M5 (run M3).
+**Release 1.2 is signed off and not yet released** (base layout R17, ECO
+layout M5, sign-off run G13). It adds spare cells to the base layout and
+brings a counter freeze (`COUNTER_FREEZE`, see the interface document) as
+the block's first metal-only ECO: the RTL of commit 9f024f3 laid out with
+133 spare clusters (run R17), and the freeze brought into that layout by
+reconnecting 53 spares and routing 94 nets again, on M2 to M5 (run M5).
 `make signoff` signs off the base with `signoff/barbet_hdc.toml` and then
-the ECO with `signoff/barbet_hdc_eco.toml`. From a fresh clone of 10f4424,
-`make signoff SIGNOFF_ARGS=--release` gave SIGNOFF PASS on both, with all
-22 project steps passed, in 110 minutes (run G11), and rebuilt the final
-DEF and netlist of both layouts byte for byte. The figures below come from
-run G10, which G11 repeated. Two release targets are missed after three
-attempts each (setup on the ECO layout, and `clk_core` insertion and skew on
-the released layouts) and one stays open (the control mutants of the ECO's
-bench), as listed below and in the release notes. The third clock attempt,
-R17, meets its targets on a trial base, on which the ECO does not yet close
-(run record R15 to R17). Main after 10f4424 adds that trial's history, a
-hook and new rules of the ECO's binding, and builds the layouts of release
-1.2 again: the final DEF and netlist of the base and of the ECO came out
-byte for byte as in G11 (base on commit 9b7a519, ECO on commit 0b11301).
+the ECO with `signoff/barbet_hdc_eco.toml`. Run G13 (`make signoff
+SIGNOFF_ARGS=--record` on commit ef2e6ab) gave SIGNOFF PASS on both with
+all 22 project steps passed, in 120 minutes. The fresh-clone release run
+(`make signoff SIGNOFF_ARGS=--release`) has not been made yet. The figures
+below come from run G13. One release target is missed (the hottest
+global-route area, 120% against 119%) and one figure stays below release
+1.1's (the control mutants of the ECO's bench), as listed below and in the
+release notes.
+
+Release 1.2 replaces a first cut of it, commit 10f4424 (base R14, ECO M3,
+sign-off run G10, release run G11), which passed its sign-off and release
+runs but missed two targets: `clk_core` insertion delay and skew (341.0 and
+61.7 ps) and setup on the ECO layout (+27.1 ps). R17 comes from the same
+flow as R14 but for the clock tree stage (run record R15 to R17), and M5
+from the same ECO flow as M3 with three more rules of the binding.
 
 **Release 1.1** is commit f6b01fe (layout R13, sign-off run G6, release run
 G7), and **release 1.0** is commit b54a7a3 (layout R8, sign-off run G4,
@@ -52,37 +54,37 @@ in `signoff/pending`.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup at SS | >= 0 ps (release target +30 ps) | base +51.5 ps; ECO +27.1 ps (sign-off, worst mode and corner) | G10, G12 | closed; ECO's release target missed on M3 after three attempts, met on the trial ECO M5 (+37.7 ps, G12), not released |
-| Hold at SS, TT and FF | >= 0 ps (release targets +25, +25, +15 ps) | base +41.3, +27.3, +16.8 ps; ECO +41.3, +27.3, +16.7 ps (sign-off, both modes) | G10 | closed |
-| Port budgets | planes 410, egress 365, resync 410, AXI 900 ps | in the SDC, sign-off sdc and clocks checks pass, port skew 23.2 ps | G10 | closed |
-| Insertion delay, skew | <= 350 ps, <= 80 ps at SS | `clk_core` 341.0 ps, 61.7 ps; `clk_axi` 326.6 ps, 6.7 ps | G10 | closed |
-| Insertion delay, skew (release targets) | <= 330 ps, <= 60 ps at SS | `clk_core` 341.0 ps, 61.7 ps (release 1.1: 322.2, 55.8); 311.0 ps, 42.0 ps on the trial base R17 | G10, R17, G12 | missed on the released layouts after three attempts; met on the trial base R17 and its ECO M5, signed off in G12, not released |
-| SRAM input transition | <= 227 ps | held on every pin in both modes; sign-off electrical passes | G10 | closed |
-| Throughput | >= 550 Mcells/s | 550.05 Mcells/s, RTL and both netlists | G10 | closed |
-| Latency | <= 12 cycles | 10 cycles | G10 | closed |
-| SLVT share | <= 28% of cells | 10.2% of 81,006 standard cells | G10 | closed |
-| Static IR drop | <= 3% per rail, 2.1% as release target | 1.99% VDD, 1.98% VSS (estimate: typical-only SRAM views) | G10 | closed |
-| Routed-design counts | 0, 0, 0 | 0 trunk wire segments below M6 (1 stack joint, listed), 0, 0 | G10 | closed |
-| DRC, LVS | no violation | 0 in the judged rules, LVS passes | G10 | closed |
-| Die area (outline goal) | <= 68,500 um2 | 68,482 um2 (305.6 by 224.1 um), release 1.1's core kept | G10 | closed |
-| Utilization at floorplan | 54% | 54.0%, 56.5% after routing | G10 | closed |
-| Cells | about 50,000 (limit 100,000) | 63,600 synthesized, 81,006 placed | G10, R14 | closed within the limit |
-| Standard cells of the design (release target) | <= 80,174 (and 80,000) | 79,120, spares apart | R14 | closed |
-| Hold buffers (release target) | <= 6,000 | 5,046 | R14 | closed |
-| Spare cells | about 1.5% of the cell area, a full cluster within 25 um of every register outside the lane channels | 1,886 cells, 199.4 um2; worst reach 21.8 um; lane channels 45.3 um to their cluster | R14 | closed |
-| Power, cell area (release targets) | below 143.7 mW and 13,572 um2 plus the spares' share | 143.4 mW (spares 0.18 mW), 13,671 um2 (spares 199.4 um2) | G10 | closed |
-| Global-route hot spot | no worse than release 1.1's 119% | 119% at a plane SRAM pin edge, 7.4% of the die above 100% | R14 | closed |
-| Second placement | routes clean, routed repair ends at its aim | 0 violations, 0 routed-design counts, +19.6 ps at FF against 17 ps | R14 | closed |
-| Scan | 16 chains, no chain mixing clocks | 16 chains of 115 to 1,348 flops with the spare flops, shift in simulation | G10 | closed |
-| Testbench | every run passes | 12 of 12 runs on RTL, synthesized and final netlists | G10 | closed |
-| Coverage | 90% of lines and branches | 100% lines, 99.6% branches | G10 | closed |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95% (19 of 20) | G10 | closed |
-| Hand-off views | load as delivered | read back within 0.6 ps (base) and 0.9 ps (ECO) of sign-off, LEF and Liberty pins agree | G10 | closed |
-| Metal-only ECO (counter freeze) | layout on the base, whole sign-off of its own configuration, no cell added, removed, moved or resized, M8, M9 and their vias untouched | 38 gates, a flop and 13 buffers bound to spares, 93 nets routed on M2 to M5, 0 cells added, removed, moved or resized, V0, V7 to V9 and Pad unchanged; SIGNOFF PASS | M3, G10 | closed |
-| Mutants on the ECO's bench | 85% of 30, 70% of 20 in control (1.1: 96.7%, 95%) | 100% (30 of 30), 90% (18 of 20) | G10 | closed; control below release 1.1's |
+| Setup at SS | >= 0 ps (release target +30 ps) | base +38.7 ps; ECO +37.7 ps (sign-off, worst mode and corner) | G13 | closed |
+| Hold at SS, TT and FF | >= 0 ps (release targets +25, +25, +15 ps) | base and ECO +40.4, +27.3, +17.2 ps (sign-off, both modes) | G13 | closed |
+| Port budgets | planes 410, egress 365, resync 410, AXI 900 ps | in the SDC, sign-off sdc and clocks checks pass, port skew 22.7 ps | G13 | closed |
+| Insertion delay, skew | <= 350 ps, <= 80 ps at SS | `clk_core` 311.0 ps, 42.0 ps; `clk_axi` 294.8 ps, 7.8 ps | G13 | closed |
+| Insertion delay, skew (release targets) | <= 330 ps, <= 60 ps at SS | `clk_core` 311.0 ps, 42.0 ps (release 1.1: 322.2, 55.8), spare flops among the sinks | G13 | closed |
+| SRAM input transition | <= 227 ps | held on every pin in both modes; sign-off electrical passes | G13 | closed |
+| Throughput | >= 550 Mcells/s | 550.05 Mcells/s, RTL and both netlists | G13 | closed |
+| Latency | <= 12 cycles | 10 cycles | G13 | closed |
+| SLVT share | <= 28% of cells | 10.1% of 80,972 standard cells | G13 | closed |
+| Static IR drop | <= 3% per rail, 2.1% as release target | 1.99% VDD, 1.98% VSS (estimate: typical-only SRAM views) | G13 | closed |
+| Routed-design counts | 0, 0, 0 | 0 trunk wire segments below M6 (3 stack joints of 0.141 um in all, listed), 0, 0 | G13 | closed |
+| DRC, LVS | no violation | 0 in the judged rules, LVS passes | G13 | closed |
+| Die area (outline goal) | <= 68,500 um2 | 68,482 um2 (305.6 by 224.1 um), release 1.1's core kept | G13 | closed |
+| Utilization at floorplan | 54% | 54.0%, 56.5% after routing | G13 | closed |
+| Cells | about 50,000 (limit 100,000) | 63,600 synthesized, 80,972 placed | G13, R17 | closed within the limit |
+| Standard cells of the design (release target) | <= 80,174 (and 80,000) | 79,086, spares apart | R17 | closed |
+| Hold buffers (release target) | <= 6,000 | 4,800 | R17 | closed |
+| Spare cells | about 1.5% of the cell area, a full cluster within 25 um of every register outside the lane channels | 1,886 cells, 199.4 um2; worst reach 21.8 um; lane channels 45.3 um to their cluster | R17 | closed |
+| Power, cell area (release targets) | below 143.7 mW and 13,572 um2 plus the spares' share | 143.8 mW (spares 0.18 mW), 13,658 um2 (spares 199.4 um2) | G13 | closed, 0.1 mW under the power target |
+| Global-route hot spot | no worse than release 1.1's 119% | 120% over a template SRAM's pin edge, 7.4% of the die above 100% | R17 | missed by one point; one attempt (R18) |
+| Second placement | routes clean, routed repair ends at its aim | 0 violations, 0 routed-design counts, +17.0 ps at FF against 17 ps | R17s2 | closed |
+| Scan | 16 chains, no chain mixing clocks | 16 chains of 115 to 1,348 flops with the spare flops, shift in simulation | G13 | closed |
+| Testbench | every run passes | 12 of 12 runs on RTL, synthesized and final netlists | G13 | closed |
+| Coverage | 90% of lines and branches | 100% lines, 99.6% branches | G13 | closed |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95% (19 of 20) | G13 | closed |
+| Hand-off views | load as delivered | read back within 0.4 ps (base) and 1.2 ps (ECO) of sign-off, LEF and Liberty pins agree | G13 | closed |
+| Metal-only ECO (counter freeze) | layout on the base, whole sign-off of its own configuration, no cell added, removed, moved or resized, M8, M9 and their vias untouched | 39 cells of the patch (the freeze flop among them) and 14 buffers bound to spares, 94 nets routed on M2 to M5, 0 cells added, removed, moved or resized, V0, V7 to V9 and Pad unchanged; SIGNOFF PASS | M5, G13 | closed |
+| Mutants on the ECO's bench | 85% of 30, 70% of 20 in control (1.1: 96.7%, 95%) | 100% (30 of 30), 90% (18 of 20) | G13 | closed; control below release 1.1's, both survivors proven equivalent outside sign-off |
 
 The layout figures are sign-off's or the router's own, as the run records
-say. Power is 143.4 mW in the workload, 108.4 mW of it in the SRAMs, an
+say. Power is 143.8 mW in the workload, 108.4 mW of it in the SRAMs, an
 estimate that rests on the typical-only SRAM views and the SRAM figures of
 the specification.
 
@@ -95,56 +97,47 @@ integration notes comes from that netlist.
 
 Left open or noted:
 
-* Setup on the ECO layout is +27.1 ps against the release target of
-  +30 ps: the register read of bit 0 runs through the new decode, a spare
-  buffer and the spare AO32x1 and XOR2x2, all x1 spares (release notes,
-  run record M3).
+* The hottest global-route area of the base reads 120% against release
+  1.1's 119% (`make report-congestion`, over the west pin edge of the lower
+  bank's fourth template SRAM). One attempt was made (run record R18): a
+  cut of the M6 capacity over every SRAM pin edge took it to 116%, but the
+  routed repair then added 1,320 hold buffers, which put the layout at
+  6,083 hold buffers and 80,261 standard cells of the design, over both of
+  their targets, so it was taken out again.
 * The patched bench kills 18 of 20 control mutants on the ECO's
   configuration (release 1.1: 19 of 20). The two survivors are proven
   equivalent by `make prove-mutants` (SymbiYosys, over-approximated
   harnesses, as the metal-only ECO guide says), which the sign-off command
-  does not read, so its figure stays 90%. A second draw of the ECO's
-  mutants (`signoff run ... --only mutants --seed 2`) caught 29 of 30 and 20
-  of 20 in control; its survivor, bit 1 of a plane's `pending_base` mask,
-  was not analysed.
-* `clk_core` insertion delay and skew at SS, 341.0 and 61.7 ps, miss the
-  release's targets of 330 and 60 ps on the base and the ECO. Three
-  attempts were made (run records G9 and R15 to R17). The third, R17,
-  builds each tap's tree on its own and balances the taps on estimates with
-  the trunk layers' values, and meets the targets on the base with 311.0 and
-  42.0 ps (router's setup +37.6 ps, 4,800 hold buffers, hottest global-route
-  area 120% against 119%). The counter freeze ECO first stopped on it at
-  227 ps of transition (run M4); with three new rules of the binding it
-  closes there at the ECO's timing stage with +36.1 ps of setup (run M5),
-  and the rules leave release 1.2's ECO unchanged. In trial run G12, R17
-  and M5 passed a whole `make signoff` (SIGNOFF PASS on both; setup +38.7
-  and +37.7 ps, hold +17.2 ps at FF, power 143.8 mW), so that base also
-  meets the ECO's setup target; its hottest global-route area, 120%, misses
-  release 1.1's 119% by a point, and no release run was made of it. Main
-  keeps the clock tree stage of R14 until then (run records R15 to R17 and
-  G12 say how R17 and M5 are rebuilt).
+  does not read, so its figure stays 90%. A second draw of the ECO's mutants
+  (`signoff run ... --only mutants --seed 2`) caught 49 of 50; its survivor,
+  which clears bit 1 of plane 2's `pending_base` at each write of a queued
+  row, is proven equivalent by `make prove-mutants` as well.
+* The workload power, 143.8 mW, is 0.1 mW under its target of 143.7 mW
+  plus the spares' 0.18 mW. R17's clock network takes 10.6 mW, against
+  10.2 mW on R14, since each tap's tree built alone has more buffers.
 * The ECO flow has known limits, listed in the metal-only ECO guide (Known
-  limits): a new cell that drives nothing is bound, the hold margin of the
-  ECO's timing has 0.1 ps of room at FF on R14, and its setup stop does not
-  tell base paths from the ECO's.
-* The ECO stages' own bad-input tests (`make test-eco-layout`) name cells of
-  the base of R14 and must be written again for another base. They are not
-  in CI, since they need the routed base.
-* Proved against the RTL, the routed netlist of R14 ended undecided (9,266
-  registers without a partner, 434 s), because the clock gate stage splits
-  each gate into regional copies. `make equiv-final` now proves the routed
+  limits): a new cell that drives nothing is bound, the margins of the
+  binding's load rules are thin (one join was refused at 28.0 fF against
+  27.9 fF), and its setup stop does not tell base paths from the ECO's.
+* The ECO stages' own bad-input tests (`make test-eco-layout`) name cells
+  of the base layout. On R17, after run G13, each of the eight checks failed
+  on its bad input as it should. They are not in CI, since they
+  need the routed base.
+* Proved against the RTL, the routed netlist ended undecided (9,266
+  registers without a partner on R14), because the clock gate stage splits
+  each gate into regional copies. `make equiv-final` proves the routed
   netlist equal to the placed netlist, register by register with the gate
   copies taken to power up alike, and the placed netlist is proved against
-  the RTL in CI. On R14, rebuilt on commit c097b22 with the same final DEF
-  and netlist, both proofs ended EQUIVALENT. The netlist proof was seen to
-  fail on routed netlists with two outputs or two register inputs swapped,
-  by hand; no make test holds that.
+  the RTL in CI. On R17 (the layout of run G13) that proof ended EQUIVALENT
+  in 25 s; it is not part of `make signoff`. The netlist proof was seen to fail on
+  routed netlists with two outputs or two register inputs swapped, by
+  hand; no make test holds that.
 * The routed-design check counts stack joints no longer than the track
-  pitch of the layer above as part of a via stack; R14 has one, of
-  0.036 um, listed by the check (run record G9).
+  pitch of the layer above as part of a via stack; R17 has three, of
+  0.141 um in all, listed by the check (run G13).
 * The sign-off DRC deck ran on the windows that the command samples.
-* Two mutants survive (96.7% and 95%), both on reset conditions with no
-  effect at the ports (run record F1).
+* Two mutants survive on the base's bench (96.7% and 95%), both on reset
+  conditions with no effect at the ports (run record F1).
 * No typical corner is timed in the flow; sign-off's hold at TT is +27.3 ps.
 
 ## Building and testing
@@ -189,7 +182,7 @@ and failed. Other targets:
 | `make test-eco-layout` | each check of the ECO stages on its bad input |
 | `make FLOW_BUILD=build/seed2 FLOW_PLACE_SEED=2 eco` | the layout from another global placement draw, in a build folder of its own (the seed is part of every stage's stamp) |
 | `make model` | the Murphi models (outside CI) |
-| `make prove-mutants`, `make test-prove-mutants` | proofs that the ECO bench's two surviving control mutants change nothing, and their failure on faulty copies (outside CI, about 25 minutes) |
+| `make prove-mutants`, `make test-prove-mutants` | proofs that the surviving mutants of the ECO's bench (two of the first draw, one of a second) change nothing, and their failure on faulty copies (outside CI, about 20 minutes) |
 
 A metal-only ECO is run as the Barbet-HDC metal-only ECO guide
 (`doc/metal_only_eco.rst`) describes: its patches stand in `eco/`,
@@ -198,8 +191,9 @@ A metal-only ECO is run as the Barbet-HDC metal-only ECO guide
 
 The block is one level, so no timing is run across a hierarchy. A whole
 `make signoff`, base and ECO, takes about 75 minutes on 8 threads when the
-base is built (run G10) and 110 minutes from a fresh clone (run G11), most
-of it in the sign-off command, and needs about 30 GB of memory.
+base is built (run G10), 120 minutes with the clock tree and routing stages
+to build (run G13) and 110 minutes from a fresh clone (run G11), most of it
+in the sign-off command, and needs about 30 GB of memory.
 
 ## Tools
 
