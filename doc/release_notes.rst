@@ -27,8 +27,13 @@ on the base of run R17.
 ``make signoff SIGNOFF_ARGS=--record`` builds the base and signs it off with
 the block's configuration, then builds the ECO on it and signs it off with
 its own (``signoff/barbet_hdc_eco.toml``). Both ended in SIGNOFF PASS in run
-G13, with every project step passed. The fresh-clone release run has not
-been made yet.
+G13, with every project step passed. Release 1.2 is commit 91bbb74. A
+fresh clone of it ran ``make signoff SIGNOFF_ARGS=--release`` (run G14):
+it rebuilt both final layouts byte for byte and passed the base with every
+project step, but the ECO's sign-off command stopped in its DRC step when
+the machine's disk filled. Run again in the same clone with the same bars,
+it gave SIGNOFF PASS and the ECO's read-back against it passed. A release run that passes in one go is still to be
+made.
 
 A first cut of release 1.2, commit 10f4424 (base R14, ECO M3, sign-off run
 G10, release run G11), passed the same runs but missed two of its targets,

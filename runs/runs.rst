@@ -480,6 +480,15 @@ Area is the die's.
      - not read
      - 0
      - 68,482
+   * - G14
+     - commit 9f024f3 and its patched copy
+     - release run of 1.2 from a fresh clone, the ECO's sign-off run again
+     - +38.7 (base), +37.7 (ECO)
+     - 0
+     - +40.4 (SS), +27.3 (TT), +17.2 (FF) base and ECO
+     - not read
+     - 0
+     - 68,482
 
 A record of each run, under the run's name and title, gives its cause and
 fix: S1, first synthesis of the whole block; P1, first placement; P2, repair
@@ -503,8 +512,8 @@ freeze as a metal-only ECO on R14; G10, sign-off of the base and of the ECO
 for release 1.2; G11, the release run of 1.2; R15 to R17, the clock taps'
 balance, with R17's second placement (R17s2) and the ECO on R17 (M4, M5);
 G12, the sign-off of R17 and M5 as a trial; R18, an M6 cut over the SRAM
-pin edges (R18 and R18b); G13, the sign-off of R17 and M5 for release 1.2.
-Run G2 is
+pin edges (R18 and R18b); G13, the sign-off of R17 and M5 for release 1.2; G14, the release run of
+1.2. Run G2 is
 described with R3 and R4 and in G3. The figures of the last whole sign-off
 run stand in ``runs/signoff.csv``, written by the sign-off command (``make
 signoff SIGNOFF_ARGS=--record``), against which each later run checks its

@@ -18,21 +18,25 @@ notes for chip integration, with the hand-off views, are in
 
 ## Status
 
-**Release 1.2 is signed off and not yet released** (base layout R17, ECO
-layout M5, sign-off run G13). It adds spare cells to the base layout and
-brings a counter freeze (`COUNTER_FREEZE`, see the interface document) as
-the block's first metal-only ECO: the RTL of commit 9f024f3 laid out with
-133 spare clusters (run R17), and the freeze brought into that layout by
-reconnecting 53 spares and routing 94 nets again, on M2 to M5 (run M5).
+**Release 1.2 is commit 91bbb74** (base layout R17, ECO layout M5,
+sign-off run G13, release run G14). It adds spare cells to the base layout
+and brings a counter freeze (`COUNTER_FREEZE`, see the interface document)
+as the block's first metal-only ECO: the RTL of commit 9f024f3 laid out
+with 133 spare clusters (run R17), and the freeze brought into that layout
+by reconnecting 53 spares and routing 94 nets again, on M2 to M5 (run M5).
 `make signoff` signs off the base with `signoff/barbet_hdc.toml` and then
 the ECO with `signoff/barbet_hdc_eco.toml`. Run G13 (`make signoff
 SIGNOFF_ARGS=--record` on commit ef2e6ab) gave SIGNOFF PASS on both with
-all 22 project steps passed, in 120 minutes. The fresh-clone release run
-(`make signoff SIGNOFF_ARGS=--release`) has not been made yet. The figures
-below come from run G13. One release target is missed (the hottest
-global-route area, 120% against 119%) and one figure stays below release
-1.1's (the control mutants of the ECO's bench), as listed below and in the
-release notes.
+all 22 project steps passed. From a fresh clone of 91bbb74, `make signoff
+SIGNOFF_ARGS=--release` (run G14, 135 minutes) rebuilt the final DEF and
+netlist of both layouts byte for byte and gave SIGNOFF PASS on the base,
+but the ECO's sign-off command stopped in its DRC step when the machine's
+disk filled. Run again in the same clone with the same bars, it gave
+SIGNOFF PASS and the ECO's read-back against it passed. A release run that passes in one go is still to be made.
+The figures below come from run G13, which G14 repeated. One release target
+is missed (the hottest global-route area, 120% against 119%) and one figure
+stays below release 1.1's (the control mutants of the ECO's bench), as
+listed below and in the release notes.
 
 Release 1.2 replaces a first cut of it, commit 10f4424 (base R14, ECO M3,
 sign-off run G10, release run G11), which passed its sign-off and release
@@ -96,6 +100,11 @@ the final netlist, in the shipped order, and the chain table of the
 integration notes comes from that netlist.
 
 Left open or noted:
+
+* Release 1.2's release run (G14) passed in two parts: the ECO's sign-off
+  command stopped on a full disk and was run again in the same clone. A
+  fresh-clone `make signoff SIGNOFF_ARGS=--release` that passes in one go
+  is still to be made.
 
 * The hottest global-route area of the base reads 120% against release
   1.1's 119% (`make report-congestion`, over the west pin edge of the lower
@@ -192,7 +201,7 @@ A metal-only ECO is run as the Barbet-HDC metal-only ECO guide
 The block is one level, so no timing is run across a hierarchy. A whole
 `make signoff`, base and ECO, takes about 75 minutes on 8 threads when the
 base is built (run G10), 120 minutes with the clock tree and routing stages
-to build (run G13) and 110 minutes from a fresh clone (run G11), most of it
+to build (run G13) and 110 to 135 minutes from a fresh clone (runs G11 and G14), most of it
 in the sign-off command, and needs about 30 GB of memory.
 
 ## Tools
