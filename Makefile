@@ -82,7 +82,7 @@ $(eval $(call layout_stage,4_pdn,flow/pdn.tcl,$(FLOW_BUILD)/3_taps.stamp,$(FLOW_
 $(eval $(call layout_stage,5_global,flow/global_place.tcl,$(FLOW_BUILD)/4_pdn.stamp,$(FLOW_BUILD)/4_pdn.odb))
 $(eval $(call layout_stage,6_stitch,flow/scan_stitch.tcl,$(FLOW_BUILD)/5_global.stamp,$(FLOW_BUILD)/5_global.odb,flow/spares.tcl flow/spare_sites.tcl flow/trunk_points.tcl))
 $(eval $(call layout_stage,7_detail,flow/detail_place.tcl,$(FLOW_BUILD)/6_stitch.stamp,$(FLOW_BUILD)/6_stitch.odb))
-$(eval $(call layout_stage,8_report,flow/report_placed.tcl,$(FLOW_BUILD)/7_detail.stamp,$(FLOW_BUILD)/7_detail.odb))
+$(eval $(call layout_stage,8_report,flow/report_placed.tcl,$(FLOW_BUILD)/7_detail.stamp,$(FLOW_BUILD)/7_detail.odb,flow/route_rules.tcl))
 
 # Clock trunks, trees and routing, after the placed stages
 # Each reads the modes of the sign-off configuration for its repairs.
@@ -91,8 +91,8 @@ $(eval $(call layout_stage,9_gates,flow/clock_gates.tcl,$(FLOW_BUILD)/7_detail.s
 $(eval $(call layout_stage,10_trunk,flow/trunk.tcl,$(FLOW_BUILD)/9_gates.stamp,$(FLOW_BUILD)/9_gates.odb,flow/trunk_points.tcl))
 $(eval $(call layout_stage,11_cts,flow/cts.tcl,$(FLOW_BUILD)/10_trunk.stamp,$(FLOW_BUILD)/10_trunk.odb))
 $(eval $(call layout_stage,12_scan_order,flow/scan_order.tcl,$(FLOW_BUILD)/11_cts.stamp,$(FLOW_BUILD)/11_cts.odb))
-$(eval $(call layout_stage,13_route,flow/route.tcl,$(FLOW_BUILD)/12_scan_order.stamp,$(FLOW_BUILD)/12_scan_order.odb))
-$(eval $(call layout_stage,14_eco,flow/eco.tcl,$(FLOW_BUILD)/13_route.stamp,$(FLOW_BUILD)/13_route.odb,flow/extract.tcl))
+$(eval $(call layout_stage,13_route,flow/route.tcl,$(FLOW_BUILD)/12_scan_order.stamp,$(FLOW_BUILD)/12_scan_order.odb,flow/route_rules.tcl))
+$(eval $(call layout_stage,14_eco,flow/eco.tcl,$(FLOW_BUILD)/13_route.stamp,$(FLOW_BUILD)/13_route.odb,flow/extract.tcl flow/route_rules.tcl))
 
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
 scan: $(FLOW_BUILD)/2_scan.odb
@@ -125,7 +125,7 @@ redo-%:
 # Pictures of the placed layout, its cell density and its routing congestion
 images: $(FLOW_BUILD)/7_detail.png
 
-$(FLOW_BUILD)/7_detail.png: $(FLOW_BUILD)/7_detail.odb flow/image.tcl flow/rules.tcl
+$(FLOW_BUILD)/7_detail.png: $(FLOW_BUILD)/7_detail.odb flow/image.tcl flow/rules.tcl flow/route_rules.tcl
 	IMAGE_DEF=$(FLOW_BUILD)/7_detail.def IMAGE_BASE=$(CURDIR)/$(FLOW_BUILD)/7_detail \
 	  $(call picture,flow/image.tcl,$(FLOW_BUILD)/image.log)
 

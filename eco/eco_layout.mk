@@ -59,7 +59,7 @@ $(ECO_BUILD)/eco_bind.odb: $(ECO_BUILD)/eco_bind.stamp
 	@grep -E '^eco: ' $(ECO_BUILD)/eco_bind.log
 
 # Routing of the changed nets, with the layers that the ECO changed
-ECO_ROUTE_INPUTS = eco/route.tcl eco/layer_changes.py $(ECO_INPUTS) $(LAYOUT_HOOKS) $(ECO_BUILD)/eco_bind.stamp $(ECO_BASE_DEF)
+ECO_ROUTE_INPUTS = eco/route.tcl flow/route_rules.tcl eco/layer_changes.py $(ECO_INPUTS) $(LAYOUT_HOOKS) $(ECO_BUILD)/eco_bind.stamp $(ECO_BASE_DEF)
 $(ECO_BUILD)/eco_route.stamp: $(ECO_BUILD)/eco_bind.stamp FORCE
 	@$(call stamp,$@,$(ECO_ROUTE_INPUTS),$(ECO_FROZEN_LAYERS) $(ECO_ROUTE_LAYERS) $(ECO_CROSS_LAYERS) $(ECO_DETOUR))
 
@@ -81,7 +81,7 @@ $(ECO_BUILD)/reports/eco_base_figures.txt: $(ECO_BUILD)/eco_base.stamp
 # Each round times the layout on sign-off's extraction. Hold misses become a
 # patch of spare buffers and delay cells in series, which is bound and routed
 # as the first patch was, and timed again.
-ECO_TIME_INPUTS = eco/time.tcl eco/bind.tcl eco/route.tcl eco/layer_changes.py flow/extract.tcl constraints/*.sdc \
+ECO_TIME_INPUTS = eco/time.tcl eco/bind.tcl eco/route.tcl flow/route_rules.tcl eco/layer_changes.py flow/extract.tcl constraints/*.sdc \
   $(ECO_INPUTS) $(LAYOUT_HOOKS) $(ECO_BUILD)/eco_route.stamp
 $(ECO_BUILD)/eco_time.stamp: $(ECO_BUILD)/eco_route.stamp FORCE
 	@$(call stamp,$@,$(ECO_TIME_INPUTS),$(SIGNOFF_MODES) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_HOLD_ROUNDS))

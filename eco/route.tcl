@@ -163,6 +163,7 @@ foreach net $nets {
 if {[info commands route_eco_nets] eq ""} {
   error "eco: no hook routes the changed nets alone"
 }
+source [file join [file dirname [info script]] .. flow route_rules.tcl]
 set start [clock seconds]
 if {[catch {global_route -congestion_report_file $reports/${stage}_congestion.rpt} message]} {
   error "eco: the global route of the changed nets failed: $message"

@@ -6,6 +6,7 @@ set_dont_use $flow_dont_use
 file mkdir $build/reports
 hold_net_layers $clock_trunk_layers {clk_core clk_axi}
 read_scenes
+source [file join [file dirname [info script]] route_rules.tcl]
 
 # Extract the routed wires as sign-off does
 # The open tool extracts a DEF of the layout at hand with flow/extract.tcl,

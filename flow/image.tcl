@@ -43,6 +43,7 @@ gui::set_display_controls "Heat Maps/Placement Density" visible false
 
 # Route globally under the rule script's layers and draw the congestion
 source [file join [file dirname [info script]] rules.tcl]
+source [file join [file dirname [info script]] route_rules.tcl]
 set_thread_count $::env(FLOW_THREADS)
 global_route -allow_congestion
 gui::set_heatmap Routing rebuild

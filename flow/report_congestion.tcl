@@ -7,6 +7,7 @@ set report_base $::env(CONGESTION_BASE)
 load_stage $congestion_stage
 hold_net_layers $clock_trunk_layers {clk_core clk_axi}
 read_scenes
+source [file join [file dirname [info script]] route_rules.tcl]
 
 # Route globally as the routing stage does
 global_route -verbose

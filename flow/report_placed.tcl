@@ -91,5 +91,6 @@ foreach line [list \
 close $summary
 
 # Route globally for the congestion picture
+source [file join [file dirname [info script]] route_rules.tcl]
 global_route -congestion_report_file $reports/placed_congestion.rpt -allow_congestion -verbose
 save_stage 8_report

@@ -8,6 +8,7 @@ set reports $build/reports
 file mkdir $reports
 hold_net_layers $clock_trunk_layers {clk_core clk_axi}
 read_scenes
+source [file join [file dirname [info script]] route_rules.tcl]
 
 # Route globally
 # Congestion is not allowed, so the stage stops on any overflow.
