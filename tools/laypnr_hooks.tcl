@@ -17,13 +17,17 @@ proc route_nets_first {nets args} {
 # extract_parasitics, which for the length of the repair also runs the given
 # command after them, so that every round times the parasitics that sign-off
 # reads. The router's own extraction stays, because the repair reads its
-# check of the nets.
+# check of the nets. Hold repair pads only the ends that miss the margin: by
+# default it keeps slack in hand at every end, and on the routing with the M6
+# cut over the SRAM pin edges it padded about 1,100 ends that already met
+# 17 ps up to 25 ps (1,320 buffers in run R18, 112 in run R19).
 proc repair_routed {rounds setup_margin hold_margin rules extract_command} {
   rename ::extract_parasitics ::router_extract_parasitics
   proc ::extract_parasitics {args} "router_extract_parasitics {*}\$args; uplevel #0 [list $extract_command]"
   try {
     repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
-      -extract_args [list -ext_model_file $rules -exact] -repair_args {-skip_pin_swap}
+      -extract_args [list -ext_model_file $rules -exact] -repair_args {-skip_pin_swap} \
+      -hold_args {-hold_missed_only}
   } finally {
     rename ::extract_parasitics {}
     rename ::router_extract_parasitics ::extract_parasitics
