@@ -128,6 +128,13 @@ on the command line.
    * - ``ECO_HOLD_ROUNDS``
      - 3
      - Rounds of hold repair before the flow stops.
+   * - ``ECO_SETUP_TARGET``
+     - 30
+     - Setup slack in ps at a pin of the patch below which the patch is
+       bound again by the measured slack.
+   * - ``ECO_REBIND_ROUNDS``
+     - 2
+     - Rounds of binding again, after which the best layout goes on.
 
 The hold margin is that of the flow's routed repair, so that a patched
 end keeps the margin that every other end of the base has.
@@ -200,6 +207,18 @@ kind within a gate's reach, the gate takes the spare of one of them that
 can move to another free spare within its own reach, the move that adds the
 least wire to that gate (run M4a).
 
+Among spares within 1 um of the least wire, a gate that lies beyond reach
+of its load of earliest required time takes the spare nearest that load.
+A base load's required time is its arrival plus its slack in the base, over
+the paths that the patch leaves in place, and a bound gate that the gate
+drives counts at the required time estimated at its inputs (see Timing), so
+that a gate placed by its inputs leans towards its tightest load as well.
+The required time, not the slack, ranks the loads, because a new signal
+reaches every load of a gate at the same time, while the base slack belongs
+to the base signal's own arrival (run M6: two loads of the gating inverter
+of counter 0 had the same base slack to 0.0001 ps, and required times
+150 ps apart, and the gate went to the later one).
+
 A base signal may be joined on any net that carries it through buffers and
 inverter pairs, at the pin nearest the gate, unless the chain passes a cell
 that the patch frees or whose pins it moves. The copy must take the new
@@ -207,11 +226,8 @@ pins and wire within ``ECO_LOAD_SHARE`` of its driver's figure, read from
 the kit's SS table as for the spares. Otherwise the nearest copy that can
 take them within ``ECO_REACH`` more wire is joined, or a free spare
 ``BUFx2`` beside a copy drives the pin, and with neither the stage stops
-and names the pin. Among spares within 1 um of the least wire, a gate that
-lies beyond reach of its load of least setup slack takes the spare nearest
-that load. A freed cell's output is left
-open and its inputs are tied low by the tie cell of the nearest cluster
-that the ECO does not use.
+and names the pin. A freed cell's output is left open and its inputs are
+tied low by the tie cell of the nearest cluster that the ECO does not use.
 
 A spare of drive x1 reaches the design's 227 ps transition at SS with
 about 15.5 fF of load from a 40 ps input, and a ``BUFx2``, an ``XOR2x2`` and
@@ -298,6 +314,24 @@ rounds. Figures of the base and of each round go to
 the slack at each pin that the patch connects to
 ``reports/eco_time_N_pins.txt``.
 
+Where a pin that the patch connects has less setup slack than
+``ECO_SETUP_TARGET``, before any hold repair and before the setup stop, the
+patch is bound again from the base (``eco_rebindN_bind`` and
+``eco_rebindN_route``), and that layout is timed instead. The binding then
+reads the slack measured at each gate's output. A gate at or above the
+target keeps its spare, and a gate under it takes the free spare within
+reach where the estimated required time at its inputs gains the most over
+its spare of the timed layout. The estimate times each new net from the
+kit's SS tables of the spare, with the load estimate above and the Liberty
+capacitance of its pins, its wire at the kit's 0.032 kOhm per um, and the
+base cell behind a slower edge by its own table. It only compares spares,
+since its arrivals read up to 100 ps early against the extraction on the
+far branches of the freeze's buffer tree (runs M5 and M6). After
+``ECO_REBIND_ROUNDS`` rounds short of the target, or a round that binds as
+the one before, the layout whose worst pin of the patch has the most slack
+is timed again and goes on, because the estimate can be wrong about a
+gate's new place.
+
 
 Sign-off
 ========
@@ -358,6 +392,13 @@ Known limits
   ``ECO_HOLD_MARGIN`` of 17 ps (R14: +17.1 ps), so an extraction that moves
   base ends by 0.2 ps would start hold repair on base paths, which stops at
   20 ends.
+- The gain that a binding again estimates for a gate does not see the
+  buffer tree that the gate's new place gives its loads, so a round can
+  make a path slower (run M6, at a target of 40 ps: from +37.1 ps to
+  +11.6 ps), and the best layout then goes on. The binding does not weigh
+  the tree's buffers by timing at all.
+- ``make eco-image`` draws the nets of ``eco_route``, not those of a
+  binding again or of hold repair.
 - The setup stop names the worst paths whether or not they pass a new
   gate.
 - The proof of mutant 109 reads the RTL without the mutation and shows that

@@ -21,7 +21,12 @@ ECO_DETOUR ?= 20
 ECO_HOLD_MARGIN ?= 17
 ECO_SETUP_MARGIN ?= 0
 ECO_HOLD_ROUNDS ?= 3
-export ECO_REACH ECO_LOAD_SHARE ECO_TREE_REACH ECO_FANOUT_SPAN ECO_FROZEN_LAYERS ECO_ROUTE_LAYERS ECO_CROSS_LAYERS ECO_DETOUR ECO_HOLD_MARGIN ECO_SETUP_MARGIN
+# The release target of the ECO layout's setup slack, below which a pin of
+# the patch has the patch bound again by the measured slack
+ECO_SETUP_TARGET ?= 30
+ECO_REBIND_ROUNDS ?= 2
+export ECO_REACH ECO_LOAD_SHARE ECO_TREE_REACH ECO_FANOUT_SPAN ECO_FROZEN_LAYERS ECO_ROUTE_LAYERS ECO_CROSS_LAYERS ECO_DETOUR ECO_HOLD_MARGIN ECO_SETUP_MARGIN \
+  ECO_SETUP_TARGET
 
 ECO_BASE_DB = $(ECO_BASE)/$(ECO_BASE_STAGE).odb
 ECO_BASE_DEF = $(ECO_BASE)/$(ECO_BASE_STAGE).def
@@ -38,8 +43,8 @@ eco_layers = python3 eco/layer_changes.py --base $(ECO_BASE_DEF) --after $(1) --
 # $(call eco_route,INPUT_STAGE,STAGE)
 eco_route = ECO_INPUT=$(1) ECO_STAGE=$(2) $(call eco_session,eco/route.tcl,$(ECO_BUILD)/$(2).log) && \
   $(call eco_layers,$(ECO_BUILD)/$(2).def,$(ECO_BUILD)/$(2).layers,$(ECO_BUILD)/$(1).def,$(ECO_BUILD)/$(1).nets)
-# $(call eco_time,INPUT_DB,LABEL,LOG[,STAGE,HOLD_PATCH])
-eco_time = ECO_INPUT_DB=$(1) ECO_LABEL=$(2) ECO_STAGE=$(4) ECO_HOLD_PATCH=$(5) $(call eco_session,eco/time.tcl,$(3))
+# $(call eco_time,INPUT_DB,LABEL,LOG[,STAGE,HOLD_PATCH,REBIND_REQUEST])
+eco_time = ECO_INPUT_DB=$(1) ECO_LABEL=$(2) ECO_STAGE=$(4) ECO_HOLD_PATCH=$(5) ECO_REBIND_REQUEST=$(6) $(call eco_session,eco/time.tcl,$(3))
 
 # Layout patch of the patch search
 $(ECO_BUILD)/patch/layout.patch: $(ECO_PATCH_FILE) eco/layout_patch.py
@@ -78,21 +83,46 @@ $(ECO_BUILD)/reports/eco_base_figures.txt: $(ECO_BUILD)/eco_base.stamp
 	$(call eco_time,$(ECO_BASE_DB),eco_base,$(ECO_BUILD)/eco_base.log)
 
 # Timing with hold repair by spares
-# Each round times the layout on sign-off's extraction. Hold misses become a
-# patch of spare buffers and delay cells in series, which is bound and routed
-# as the first patch was, and timed again.
+# Each round times the layout on sign-off's extraction. While a pin of the
+# patch is under the setup target, and before any hold repair, the patch is
+# bound again from the base by the measured slack, routed and timed. When no
+# binding reaches the target, the one of most slack at its worst pin goes
+# on. Hold misses become a patch of spare buffers and delay cells in series,
+# which is bound and routed as the first patch was, and timed again.
 ECO_TIME_INPUTS = eco/time.tcl eco/bind.tcl eco/route.tcl flow/route_rules.tcl eco/layer_changes.py flow/extract.tcl constraints/*.sdc \
   $(ECO_INPUTS) $(LAYOUT_HOOKS) $(ECO_BUILD)/eco_route.stamp
 $(ECO_BUILD)/eco_time.stamp: $(ECO_BUILD)/eco_route.stamp FORCE
-	@$(call stamp,$@,$(ECO_TIME_INPUTS),$(SIGNOFF_MODES) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_HOLD_ROUNDS))
+	@$(call stamp,$@,$(ECO_TIME_INPUTS),$(SIGNOFF_MODES) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_HOLD_ROUNDS) \
+	  $(ECO_SETUP_TARGET) $(ECO_REBIND_ROUNDS) $(ECO_REACH) $(ECO_LOAD_SHARE) $(ECO_TREE_REACH) $(ECO_FANOUT_SPAN))
 
 $(ECO_BUILD)/eco_time.odb: $(ECO_BUILD)/eco_time.stamp | $(ECO_BUILD)/eco_route.odb $(ECO_BUILD)/reports/eco_base_figures.txt
-	@rm -f $(ECO_BUILD)/eco_hold* $(ECO_BUILD)/reports/eco_time_*
-	@stage=eco_route; round=0; \
+	@rm -f $(ECO_BUILD)/eco_hold* $(ECO_BUILD)/eco_rebind* $(ECO_BUILD)/reports/eco_time_*
+	@stage=eco_route; round=0; rebind=0; timing=0; settled=0; best=""; best_slack=""; \
 	while true; do \
 	  echo "eco: timing $$stage"; \
-	  $(call eco_time,$(ECO_BUILD)/$$stage.odb,eco_time_$$round,$(ECO_BUILD)/eco_time_$$round.log,eco_time,$(ECO_BUILD)/eco_hold$$((round + 1)).patch); \
-	  grep -E '^eco: (hold|no hold|wrote)|^eco_time_' $(ECO_BUILD)/eco_time_$$round.log; \
+	  request=$$(test $$round -eq 0 -a $$settled -eq 0 && echo $(ECO_BUILD)/eco_rebind$$((rebind + 1)).request); \
+	  $(call eco_time,$(ECO_BUILD)/$$stage.odb,eco_time_$$timing,$(ECO_BUILD)/eco_time_$$timing.log,eco_time,$(ECO_BUILD)/eco_hold$$((round + 1)).patch,$$request); \
+	  grep -E '^eco: (hold|no hold|wrote|rebind)|^eco_time_' $(ECO_BUILD)/eco_time_$$timing.log; \
+	  timing=$$((timing + 1)); \
+	  if test -n "$$request" -a -f "$$request"; then \
+	    slack=$$(awk '$$4 ~ /^-?[0-9.]+$$/ {print $$4}' $$(cut -d' ' -f1 $$request) | sort -g | head -n 1); \
+	    if test -z "$$best" || awk "BEGIN {exit !($$slack > $$best_slack)}"; then best=$$stage; best_slack=$$slack; fi; \
+	    if test $$rebind -ge $(ECO_REBIND_ROUNDS); then \
+	      echo "eco: no binding reached the target of $(ECO_SETUP_TARGET) ps; timing the best, $$best ($$best_slack ps)"; \
+	      stage=$$best; settled=1; continue; \
+	    fi; \
+	    rebind=$$((rebind + 1)); \
+	    echo "eco: binding again from the base by the slack of round $$rebind"; \
+	    ECO_MEASURED="$$(cat $$request)" $(call eco_bind,$(ECO_BASE_DB),$(ECO_PATCH),eco_rebind$${rebind}_bind); \
+	    grep -E '^eco: .*(measured|under the target)' $(ECO_BUILD)/eco_rebind$${rebind}_bind.log; \
+	    if cmp -s $(ECO_BUILD)/eco_rebind$${rebind}_bind.binding $(ECO_BUILD)/$$stage.binding; then \
+	      echo "eco: round $$rebind binds as the one before; timing the best, $$best ($$best_slack ps)"; \
+	      stage=$$best; settled=1; continue; \
+	    fi; \
+	    $(call eco_route,eco_rebind$${rebind}_bind,eco_rebind$${rebind}_route) || exit 1; \
+	    stage=eco_rebind$${rebind}_route; \
+	    continue; \
+	  fi; \
 	  test -f $(ECO_BUILD)/eco_hold$$((round + 1)).patch || break; \
 	  round=$$((round + 1)); \
 	  test $$round -le $(ECO_HOLD_ROUNDS) || { echo "eco: hold still misses after $(ECO_HOLD_ROUNDS) rounds of spares"; exit 1; }; \

@@ -8,6 +8,8 @@ set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : ""}]
 set hold_patch [expr {[info exists ::env(ECO_HOLD_PATCH)] ? $::env(ECO_HOLD_PATCH) : ""}]
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set setup_margin $::env(ECO_SETUP_MARGIN)
+set setup_target [expr {[info exists ::env(ECO_SETUP_TARGET)] ? $::env(ECO_SETUP_TARGET) : 30.0}]
+set rebind_request [expr {[info exists ::env(ECO_REBIND_REQUEST)] ? $::env(ECO_REBIND_REQUEST) : ""}]
 set reports $build/reports
 file mkdir $reports
 
@@ -52,6 +54,7 @@ if {$stage eq ""} {
 # Report the slack at the pins that the patch connects
 set binding [read_binding [file rootname $input_db].binding]
 set channel [open $reports/${label}_pins.txt w]
+set worst_pin ""
 dict for {pin_name net_name} [dict get $binding pins] {
   if {$net_name eq "-"} {
     continue
@@ -61,6 +64,9 @@ dict for {pin_name net_name} [dict get $binding pins] {
     set slack [get_property $pin $property]
     expr {[string is double -strict $slack] && abs($slack) < 1e6 ? [format %8.1f $slack] : "    none"}
   }]
+  if {[string is double -strict [lindex $slacks 0]] && ($worst_pin eq "" || [lindex $slacks 0] < [lindex $worst_pin 1])} {
+    set worst_pin [list $pin_name [lindex $slacks 0]]
+  }
   set line [format "%-40s %-36s setup %s  hold %s" $pin_name $net_name {*}$slacks]
   puts $channel $line
   puts "eco: $line"
@@ -79,6 +85,17 @@ if {[llength $over] > 0} {
   error "eco: [llength $over] pins over the transition limit of [design_slew_limit] ps; report in $reports/${label}_slew.rpt"
 }
 puts "eco: no pin over the transition limit of [design_slew_limit] ps"
+
+# Ask for a binding again where a pin of the patch is under the setup target
+# The flow then binds the patch again from the base by the slack measured
+# here, before any hold repair, and times that layout instead.
+if {$rebind_request ne "" && $worst_pin ne "" && [lindex $worst_pin 1] < $setup_target} {
+  set channel [open $rebind_request w]
+  puts $channel [list $reports/${label}_pins.txt [file rootname $input_db].binding]
+  close $channel
+  puts [format "eco: rebind: %.1f ps of setup slack at %s, under the target of %.1f ps" [lindex $worst_pin 1] [lindex $worst_pin 0] $setup_target]
+  exit 0
+}
 
 # Stop on a setup miss
 # The spares cannot speed a path up, so a setup miss is named and stops the

@@ -489,6 +489,16 @@ Area is the die's.
      - not read
      - 0
      - 68,482
+   * - M6
+     - patched copy of commit 9f024f3
+     - counter freeze on the trial base R19, bound by required time, final
+       DEF and GDS
+     - +30.9
+     - 0
+     - +41.3 (SS), +17.1 (FF)
+     - not read
+     - 0
+     - 68,482
 
 A record of each run, under the run's name and title, gives its cause and
 fix: S1, first synthesis of the whole block; P1, first placement; P2, repair
@@ -513,7 +523,7 @@ for release 1.2; G11, the release run of 1.2; R15 to R17, the clock taps'
 balance, with R17's second placement (R17s2) and the ECO on R17 (M4, M5);
 G12, the sign-off of R17 and M5 as a trial; R18, an M6 cut over the SRAM
 pin edges (R18 and R18b); G13, the sign-off of R17 and M5 for release 1.2; G14, the release run of
-1.2. Run G2 is
+1.2; M6, the counter freeze on the trial base R19, bound by required time. Run G2 is
 described with R3 and R4 and in G3. The figures of the last whole sign-off
 run stand in ``runs/signoff.csv``, written by the sign-off command (``make
 signoff SIGNOFF_ARGS=--record``), against which each later run checks its
