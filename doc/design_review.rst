@@ -9,8 +9,8 @@ reading of the plan, rows 18 and 19 from the protocol model, rows 20 to
 23 from the closure of the routed layout, rows 24 to 29 from the rework of
 the hold buffers for release 1.1, and rows 30 to 34 from a review of that
 rework's plan, rows 35 to 38 from the spare cells and the transition limit
-of release 1.2, and rows 39 to 43 from a review of that release's plan.
-Each fix is
+of release 1.2, rows 39 to 43 from a review of that release's plan, and
+rows 44 to 49 from the closure of its base and ECO layouts. Each fix is
 now part of the specification. A row stays open until the test or run that
 covers it has passed, and rows covered by a layout stage stay open until that
 stage is run. A closed row names the RTL commit on which its runs passed.
@@ -479,8 +479,9 @@ in run R1 ended with no violation.
      - The repairs run against the cells' limits as row 37 says, the core of
        release 1.1 is kept, and the global routes are padded by 20 ps.
      - run R14: 79,120 cells of the design, 5,046 hold buffers, die
-       305.586 by 224.100 um; run R17: 79,086 and 4,800
-     - closed: runs G9 and G13 on RTL commit 9f024f3
+       305.586 by 224.100 um; run R17: 79,086 and 4,800; run R19: 79,053
+       and 4,875
+     - closed: runs G9, G13 and G16 on RTL commit 9f024f3
    * - 39
      - Spare flops left off the chains fail the locked scan tracer ("scan
        flops are on no chain") and stop the stitch and reorder stages, and
@@ -598,11 +599,29 @@ in run R1 ended with no violation.
        macro pass over the GCells of its pins.
      - medium
      - A cut of 30% of the M6 capacity in a 3 um strip inside every SRAM pin
-       edge was tried and taken out again, since the routed repair then
-       added 1,320 hold buffers.
-     - run R18: 116%, but 6,083 hold buffers and 80,261 standard cells of
-       the design; run R18b (15%): 117%, 6,073 and 80,298
-     - open: 120% on release 1.2's base (run R17)
+       edge, with the routed repair padding only the hold ends that miss its
+       margin. The cut alone made the repair pad about 1,100 ends that
+       already met it.
+     - run R18 (the cut alone): 116%, but 6,083 hold buffers and 80,261
+       standard cells of the design; run R19: 116%, 4,875 hold buffers and
+       79,053 standard cells, setup +31.7 ps at sign-off (run G16)
+     - closed: run R19, signed off in run G16
+   * - 49
+     - The ECO's binding put a gate near the load of least base slack. Two
+       loads of the gating inverter of counter 0 shared their slack to
+       0.0001 ps, since both lie on the base signal's path, and on R19 the
+       inverter went near the one whose required time is 150 ps later,
+       behind a tree buffer: setup -103.0 ps at func_ss.
+     - high
+     - The binding ranks a gate's loads by their required time (base arrival
+       plus base slack, over the paths that the patch leaves), counts the
+       bound gates that a gate drives among its loads, and the timing stage
+       can ask for a binding again by the measured slack under the setup
+       target.
+     - run M6: worst pin of the patch +37.1 ps on R19, and M5's binding pin
+       for pin on R17; sign-off run G16: setup +31.7 ps on the ECO layout
+       (a base path)
+     - closed: run G16
 
 The review also recomputed the following and found them sound: the beat-0
 fields total 128 bits, an egress cell takes one or two beats with a 7-bit

@@ -6,8 +6,8 @@ Barbet-HDC is delivered as one hard macro, ``barbet_hdc``, for each of the
 eight egress slices of the chip. Its ports and registers are given in the
 Barbet-HDC interface document and its function in the Barbet-HDC
 specification. Layout figures are those of the
-routed layout of run R17 and of sign-off run G13, which was made on it
-(the base layout of release 1.2), and of its metal-only ECO, run M5 (see
+routed layout of run R19 and of sign-off run G16, which was made on it
+(the base layout of release 1.2), and of its metal-only ECO, run M6 (see
 Metal-only ECO of release 1.2).
 
 
@@ -174,8 +174,8 @@ pins adds to the block's own skew between the domains.
 
 Inside the block, a trunk on M6 and M7 carries both clocks from the corner to
 the taps of the clock trees. Insertion delay must be at most 350 ps and skew
-at most 80 ps at SS. The project's clock check in run G13 read 311.0 ps and
-42.0 ps for ``clk_core`` and 294.8 ps and 7.8 ps for ``clk_axi``. The
+at most 80 ps at SS. The project's clock check in run G16 read 313.2 ps and
+46.5 ps for ``clk_core`` and 291.6 ps and 6.8 ps for ``clk_axi``. The
 ``clk_core`` sinks include the 133 spare flops.
 
 The port budgets count from the mean clock arrival at the block's registers.
@@ -183,7 +183,7 @@ Balance your clocks so that the registers on the other side of each port see
 their edge at that time, which is the latency below after the edge reaches
 the block's clock pins.
 
-.. list-table:: Mean clock arrival at the registers after the clock pins (sign-off run G13)
+.. list-table:: Mean clock arrival at the registers after the clock pins (sign-off run G16)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -192,13 +192,13 @@ the block's clock pins.
      - TT (ps)
      - FF (ps)
    * - ``clk_core``
-     - 276
-     - 222
-     - 194
+     - 275
+     - 221
+     - 193
    * - ``clk_axi``
-     - 283
-     - 228
-     - 199
+     - 280
+     - 224
+     - 196
 
 In ``shift`` both clocks run at 100 MHz (see Scan).
 
@@ -263,8 +263,8 @@ the block's edge is not counted, so the ``VSS`` column at x = 300 um is left
 out. ``make check-bumps`` holds the sign-off configuration to these points.
 
 The block's static drop, from those source points to its cells, is 1.99%
-on ``VDD`` (13.9 mV) and 1.98% on ``VSS`` (13.9 mV) at the typical corner
-(0.7 V) in sign-off run G13, against the specification's limit of 3%
+on ``VDD`` (13.9 mV) and 1.97% on ``VSS`` (13.8 mV) at the typical corner
+(0.7 V) in sign-off run G16, against the specification's limit of 3%
 (21 mV) per rail. The block was given the whole 3% because it is fed from
 the bumps directly. The drop in your package, bumps and grid up to the
 source points adds to the block's. Count these figures as the block's share
@@ -275,9 +275,9 @@ views and on the specification's figures of 3, 2.5 and 1 mW for each
 256x128, 64x256 and 256x32 macro. Both rails leave about a third of the
 limit.
 
-The block draws 143.8 mW in the workload run at TT, 108.4 mW of it in the
+The block draws 143.5 mW in the workload run at TT, 108.2 mW of it in the
 SRAMs, 10.6 mW in the clock network and 0.18 mW in the spare cells
-(estimate, sign-off run G13). The ECO layout draws the same to 0.01 mW.
+(estimate, sign-off run G16). The ECO layout draws the same to 0.01 mW.
 
 
 Resets
@@ -385,8 +385,8 @@ figure that passes through an SRAM, such as a port path through an SRAM or
 the power, is an estimate.
 
 The extractions are made from the final DEF by the same extractor, rules
-and settings that sign-off uses. On the layout of run R17 each holds the
-210.9 pF of wire capacitance that sign-off run G13 extracted.
+and settings that sign-off uses. On the layout of run R19 each holds the
+207.9 pF of wire capacitance that sign-off run G16 extracted.
 
 The constraint views hold the constraints of each mode as the block was
 timed at each corner. They contain a ``set_driving_cell`` line for every
@@ -411,7 +411,7 @@ fails when a constraint view reads a script or names a path in the sign-off
 installation or the checkout, and when a model's pins differ from the
 abstract's in name, direction or bus width.
 
-On the layout of run R17, against sign-off run G13, the read-back gave these
+On the layout of run R19, against sign-off run G16, the read-back gave these
 slacks in ps:
 
 .. list-table::
@@ -420,54 +420,56 @@ slacks in ps:
    * - Mode
      - Corner
      - Setup, read back
-     - Setup, G13
+     - Setup, G16
      - Hold, read back
-     - Hold, G13
+     - Hold, G16
    * - ``func``
      - SS
-     - 38.90
-     - 38.66
-     - 40.40
-     - 40.40
+     - 31.96
+     - 31.66
+     - 41.80
+     - 41.50
    * - ``func``
      - TT
-     - 147.95
-     - 147.89
-     - 27.26
-     - 27.26
+     - 156.65
+     - 155.97
+     - 28.52
+     - 28.23
    * - ``func``
      - FF
-     - 204.87
-     - 205.23
-     - 17.16
-     - 17.16
+     - 208.34
+     - 208.63
+     - 17.12
+     - 17.12
    * - ``shift``
      - SS
-     - 4127.53
-     - 4127.29
-     - 40.40
-     - 40.40
+     - 4124.44
+     - 4124.14
+     - 41.80
+     - 41.50
    * - ``shift``
      - TT
-     - 4704.05
-     - 4703.99
-     - 27.26
-     - 27.26
+     - 4701.40
+     - 4700.72
+     - 28.52
+     - 28.23
    * - ``shift``
      - FF
-     - 5021.26
-     - 5021.61
-     - 17.16
-     - 17.16
+     - 5018.48
+     - 5018.77
+     - 17.12
+     - 17.12
 
-Every figure agrees within 0.4 ps. The constraint view and sign-off can
+Every figure agrees within 0.7 ps. The constraint view and sign-off can
 choose different registers near the mean clock arrival as the reference of
-the port budgets, which moves setup by up to that much (R14 read back
-within 0.6 ps, and release 1.1's layout R13 within 1.7 ps). On the layout of run R6, where
-the worst paths were read in full, none of them passed through an SRAM, and
+the port budgets, which moves the slack of port paths by up to that much
+(R17 read back within 0.4 ps, R14 within 0.6 ps, and release 1.1's layout
+R13 within 1.7 ps). On the layout of run R6, where the worst paths were
+read in full, none of them passed through an SRAM, and
 the timer reported 50 drivers without parasitics: 46 unloaded carry outputs
 of adder cells and the inputs ``axi_araddr[1:0]`` and ``axi_awaddr[1:0]``,
-which drive nothing. Those paths were not read again on R8, R13, R14 or R17.
+which drive nothing. Those paths were not read again on R8, R13, R14, R17
+or R19.
 
 
 Egress receiver
@@ -553,10 +555,10 @@ Each of the 133 full clusters holds two ``INVx1``, two ``NAND2x1``, two
 four lane channels between the template SRAMs hold a small cluster each,
 one ``INVx1``, ``NAND2x1``, ``NOR2x1``, ``BUFx2`` and ``HB1xp67`` with its
 ``TIELOx1``. The 1,886 spare cells take 199.4 um2 and draw 0.18 mW in the workload
-(sign-off run G13). A metal-only ECO that uses them is run as the
+(sign-off run G16). A metal-only ECO that uses them is run as the
 Barbet-HDC metal-only ECO guide describes.
 
-.. list-table:: Spare cells of the layout of run R17
+.. list-table:: Spare cells of the layout of run R19
    :header-rows: 1
    :widths: 30 20 50
 
@@ -595,12 +597,12 @@ each SRAM pin edge and 5 um clear of the clock trunk buffers, and are
 densest where the registers are. Every register outside the lane channels
 has every cell of a full cluster within 21.8 um (Manhattan), and the 668
 registers of the lane channels have their channel's cluster within 45.3 um
-and a full cluster within 56.2 um (``make report-cells`` on run R17).
+and a full cluster within 56.2 um (``make report-cells`` on run R19).
 ``build/flow/final.spares.png``, which ``make final`` draws, shows where the
 clusters stand.
 
 .. image:: ../runs/r14_spares.png
-   :alt: Spare clusters of run R17 over the SRAM outlines
+   :alt: Spare clusters over the SRAM outlines, drawn on run R14 (R17 and R19 place them alike)
 
 
 Metal-only ECO of release 1.2
@@ -616,7 +618,7 @@ timing, extraction and constraint views must be taken from the ECO's
 layout (``build/eco/handoff/views``), which ``make signoff`` builds and
 reads back against the ECO's sign-off.
 
-.. list-table:: The ECO on the base layout (runs M5 and G13)
+.. list-table:: The ECO on the base layout (runs M6 and G16)
    :header-rows: 1
    :widths: 40 60
 
@@ -634,11 +636,11 @@ reads back against the ECO's sign-off.
      - 94 changed nets, routed again on M2 to M5; sign-off counts 97 nets
        that differ from the base, 52 of them new
    * - Setup, hold (worst mode and corner)
-     - +27.1 ps at SS, +16.7 ps at FF
+     - +31.7 ps at SS, +17.1 ps at FF
    * - Power in the workload at TT
-     - 143.4 mW
+     - 143.5 mW
    * - Static drop, VDD and VSS
-     - 1.99%, 1.98%
+     - 1.99%, 1.97%
 
 To run another metal-only ECO on this base, put the RTL and testbench
 changes as patches in ``eco/``, name them in ``ECO_RTL_PATCH`` and
@@ -664,7 +666,7 @@ them. The flops shift on the rising edge. In ``shift``, ``scan_en``,
 against ``clk_core``. The longest chain holds 1,348 flops, 16 of them
 spare, and a full load takes 1,348 shift cycles (13.5 us).
 
-.. list-table:: Scan chains of the final netlist of run R17
+.. list-table:: Scan chains of the final netlist of run R19
    :header-rows: 1
    :widths: 12 14 14 14 14
 
@@ -757,12 +759,13 @@ spare, and a full load takes 1,348 shift cycles (13.5 us).
 An inverting chain delivers at its ``scan_out`` the complement of the bits
 shifted in at its ``scan_in``. The chains are stitched by placement and then
 reordered by clock leaf once the clock tree stands, so their order, lengths
-and inversions hold for the layout of run R17 only (R14's chains had the
-same lengths, spare flops and inversions in another order), and the order in the
-placed netlist differs from the order in the final netlist. Use the final
+and inversions hold for the layout of run R19 only. R17's chains were the
+same, because R19 differs from R17 only from the routing stage on, and R14's
+had the same lengths, spare flops and inversions in another order. The order
+in the placed netlist differs from the order in the final netlist. Use the final
 netlist's order. The figures come from tracing the final netlist from each
 ``scan_in`` through the scan flops, buffers and inverters to its
-``scan_out``. In ``make signoff`` of sign-off run G13 a simulation of that
+``scan_out``. In ``make signoff`` of sign-off run G16 a simulation of that
 netlist then shifted zeros, ones and a random pattern through all 16 chains
 (20,234 flops, the 133 spare flops among them), with both resets asserted and all functional inputs low.
 ``make scan-shift`` repeats both steps on a new netlist and lists the flops
@@ -774,8 +777,8 @@ What was not checked
 
 * The sign-off DRC deck ran on 143 of the die's 713 windows, the sample that
   the command draws, and found no violation in the rules it judges. The
-  119,570 markers in the 13 rules that stock blocks break too are not
-  judged (sign-off run G13).
+  119,372 markers in the 13 rules that stock blocks break too are not
+  judged (sign-off run G16).
 * The kit has no antenna rules, and no antenna check was made.
 * The kit has no LVS deck. Sign-off traced the metal and vias of the GDS to
   the pins of the cells and extracted no devices.
@@ -792,5 +795,6 @@ What was not checked
 * Only the scan shift was simulated. No test patterns were generated and no
   capture was simulated.
 * The ECO's bad-input tests of its own checks (``make test-eco-layout``)
-  name cells of the base layout. On R17 each of the eight checks failed on
-  its bad input, and the cases must be written again for another base.
+  name cells of the base layout. On R17 and on R19 (run M6) each of the
+  eight checks failed on its bad input, and the cases must be written again
+  for another base.

@@ -388,8 +388,8 @@ Known limits
 
 - A new gate whose output drives nothing is bound like any other and keeps
   one pin on its net.
-- On the base of R17 the ECO layout's worst hold at FF is +17.2 ps against
-  ``ECO_HOLD_MARGIN`` of 17 ps (R14: +17.1 ps), so an extraction that moves
+- On the base of R19 the ECO layout's worst hold at FF is +17.1 ps against
+  ``ECO_HOLD_MARGIN`` of 17 ps (R14: +17.1 ps, R17: +17.2 ps), so an extraction that moves
   base ends by 0.2 ps would start hold repair on base paths, which stops at
   20 ends.
 - The gain that a binding again estimates for a gate does not see the
@@ -397,6 +397,11 @@ Known limits
   make a path slower (run M6, at a target of 40 ps: from +37.1 ps to
   +11.6 ps), and the best layout then goes on. The binding does not weigh
   the tree's buffers by timing at all.
+- The binding's own estimate of a new net's timing reads up to 100 ps
+  early on the far branches of the freeze's tree, so spares are chosen by
+  wire, with required time as the tie-break. On R19 the spares that close
+  setup lay within a micron of the least wire (run M6); on another base
+  they may not, and only the binding again by measured slack is left.
 - ``make eco-image`` draws the nets of ``eco_route``, not those of a
   binding again or of hold repair.
 - The setup stop names the worst paths whether or not they pass a new
@@ -409,8 +414,8 @@ Known limits
 - A wire on a reserved track is reported at the corner of the track's
   box, not where the wire lies.
 - The bad inputs of ``make test-eco-layout`` name cells of the base and must
-  be written again for another base. They serve on R14 and on R17, where
-  each check failed on its bad input.
+  be written again for another base. They serve on R14, R17 and R19,
+  where each check failed on its bad input.
 - The load check on base copies rests on the same estimate as the tree,
   which read 0.8 to 1.5 times below the extraction on R17, so it separates
   good joins from bad ones only roughly (run M5). The timing stage still

@@ -1088,6 +1088,14 @@ The east column therefore carries about 860 signals on 2,193 free tracks
 ports and the resync port, 542 signals (25%). Without the row select in each
 channel, two 512-bit rows would cross the east column.
 
+The global router counts tracks only, so it packs the M6 wires that cross a
+macro as densely in front of its pin edge, where the M4 pins are reached
+from above, as anywhere else over the macro. Every global route of the
+routing stage, the routed repair and the ECO therefore takes 30% of the M6
+capacity away in a strip of 3 um inside the pin edge of each SRAM. No
+track, blockage or shape is added. On R19 the tightest global-route area
+reads 116% against R17's 120%, below release 1.1's 119% (run record R19).
+
 Vertical tracks for the byte shifter
 ------------------------------------
 
@@ -1138,7 +1146,7 @@ by repairing the pins left over 227 ps, which were none after detailed
 placement and after the tree and 11 on the global routes in run R14.
 Repaired against 227 ps throughout, the layout took 88,555 cells and 8,066
 hold buffers, against 81,006 and 5,046 (run R14; R17 has 80,972 and
-4,800). Synthesis reads the limit
+4,800, and R19 80,939 and 4,875). Synthesis reads the limit
 too, which changes its netlist and area slightly, so the floorplan keeps
 the core of release 1.1 (Die).
 
@@ -1151,7 +1159,11 @@ routes, and by 17 ps after detailed routing, on the extraction and
 constraints that sign-off reads. Detailed routing takes up to about 12 ps
 of the padding on the global routes at FF, and the routed repair, which may
 use buffers only, added 2,894 with 15 ps there and 128 with 20 ps (run R14;
-110 on R17). The routed margin is the 15 ps that the
+110 on R17 and 112 on R19). The routed repair pads only the hold ends that
+miss its margin and leaves the ends that meet it as they are. Left to keep
+slack in hand at every end, it padded about 1,100 ends that already met
+17 ps on the routes with the M6 cut and added 1,320 buffers (run record
+R19). The routed margin is the 15 ps that the
 block keeps at FF plus the largest difference seen between the routed
 repair's timing and sign-off's, 1.1 ps (run R12). No typical corner is timed
 in the flow, so the +25 ps that the block keeps at TT is read at sign-off.
@@ -1229,14 +1241,15 @@ against one another and the north egress tree came 18 ps slower than
 alone. The taps are then balanced to a target held through the rounds, on
 estimates of the tree wires with the trunk layers' values (M6 and M7),
 since the default estimate put the far egress taps about 20 ps later than
-the rest. The layout of sign-off run G13 (run R17) measures 311.0 ps of
-insertion delay and 42.0 ps of skew for ``clk_core`` at SS, and 294.8 ps
-and 7.8 ps for ``clk_axi`` (release 1.1, run G6: 322.2, 55.8, 312.0 and
-4.2 ps; the first base of release 1.2, R14: 341.0, 61.7, 326.6 and 6.7 ps).
+the rest. The layout of sign-off run G16 (run R19) measures 313.2 ps of
+insertion delay and 46.5 ps of skew for ``clk_core`` at SS, and 291.6 ps
+and 6.8 ps for ``clk_axi`` (release 1.1, run G6: 322.2, 55.8, 312.0 and
+4.2 ps; the first base of release 1.2, R14: 341.0, 61.7, 326.6 and 6.7 ps;
+R17, whose tree R19 keeps and routes again: 311.0, 42.0, 294.8 and 7.8 ps).
 The earliest ``clk_core`` sink is the clock pin of a plane SRAM, which is
 clocked ahead on purpose (Hold repair and margins), and the latest a plane
 register. The trees built alone have more buffers, and the clock network
-draws 10.6 mW against 10.2 mW on R14.
+draws 10.6 mW on R19 (run G16) against 10.2 mW on R14.
 
 IR drop and bump feed
 ---------------------
@@ -1578,39 +1591,50 @@ gates. Mapped, that is 38 gates and one flop of the spare kinds, with 37
 moved pins and no base cell left unused. The spares are x1 cells, so the
 binding adds a spare buffer where a new net would carry more than 65% of
 the load at which its spare reaches the 227 ps transition limit, and where
-a base signal's driver has no share of its load left for a new pin. On R17
-that is 14 buffers, nine of them in the tree of the freeze bit, which
-reaches thirteen event lines across the die.
+a base signal's driver has no share of its load left for a new pin. On R19
+(run M6) that is 14 buffers, nine of them in the tree of the freeze bit,
+which reaches thirteen event lines across the die.
 
-.. list-table:: ECO sizes and margins (run M5, sign-off of the ECO in run G13)
+A gate out of reach of one of its loads leans towards the load of earliest
+required time, the base arrival plus the base slack over the paths that the
+patch leaves in place, because a new signal reaches every load at the same
+time. With the rule of run M5, which leaned towards the load of least
+slack, the gating inverter of counter 0 on R19 stood 51 um from its load of
+earliest required time, and the ECO missed setup by 103 ps (run record
+M6).
+
+.. list-table:: ECO sizes and margins (run M6, sign-off of the base and the ECO in run G16)
    :header-rows: 1
 
    * - Figure
-     - Base (R17)
+     - Base (R19)
      - ECO
    * - Spares in use
      - 0 of 1,886
      - 53 (39 cells of the patch, 14 buffers)
    * - Nets routed again
      - none
-     - 94, on M2 to M5 (1,810 um of new wire)
+     - 94, on M2 to M5 (1,818 um of new wire)
    * - Layers changed
      - none
      - M1 to M7 and V1 to V6 (M6 and M7 only lose old wire)
    * - Setup at SS
-     - +38.7 ps
-     - +37.7 ps
+     - +31.7 ps
+     - +31.7 ps
    * - Hold at FF
-     - +17.2 ps
-     - +17.2 ps
+     - +17.1 ps
+     - +17.1 ps
    * - Power
-     - 143.8 mW
-     - 143.8 mW
+     - 143.5 mW
+     - 143.5 mW
 
 On the first base of release 1.2 (R14, run M3) the ECO gave away 24 ps of
 setup on the register read path of bit 0, through the decode of 0x0018, a
 spare buffer and the AO32x1 and XOR2x2 of read data bit 0 (330 ps at SS).
 On R17, whose clock reaches the register block earlier, the ECO's worst path
-is a path of the base, and the worst slack at a pin that the patch connects
-is +53.8 ps at the ECO's timing stage (run record R15 to R17). Faster spares
-would still need larger drive strengths in the clusters of a next base.
+was a path of the base, and the worst slack at a pin that the patch
+connects was +53.8 ps at the ECO's timing stage (run record R15 to R17).
+On R19 the ECO's worst path is again the base's own, from
+``plane0_data[49]``, and the worst pin of the patch reads +37.1 ps at the
+ECO's timing stage (run record M6). Faster spares would still need larger
+drive strengths in the clusters of a next base.

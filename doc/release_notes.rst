@@ -21,26 +21,23 @@ after the base masks are made can be brought in metal alone, and brings a
 counter freeze (``COUNTER_FREEZE``, Barbet-HDC interface, Counter freeze) as
 the block's first metal-only ECO. The RTL of the base stays that of commit
 9f024f3 and the testbench stays locked; the RTL, testbench and reference
-model changes are patches in ``eco/``. The release is the ECO's layout M5
-on the base of run R17.
+model changes are patches in ``eco/``. The release is the ECO's layout M6
+on the base of run R19.
 
 ``make signoff SIGNOFF_ARGS=--record`` builds the base and signs it off with
 the block's configuration, then builds the ECO on it and signs it off with
 its own (``signoff/barbet_hdc_eco.toml``). Both ended in SIGNOFF PASS in run
-G13, with every project step passed. Release 1.2 is commit 91bbb74. A
-fresh clone of it ran ``make signoff SIGNOFF_ARGS=--release`` (run G14):
-it rebuilt both final layouts byte for byte and passed the base with every
-project step, but the ECO's sign-off command stopped in its DRC step when
-the machine's disk filled. Run again in the same clone with the same bars,
-it gave SIGNOFF PASS and the ECO's read-back against it passed. A release run that passes in one go is still to be
-made.
+G16, with every project step passed. The fresh-clone release run (``make signoff SIGNOFF_ARGS=--release``) has not
+been made yet.
 
-A first cut of release 1.2, commit 10f4424 (base R14, ECO M3, sign-off run
-G10, release run G11), passed the same runs but missed two of its targets,
-``clk_core`` insertion delay and skew (341.0 and 61.7 ps against 330 and
-60 ps) and setup on the ECO layout (+27.1 ps against +30 ps). Its figures
-stand in runs G10 and G11. Release 1.2 differs from it in the clock tree
-stage of the base and in the ECO's binding rules.
+Two earlier cuts of release 1.2 passed their sign-off and release runs and
+stand in their run records. Commit 10f4424 (base R14, ECO M3, runs G10 and
+G11) missed ``clk_core`` insertion delay and skew (341.0 and 61.7 ps against
+330 and 60 ps) and setup on the ECO layout (+27.1 ps against +30 ps).
+Commit 91bbb74 (base R17, ECO M5, runs G13, G14 and G15, the last a release
+run that passed in one go) met those and missed only the hottest
+global-route area (120% against 119%). Release 1.2 differs from 91bbb74 in
+the routing stage of the base and in the ECO's binding.
 
 Changes of the base
 -------------------
@@ -59,11 +56,15 @@ Changes of the base
 * The core of release 1.1 is kept for any netlist that fills it to 54%,
   since synthesis with the transition limit gives a netlist of 14 um2 more.
 * Hold is padded by 20 ps on the global routes, where the delay cells are
-  allowed, which leaves the routed repair 110 buffers to add (run R17).
+  allowed, which leaves the routed repair about 110 buffers to add (runs
+  R17 and R19).
 * Each clock tap's tree is built in a call of its own, and the taps are
   balanced on estimates with the trunk layers' values to a target held
-  through the rounds: ``clk_core`` 311.0 ps of insertion and 42.0 ps of
-  skew at SS (run record R15 to R17).
+  through the rounds (run record R15 to R17).
+* Every global route cuts 30% of the M6 capacity in a 3 um strip inside
+  each SRAM's pin edge, where M6 wires that cross a macro passed over the
+  GCells of its pins, and the routed repair pads only the hold ends that
+  miss its margin (runs R18 and R19).
 * ``make report-cells`` counts the spare cells by kind and prints their
   reach, and the final layout pictures include a map of the spares.
 
@@ -76,14 +77,17 @@ Changes of the ECO
 * The patch is found on the base's routed netlist, proven equal to the
   synthesis of the patched RTL with ABC, mapped onto the spare kinds and
   bound to the spares within reach: 39 cells of the patch (the flop among
-  them) and 14 spare buffers, 37 moved pins, no base cell freed (run M5).
+  them) and 14 spare buffers, 37 moved pins, no base cell freed (run M6).
 * A base signal is joined where its driver can take the new load within
-  its share, or through a spare buffer, ties of wire go towards the load of
-  least setup slack, and a cell with no free spare within reach takes a
-  bound cell's spare where that cell can move (run record R15 to R17).
-* Only the 94 nets whose pins changed are routed again, on M2 to M5. M6 and
-  M7 only lose wire of those nets, and V0, V7 to V9 and Pad are untouched,
-  which the sign-off's frozen check holds against the base's final DEF.
+  its share, or through a spare buffer, and a cell with no free spare within
+  reach takes a bound cell's spare where that cell can move (run record R15
+  to R17). Ties of wire go towards the load of earliest required time, with
+  the bound gates that a cell drives among its loads, and the timing stage
+  can ask for a binding again by measured slack (run M6).
+* Only the 94 nets whose pins changed are routed again, on M2 to M5.
+  M6 and M7 only lose wire of those nets, and V0, V7 to V9 and Pad are
+  untouched, which the sign-off's frozen check holds against the base's
+  final DEF.
 * The ECO's stages, its checks and its sign-off are scripted (Barbet-HDC
   metal-only ECO guide), and each check was seen to fail on a bad input
   (``make test-eco-layout``).
@@ -97,132 +101,123 @@ Figures
 
    * - Figure
      - 1.1 (layout R13)
-     - 1.2 base (layout R17)
-     - 1.2 ECO (layout M5)
+     - 1.2 base (layout R19)
+     - 1.2 ECO (layout M6)
      - Runs
    * - Setup slack, worst
      - +42.9 ps
-     - +38.7 ps
-     - +37.7 ps
-     - G6, G13
+     - +31.7 ps
+     - +31.7 ps
+     - G6, G16
    * - Hold slack at SS, TT, FF
      - +42.1, +27.0, +18.9 ps
-     - +40.4, +27.3, +17.2 ps
-     - +40.4, +27.3, +17.2 ps
-     - G6, G13
+     - +41.5, +28.2, +17.1 ps
+     - +41.0, +28.4, +17.1 ps
+     - G6, G16
    * - ``clk_core`` insertion delay and skew at SS (project check)
      - 322.2 ps, 55.8 ps
-     - 311.0 ps, 42.0 ps
-     - 311.0 ps, 42.0 ps
-     - G6, G13
+     - 313.2 ps, 46.5 ps
+     - 313.2 ps, 46.5 ps
+     - G6, G16
    * - ``clk_axi`` insertion delay and skew at SS (project check)
      - 312.0 ps, 4.2 ps
-     - 294.8 ps, 7.8 ps
-     - 294.8 ps, 7.8 ps
-     - G6, G13
+     - 291.6 ps, 6.8 ps
+     - 291.6 ps, 6.8 ps
+     - G6, G16
    * - Mean clock arrival at SS, ``clk_core`` / ``clk_axi``
      - 281.4 / 302.5 ps
-     - 276.4 / 283.4 ps
-     - 276.5 / 283.4 ps
-     - G6, G13
+     - 275.0 / 279.6 ps
+     - 274.7 / 279.6 ps
+     - G6, G16
    * - Clock skew, port skew, clock slew (sign-off)
      - 42.2, 21.6, 38.9 ps
-     - 38.7, 22.7, 42.2 ps
-     - 38.7, 22.7, 42.2 ps
-     - G6, G13
+     - 38.5, 23.9, 42.8 ps
+     - 39.0, 24.1, 42.8 ps
+     - G6, G16
    * - Power in the workload at TT (estimate)
      - 143.7 mW, 35.3 mW of it in standard cells
-     - 143.8 mW, 35.4 mW of it in standard cells, 0.18 mW in spares
-     - 143.8 mW
-     - G6, G13
+     - 143.5 mW, 35.3 mW of it in standard cells, 0.18 mW in spares
+     - 143.5 mW
+     - G6, G16
    * - Static IR drop, VDD / VSS (estimate)
      - 2.01% / 1.97%
-     - 1.99% / 1.98%
-     - 1.99% / 1.98%
-     - G6, G13
+     - 1.99% / 1.97%
+     - 1.99% / 1.97%
+     - G6, G16
    * - Standard cells of the design (taps, end caps, fill and spares aside)
      - 80,174
-     - 79,086, and 1,886 spare cells
-     - the base's 79,086, and 53 spares in use
-     - R13, R17, G13
+     - 79,053, and 1,886 spare cells
+     - the base's 79,053, and 53 spares in use
+     - R13, R19, G16
    * - Hold buffers
      - 5,957
-     - 4,800
-     - 4,800, no spare added for hold
-     - R13, R17, G13
+     - 4,875
+     - 4,875, no spare added for hold
+     - R13, R19, G16
    * - Cell area
      - 13,572.0 um2
-     - 13,657.7 um2, 199.4 um2 of it spare
-     - 13,657.7 um2, the base's cells
-     - G6, G13
+     - 13,646.5 um2, 199.4 um2 of it spare
+     - 13,646.5 um2, the base's cells
+     - G6, G16
    * - SLVT share
      - 9.7%
      - 10.1%
      - 10.1%, the base's cells
-     - G6, G13
+     - G6, G16
    * - Utilization after routing (standard cells, with taps)
      - 56.4%, 56.8%
-     - 56.5%, 57.0%
-     - 56.5%, 57.0%, the base's cells
-     - G6, G13
+     - 56.5%, 56.9%
+     - 56.5%, 56.9%, the base's cells
+     - G6, G16
    * - Hottest global-route area
      - 119%
-     - 120%
+     - 116%
      - not measured (the ECO routes its changed nets alone)
-     - R13, R17
+     - R13, R19
    * - Routed-design counts
      - 0, 0, 0 (2 stack joints)
      - 0, 0, 0 (3 stack joints)
      - 0, 0, 0 (3 stack joints)
-     - G6, G13
+     - G6, G16
    * - Worst SRAM input transition
      - 216.1 ps, judged against 320 ps
      - within 227 ps, judged by sign-off
      - within 227 ps, judged by sign-off
-     - G6, G13
+     - G6, G16
    * - Second placement, routed repair at FF
      - +18.0 ps against 17 ps
-     - +17.0 ps against 17 ps, routed clean
+     - +20.0 ps against 17 ps, routed clean
      - not applicable
-     - R13s2, R17s2
+     - R13s2, R19s2
    * - DRC, LVS, router violations
      - 0, passed, 0
      - 0, passed, 0
      - 0, passed, 0
-     - G6, G13
+     - G6, G16
    * - Throughput, latency
      - 550.05 Mcells/s, 10 cycles
      - 550.05 Mcells/s, 10 cycles
      - 550.05 Mcells/s, 10 cycles
-     - G6, G13
+     - G6, G16
    * - Coverage, mutants
      - 100% lines, 99.6% branches; 96.7%, 95%
      - 100% lines, 99.6% branches; 96.7%, 95%
      - 100% lines, 99.6% branches; 100%, 90% (patched bench)
-     - G6, G13
+     - G6, G16
    * - Hand-off views read back
      - within 1.7 ps of sign-off
-     - within 0.4 ps of sign-off
-     - within 1.2 ps of sign-off
-     - G6, G13
+     - within 0.7 ps of sign-off
+     - within 0.7 ps of sign-off
+     - G6, G16
    * - ECO layout
      - none
      - none, base of the ECO
      - 53 spares, 94 nets routed again (97 differ), no cell added, moved or removed
-     - M5, G13
+     - M6, G16
 
 Targets not met
 ---------------
 
-* The hottest global-route area of the base reads 120% against release
-  1.1's 119%, inside the lower bank's fourth template SRAM near its west
-  pin edge, where M6 wires that cross the macro pass over the GCells of its
-  pins. One attempt was made (run record R18): a cut of 30% of the M6
-  capacity in a 3 um strip inside every SRAM pin edge took the figure to
-  116%, but the routed repair then added 1,320 hold buffers, and the layout
-  had 6,083 hold buffers and 80,261 standard cells of the design, over both
-  of their targets; a 15% cut gave 117% at the same cost. The cut was taken
-  out again.
 * The patched bench kills 18 of 20 control mutants (90%) on the ECO's
   configuration, against 19 of 20 on the base's. The two survivors (the
   AXI reset of ``request_write``, ``more_occupancy == 6`` of a plane) are
@@ -231,9 +226,9 @@ Targets not met
   of a second draw (seed 2, 49 of 50 caught) is proven equivalent there as
   well.
 
-The workload power meets its target (143.7 mW plus the spares' 0.18 mW) by
-0.1 mW only: R17's clock network takes 10.6 mW, 0.4 mW more than R14's,
-since each tap's tree built alone has more buffers.
+Setup on the base meets its target of +30 ps by 1.7 ps only. The worst
+path comes in from ``plane0_data[49]`` to a beat register of plane 0's
+receiver, and the routed repair stops at its own setup margin of 30 ps.
 
 
 Release 1.1

@@ -1,8 +1,8 @@
-M6: the counter freeze on the trial base R19, bound by required time
-====================================================================
+M6: the counter freeze on R19, bound by required time
+=====================================================
 
-R19 is the trial base with the M6 capacity cut of run R18 and the routed
-repair's hold fix on missed ends only. ``make eco-layout`` brought the
+R19 is the base with the M6 capacity cut of run R18 and the routed
+repair's hold padding on missed ends only (run record R19). ``make eco-layout`` brought the
 counter freeze into it with the binding of run M5, and the timing stage
 stopped: 32 ends missed setup, the worst by 103.0 ps at func_ss, from the
 freeze flop to ``u_csr.counter[0][22]``. On R17 the same patch and binding
@@ -107,6 +107,9 @@ Result
     changed: M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7
     unchanged: V7 M8 V8 M9 V9
 
+``make test-eco-layout`` on R19 then ended with every one of its eight
+checks failing on its bad input, as it should.
+
 The layout uses 53 spares: the patch's 39 cells (16 NOR2x1, 15 INVx1,
 3 NAND2x1, one each of AO32x1, AOI21x1, OAI21x1, XOR2x2 and SDFHx1) and
 14 BUFx2. No hold repair was needed. The worst func_ss path, +30.9 ps, is
@@ -133,5 +136,5 @@ Not checked
 -----------
 
 No binding again was needed on R19 or R17 at the target of 30 ps, and no
-round of it has yet raised the slack of a layout. The whole sign-off of
-this layout was not run.
+round of it has yet raised the slack of a layout. The layout was signed
+off in full in run G16, not in this run.

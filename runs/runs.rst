@@ -489,13 +489,48 @@ Area is the die's.
      - not read
      - 0
      - 68,482
+   * - G15
+     - commit 9f024f3 and its patched copy
+     - release run of R17 and M5 from a fresh clone, in one go
+     - +38.7 (base), +37.7 (ECO)
+     - 0
+     - +40.4 (SS), +27.3 (TT), +17.2 (FF) base and ECO
+     - not read
+     - 0
+     - 68,482
+   * - R19
+     - commit 9f024f3, with spare cells
+     - routed repair, with the M6 cut and hold padding on missed ends only
+     - +30.9
+     - 0
+     - +41.7 (SS), +17.1 (FF)
+     - not read
+     - 0
+     - 68,482
+   * - R19s2
+     - commit 9f024f3, with spare cells
+     - R19 from the second global placement draw
+     - +41.5
+     - 0
+     - +31.7 (SS), +20.0 (FF)
+     - not read
+     - 0
+     - 68,482
    * - M6
      - patched copy of commit 9f024f3
-     - counter freeze on the trial base R19, bound by required time, final
-       DEF and GDS
+     - counter freeze on R19, bound by required time, final DEF and GDS
      - +30.9
      - 0
      - +41.3 (SS), +17.1 (FF)
+     - not read
+     - 0
+     - 68,482
+   * - G16
+     - commit 9f024f3 and its patched copy
+     - sign-off of R19 and of the ECO M6 for release 1.2
+     - +31.7 (base), +31.7 (ECO)
+     - 0
+     - +41.5 (SS), +28.2 (TT), +17.1 (FF) base; +41.0, +28.4, +17.1 ECO
      - not read
      - 0
      - 68,482
@@ -522,8 +557,12 @@ freeze as a metal-only ECO on R14; G10, sign-off of the base and of the ECO
 for release 1.2; G11, the release run of 1.2; R15 to R17, the clock taps'
 balance, with R17's second placement (R17s2) and the ECO on R17 (M4, M5);
 G12, the sign-off of R17 and M5 as a trial; R18, an M6 cut over the SRAM
-pin edges (R18 and R18b); G13, the sign-off of R17 and M5 for release 1.2; G14, the release run of
-1.2; M6, the counter freeze on the trial base R19, bound by required time. Run G2 is
+pin edges (R18 and R18b); G13, the sign-off of R17 and M5 for release 1.2;
+G14, the release run of
+1.2; G15, the release run of R17 and M5 in one go; R19, the M6 cut with
+hold padding on missed ends only, with its second placement (R19s2); M6,
+the counter freeze on R19, bound by required time; G16, the sign-off of
+R19 and M6 for release 1.2. Run G2 is
 described with R3 and R4 and in G3. The figures of the last whole sign-off
 run stand in ``runs/signoff.csv``, written by the sign-off command (``make
 signoff SIGNOFF_ARGS=--record``), against which each later run checks its

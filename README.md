@@ -9,7 +9,7 @@ Software loads templates, the edit table and the control registers over
 AXI4-Lite. The block is hardened as one flat level, `barbet_hdc`, on ASAP7
 with 18 SRAM macros.
 
-![Final layout of run R17: the SRAMs and the routed clock network](runs/r17_final.png)
+![Final layout of run R19: the SRAMs and the routed clock network](runs/r19_final.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the review table is `doc/design_review.rst`, and the
@@ -18,32 +18,30 @@ notes for chip integration, with the hand-off views, are in
 
 ## Status
 
-**Release 1.2 is commit 91bbb74** (base layout R17, ECO layout M5,
-sign-off run G13, release run G14). It adds spare cells to the base layout
-and brings a counter freeze (`COUNTER_FREEZE`, see the interface document)
-as the block's first metal-only ECO: the RTL of commit 9f024f3 laid out
-with 133 spare clusters (run R17), and the freeze brought into that layout
-by reconnecting 53 spares and routing 94 nets again, on M2 to M5 (run M5).
-`make signoff` signs off the base with `signoff/barbet_hdc.toml` and then
-the ECO with `signoff/barbet_hdc_eco.toml`. Run G13 (`make signoff
-SIGNOFF_ARGS=--record` on commit ef2e6ab) gave SIGNOFF PASS on both with
-all 22 project steps passed. From a fresh clone of 91bbb74, `make signoff
-SIGNOFF_ARGS=--release` (run G14, 135 minutes) rebuilt the final DEF and
-netlist of both layouts byte for byte and gave SIGNOFF PASS on the base,
-but the ECO's sign-off command stopped in its DRC step when the machine's
-disk filled. Run again in the same clone with the same bars, it gave
-SIGNOFF PASS and the ECO's read-back against it passed. A release run that passes in one go is still to be made.
-The figures below come from run G13, which G14 repeated. One release target
-is missed (the hottest global-route area, 120% against 119%) and one figure
-stays below release 1.1's (the control mutants of the ECO's bench), as
-listed below and in the release notes.
+**Release 1.2 is signed off and not yet released** (base layout R19, ECO
+layout M6, sign-off run G16). It adds spare cells to the base
+layout and brings a counter freeze (`COUNTER_FREEZE`, see the interface
+document) as the block's first metal-only ECO: the RTL of commit 9f024f3
+laid out with 133 spare clusters (run R19), and the freeze brought into
+that layout by reconnecting 53 spares and routing 94 nets again, on M2
+to M5 (run M6). `make signoff` signs off the base with
+`signoff/barbet_hdc.toml` and then the ECO with
+`signoff/barbet_hdc_eco.toml`. Run G16 (`make signoff SIGNOFF_ARGS=--record`
+on commit d6e05d2) gave SIGNOFF PASS on both with all 22 project steps
+passed, in 120 minutes. The fresh-clone release run (`make signoff SIGNOFF_ARGS=--release`) of this commit has not been made yet. The figures below come
+from run G16. Every release target is met but one figure stays below
+release 1.1's (the control mutants of the ECO's bench), as listed below
+and in the release notes.
 
-Release 1.2 replaces a first cut of it, commit 10f4424 (base R14, ECO M3,
-sign-off run G10, release run G11), which passed its sign-off and release
-runs but missed two targets: `clk_core` insertion delay and skew (341.0 and
-61.7 ps) and setup on the ECO layout (+27.1 ps). R17 comes from the same
-flow as R14 but for the clock tree stage (run record R15 to R17), and M5
-from the same ECO flow as M3 with three more rules of the binding.
+Release 1.2 replaces two earlier cuts of it, which passed their sign-off
+and release runs. Commit 10f4424 (base R14, ECO M3, runs G10 and G11)
+missed `clk_core` insertion delay and skew (341.0 and 61.7 ps) and setup
+on the ECO layout (+27.1 ps). Commit 91bbb74 (base R17, ECO M5, runs G13,
+G14 and G15; G15 is a fresh-clone release run that passed in one go) missed
+the hottest global-route area (120% against 119%). R19 is R17's flow with
+an M6 capacity cut over the SRAM pin edges in every global route and a
+routed repair that pads only missed hold ends (runs R18 and R19), and M6
+is M5's ECO flow with the binding by required time (run M6).
 
 **Release 1.1** is commit f6b01fe (layout R13, sign-off run G6, release run
 G7), and **release 1.0** is commit b54a7a3 (layout R8, sign-off run G4,
@@ -58,37 +56,37 @@ in `signoff/pending`.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup at SS | >= 0 ps (release target +30 ps) | base +38.7 ps; ECO +37.7 ps (sign-off, worst mode and corner) | G13 | closed |
-| Hold at SS, TT and FF | >= 0 ps (release targets +25, +25, +15 ps) | base and ECO +40.4, +27.3, +17.2 ps (sign-off, both modes) | G13 | closed |
-| Port budgets | planes 410, egress 365, resync 410, AXI 900 ps | in the SDC, sign-off sdc and clocks checks pass, port skew 22.7 ps | G13 | closed |
-| Insertion delay, skew | <= 350 ps, <= 80 ps at SS | `clk_core` 311.0 ps, 42.0 ps; `clk_axi` 294.8 ps, 7.8 ps | G13 | closed |
-| Insertion delay, skew (release targets) | <= 330 ps, <= 60 ps at SS | `clk_core` 311.0 ps, 42.0 ps (release 1.1: 322.2, 55.8), spare flops among the sinks | G13 | closed |
-| SRAM input transition | <= 227 ps | held on every pin in both modes; sign-off electrical passes | G13 | closed |
-| Throughput | >= 550 Mcells/s | 550.05 Mcells/s, RTL and both netlists | G13 | closed |
-| Latency | <= 12 cycles | 10 cycles | G13 | closed |
-| SLVT share | <= 28% of cells | 10.1% of 80,972 standard cells | G13 | closed |
-| Static IR drop | <= 3% per rail, 2.1% as release target | 1.99% VDD, 1.98% VSS (estimate: typical-only SRAM views) | G13 | closed |
-| Routed-design counts | 0, 0, 0 | 0 trunk wire segments below M6 (3 stack joints of 0.141 um in all, listed), 0, 0 | G13 | closed |
-| DRC, LVS | no violation | 0 in the judged rules, LVS passes | G13 | closed |
-| Die area (outline goal) | <= 68,500 um2 | 68,482 um2 (305.6 by 224.1 um), release 1.1's core kept | G13 | closed |
-| Utilization at floorplan | 54% | 54.0%, 56.5% after routing | G13 | closed |
-| Cells | about 50,000 (limit 100,000) | 63,600 synthesized, 80,972 placed | G13, R17 | closed within the limit |
-| Standard cells of the design (release target) | <= 80,174 (and 80,000) | 79,086, spares apart | R17 | closed |
-| Hold buffers (release target) | <= 6,000 | 4,800 | R17 | closed |
-| Spare cells | about 1.5% of the cell area, a full cluster within 25 um of every register outside the lane channels | 1,886 cells, 199.4 um2; worst reach 21.8 um; lane channels 45.3 um to their cluster | R17 | closed |
-| Power, cell area (release targets) | below 143.7 mW and 13,572 um2 plus the spares' share | 143.8 mW (spares 0.18 mW), 13,658 um2 (spares 199.4 um2) | G13 | closed, 0.1 mW under the power target |
-| Global-route hot spot | no worse than release 1.1's 119% | 120% over a template SRAM's pin edge, 7.4% of the die above 100% | R17 | missed by one point; one attempt (R18) |
-| Second placement | routes clean, routed repair ends at its aim | 0 violations, 0 routed-design counts, +17.0 ps at FF against 17 ps | R17s2 | closed |
-| Scan | 16 chains, no chain mixing clocks | 16 chains of 115 to 1,348 flops with the spare flops, shift in simulation | G13 | closed |
-| Testbench | every run passes | 12 of 12 runs on RTL, synthesized and final netlists | G13 | closed |
-| Coverage | 90% of lines and branches | 100% lines, 99.6% branches | G13 | closed |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95% (19 of 20) | G13 | closed |
-| Hand-off views | load as delivered | read back within 0.4 ps (base) and 1.2 ps (ECO) of sign-off, LEF and Liberty pins agree | G13 | closed |
-| Metal-only ECO (counter freeze) | layout on the base, whole sign-off of its own configuration, no cell added, removed, moved or resized, M8, M9 and their vias untouched | 39 cells of the patch (the freeze flop among them) and 14 buffers bound to spares, 94 nets routed on M2 to M5, 0 cells added, removed, moved or resized, V0, V7 to V9 and Pad unchanged; SIGNOFF PASS | M5, G13 | closed |
-| Mutants on the ECO's bench | 85% of 30, 70% of 20 in control (1.1: 96.7%, 95%) | 100% (30 of 30), 90% (18 of 20) | G13 | closed; control below release 1.1's, both survivors proven equivalent outside sign-off |
+| Setup at SS | >= 0 ps (release target +30 ps) | base +31.7 ps; ECO +31.7 ps (sign-off, worst mode and corner) | G16 | closed, by 1.7 ps on the target |
+| Hold at SS, TT and FF | >= 0 ps (release targets +25, +25, +15 ps) | base +41.5, +28.2, +17.1 ps; ECO +41.0, +28.4, +17.1 ps (sign-off, both modes) | G16 | closed |
+| Port budgets | planes 410, egress 365, resync 410, AXI 900 ps | in the SDC, sign-off sdc and clocks checks pass, port skew 23.9 ps | G16 | closed |
+| Insertion delay, skew | <= 350 ps, <= 80 ps at SS | `clk_core` 313.2 ps, 46.5 ps; `clk_axi` 291.6 ps, 6.8 ps | G16 | closed |
+| Insertion delay, skew (release targets) | <= 330 ps, <= 60 ps at SS | `clk_core` 313.2 ps, 46.5 ps (release 1.1: 322.2, 55.8), spare flops among the sinks | G16 | closed |
+| SRAM input transition | <= 227 ps | held on every pin in both modes; sign-off electrical passes | G16 | closed |
+| Throughput | >= 550 Mcells/s | 550.05 Mcells/s, RTL and both netlists | G16 | closed |
+| Latency | <= 12 cycles | 10 cycles | G16 | closed |
+| SLVT share | <= 28% of cells | 10.1% of 80,939 standard cells | G16 | closed |
+| Static IR drop | <= 3% per rail, 2.1% as release target | 1.99% VDD, 1.97% VSS (estimate: typical-only SRAM views) | G16 | closed |
+| Routed-design counts | 0, 0, 0 | 0 trunk wire segments below M6 (3 stack joints of 0.141 um in all, listed), 0, 0 | G16 | closed |
+| DRC, LVS | no violation | 0 in the judged rules, LVS passes | G16 | closed |
+| Die area (outline goal) | <= 68,500 um2 | 68,482 um2 (305.6 by 224.1 um), release 1.1's core kept | G16 | closed |
+| Utilization at floorplan | 54% | 54.0%, 56.5% after routing | G16 | closed |
+| Cells | about 50,000 (limit 100,000) | 63,600 synthesized, 80,939 placed | G16, R19 | closed within the limit |
+| Standard cells of the design (release target) | <= 80,174 (and 80,000) | 79,053, spares apart | R19 | closed |
+| Hold buffers (release target) | <= 6,000 | 4,875 | R19 | closed |
+| Spare cells | about 1.5% of the cell area, a full cluster within 25 um of every register outside the lane channels | 1,886 cells, 199.4 um2; worst reach 21.8 um; lane channels 45.3 um to their cluster | R19 | closed |
+| Power, cell area (release targets) | below 143.7 mW and 13,572 um2 plus the spares' share | 143.5 mW (spares 0.18 mW), 13,646.5 um2 (spares 199.4 um2) | G16 | closed |
+| Global-route hot spot | no worse than release 1.1's 119% | 116% inside a template SRAM's pin edge, 4.2% of the die above 100% | R19 | closed (R17: 120%) |
+| Second placement | routes clean, routed repair ends at its aim | 0 violations, +20.0 ps at FF against 17 ps | R19s2 | closed |
+| Scan | 16 chains, no chain mixing clocks | 16 chains of 115 to 1,348 flops with the spare flops, shift in simulation | G16 | closed |
+| Testbench | every run passes | 12 of 12 runs on RTL, synthesized and final netlists | G16 | closed |
+| Coverage | 90% of lines and branches | 100% lines, 99.6% branches | G16 | closed |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95% (19 of 20) | G16 | closed |
+| Hand-off views | load as delivered | read back within 0.7 ps (base) and 0.7 ps (ECO) of sign-off, LEF and Liberty pins agree | G16 | closed |
+| Metal-only ECO (counter freeze) | layout on the base, whole sign-off of its own configuration, no cell added, removed, moved or resized, M8, M9 and their vias untouched | 39 cells of the patch (the freeze flop among them) and 14 buffers bound to spares, 94 nets routed on M2 to M5, 0 cells added, removed, moved or resized, V0, V7 to V9 and Pad unchanged; SIGNOFF PASS | M6, G16 | closed |
+| Mutants on the ECO's bench | 85% of 30, 70% of 20 in control (1.1: 96.7%, 95%) | 100% (30 of 30), 90% (18 of 20) | G16 | closed; control below release 1.1's, both survivors proven equivalent outside sign-off |
 
 The layout figures are sign-off's or the router's own, as the run records
-say. Power is 143.8 mW in the workload, 108.4 mW of it in the SRAMs, an
+say. Power is 143.5 mW in the workload, 108.2 mW of it in the SRAMs, an
 estimate that rests on the typical-only SRAM views and the SRAM figures of
 the specification.
 
@@ -101,18 +99,10 @@ integration notes comes from that netlist.
 
 Left open or noted:
 
-* Release 1.2's release run (G14) passed in two parts: the ECO's sign-off
-  command stopped on a full disk and was run again in the same clone. A
-  fresh-clone `make signoff SIGNOFF_ARGS=--release` that passes in one go
-  is still to be made.
+* The fresh-clone release run of release 1.2 (R19 and M6) has not been made
+  yet. The previous cut, commit 91bbb74 (R17 and M5), passed its release
+  run in one go (run G15).
 
-* The hottest global-route area of the base reads 120% against release
-  1.1's 119% (`make report-congestion`, over the west pin edge of the lower
-  bank's fourth template SRAM). One attempt was made (run record R18): a
-  cut of the M6 capacity over every SRAM pin edge took it to 116%, but the
-  routed repair then added 1,320 hold buffers, which put the layout at
-  6,083 hold buffers and 80,261 standard cells of the design, over both of
-  their targets, so it was taken out again.
 * The patched bench kills 18 of 20 control mutants on the ECO's
   configuration (release 1.1: 19 of 20). The two survivors are proven
   equivalent by `make prove-mutants` (SymbiYosys, over-approximated
@@ -121,16 +111,19 @@ Left open or noted:
   (`signoff run ... --only mutants --seed 2`) caught 49 of 50; its survivor,
   which clears bit 1 of plane 2's `pending_base` at each write of a queued
   row, is proven equivalent by `make prove-mutants` as well.
-* The workload power, 143.8 mW, is 0.1 mW under its target of 143.7 mW
-  plus the spares' 0.18 mW. R17's clock network takes 10.6 mW, against
-  10.2 mW on R14, since each tap's tree built alone has more buffers.
+* Setup on the base meets its release target of +30 ps by 1.7 ps: the
+  routed repair stops at its setup margin of 30 ps, and the worst path
+  comes in from `plane0_data[49]` (run G16).
 * The ECO flow has known limits, listed in the metal-only ECO guide (Known
   limits): a new cell that drives nothing is bound, the margins of the
   binding's load rules are thin (one join was refused at 28.0 fF against
-  27.9 fF), and its setup stop does not tell base paths from the ECO's.
+  27.9 fF), the binding's own timing estimate reads up to 100 ps early, the
+  binding again by measured slack has not yet raised the slack of a layout,
+  and R19's closure rests on a tie of wire broken by required time (run
+  record M6).
 * The ECO stages' own bad-input tests (`make test-eco-layout`) name cells
-  of the base layout. On R17, after run G13, each of the eight checks failed
-  on its bad input as it should. They are not in CI, since they
+  of the base layout. On R19 and M6 each of the eight checks failed on its
+  bad input as it should (run M6). They are not in CI, since they
   need the routed base.
 * Proved against the RTL, the routed netlist ended undecided (9,266
   registers without a partner on R14), because the clock gate stage splits
@@ -138,16 +131,17 @@ Left open or noted:
   netlist equal to the placed netlist, register by register with the gate
   copies taken to power up alike, and the placed netlist is proved against
   the RTL in CI. On R17 (the layout of run G13) that proof ended EQUIVALENT
-  in 25 s; it is not part of `make signoff`. The netlist proof was seen to fail on
+  in 25 s; on R19 it has not been run yet. It is not part of `make
+  signoff`. The netlist proof was seen to fail on
   routed netlists with two outputs or two register inputs swapped, by
   hand; no make test holds that.
 * The routed-design check counts stack joints no longer than the track
-  pitch of the layer above as part of a via stack; R17 has three, of
-  0.141 um in all, listed by the check (run G13).
+  pitch of the layer above as part of a via stack; R19 has three, of
+  0.141 um in all, listed by the check (run G16).
 * The sign-off DRC deck ran on the windows that the command samples.
 * Two mutants survive on the base's bench (96.7% and 95%), both on reset
   conditions with no effect at the ports (run record F1).
-* No typical corner is timed in the flow; sign-off's hold at TT is +27.3 ps.
+* No typical corner is timed in the flow; sign-off's hold at TT is +28.2 ps.
 
 ## Building and testing
 
@@ -201,7 +195,7 @@ A metal-only ECO is run as the Barbet-HDC metal-only ECO guide
 The block is one level, so no timing is run across a hierarchy. A whole
 `make signoff`, base and ECO, takes about 75 minutes on 8 threads when the
 base is built (run G10), 120 minutes with the clock tree and routing stages
-to build (run G13) and 110 to 135 minutes from a fresh clone (runs G11 and G14), most of it
+to build (runs G13 and G16) and 110 to 135 minutes from a fresh clone (runs G11, G14, G15), most of it
 in the sign-off command, and needs about 30 GB of memory.
 
 ## Tools
