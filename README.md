@@ -123,16 +123,16 @@ Left open or noted:
   record M6).
 * The ECO stages' own bad-input tests (`make test-eco-layout`) name cells
   of the base layout. On R19 and M6 each of the eight checks failed on its
-  bad input as it should (run M6). They are not in CI, since they
+  bad input as it should (runs M6 and G16). They are not in CI, since they
   need the routed base.
 * Proved against the RTL, the routed netlist ended undecided (9,266
   registers without a partner on R14), because the clock gate stage splits
   each gate into regional copies. `make equiv-final` proves the routed
   netlist equal to the placed netlist, register by register with the gate
   copies taken to power up alike, and the placed netlist is proved against
-  the RTL in CI. On R17 (the layout of run G13) that proof ended EQUIVALENT
-  in 25 s; on R19 it has not been run yet. It is not part of `make
-  signoff`. The netlist proof was seen to fail on
+  the RTL in CI. On R19 (the layout of run G16) that proof ended
+  EQUIVALENT, in 47 s for the whole make target, after the sign-off run;
+  it is not part of `make signoff`. The netlist proof was seen to fail on
   routed netlists with two outputs or two register inputs swapped, by
   hand; no make test holds that.
 * The routed-design check counts stack joints no longer than the track
