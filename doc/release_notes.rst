@@ -27,8 +27,10 @@ on the base of run R19.
 ``make signoff SIGNOFF_ARGS=--record`` builds the base and signs it off with
 the block's configuration, then builds the ECO on it and signs it off with
 its own (``signoff/barbet_hdc_eco.toml``). Both ended in SIGNOFF PASS in run
-G16, with every project step passed. The fresh-clone release run (``make signoff SIGNOFF_ARGS=--release``) has not
-been made yet.
+G16, with every project step passed. Release 1.2 is commit f8255bf. A
+fresh clone of it ran ``make signoff SIGNOFF_ARGS=--release`` (run G17):
+it rebuilt both final layouts byte for byte and passed in one go, with
+SIGNOFF PASS on both configurations and every project step passed.
 
 Two earlier cuts of release 1.2 passed their sign-off and release runs and
 stand in their run records. Commit 10f4424 (base R14, ECO M3, runs G10 and

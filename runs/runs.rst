@@ -534,6 +534,15 @@ Area is the die's.
      - not read
      - 0
      - 68,482
+   * - G17
+     - commit 9f024f3 and its patched copy
+     - release run of 1.2 (R19 and M6) from a fresh clone
+     - +31.7 (base), +31.7 (ECO)
+     - 0
+     - +41.5 (SS), +28.2 (TT), +17.1 (FF) base; +41.0, +28.4, +17.1 ECO
+     - not read
+     - 0
+     - 68,482
 
 A record of each run, under the run's name and title, gives its cause and
 fix: S1, first synthesis of the whole block; P1, first placement; P2, repair
@@ -562,7 +571,7 @@ G14, the release run of
 1.2; G15, the release run of R17 and M5 in one go; R19, the M6 cut with
 hold padding on missed ends only, with its second placement (R19s2); M6,
 the counter freeze on R19, bound by required time; G16, the sign-off of
-R19 and M6 for release 1.2. Run G2 is
+R19 and M6 for release 1.2; G17, the release run of 1.2. Run G2 is
 described with R3 and R4 and in G3. The figures of the last whole sign-off
 run stand in ``runs/signoff.csv``, written by the sign-off command (``make
 signoff SIGNOFF_ARGS=--record``), against which each later run checks its

@@ -18,8 +18,8 @@ notes for chip integration, with the hand-off views, are in
 
 ## Status
 
-**Release 1.2 is signed off and not yet released** (base layout R19, ECO
-layout M6, sign-off run G16). It adds spare cells to the base
+**Release 1.2 is commit f8255bf** (base layout R19, ECO layout M6,
+sign-off run G16, release run G17). It adds spare cells to the base
 layout and brings a counter freeze (`COUNTER_FREEZE`, see the interface
 document) as the block's first metal-only ECO: the RTL of commit 9f024f3
 laid out with 133 spare clusters (run R19), and the freeze brought into
@@ -28,8 +28,11 @@ to M5 (run M6). `make signoff` signs off the base with
 `signoff/barbet_hdc.toml` and then the ECO with
 `signoff/barbet_hdc_eco.toml`. Run G16 (`make signoff SIGNOFF_ARGS=--record`
 on commit d6e05d2) gave SIGNOFF PASS on both with all 22 project steps
-passed, in 120 minutes. The fresh-clone release run (`make signoff SIGNOFF_ARGS=--release`) of this commit has not been made yet. The figures below come
-from run G16. Every release target is met but one figure stays below
+passed, in 120 minutes. From a fresh clone of f8255bf, `make signoff
+SIGNOFF_ARGS=--release` (run G17, 112 minutes) rebuilt the final DEF and
+netlist of both layouts byte for byte and passed in one go, with SIGNOFF
+PASS on both and 22 of 22 project steps. The figures below come from run
+G16, which G17 repeated. Every release target is met but one figure stays below
 release 1.1's (the control mutants of the ECO's bench), as listed below
 and in the release notes.
 
@@ -98,10 +101,6 @@ the final netlist, in the shipped order, and the chain table of the
 integration notes comes from that netlist.
 
 Left open or noted:
-
-* The fresh-clone release run of release 1.2 (R19 and M6) has not been made
-  yet. The previous cut, commit 91bbb74 (R17 and M5), passed its release
-  run in one go (run G15).
 
 * The patched bench kills 18 of 20 control mutants on the ECO's
   configuration (release 1.1: 19 of 20). The two survivors are proven
@@ -195,7 +194,7 @@ A metal-only ECO is run as the Barbet-HDC metal-only ECO guide
 The block is one level, so no timing is run across a hierarchy. A whole
 `make signoff`, base and ECO, takes about 75 minutes on 8 threads when the
 base is built (run G10), 120 minutes with the clock tree and routing stages
-to build (runs G13 and G16) and 110 to 135 minutes from a fresh clone (runs G11, G14, G15), most of it
+to build (runs G13 and G16) and 110 to 135 minutes from a fresh clone (runs G11, G14, G15 and G17), most of it
 in the sign-off command, and needs about 30 GB of memory.
 
 ## Tools
