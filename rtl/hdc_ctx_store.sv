@@ -193,11 +193,14 @@ module hdc_ctx_store (
   logic [511:0] in_sync;
 
   // Take a HOLD write's context from its bytes merged into the held one
+  // The lookups of every slot are made on the context that stage 2 holds.
   logic       stage1_hold_write;
   logic [8:0] hold_merged_context;
+  logic [8:0] stage1_slot_context;
 
   assign stage1_hold_write = stage1_software && stage1_kind == SLOT_HOLD_WRITE;
   assign hold_merged_context = 9'(merge_bytes({23'd0, hold_context}, slot_wdata, slot_wstrb));
+  assign stage1_slot_context = stage1_hold_write ? hold_merged_context : stage1_context;
 
   // Stage 2 registers, lookups made a cycle ahead of the check
   logic       stage2_valid;
@@ -221,11 +224,11 @@ module hdc_ctx_store (
     if (run && stage1_valid) begin
       stage2_software <= stage1_software;
       stage2_kind <= stage1_kind;
-      stage2_context <= stage1_hold_write ? hold_merged_context : stage1_context;
-      stage2_in_sync <= in_sync[stage1_context];
-      stage2_held <= hold_valid && hold_context == stage1_context;
-      stage2_state_hit <= forward_valid && forward_context == stage1_context;
-      stage2_template_hit <= template_forward_valid && template_forward_context == stage1_context;
+      stage2_context <= stage1_slot_context;
+      stage2_in_sync <= in_sync[stage1_slot_context];
+      stage2_held <= hold_valid && hold_context == stage1_slot_context;
+      stage2_state_hit <= forward_valid && forward_context == stage1_slot_context;
+      stage2_template_hit <= template_forward_valid && template_forward_context == stage1_slot_context;
     end
   end
 

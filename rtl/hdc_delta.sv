@@ -457,6 +457,9 @@ module hdc_delta #(
   end
 
   // Add the old field of each checksum edit to the total
+  // The terms are aligned to even offsets. A checksum field at an odd offset
+  // reads its header's words with their bytes swapped, so it takes the total
+  // swapped: a field byte at the parity of its offset is the high byte.
   logic [31:0] total;
   logic [15:0] checksum_old [EDITS];
   logic [31:0] checksum_pair [EDITS];
@@ -469,7 +472,8 @@ module hdc_delta #(
     end
     for (int edit = 0; edit < EDITS; edit++) begin
       checksum_old[edit] = stage3_value[edit][31:16];
-      checksum_pair[edit] = ones_compress(total[15:0], total[31:16], ~checksum_old[edit]);
+      checksum_pair[edit] = ones_compress(align_word(total[15:0], stage3_offset[edit][0]),
+                                          align_word(total[31:16], stage3_offset[edit][0]), ~checksum_old[edit]);
     end
   end
 
