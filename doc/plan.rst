@@ -285,13 +285,13 @@ The covered edits are the edits of the class with kind 1, 2 or 3 and the
 coverage bit set. A checksum edit ignores its own coverage bit and does not
 cover another checksum edit.
 
-For a covered edit, m and m' are the ones' complement sums of the 32 words of
-a 64-byte image that holds the field's bytes at their template offsets and
-zero elsewhere. Word j is byte 2j times 256 plus byte 2j+1, so a field byte
-at an even offset is the high byte of its word and one at an odd offset is
-the low byte. m is taken over the field's old bytes and m' over its new
-bytes, as that edit computed them, even where a higher-index edit overwrites
-some of them. Bytes past 63 take part in neither. HC' is written to bytes o
+For a covered edit, m and m' are the ones' complement sums of the 16-bit
+words of a 64-byte image that holds the field's bytes at their template
+offsets and zero elsewhere. Words are aligned to the checksum field: a field
+byte at an offset of the same parity as o is the high byte of its word, and
+any other field byte is the low byte. m is taken over the field's old bytes
+and m' over its new bytes, as that edit computed them, even where a
+higher-index edit overwrites some of them. Bytes past 63 take part in neither. HC' is written to bytes o
 (high) and o+1 (low), and byte o+1 is dropped when o is 63.
 
 Class valid bits
