@@ -70,7 +70,12 @@ module barbet_hdc_tb;
   logic [15:0] scan_in = '0;
   wire [15:0] scan_out;
 
+  // Set the edits per class only when the build asks for it, so the default build keeps the design's own value
+`ifdef BENCH_EDITS
+  barbet_hdc #(.EDITS(`BENCH_EDITS)) dut (
+`else
   barbet_hdc dut (
+`endif
     .clk_core(clk_core),
     .clk_axi(clk_axi),
     .rst_core_n(rst_core_n),
@@ -191,6 +196,8 @@ module barbet_hdc_tb;
   bit race_op_done [$];
 
   // Egress receiver
+  bit egress_capture = 0;
+  bit [7:0] egress_captured [$][$];
   int egress_ready_percent = 100;
   bit egress_hold_low = 0;
   bit egress_stall_second_beat = 0;
@@ -878,6 +885,9 @@ module barbet_hdc_tb;
   function automatic void deliver(bit [7:0] bytes [$]);
     int found = -1;
     bit out_of_order = 0;
+    if (egress_capture) begin
+      egress_captured.push_back(bytes);
+    end
     run_issuer();
     if (model == null) begin
       fail("egress cell before the bench set up its model");
@@ -1679,6 +1689,11 @@ module barbet_hdc_tb;
       fail($sformatf("PARAMS reads 0x%08x, response %0d", data, response));
       edits = 6;
     end
+`ifdef BENCH_EDITS
+    if (edits != `BENCH_EDITS) begin
+      fail($sformatf("PARAMS gives %0d edits per class, the build asked for %0d", edits, `BENCH_EDITS));
+    end
+`endif
     model = new(edits);
     note($sformatf("PARAMS gives %0d edits per class", edits));
     reg_check(ADDR_ID);
@@ -2974,7 +2989,176 @@ module barbet_hdc_tb;
       end
       commit_under_load(idle[9], load);
     end
+    begin
+      int other = idle[21];
+      for (int i = 22; i < idle.size() && (other == (idle[20] ^ 256) || other == (idle[20] ^ 256 ^ 9'h0A5)); i++) begin
+        other = idle[i];
+      end
+      hold_single_lane(idle[20], other);
+    end
     check_counters("end");
+  endtask
+
+  // Log the resync requests over two scan passes, and count those of two contexts
+  task automatic count_requests(int first, int second, output int first_count, output int second_count);
+    int stale = 0;
+    int window;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      stale += model.request[c];
+    end
+    window = 2 * (CONTEXTS + (stale + 1) * (int'(model.resync_interval) + 8));
+    resync_log_context.delete();
+    resync_log_pass.delete();
+    resync_logging = 1;
+    wait_core(window);
+    resync_logging = 0;
+    first_count = 0;
+    second_count = 0;
+    foreach (resync_log_context[i]) begin
+      first_count += (resync_log_context[i] == first);
+      second_count += (resync_log_context[i] == second);
+    end
+    resync_log_context.delete();
+    resync_log_pass.delete();
+  endtask
+
+  // HOLD writes through one byte lane whose data bits 8:0 name another context than the merged value, each
+  // right after a state write of the merged context: release and set through byte 3, moves through bytes 1
+  // and 0
+  task automatic hold_single_lane(int c, int other);
+    int errors_before = errors;
+    int moved = c ^ 256;
+    int next = moved ^ 9'h0A5;
+    int contexts [$];
+    int held_requests;
+    int other_requests;
+    bit [31:0] state_value;
+    hdc_cell cells [$];
+    contexts.push_back(c);
+    contexts.push_back(other);
+    contexts.push_back(moved);
+    contexts.push_back(next);
+    refresh_contexts(contexts);
+
+    // Make c and other stale, each with its request bit set
+    fabric_sequence[c] += 16'd3;
+    fabric_sequence[other] += 16'd3;
+    send(0, normal_cell(c));
+    send(1, normal_cell(other));
+    wait_drain("hold_single_lane gaps");
+
+    // Hold c, whose requests go on, and write its state word
+    reg_write(ADDR_HOLD, 32'h8000_0000 | c);
+    count_requests(c, other, held_requests, other_requests);
+    if (held_requests == 0) begin
+      fail($sformatf("hold_single_lane: no resync request for held context %0d, whose request bit is set", c));
+    end
+    fabric_sequence[c] = 16'(rng.next());
+    state_value = {5'(rng.next()), 4'(fabric_class[c]), 7'(fabric_header_length[c]), fabric_sequence[c]};
+    reg_write(ADDR_STATE + 16'(4 * c), state_value);
+    reg_check(ADDR_STATE + 16'(4 * c));
+
+    // Release through byte 3, data bits 8:0 naming other
+    reg_write(ADDR_HOLD, {1'b0, 7'h5A, 15'(rng.next()), 9'(other)}, 4'b1000);
+    hold_expect(32'(c), "hold_single_lane release");
+    note($sformatf("hold_single_lane: context %0d released through byte 3, data bits 8:0 %0d", c, other));
+    count_requests(c, other, held_requests, other_requests);
+    if (held_requests != 0) begin
+      fail($sformatf("hold_single_lane: %0d resync requests for context %0d after its release", held_requests, c));
+    end
+    if (other_requests == 0) begin
+      fail($sformatf("hold_single_lane: no resync request for context %0d after the release of %0d", other, c));
+    end
+    cells.push_back(normal_cell(other));
+    cells.push_back(normal_cell(c));
+    cells.push_back(normal_cell(c));
+    fabric_sequence[other]--;
+    send(2, cells[0]);
+    send(3, cells[1]);
+    send(0, cells[2]);
+    wait_drain("hold_single_lane released");
+    expect_outcome(cells[0], "dropped as DROP_STALE", "hold_single_lane release");
+    expect_outcome(cells[1], "sent", "hold_single_lane release");
+    expect_outcome(cells[2], "sent", "hold_single_lane release");
+    reg_check(ADDR_STATE + 16'(4 * c));
+
+    // Set through byte 3, data bits 8:0 naming other, after a cell of c is the last to write its state
+    send(1, refresh_cell(other));
+    wait_drain("hold_single_lane refresh");
+    cells.push_back(normal_cell(c));
+    send(2, cells[3]);
+    wait_drain("hold_single_lane before set");
+    reg_write(ADDR_HOLD, {1'b1, 7'h33, 15'(rng.next()), 9'(other)}, 4'b1000);
+    hold_expect(32'h8000_0000 | c, "hold_single_lane set");
+    note($sformatf("hold_single_lane: context %0d held through byte 3, data bits 8:0 %0d", c, other));
+    cells.push_back(normal_cell(c));
+    cells.push_back(refresh_cell(c));
+    cells.push_back(normal_cell(other));
+    fabric_sequence[c] -= 16'd2;
+    send(3, cells[4]);
+    send(0, cells[5]);
+    send(1, cells[6]);
+    wait_drain("hold_single_lane held");
+    expect_outcome(cells[3], "sent", "hold_single_lane set");
+    expect_outcome(cells[4], "dropped as DROP_HELD", "hold_single_lane set");
+    expect_outcome(cells[5], "dropped as DROP_HELD", "hold_single_lane set");
+    expect_outcome(cells[6], "sent", "hold_single_lane set");
+    count_requests(c, other, held_requests, other_requests);
+    if (held_requests != 0 || other_requests != 0) begin
+      fail($sformatf("hold_single_lane: %0d and %0d resync requests for held %0d and in-sync %0d", held_requests,
+                     other_requests, c, other));
+    end
+
+    // Move through byte 1 to c with bit 8 inverted, after a cell of that context
+    cells.push_back(normal_cell(moved));
+    send(2, cells[7]);
+    wait_drain("hold_single_lane before byte 1 move");
+    reg_write(ADDR_HOLD, {16'(rng.next()), 7'(rng.next()), 1'(moved >> 8), 8'(c ^ 8'h3C)}, 4'b0010);
+    hold_expect(32'h8000_0000 | moved, "hold_single_lane byte 1 move");
+    note($sformatf("hold_single_lane: hold moved from %0d to %0d through byte 1", c, moved));
+    cells.push_back(normal_cell(moved));
+    cells.push_back(normal_cell(c));
+    fabric_sequence[moved]--;
+    fabric_sequence[c]--;
+    send(3, cells[8]);
+    send(0, cells[9]);
+    wait_drain("hold_single_lane moved");
+    expect_outcome(cells[7], "sent", "hold_single_lane byte 1 move");
+    expect_outcome(cells[8], "dropped as DROP_HELD", "hold_single_lane byte 1 move");
+    expect_outcome(cells[9], "dropped as DROP_STALE", "hold_single_lane byte 1 move");
+
+    // Move through byte 0 within the bank, after a cell of the new context
+    cells.push_back(normal_cell(next));
+    send(1, cells[10]);
+    wait_drain("hold_single_lane before byte 0 move");
+    reg_write(ADDR_HOLD, {23'(rng.next()), 1'(~(next >> 8)), 8'(next)}, 4'b0001);
+    hold_expect(32'h8000_0000 | next, "hold_single_lane byte 0 move");
+    note($sformatf("hold_single_lane: hold moved from %0d to %0d through byte 0", moved, next));
+    cells.push_back(normal_cell(next));
+    cells.push_back(normal_cell(moved));
+    fabric_sequence[next]--;
+    fabric_sequence[moved]--;
+    send(2, cells[11]);
+    send(3, cells[12]);
+    wait_drain("hold_single_lane moved again");
+    expect_outcome(cells[10], "sent", "hold_single_lane byte 0 move");
+    expect_outcome(cells[11], "dropped as DROP_HELD", "hold_single_lane byte 0 move");
+    expect_outcome(cells[12], "dropped as DROP_STALE", "hold_single_lane byte 0 move");
+
+    // Release through byte 3 once more, then bring c and moved back with refreshes
+    reg_write(ADDR_HOLD, {1'b0, 7'h00, 15'(rng.next()), 9'(moved)}, 4'b1000);
+    hold_expect(32'(next), "hold_single_lane second release");
+    note($sformatf("hold_single_lane: context %0d released through byte 3, data bits 8:0 %0d", next, moved));
+    cells.push_back(normal_cell(next));
+    send(0, cells[13]);
+    wait_drain("hold_single_lane second release");
+    expect_outcome(cells[13], "sent", "hold_single_lane second release");
+    check_requests("hold_single_lane");
+    contexts.delete();
+    contexts.push_back(c);
+    contexts.push_back(moved);
+    refresh_contexts(contexts);
+    directed_done("hold_single_lane", errors_before);
   endtask
 
   // Refresh, HOLD set, commit of lane 0, read of lane 0, release and a cell, one after the other
@@ -3441,6 +3625,8 @@ module barbet_hdc_tb;
     check_counters("formats");
     hold_partial_strobes(short_context, 32'h8000_01F9);
     edit_corners();
+    checksum_known_answer();
+    checksum_headers();
     counter_clear(short_context);
     check_counters("end");
   endtask
@@ -3480,18 +3666,99 @@ module barbet_hdc_tb;
   endtask
 
   // Edit classes built for one case each, run as a refresh with a chosen template and one normal cell
+  // A case may name up to two checksummed regions of its header, each a byte mask and the offset of its
+  // checksum field, which the egress header must verify without the model.
   bit [31:0] corner_entries [$][MAX_EDITS];
   bit [7:0] corner_template [$][64];
   bit [77:0] corner_delta [$];
+  bit [63:0] corner_region [$][2];
+  int corner_checksum_at [$][2];
 
   function automatic bit [31:0] edit_entry_value(int kind, int width, int offset, bit coverage, bit [7:0] adjust = 0);
     return {12'd0, adjust, coverage, 6'(offset), 2'(width - 1), 3'(kind)};
   endfunction
 
   function automatic void corner_add(bit [31:0] entries [MAX_EDITS], bit [7:0] template_value [64], bit [77:0] delta);
+    bit [63:0] none [2] = '{64'd0, 64'd0};
+    int nowhere [2] = '{-1, -1};
     corner_entries.push_back(entries);
     corner_template.push_back(template_value);
     corner_delta.push_back(delta);
+    corner_region.push_back(none);
+    corner_checksum_at.push_back(nowhere);
+  endfunction
+
+  // Name a checksummed region of the case added last
+  function automatic void corner_verify(int index, bit [63:0] region, int checksum_at);
+    int last = corner_region.size() - 1;
+    corner_region[last][index] = region;
+    corner_checksum_at[last][index] = checksum_at;
+  endfunction
+
+  // Sum the bytes of a region in the word alignment of its checksum field
+  function automatic bit [15:0] region_sum(bit [7:0] header [64], bit [63:0] region, int checksum_at);
+    bit [15:0] sum = 0;
+    for (int b = 0; b < 64; b++) begin
+      if (region[b]) begin
+        sum = ones_add(sum, (b % 2 == checksum_at % 2) ? {header[b], 8'd0} : {8'd0, header[b]});
+      end
+    end
+    return sum;
+  endfunction
+
+  // Find the captured egress cell that carries a normal cell's payload after a header of a given length
+  function automatic bit captured_cell(hdc_cell fabric_cell, int header_length, output bit [7:0] bytes [$]);
+    int length = fabric_cell.payload_length();
+    foreach (egress_captured[n]) begin
+      bit same = (egress_captured[n].size() == header_length + length);
+      for (int i = 0; i < length && same; i++) begin
+        same = (egress_captured[n][header_length + i] == fabric_cell.data[16 + i]);
+      end
+      if (same) begin
+        bytes = egress_captured[n];
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Check that each named region of a case's egress header verifies and was edited
+  function automatic void corner_check(int index, hdc_cell fabric_cell, string what);
+    bit [7:0] bytes [$];
+    bit [7:0] header [64];
+    if (corner_region[index][0] == 0 && corner_region[index][1] == 0) begin
+      return;
+    end
+    if (!captured_cell(fabric_cell, 64, bytes)) begin
+      fail($sformatf("%s: case %0d, no egress cell found for %s", what, index, fabric_cell.describe()));
+      return;
+    end
+    for (int b = 0; b < 64; b++) begin
+      header[b] = bytes[b];
+    end
+    for (int r = 0; r < 2; r++) begin
+      bit [63:0] region = corner_region[index][r];
+      int checksum_at = corner_checksum_at[index][r];
+      bit [15:0] sum;
+      bit changed = 0;
+      if (region == 0) begin
+        continue;
+      end
+      sum = region_sum(header, region, checksum_at);
+      for (int b = 0; b < 64; b++) begin
+        if (region[b] && header[b] != corner_template[index][b]) begin
+          changed = 1;
+        end
+      end
+      if (sum != 16'hFFFF) begin
+        fail($sformatf("%s: case %0d, region with its checksum at %0d sums to 0x%04x, not 0xFFFF (egress %s, template %s)",
+                       what, index, checksum_at, sum, bytes_text(bytes, 0, 64), template_text(corner_template[index])));
+      end
+      if (!changed) begin
+        fail($sformatf("%s: case %0d, region with its checksum at %0d left as in the template", what, index,
+                       checksum_at));
+      end
+    end
   endfunction
 
   // Run the queued cases in rounds of 16, one class and one context each
@@ -3507,6 +3774,8 @@ module barbet_hdc_tb;
         end
       end
       reg_write(ADDR_CLASS_VALID, 32'hFFFF);
+      egress_captured.delete();
+      egress_capture = 1;
       for (int k = 0; k < CLASSES && first + k < count; k++) begin
         int c = 320 + k;
         hdc_cell fresh;
@@ -3521,14 +3790,19 @@ module barbet_hdc_tb;
         send(k % 4, cells[k]);
       end
       wait_drain(what);
+      egress_capture = 0;
       foreach (cells[i]) begin
         expect_outcome(cells[i], "sent", what);
+        corner_check(first + i, cells[i], what);
       end
     end
     note($sformatf("%s: %0d cases", what, count));
     corner_entries.delete();
     corner_template.delete();
     corner_delta.delete();
+    corner_region.delete();
+    corner_checksum_at.delete();
+    egress_captured.delete();
     directed_done(what, errors_before);
   endtask
 
@@ -3537,6 +3811,175 @@ module barbet_hdc_tb;
       template_value[b] = 8'(rng.range(1, 254));
     end
   endfunction
+
+  function automatic string template_text(bit [7:0] template_value [64]);
+    string text = "";
+    for (int b = 0; b < 64; b++) begin
+      text = {text, $sformatf("%02x", template_value[b])};
+    end
+    return text;
+  endfunction
+
+  // Place a 20-byte IPv4 header at a template offset, with its checksum at offset 10 made to verify
+  function automatic void ipv4_header(ref bit [7:0] template_value [64], input int start);
+    bit [63:0] region = ((64'd1 << 20) - 64'd1) << start;
+    bit [15:0] checksum;
+    template_value[start] = 8'h45;
+    template_value[start + 10] = 8'h00;
+    template_value[start + 11] = 8'h00;
+    checksum = ~region_sum(template_value, region, start + 10);
+    template_value[start + 10] = checksum[15:8];
+    template_value[start + 11] = checksum[7:0];
+  endfunction
+
+  // Headers at odd template offsets, with even ones as a control, whose egress checksums must verify
+  task automatic checksum_headers();
+    int starts [7] = '{1, 15, 33, 43, 0, 20, 44};
+    foreach (starts[n]) begin
+      int h = starts[n];
+      bit [63:0] header_region = ((64'd1 << 20) - 64'd1) << h;
+      int spare = (h >= 26) ? 0 : 56;
+      int replace_at [5] = '{h + 1, h + 12, h + 13, h + 16, h + 6};
+      int replace_width [5] = '{1, 4, 3, 4, 2};
+
+      // Increment, length and replace edits under one checksum, rotated over the edit indices
+      for (int rotation = 0; rotation < 4; rotation++) begin
+        bit [31:0] plan [MAX_EDITS];
+        bit [31:0] entries [MAX_EDITS];
+        bit [7:0] template_value [64];
+        int choice = (n + rotation) % 5;
+        random_template(template_value);
+        ipv4_header(template_value, h);
+        plan[0] = edit_entry_value(EDIT_INCREMENT, 2, h + 4, 1);
+        plan[1] = edit_entry_value(EDIT_LENGTH, 2, h + 2, 1, 8'(-h));
+        plan[2] = edit_entry_value(EDIT_REPLACE, replace_width[choice], replace_at[choice], 1);
+        plan[3] = edit_entry_value(EDIT_CHECKSUM, 2, h + 10, rotation % 2 == 1);
+        plan[4] = edit_entry_value(EDIT_INCREMENT, 1, h + 8, 1);
+        plan[5] = edit_entry_value(EDIT_REPLACE, 4, spare, 0);
+        plan[6] = edit_entry_value(EDIT_INCREMENT, 1, spare + 5, 0);
+        plan[7] = edit_entry_value(5 + rotation % 3, 2, h + 14, 1);
+        foreach (entries[e]) begin
+          entries[e] = 0;
+        end
+        for (int e = 0; e < edits; e++) begin
+          entries[(e + rotation) % edits] = plan[e];
+        end
+        corner_add(entries, template_value, random_delta());
+        corner_verify(0, header_region, h + 10);
+      end
+
+      // Two checksums of opposite alignment over the same covered fields, one of them outside the header
+      for (int order = 0; order < 2; order++) begin
+        bit [31:0] plan [MAX_EDITS];
+        bit [31:0] entries [MAX_EDITS];
+        bit [7:0] template_value [64];
+        int second_at = (h >= 22) ? h - 3 : h + 21;
+        int covered_last = (edits >= 6) ? h + 8 : (edits == 5) ? h + 6 : h + 4;
+        bit [63:0] second_region = (((64'd1 << (covered_last - h)) - 64'd1) << (h + 1)) | (64'd3 << second_at);
+        bit [15:0] checksum;
+        random_template(template_value);
+        ipv4_header(template_value, h);
+        template_value[second_at] = 8'h00;
+        template_value[second_at + 1] = 8'h00;
+        checksum = ~region_sum(template_value, second_region, second_at);
+        template_value[second_at] = checksum[15:8];
+        template_value[second_at + 1] = checksum[7:0];
+        plan[0] = edit_entry_value(EDIT_REPLACE, 1, h + 1, 1);
+        plan[1] = edit_entry_value(EDIT_LENGTH, 2, h + 2, 1, 8'(-h));
+        plan[2] = edit_entry_value(EDIT_CHECKSUM, 2, order == 0 ? h + 10 : second_at, order == 1);
+        plan[3] = edit_entry_value(EDIT_CHECKSUM, 2, order == 0 ? second_at : h + 10, 0);
+        plan[4] = edit_entry_value(EDIT_INCREMENT, 2, h + 4, 1);
+        plan[5] = edit_entry_value(EDIT_INCREMENT, 1, h + 8, 1);
+        plan[6] = edit_entry_value(EDIT_REPLACE, 4, spare, 0);
+        plan[7] = edit_entry_value(6, 2, h + 6, 1);
+        foreach (entries[e]) begin
+          entries[e] = 0;
+        end
+        for (int e = 0; e < edits; e++) begin
+          entries[(e + 2 * order) % edits] = plan[e];
+        end
+        corner_add(entries, template_value, random_delta());
+        corner_verify(0, header_region, h + 10);
+        corner_verify(1, second_region, second_at);
+      end
+    end
+    corner_run("checksum_headers");
+  endtask
+
+  // Typed-in answer: the IPv4 header of the RFC 1071 example at template offset 15, its identification
+  // replaced, so the checksum field sits at the odd offset 25
+  task automatic checksum_known_answer();
+    int errors_before = errors;
+    int c = 77;
+    bit [7:0] header [20] = '{8'h45, 8'h00, 8'h00, 8'h3C, 8'h1C, 8'h46, 8'h40, 8'h00, 8'h40, 8'h06,
+                              8'hB1, 8'hE6, 8'hAC, 8'h10, 8'h0A, 8'h63, 8'hAC, 8'h10, 8'h0A, 8'h0C};
+    bit [7:0] answer [40];
+    bit [7:0] sent_header [64];
+    bit [7:0] bytes [$];
+    bit [77:0] delta = 0;
+    hdc_cell fresh;
+    hdc_cell next_cell;
+
+    // Program class 1 alone
+    reg_write(ADDR_CLASS_VALID, 32'h0);
+    reg_write(ADDR_EDIT + 16'(32 * 1 + 4 * 0), 32'h0000_0A6B);
+    reg_write(ADDR_EDIT + 16'(32 * 1 + 4 * 1), 32'h0000_0324);
+    for (int e = 2; e < MAX_EDITS; e++) begin
+      reg_write(ADDR_EDIT + 16'(32 * 1 + 4 * e), 32'h0000_0000);
+    end
+    reg_write(ADDR_CLASS_VALID, 32'h0000_0002);
+
+    // Refresh with the header at template bytes 15 to 34, then the cell that edits it
+    delta[6:0] = 7'd40;
+    delta[10:7] = 4'd1;
+    fresh = new_cell(KIND_REFRESH, c, 16'd500, 8, delta);
+    for (int b = 0; b < 64; b++) begin
+      fresh.data[16 + b] = 8'(8'hC0 + b);
+    end
+    foreach (header[i]) begin
+      fresh.data[16 + 15 + i] = header[i];
+    end
+    delta = 0;
+    delta[15:0] = 16'h1C47;
+    next_cell = new_cell(KIND_NORMAL, c, 16'd501, 20, delta);
+    fabric_sequence[c] = 16'd502;
+    fabric_header_length[c] = 40;
+    fabric_class[c] = 1;
+    egress_captured.delete();
+    egress_capture = 1;
+    send(0, fresh);
+    send(0, next_cell);
+    wait_drain("checksum_known_answer");
+    egress_capture = 0;
+    expect_outcome(fresh, "sent", "checksum_known_answer");
+    expect_outcome(next_cell, "sent", "checksum_known_answer");
+
+    // Compare the egress header with the answer, byte by byte
+    if (!captured_cell(next_cell, 40, bytes)) begin
+      fail("checksum_known_answer: no egress cell of 60 bytes carries the normal cell's payload");
+    end else begin
+      for (int b = 0; b < 40; b++) begin
+        answer[b] = (b >= 15 && b < 35) ? header[b - 15] : 8'(8'hC0 + b);
+      end
+      answer[19] = 8'h1C;
+      answer[20] = 8'h47;
+      answer[25] = 8'hB1;
+      answer[26] = 8'hE5;
+      for (int b = 0; b < 40; b++) begin
+        if (bytes[b] != answer[b]) begin
+          fail($sformatf("checksum_known_answer: egress byte %0d is 0x%02x, expected 0x%02x", b, bytes[b], answer[b]));
+        end
+        sent_header[b] = bytes[b];
+      end
+      if (region_sum(sent_header, ((64'd1 << 20) - 64'd1) << 15, 25) != 16'hFFFF) begin
+        fail("checksum_known_answer: the egress header does not verify");
+      end
+      note($sformatf("checksum_known_answer: egress bytes 19 to 26 are %s", bytes_text(bytes, 19, 8)));
+    end
+    egress_captured.delete();
+    reg_write(ADDR_CLASS_VALID, 32'hFFFF);
+    directed_done("checksum_known_answer", errors_before);
+  endtask
 
   task automatic edit_corners();
     bit [15:0] zero_sets [8][3] = '{'{16'hFFFF, 16'h0000, 16'h0000}, '{16'hFFFF, 16'hFFFF, 16'h0000},

@@ -534,29 +534,30 @@ package hdc_ref_pkg;
       return value;
     endfunction
 
-    // Sum the 16-bit words of a zeroed header holding one field
-    function bit [15:0] field_sum(int offset, int width, bit [63:0] value);
-      bit [7:0] image [64];
+    // Sum the 16-bit words of a zeroed header holding one field, in the word alignment of a checksum field
+    // A field byte at the parity of the checksum offset is the high byte of its word.
+    function bit [15:0] field_sum(int offset, int width, bit [63:0] value, int checksum_offset);
       bit [15:0] sum = 0;
-      for (int i = 0; i < 64; i++) begin
-        image[i] = 0;
-      end
       for (int i = 0; i < width; i++) begin
-        if (offset + i < 64) begin
-          image[offset + i] = value[8 * (width - 1 - i) +: 8];
+        bit [7:0] field_byte = value[8 * (width - 1 - i) +: 8];
+        if (offset + i >= 64) begin
+          continue;
         end
-      end
-      for (int j = 0; j < 32; j++) begin
-        sum = ones_add(sum, {image[2 * j], image[2 * j + 1]});
+        if ((offset + i) % 2 == checksum_offset % 2) begin
+          sum = ones_add(sum, {field_byte, 8'd0});
+        end else begin
+          sum = ones_add(sum, {8'd0, field_byte});
+        end
       end
       return sum;
     endfunction
 
     function void edit_header(hdc_result result, hdc_cell fabric_cell, int c);
       bit [7:0] header [64];
+      bit [63:0] old_value [MAX_EDITS];
       bit [63:0] new_value [MAX_EDITS];
       bit written [MAX_EDITS];
-      bit [15:0] adjust = 0;
+      bit covered [MAX_EDITS];
       bit [77:0] delta = fabric_cell.delta();
       int position = 0;
       int k = format_class(c);
@@ -575,13 +576,13 @@ package hdc_ref_pkg;
         int kind = int'(entry[2:0]);
         int width = int'(entry[4:3]) + 1;
         int offset = int'(entry[10:5]);
-        bit [63:0] old_value = template_field(c, offset, width);
         bit [63:0] mask = (64'd1 << (8 * width)) - 1;
         bit [63:0] value = 0;
+        old_value[i] = template_field(c, offset, width);
         written[i] = 0;
         case (kind)
           EDIT_INCREMENT: begin
-            value = (old_value + delta_bits(delta, position, 8)) & mask;
+            value = (old_value[i] + delta_bits(delta, position, 8)) & mask;
             position += 8;
             written[i] = 1;
           end
@@ -600,10 +601,7 @@ package hdc_ref_pkg;
           end
         endcase
         new_value[i] = value;
-        if (written[i] && entry[11]) begin
-          adjust = ones_add(adjust, ~field_sum(offset, width, old_value));
-          adjust = ones_add(adjust, field_sum(offset, width, value));
-        end
+        covered[i] = written[i] && entry[11];
       end
 
       // Write fields in table order, checksums included
@@ -617,6 +615,16 @@ package hdc_ref_pkg;
         end
         if (kind == EDIT_CHECKSUM) begin
           bit [15:0] checksum = 16'(template_field(c, offset, 2));
+          bit [15:0] adjust = 0;
+          for (int j = 0; j < edits; j++) begin
+            bit [19:0] covered_entry = edit_entry[k][j];
+            int covered_width = int'(covered_entry[4:3]) + 1;
+            int covered_offset = int'(covered_entry[10:5]);
+            if (covered[j]) begin
+              adjust = ones_add(adjust, ~field_sum(covered_offset, covered_width, old_value[j], offset));
+              adjust = ones_add(adjust, field_sum(covered_offset, covered_width, new_value[j], offset));
+            end
+          end
           checksum = ~ones_add(~checksum, adjust);
           new_value[i] = {48'd0, checksum};
           width = 2;
