@@ -1,6 +1,10 @@
 # Testbench runs in Verilator and Poppy
 
-SIM_BUILD ?= build/sim
+# Edits per class of the design under the bench, 4 to 8, or empty for the design's own value
+# (make bench SIM_EDITS=8 builds and runs in build/sim-edits8)
+SIM_EDITS ?=
+SIM_DEFINES := $(if $(SIM_EDITS),BENCH_EDITS=$(SIM_EDITS))
+SIM_BUILD ?= build/sim$(if $(SIM_EDITS),-edits$(SIM_EDITS))
 SIM_THREADS ?= 4
 SIM_JSON := design.json
 
@@ -32,12 +36,12 @@ endif
 
 VERILATOR ?= verilator
 VERILATOR_FLAGS := --binary --timing -j $(SIM_THREADS) -O2 --timescale 1ns/1ps -Wno-fatal -Wno-lint \
-  -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-INITIALDLY -Wno-ZERODLY
+  -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-INITIALDLY -Wno-ZERODLY $(addprefix +define+,$(SIM_DEFINES))
 POPPY ?= poppy
 # Folder name and bench target of the four-state simulator, for makefiles
 # outside tools/
 SIM_FOUR_STATE := poppy
-POPPY_FLAGS := --threads 1 --timescale 1ns/1ps
+POPPY_FLAGS := --threads 1 --timescale 1ns/1ps $(addprefix -D ,$(SIM_DEFINES))
 
 SIM_VERILATOR_BIN := $(SIM_BUILD)/verilator/obj/bench
 
@@ -47,7 +51,12 @@ bench: bench-verilator bench-poppy
 
 sim-build: $(SIM_VERILATOR_BIN)
 
-$(SIM_VERILATOR_BIN): $(SIM_SOURCES)
+# Rewrite the defines file only when they change, so a build folder never keeps a bench of other defines
+$(SIM_BUILD)/defines.txt: FORCE
+	@mkdir -p $(@D)
+	@echo '$(SIM_DEFINES)' | cmp -s - $@ || echo '$(SIM_DEFINES)' > $@
+
+$(SIM_VERILATOR_BIN): $(SIM_SOURCES) $(SIM_BUILD)/defines.txt
 	@test -f "$(SIM_KIT_MODELS)" || { echo "sim: kit cell models not found at $(SIM_KIT_MODELS)"; exit 1; }
 	@mkdir -p $(SIM_BUILD)/verilator
 	@echo "sim: building the bench in Verilator"
