@@ -8,7 +8,7 @@ SHELL := /bin/bash
 $(shell [ -d build ] || mkdir -p build)
 
 include flow/config.mk
-include $(sort $(wildcard tools/*.mk))
+include $(filter-out tools/mutants.mk,$(sort $(wildcard tools/*.mk)))
 
 # Fall back on rtl/*.sv while design.json lists no files
 ifeq ($(strip $(RTL_FILES)),)
@@ -404,10 +404,8 @@ clean-flow:
 # make signoff rebuilds the layout from the committed files to GDS and the
 # hand-off views, runs the sign-off command on it, and then the project's own
 # checks. Every step runs, and the target fails unless the command's verdict
-# is SIGNOFF PASS and every check passes. It then builds the metal-only ECO
-# of release 1.2 on that layout and signs it off with its own configuration
-# (eco/eco_signoff.mk). SIGNOFF_ARGS=--record renews the figures of both in
-# runs/signoff.csv.
+# is SIGNOFF PASS and every check passes. SIGNOFF_ARGS=--record renews its
+# figures in runs/signoff.csv.
 SIGNOFF_DIR := build/signoff
 SIGNOFF_STEPS := final views check-bumps signoff-run check-readback check-routed check-clocks check-slvt check-utilization \
   check-floorplan scan-shift reset-check
@@ -422,7 +420,7 @@ signoff-run: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds $(SYNTH_NETLIST)
 
 signoff:
 	@passed=0; failed=0; failures=""; \
-	for step in $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS); do \
+	for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff: $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); failures="$$failures $$step"; echo "signoff: $$step FAILED"; fi; \
@@ -433,11 +431,10 @@ signoff:
 # Later stages and hand-off views
 include $(filter-out flow/config.mk,$(sort $(wildcard flow/*.mk)))
 
-# Metal-only ECO of release 1.2
-include $(sort $(wildcard eco/*.mk))
-
-# Proofs outside CI
-include $(sort $(wildcard tests/*.mk))
+# The metal-only ECO flow of release 1.2 in eco/, and the proofs of its
+# surviving mutants (tests/equivalent_mutants.mk, tools/mutants.mk), run at
+# commit f8255bf, on the RTL of commit 9f024f3, and are not part of this
+# build.
 
 # Murphi models of the context protocol and pipeline, outside CI
 .PHONY: model

@@ -54,3 +54,22 @@ puts "readback: worst paths in $report"
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 puts [format "readback: figures mode %s corner %s setup %.2f ps hold %.2f ps" $mode $corner $setup $hold]
+
+# Report the worst paths between the two clocks, register to register
+# The block times them with both clocks ideal at its pins, so these slacks
+# are what skew between the clocks at the pins may take, in each direction.
+foreach {from to} {clk_core clk_axi clk_axi clk_core} {
+  set launch [all_registers -clock $from -edge_triggered]
+  set capture [all_registers -clock $to -edge_triggered]
+  set slacks {}
+  foreach delay {max min} {
+    set paths [find_timing_paths -from $launch -to $capture -path_delay $delay -group_path_count 1]
+    if {[llength $paths] == 0} {
+      puts "readback: no $delay path from $from to $to registers in mode $mode"
+      exit 1
+    }
+    lappend slacks [get_property [lindex $paths 0] slack]
+  }
+  puts [format "readback: crossing mode %s corner %s from %s to %s setup %.2f ps hold %.2f ps" \
+    $mode $corner $from $to {*}$slacks]
+}
