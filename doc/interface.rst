@@ -150,8 +150,11 @@ chains 0 to 14 by ``clk_core``.
    * - ``axi_*``, ``rst_axi_n``
      - ``clk_axi``
      - 900 ps
-   * - ``rst_core_n``, ``scan_*``
+   * - ``rst_core_n``, ``scan_in[14:0]``, ``scan_out[14:0]``
      - ``clk_core``
+     - 410 ps
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``clk_axi``
      - 410 ps
 
 In ``shift`` all ports are timed at 4 ns against the 10 ns clocks.
@@ -241,7 +244,8 @@ ignored. Bits not listed in a register read as 0 and ignore writes.
      - none
      - k = 0 to 15, e = 0 to 7. Entry e of class k. Entries with e of E or
        more read 0 and ignore writes. A read waits for a cycle in which no
-       cell uses the class select.
+       cell uses the class select. A cell frozen by the stall does not use
+       it, so a read is served during a stall.
    * - 0x8000 + 64c + 16l + 4w
      - ``TEMPLATE[c][l][w]``
      - RW
@@ -438,8 +442,9 @@ Responses
      - An access to a mapped address that completes
    * - SLVERR
      - 0b10
-     - An access cut by ``rst_core_n``, and a ``STATE`` write or lane commit
-       to a context that ``HOLD`` does not hold
+     - An access cut by ``rst_core_n``, whatever its address, and a
+       ``STATE`` write or lane commit to a context that ``HOLD`` does not
+       hold
    * - DECERR
      - 0b11
      - An access to an unmapped address
@@ -448,9 +453,9 @@ A read that ends with SLVERR or DECERR returns 0. EXOKAY is not used.
 
 A response is sent once the access has taken effect in the core, so the
 cells issued after the response see its effect. With the slave idle,
-``axi_bvalid`` rises 3 ``clk_axi`` cycles after the handshake that completes
-the write address and data, and ``axi_rvalid`` 3 ``clk_axi`` cycles after
-the read address handshake. ``STATE`` accesses, ``TEMPLATE`` reads, commits
+``axi_bvalid`` is first sampled high at the fourth ``clk_axi`` edge after the
+edge that completes the write address and data handshakes, and
+``axi_rvalid`` at the fourth after the read address handshake. ``STATE`` accesses, ``TEMPLATE`` reads, commits
 and ``HOLD`` writes add the wait for their slot or write cycle, and
 edit-table reads the wait for their table cycle.
 
@@ -481,8 +486,8 @@ Access order
 The slave serves one access at a time, and the next one starts after the
 response handshake of the last. It holds one write address, one write data
 and one read address. ``axi_awready``, ``axi_wready`` and ``axi_arready`` are
-each high while their holder is empty and the slave is out of reset. The
-write address and data may arrive in either order, and a write starts when
+each high while their holder is empty and the slave is out of reset. A
+holder empties at the response handshake of its access. The write address and data may arrive in either order, and a write starts when
 both are held. When a read and a write are both waiting, the one of the other
 kind than the last served goes first. After ``rst_axi_n`` the last served
 counts as a read, so a write goes first.

@@ -301,7 +301,8 @@ Class valid bits
 ``rst_core_n``. Edit entries have no reset, and their value after power-up is
 guarded by the valid bit. A cell samples its class valid bit and all E
 entries of its class in one cycle, the edit sample cycle (I+2 in the stage
-table), so it uses each entry either before or after any register write. To
+table), so it uses each entry either before or after any register write.
+Under a stall it is the last cycle of the cell in that stage. To
 change a class, you clear its valid bit, write its entries, and set the bit
 again.
 
@@ -378,7 +379,8 @@ Timestamp a is earlier than b when (b-a) modulo 2^16 is 1 to 32767. Between
 two heads, the one with the earlier timestamp comes first, and where neither
 is earlier the one on the lower plane number comes first. The fabric must keep
 the timestamps of the four heads within one window of 32768 consecutive
-values. Outside it the order is undefined.
+values. Outside it the order is undefined, and the block can stop issuing
+until ``rst_core_n``.
 
 The head of a plane may issue when it is complete and every other plane
 either holds a head that comes after it in this order (beat 0 accepted is
@@ -416,7 +418,9 @@ the last request was accepted, and then presents the request on
 ``resync_data`` with ``resync_valid``. A request once presented is held until
 ``resync_ready`` accepts it, even if a refresh clears the bit meanwhile. If
 the bit clears while the scan is still waiting for the interval, the scan
-moves on without a request.
+moves on without a request. A new ``RESYNC_INTERVAL`` value applies at once,
+also to a wait under way. After ``rst_core_n`` the first request waits for no
+interval.
 
 ``resync_data`` bits 8:0 carry the context and bits 15:9 the pass count, the
 number of wraps of the scan since ``rst_core_n``, modulo 128. RESYNC_SENT
@@ -497,8 +501,9 @@ nothing and ends with SLVERR.
 
 The other register writes (edit table, ``CLASS_VALID``, ``SKEW_TIMEOUT``,
 ``RESYNC_INTERVAL``, ``COUNTER_FREEZE`` and counter clears) go to flops, take
-effect in one cycle and take no slot. An edit-table read waits for a cycle in which no cell
-uses the class select of the table, and takes no slot.
+effect in one cycle and take no slot. An edit-table read waits for a cycle in
+which no cell uses the class select of the table, and takes no slot. A cell
+frozen by the stall does not use it, so a read is served during a stall.
 
 Stall
 -----
