@@ -1,14 +1,14 @@
-# Proofs of the ECO's surviving mutants
-# The mutant check of signoff/barbet_hdc_eco.toml leaves two control mutants
-# alive (104 and 109), and its second draw (--seed 2) one more, named s2_19
-# here. make prove-mutants proves with SymbiYosys that none changes what the
-# block does, and make test-prove-mutants sees each proof fail on a copy with
-# a real fault. The proofs read the patched copies of make eco-design, and
-# each mutant is applied by a patch to a copy of them in MUTANT_BUILD. Both
+# Proofs of the surviving mutants
+# The mutant check of signoff/barbet_hdc.toml leaves two control mutants
+# alive (104 and 109), and a second draw of release 1.2's ECO configuration
+# (--seed 2) left one more, named s2_19 here. make prove-mutants proves with
+# SymbiYosys that none changes what the block does, and make
+# test-prove-mutants sees each proof fail on a copy with a real fault. Each
+# mutant is applied by a patch to a copy of rtl/ in MUTANT_BUILD. Both
 # targets stay out of CI, because the proof of mutant 104 alone takes over
 # 15 minutes.
 
-MUTANT_BUILD ?= $(ECO_BUILD)/mutants
+MUTANT_BUILD ?= build/mutants
 MUTANT_HARNESS := tests/equivalent_mutants
 MUTANT_SBY ?= sby
 
@@ -17,15 +17,14 @@ MUTANT_TIMEOUT_S ?= 3600
 
 .PHONY: mutant-copies mutant-task prove-mutants test-prove-mutants
 
-# Copy the patched RTL and apply patches to the copy
-# $(call mutant_copy,FOLDER,PATCHES) writes FOLDER/rtl. As for the ECO's own
-# copies, each patch is tried first, and the copy is removed when one does not
-# apply exactly.
+# Copy the RTL and apply patches to the copy
+# $(call mutant_copy,FOLDER,PATCHES) writes FOLDER/rtl. Each patch is tried
+# first, and the copy is removed when one does not apply exactly.
 define mutant_copy
-	@echo "mutants: copying $(ECO_BUILD)/rtl to $(1)/rtl"
+	@echo "mutants: copying rtl to $(1)/rtl"
 	@rm -rf $(1)/rtl
 	@mkdir -p $(1)
-	@cp -r $(ECO_BUILD)/rtl $(1)/rtl
+	@cp -r rtl $(1)/rtl
 	@rm -f $(1)/rtl/patched.stamp
 	@for patch in $(2); do \
 	  echo "mutants: applying $$patch"; \
@@ -33,7 +32,7 @@ define mutant_copy
 	    && patch -p1 -d $(1) --forward --batch --fuzz=0 --no-backup-if-mismatch < $$patch; } \
 	    > $(1)/patch.log 2>&1 \
 	    || { sed 's/^/    /' $(1)/patch.log; rm -rf $(1)/rtl; \
-	         echo "mutants: FAIL $$patch does not apply to $(ECO_BUILD)/rtl"; exit 1; }; \
+	         echo "mutants: FAIL $$patch does not apply to rtl"; exit 1; }; \
 	done
 	@touch $(1)/rtl/patched.stamp
 endef
@@ -47,22 +46,22 @@ MUTANT_S2_19_BAD := $(MUTANT_BUILD)/s2_19_bad/rtl/patched.stamp
 
 mutant-copies: $(MUTANT_104) $(MUTANT_104_BAD) $(MUTANT_109) $(MUTANT_109_BAD) $(MUTANT_S2_19) $(MUTANT_S2_19_BAD)
 
-$(MUTANT_104): $(ECO_PATCHED) tests/cases/mutant_104.patch
+$(MUTANT_104): $(RTL_FILES) tests/cases/mutant_104.patch
 	$(call mutant_copy,$(MUTANT_BUILD)/104,tests/cases/mutant_104.patch)
 
-$(MUTANT_104_BAD): $(ECO_PATCHED) tests/cases/mutant_104.patch tests/cases/mutant_104_bad.patch
+$(MUTANT_104_BAD): $(RTL_FILES) tests/cases/mutant_104.patch tests/cases/mutant_104_bad.patch
 	$(call mutant_copy,$(MUTANT_BUILD)/104_bad,tests/cases/mutant_104.patch tests/cases/mutant_104_bad.patch)
 
-$(MUTANT_109): $(ECO_PATCHED) tests/cases/mutant_109.patch
+$(MUTANT_109): $(RTL_FILES) tests/cases/mutant_109.patch
 	$(call mutant_copy,$(MUTANT_BUILD)/109,tests/cases/mutant_109.patch)
 
-$(MUTANT_109_BAD): $(ECO_PATCHED) tests/cases/mutant_109_bad.patch
+$(MUTANT_109_BAD): $(RTL_FILES) tests/cases/mutant_109_bad.patch
 	$(call mutant_copy,$(MUTANT_BUILD)/109_bad,tests/cases/mutant_109_bad.patch)
 
-$(MUTANT_S2_19): $(ECO_PATCHED) tests/cases/mutant_s2_19.patch
+$(MUTANT_S2_19): $(RTL_FILES) tests/cases/mutant_s2_19.patch
 	$(call mutant_copy,$(MUTANT_BUILD)/s2_19,tests/cases/mutant_s2_19.patch)
 
-$(MUTANT_S2_19_BAD): $(ECO_PATCHED) tests/cases/mutant_s2_19.patch tests/cases/mutant_s2_19_bad.patch
+$(MUTANT_S2_19_BAD): $(RTL_FILES) tests/cases/mutant_s2_19.patch tests/cases/mutant_s2_19_bad.patch
 	$(call mutant_copy,$(MUTANT_BUILD)/s2_19_bad,tests/cases/mutant_s2_19.patch tests/cases/mutant_s2_19_bad.patch)
 
 # Run one task of a proof and judge its end
@@ -76,7 +75,7 @@ define mutant_task
 	@echo "mutants: running $(2) of $(notdir $(1))"
 	@start=$$(date +%s); \
 	log=$(MUTANT_BUILD)/$(4).log; \
-	ECO_RTL=$(abspath $(ECO_BUILD)/rtl) MUTANT_BUILD=$(abspath $(MUTANT_BUILD)) MUTANT_HARNESS=$(abspath $(MUTANT_HARNESS)) \
+	MUTANT_RTL=$(abspath rtl) MUTANT_BUILD=$(abspath $(MUTANT_BUILD)) MUTANT_HARNESS=$(abspath $(MUTANT_HARNESS)) \
 	  timeout $(MUTANT_TIMEOUT_S) $(MUTANT_SBY) -f -d $(MUTANT_BUILD)/$(4) $(1) $(2) > $$log 2>&1; \
 	status=$$?; \
 	done_line=$$(grep -h 'DONE (' $$log | tail -n 1 | sed 's/.*DONE (/DONE (/'); \
@@ -114,9 +113,9 @@ endef
 # proof stops when the rule in the RTL is no longer the copied line.
 MUTANT_ISSUE_RULE := assign issue = run && !write_phase && pick_valid && !slot_take;
 
-prove-mutants: $(ECO_PATCHED) $(MUTANT_104) $(MUTANT_S2_19)
+prove-mutants: $(RTL_FILES) $(MUTANT_104) $(MUTANT_S2_19)
 	@command -v $(MUTANT_SBY) > /dev/null || { echo "mutants: $(MUTANT_SBY) not found"; exit 1; }
-	@for file in $(ECO_BUILD)/rtl/hdc_ctx_store.sv $(MUTANT_HARNESS)/plane_harness.sv; do \
+	@for file in rtl/hdc_ctx_store.sv $(MUTANT_HARNESS)/plane_harness.sv; do \
 	  grep -qF '$(MUTANT_ISSUE_RULE)' $$file \
 	    || { echo "mutants: FAIL $$file lacks the issue rule '$(MUTANT_ISSUE_RULE)'"; exit 1; }; \
 	done
@@ -128,7 +127,7 @@ prove-mutants: $(ECO_PATCHED) $(MUTANT_104) $(MUTANT_S2_19)
 # stored it, and the bad copy of mutant s2_19 lets ready_idle ignore a queued
 # row on both sides of its miter. The plane proof without its lemmas ends
 # undecided, and the proof of mutant 104 cannot end within 30 s.
-test-prove-mutants: $(ECO_PATCHED) $(MUTANT_104) $(MUTANT_104_BAD) $(MUTANT_109_BAD) $(MUTANT_S2_19_BAD)
+test-prove-mutants: $(RTL_FILES) $(MUTANT_104) $(MUTANT_104_BAD) $(MUTANT_109_BAD) $(MUTANT_S2_19_BAD)
 	@command -v $(MUTANT_SBY) > /dev/null || { echo "mutants: $(MUTANT_SBY) not found"; exit 1; }
 	$(call mutant_tasks,$(MUTANT_BAD_PROOFS),FAIL)
 	@echo "mutants: every proof failed on its bad copy as it should"
