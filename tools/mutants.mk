@@ -1,7 +1,7 @@
-# Equivalence of the ECO's surviving mutants
+# Equivalence of the surviving mutants
 # Each mutant copy of tests/equivalent_mutants.mk is synthesized by gatesyn
 # with the flow's script and constraints, and eqcheck is asked to prove the
-# netlist equal to the patched RTL twice: with the flow's own job (mode
+# netlist equal to the RTL twice: with the flow's own job (mode
 # replace, registers free) and from both resets held for their minimum
 # length (mode reset). Both copies keep scan_out tied low, so no port is
 # removed. Only exit 0 passes. Outside CI: each job may take its whole budget.
@@ -20,7 +20,7 @@ equiv-mutants: $(addprefix equiv-mutant-,$(EQUIV_MUTANTS))
 equiv_mutant_job = EQUIV_TOP=$(TOP) EQUIV_CLOCKS="$(CLOCK_PORTS)" EQUIV_HOLD="$(SCAN_HOLD)" EQUIV_REMOVE_PORTS= \
   EQUIV_HINTS=$(MUTANT_BUILD)/equiv/$(2)/synth/stages EQUIV_LIBS="$(LIBERTY_FILES)" EQUIV_THREADS=$(FLOW_THREADS) \
   EQUIV_BUDGET_S=$(EQUIV_MUTANT_BUDGET_S) EQUIV_MODE=$(3) EQUIV_RESET="$(4)" EQUIV_RESET_CYCLES=$(EQUIV_MUTANT_RESET_CYCLES) \
-  tools/equiv.sh $(1) $(MUTANT_BUILD)/equiv/$(2)/synth/synth.v $(ECO_RTL_FILES)
+  tools/equiv.sh $(1) $(MUTANT_BUILD)/equiv/$(2)/synth/synth.v $(RTL_FILES)
 
 equiv-mutant-%: FORCE
 	@$(MAKE) --no-print-directory $(MUTANT_BUILD)/$*/rtl/patched.stamp
@@ -32,7 +32,7 @@ equiv-mutant-%: FORCE
 	@failed=0; \
 	for mode in replace reset; do \
 	  reset=""; [ $$mode = reset ] && reset="$(EQUIV_MUTANT_RESET)"; \
-	  echo "mutants: mutant $* against the patched RTL, mode $$mode"; \
+	  echo "mutants: mutant $* against the RTL, mode $$mode"; \
 	  $(call equiv_mutant_job,$(MUTANT_BUILD)/equiv/$*/$$mode,$*,$$mode,$$reset); \
 	  status=$$?; \
 	  echo "mutants: mutant $*, mode $$mode: eqcheck exit $$status"; \
