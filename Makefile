@@ -8,7 +8,7 @@ SHELL := /bin/bash
 $(shell [ -d build ] || mkdir -p build)
 
 include flow/config.mk
-include $(filter-out tools/mutants.mk,$(sort $(wildcard tools/*.mk)))
+include $(sort $(wildcard tools/*.mk))
 
 # Fall back on rtl/*.sv while design.json lists no files
 ifeq ($(strip $(RTL_FILES)),)
@@ -431,10 +431,11 @@ signoff:
 # Later stages and hand-off views
 include $(filter-out flow/config.mk,$(sort $(wildcard flow/*.mk)))
 
-# The metal-only ECO flow of release 1.2 in eco/, and the proofs of its
-# surviving mutants (tests/equivalent_mutants.mk, tools/mutants.mk), run at
-# commit f8255bf, on the RTL of commit 9f024f3, and are not part of this
-# build.
+# The metal-only ECO flow of release 1.2 in eco/ runs at commit f8255bf, on
+# the RTL of commit 9f024f3, and is not part of this build.
+
+# Proofs outside CI
+include $(sort $(wildcard tests/*.mk))
 
 # Murphi models of the context protocol and pipeline, outside CI
 .PHONY: model
