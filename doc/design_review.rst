@@ -10,7 +10,8 @@ reading of the plan, rows 18 and 19 from the protocol model, rows 20 to
 the hold buffers for release 1.1, and rows 30 to 34 from a review of that
 rework's plan, rows 35 to 38 from the spare cells and the transition limit
 of release 1.2, rows 39 to 43 from a review of that release's plan, and
-rows 44 to 49 from the closure of its base and ECO layouts. Each fix is
+rows 44 to 49 from the closure of its base and ECO layouts, and rows 50
+and 51 from two defects found in release 1.2. Each fix is
 now part of the specification. A row stays open until the test or run that
 covers it has passed, and rows covered by a layout stage stay open until that
 stage is run. A closed row names the RTL commit on which its runs passed.
@@ -622,6 +623,32 @@ in run R1 ended with no violation.
        for pin on R17; sign-off run G16: setup +31.7 ps on the ECO layout
        (a base path)
      - closed: run G16
+   * - 50
+     - A checksum field at an odd template offset got its adjust
+       byte-swapped, because the terms of the covered edits were aligned to
+       even offsets and every checksum edit added the same total. An IPv4
+       header at template offset 15 never verified after an edit (RFC 1071
+       example with its identification replaced: 0xB0E6 in place of
+       0xB1E5).
+     - high
+     - Words are aligned to the checksum field (Checksum adjust), and each
+       checksum edit swaps the total by the parity of its own offset.
+     - ``+test=formats`` (the known answer, and headers at odd and even
+       offsets that verify after increment, length and replace edits) at
+       EDITS 4 and 8; fails on the RTL before the mend
+     - closed: RTL commit ab8ca2f, layout R20, sign-off run G18
+   * - 51
+     - A ``HOLD`` write through byte 3 alone made stage 2's lookups from the
+       raw write data while it held the merged context, so the design's own
+       forwarding assertion fired on a legal write after a ``STATE`` write
+       of that context.
+     - medium
+     - Stage 2 makes the lookups of every slot from the context that it
+       holds.
+     - ``+test=axi`` (a release, a set and moves through one byte, with data
+       bits 8:0 other than the merged context) at EDITS 4 and 8; fails on
+       the RTL before the mend
+     - closed: RTL commit ab8ca2f, sign-off run G18
 
 The review also recomputed the following and found them sound: the beat-0
 fields total 128 bits, an egress cell takes one or two beats with a 7-bit

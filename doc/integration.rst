@@ -6,9 +6,7 @@ Barbet-HDC is delivered as one hard macro, ``barbet_hdc``, for each of the
 eight egress slices of the chip. Its ports and registers are given in the
 Barbet-HDC interface document and its function in the Barbet-HDC
 specification. Layout figures are those of the
-routed layout of run R19 and of sign-off run G16, which was made on it
-(the base layout of release 1.2), and of its metal-only ECO, run M6 (see
-Metal-only ECO of release 1.2).
+routed layout of run R20 and of sign-off run G18, which was made on it.
 
 
 Placement and pins
@@ -172,10 +170,43 @@ times the paths between them as synchronous and balances its ``clk_axi`` tree
 to ``clk_core`` from the pins inward. Any skew between the two clocks at the
 pins adds to the block's own skew between the domains.
 
+The paths between the two clocks are timed with both clocks ideal at the
+pins, and the delivered Liberty models hold only boundary arcs, so chip
+timing with those models cannot see a miss that such skew causes. The
+worst register paths between the clocks set what the block tolerates.
+``clk_axi`` may arrive up to 22.7 ps later than ``clk_core`` at the pins,
+which the hold of the paths from ``clk_core`` to ``clk_axi`` at FF sets,
+and up to 37.6 ps earlier, which the hold of the paths from ``clk_axi`` to
+``clk_core`` at FF sets. The setup slack of those paths, 532.7 ps from
+``clk_core`` and 288.7 ps from ``clk_axi`` at SS, is far larger. Balance
+the two clocks within that window, or time those paths flat with the
+delivered netlist and SPEF.
+
+.. list-table:: Worst slack of the register paths between the clocks (read-back of sign-off run G18, mode func)
+   :header-rows: 1
+
+   * - From, to
+     - Setup at SS (ps)
+     - Hold at SS (ps)
+     - Hold at TT (ps)
+     - Hold at FF (ps)
+   * - ``clk_core``, ``clk_axi``
+     - 532.7
+     - 81.4
+     - 47.1
+     - 22.7
+   * - ``clk_axi``, ``clk_core``
+     - 288.7
+     - 103.3
+     - 62.0
+     - 37.7
+
+``make check-readback`` prints these slacks for each mode and corner.
+
 Inside the block, a trunk on M6 and M7 carries both clocks from the corner to
 the taps of the clock trees. Insertion delay must be at most 350 ps and skew
-at most 80 ps at SS. The project's clock check in run G16 read 313.2 ps and
-46.5 ps for ``clk_core`` and 291.6 ps and 6.8 ps for ``clk_axi``. The
+at most 80 ps at SS. The project's clock check in run G18 read 304.6 ps and
+51.7 ps for ``clk_core`` and 294.3 ps and 6.2 ps for ``clk_axi``. The
 ``clk_core`` sinks include the 133 spare flops.
 
 The port budgets count from the mean clock arrival at the block's registers.
@@ -183,7 +214,7 @@ Balance your clocks so that the registers on the other side of each port see
 their edge at that time, which is the latency below after the edge reaches
 the block's clock pins.
 
-.. list-table:: Mean clock arrival at the registers after the clock pins (sign-off run G16)
+.. list-table:: Mean clock arrival at the registers after the clock pins (sign-off run G18)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -192,13 +223,13 @@ the block's clock pins.
      - TT (ps)
      - FF (ps)
    * - ``clk_core``
-     - 275
-     - 221
+     - 273
+     - 220
      - 193
    * - ``clk_axi``
-     - 280
-     - 224
-     - 196
+     - 284
+     - 228
+     - 200
 
 In ``shift`` both clocks run at 100 MHz (see Scan).
 
@@ -262,9 +293,9 @@ though, the drop must be measured again. A bump whose pad would reach past
 the block's edge is not counted, so the ``VSS`` column at x = 300 um is left
 out. ``make check-bumps`` holds the sign-off configuration to these points.
 
-The block's static drop, from those source points to its cells, is 1.99%
-on ``VDD`` (13.9 mV) and 1.97% on ``VSS`` (13.8 mV) at the typical corner
-(0.7 V) in sign-off run G16, against the specification's limit of 3%
+The block's static drop, from those source points to its cells, is 2.00%
+on ``VDD`` (14.0 mV) and 2.05% on ``VSS`` (14.3 mV) at the typical corner
+(0.7 V) in sign-off run G18, against the specification's limit of 3%
 (21 mV) per rail. The block was given the whole 3% because it is fed from
 the bumps directly. The drop in your package, bumps and grid up to the
 source points adds to the block's. Count these figures as the block's share
@@ -275,9 +306,9 @@ views and on the specification's figures of 3, 2.5 and 1 mW for each
 256x128, 64x256 and 256x32 macro. Both rails leave about a third of the
 limit.
 
-The block draws 143.5 mW in the workload run at TT, 108.2 mW of it in the
+The block draws 143.9 mW in the workload run at TT, 108.3 mW of it in the
 SRAMs, 10.6 mW in the clock network and 0.18 mW in the spare cells
-(estimate, sign-off run G16). The ECO layout draws the same to 0.01 mW.
+(estimate, sign-off run G18).
 
 
 Resets
@@ -385,8 +416,8 @@ figure that passes through an SRAM, such as a port path through an SRAM or
 the power, is an estimate.
 
 The extractions are made from the final DEF by the same extractor, rules
-and settings that sign-off uses. On the layout of run R19 each holds the
-207.9 pF of wire capacitance that sign-off run G16 extracted.
+and settings that sign-off uses. On the layout of run R20 each holds the
+214.5 pF of wire capacitance that sign-off run G18 extracted.
 
 The constraint views hold the constraints of each mode as the block was
 timed at each corner. They contain a ``set_driving_cell`` line for every
@@ -411,7 +442,7 @@ fails when a constraint view reads a script or names a path in the sign-off
 installation or the checkout, and when a model's pins differ from the
 abstract's in name, direction or bus width.
 
-On the layout of run R19, against sign-off run G16, the read-back gave these
+On the layout of run R20, against sign-off run G18, the read-back gave these
 slacks in ps:
 
 .. list-table::
@@ -420,56 +451,54 @@ slacks in ps:
    * - Mode
      - Corner
      - Setup, read back
-     - Setup, G16
+     - Setup, G18
      - Hold, read back
-     - Hold, G16
+     - Hold, G18
    * - ``func``
      - SS
-     - 31.96
-     - 31.66
-     - 41.80
-     - 41.50
+     - 31.84
+     - 31.84
+     - 38.51
+     - 38.09
    * - ``func``
      - TT
-     - 156.65
-     - 155.97
-     - 28.52
-     - 28.23
+     - 139.02
+     - 138.47
+     - 27.01
+     - 26.48
    * - ``func``
      - FF
-     - 208.34
-     - 208.63
-     - 17.12
-     - 17.12
+     - 188.57
+     - 188.73
+     - 16.39
+     - 16.66
    * - ``shift``
      - SS
-     - 4124.44
-     - 4124.14
-     - 41.80
-     - 41.50
+     - 4225.69
+     - 4225.30
+     - 38.51
+     - 38.09
    * - ``shift``
      - TT
-     - 4701.40
-     - 4700.72
-     - 28.52
-     - 28.23
+     - 4779.50
+     - 4778.95
+     - 27.01
+     - 26.48
    * - ``shift``
      - FF
-     - 5018.48
-     - 5018.77
-     - 17.12
-     - 17.12
+     - 5074.55
+     - 5074.71
+     - 16.39
+     - 16.66
 
-Every figure agrees within 0.7 ps. The constraint view and sign-off can
+Every figure agrees within 0.6 ps. The constraint view and sign-off can
 choose different registers near the mean clock arrival as the reference of
 the port budgets, which moves the slack of port paths by up to that much
-(R17 read back within 0.4 ps, R14 within 0.6 ps, and release 1.1's layout
-R13 within 1.7 ps). On the layout of run R6, where the worst paths were
-read in full, none of them passed through an SRAM, and
-the timer reported 50 drivers without parasitics: 46 unloaded carry outputs
+(R19 read back within 0.7 ps, and release 1.1's layout R13 within 1.7 ps).
+On the layout of run R6, where the worst paths were read in full, none of
+them passed through an SRAM, and the timer reported 50 drivers without parasitics: 46 unloaded carry outputs
 of adder cells and the inputs ``axi_araddr[1:0]`` and ``axi_awaddr[1:0]``,
-which drive nothing. Those paths were not read again on R8, R13, R14, R17
-or R19.
+which drive nothing. Those paths were not read again on later layouts.
 
 
 Egress receiver
@@ -548,17 +577,17 @@ sync and the cells are simply lost.
 Spare cells
 ===========
 
-The base layout of release 1.2 carries spare cells for metal-only changes.
+The layout carries spare cells for metal-only changes.
 Each of the 133 full clusters holds two ``INVx1``, two ``NAND2x1``, two
 ``NOR2x1``, one each of ``AOI21x1``, ``OAI21x1``, ``AO32x1``, ``XOR2x2``,
 ``BUFx2`` and ``HB1xp67``, one ``SDFHx1`` and a ``TIELOx1``, all RVT. The
 four lane channels between the template SRAMs hold a small cluster each,
 one ``INVx1``, ``NAND2x1``, ``NOR2x1``, ``BUFx2`` and ``HB1xp67`` with its
-``TIELOx1``. The 1,886 spare cells take 199.4 um2 and draw 0.18 mW in the workload
-(sign-off run G16). A metal-only ECO that uses them is run as the
+``TIELOx1``. The 1,886 spare cells take 199.4 um2 and draw 0.18 mW in the
+workload (sign-off run G18). A metal-only ECO that uses them is run as the
 Barbet-HDC metal-only ECO guide describes.
 
-.. list-table:: Spare cells of the layout of run R19
+.. list-table:: Spare cells of the layout of run R20
    :header-rows: 1
    :widths: 30 20 50
 
@@ -595,60 +624,28 @@ flop of the design (see Scan). All spares are fixed in place.
 The clusters stand 2 um clear of the SRAMs, out of the 6 um in front of
 each SRAM pin edge and 5 um clear of the clock trunk buffers, and are
 densest where the registers are. Every register outside the lane channels
-has every cell of a full cluster within 21.8 um (Manhattan), and the 668
-registers of the lane channels have their channel's cluster within 45.3 um
-and a full cluster within 56.2 um (``make report-cells`` on run R19).
+has every cell of a full cluster within 20.8 um (Manhattan), and the 768
+registers of the lane channels have their channel's cluster within 45.2 um
+and a full cluster within 52.0 um (``make report-cells`` on run R20).
 ``build/flow/final.spares.png``, which ``make final`` draws, shows where the
 clusters stand.
 
 .. image:: ../runs/r14_spares.png
-   :alt: Spare clusters over the SRAM outlines, drawn on run R14 (R17 and R19 place them alike)
+   :alt: Spare clusters over the SRAM outlines, drawn on run R14 (later layouts place them alike)
 
 
-Metal-only ECO of release 1.2
-=============================
+Metal-only ECO
+==============
 
-Release 1.2 is the counter freeze (``COUNTER_FREEZE``, Barbet-HDC interface,
-Counter freeze) brought into the base layout by reconnecting spares. Its
-cells, their places, the pins, the outline and the layers V0, V7 to V9 and
-Pad are the base's, so the block's footprint, grid, bumps and reserved
-tracks are unchanged. Only the metal and via masks from M1 to M7 differ
-(M6 and M7 only lose wire). The
-timing, extraction and constraint views must be taken from the ECO's
-layout (``build/eco/handoff/views``), which ``make signoff`` builds and
-reads back against the ECO's sign-off.
-
-.. list-table:: The ECO on the base layout (runs M6 and G16)
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Item
-     - Value
-   * - Spares in use
-     - 53 of 1,886: 16 ``NOR2x1``, 15 ``INVx1``, 14 ``BUFx2``, 3
-       ``NAND2x1``, one each of ``AO32x1``, ``AOI21x1``, ``OAI21x1`` and
-       ``XOR2x2``, and the ``SDFHx1`` ``spare_full072_flop``
-   * - ``COUNTER_FREEZE`` register
-     - ``spare_full072_flop``, on ``clk_core`` chain 7, clocked from a leaf
-       of the free-running tree. It keeps its scan enable and its place on
-       the chain, so the chain table below holds.
-   * - Nets routed again
-     - 94 changed nets, routed again on M2 to M5; sign-off counts 97 nets
-       that differ from the base, 52 of them new
-   * - Setup, hold (worst mode and corner)
-     - +31.7 ps at SS, +17.1 ps at FF
-   * - Power in the workload at TT
-     - 143.5 mW
-   * - Static drop, VDD and VSS
-     - 1.99%, 1.97%
-
-To run another metal-only ECO on this base, put the RTL and testbench
-changes as patches in ``eco/``, name them in ``ECO_RTL_PATCH`` and
-``ECO_TB_PATCHES``, and run ``make eco-final`` and then ``make eco-signoff``
-(Barbet-HDC metal-only ECO guide). The flow stops with the gate, net or path
-named when a gate finds no free spare within reach, when a spare is not
-where the base put it, when a changed net would need a frozen layer, and on
-a transition or setup miss.
+Release 1.2 brought the counter freeze into its base layout R19 as a
+metal-only ECO (run M6). The current layout R20 is made from an RTL that
+carries the freeze, so it needs no ECO, and its views are those of the
+layout itself. The flow of the Barbet-HDC metal-only ECO guide runs at
+commit f8255bf. For a change on R20, its makefiles must be included in the
+build again and its patches written against the current RTL. The flow
+stops with the gate, net or path named when a gate finds no free spare
+within reach, when a spare is not where the base put it, when a changed
+net would need a frozen layer, and on a transition or setup miss.
 
 Scan
 ====
@@ -663,10 +660,10 @@ Shift with both clocks at 100 MHz and edge-aligned, as mode ``shift`` times
 them. The flops shift on the rising edge. In ``shift``, ``scan_en``,
 ``scan_in`` and ``scan_out`` are timed at 4 ns against the 10 ns clocks,
 ``scan_in[15]`` and ``scan_out[15]`` against ``clk_axi`` and the others
-against ``clk_core``. The longest chain holds 1,348 flops, 16 of them
-spare, and a full load takes 1,348 shift cycles (13.5 us).
+against ``clk_core``. The longest chain holds 1,349 flops, 17 of them
+spare, and a full load takes 1,349 shift cycles (13.5 us).
 
-.. list-table:: Scan chains of the final netlist of run R19
+.. list-table:: Scan chains of the final netlist of run R20
    :header-rows: 1
    :widths: 12 14 14 14 14
 
@@ -682,59 +679,59 @@ spare, and a full load takes 1,348 shift cycles (13.5 us).
      - yes
    * - 1
      - ``clk_core``
-     - 1,336
-     - 3
-     - no
+     - 1,335
+     - 2
+     - yes
    * - 2
      - ``clk_core``
-     - 1,348
-     - 16
-     - no
+     - 1,349
+     - 17
+     - yes
    * - 3
      - ``clk_core``
-     - 1,344
-     - 11
-     - no
+     - 1,343
+     - 10
+     - yes
    * - 4
      - ``clk_core``
-     - 1,336
-     - 4
+     - 1,338
+     - 6
      - no
    * - 5
-     - ``clk_core``
-     - 1,342
-     - 10
-     - no
-   * - 6
      - ``clk_core``
      - 1,345
      - 12
      - yes
+   * - 6
+     - ``clk_core``
+     - 1,343
+     - 11
+     - yes
    * - 7
-     - ``clk_core``
-     - 1,341
-     - 9
-     - yes
-   * - 8
-     - ``clk_core``
-     - 1,338
-     - 5
-     - no
-   * - 9
-     - ``clk_core``
-     - 1,342
-     - 10
-     - no
-   * - 10
-     - ``clk_core``
-     - 1,341
-     - 9
-     - yes
-   * - 11
      - ``clk_core``
      - 1,341
      - 8
      - yes
+   * - 8
+     - ``clk_core``
+     - 1,336
+     - 4
+     - no
+   * - 9
+     - ``clk_core``
+     - 1,343
+     - 10
+     - yes
+   * - 10
+     - ``clk_core``
+     - 1,340
+     - 8
+     - no
+   * - 11
+     - ``clk_core``
+     - 1,342
+     - 9
+     - no
    * - 12
      - ``clk_core``
      - 1,340
@@ -742,14 +739,14 @@ spare, and a full load takes 1,348 shift cycles (13.5 us).
      - no
    * - 13
      - ``clk_core``
-     - 1,344
-     - 11
-     - no
+     - 1,341
+     - 8
+     - yes
    * - 14
      - ``clk_core``
-     - 1,340
-     - 8
-     - no
+     - 1,343
+     - 11
+     - yes
    * - 15
      - ``clk_axi``
      - 115
@@ -759,15 +756,13 @@ spare, and a full load takes 1,348 shift cycles (13.5 us).
 An inverting chain delivers at its ``scan_out`` the complement of the bits
 shifted in at its ``scan_in``. The chains are stitched by placement and then
 reordered by clock leaf once the clock tree stands, so their order, lengths
-and inversions hold for the layout of run R19 only. R17's chains were the
-same, because R19 differs from R17 only from the routing stage on, and R14's
-had the same lengths, spare flops and inversions in another order. The order
+and inversions hold for the layout of run R20 only. The order
 in the placed netlist differs from the order in the final netlist. Use the final
 netlist's order. The figures come from tracing the final netlist from each
 ``scan_in`` through the scan flops, buffers and inverters to its
-``scan_out``. In ``make signoff`` of sign-off run G16 a simulation of that
+``scan_out``. In ``make signoff`` of sign-off run G18 a simulation of that
 netlist then shifted zeros, ones and a random pattern through all 16 chains
-(20,234 flops, the 133 spare flops among them), with both resets asserted and all functional inputs low.
+(20,235 flops, the 133 spare flops among them), with both resets asserted and all functional inputs low.
 ``make scan-shift`` repeats both steps on a new netlist and lists the flops
 of each chain in shift order in ``build/flow/scan/scan_chains.txt``.
 
@@ -777,8 +772,8 @@ What was not checked
 
 * The sign-off DRC deck ran on 143 of the die's 713 windows, the sample that
   the command draws, and found no violation in the rules it judges. The
-  119,372 markers in the 13 rules that stock blocks break too are not
-  judged (sign-off run G16).
+  121,090 markers in the 13 rules that stock blocks break too are not
+  judged (sign-off run G18).
 * The kit has no antenna rules, and no antenna check was made.
 * The kit has no LVS deck. Sign-off traced the metal and vias of the GDS to
   the pins of the cells and extracted no devices.
@@ -794,7 +789,10 @@ What was not checked
   without cell delays.
 * Only the scan shift was simulated. No test patterns were generated and no
   capture was simulated.
-* The ECO's bad-input tests of its own checks (``make test-eco-layout``)
-  name cells of the base layout. On R17 and on R19 (run M6) each of the
-  eight checks failed on its bad input, and the cases must be written again
-  for another base.
+* The project's routed-design check fails on R20: two via stacks from the
+  M6 trunk to trunk buffer pins step 0.051 um on M3 and 0.068 um on M5,
+  more than the track pitch of the layer above, so they count as trunk
+  wire below M6 (sign-off run G18).
+* The ECO flow's bad-input tests of its own checks (``make
+  test-eco-layout``, at commit f8255bf) name cells of R19, and the cases
+  must be written again for another base.

@@ -225,7 +225,7 @@ ignored. Bits not listed in a register read as 0 and ignore writes.
      - ``COUNTER_FREEZE``
      - RW
      - 0
-     - Bit 0 freezes the counters, see Counter freeze. Release 1.2 (ECO).
+     - Bit 0 freezes the counters, see Counter freeze. From release 1.2 on.
        Kept through ``rst_axi_n``.
    * - 0x0100 + 4i
      - ``COUNTER[i]``

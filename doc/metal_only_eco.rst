@@ -2,6 +2,12 @@
 Barbet-HDC metal-only ECO guide
 =================================
 
+The flow of this guide runs at commit f8255bf (release 1.2), on the RTL of
+commit 9f024f3 and its routed base R19, and is not part of the current
+build. The layout of the current RTL carries the same spare clusters, so a
+later change can be brought in the same way once the flow's makefiles are
+included again and its patches are written against that RTL.
+
 A logic change found after the base layers of release 1.2 are made is
 brought into the routed layout by reconnecting its spare cells. No cell is
 added, removed, moved or resized, and taps, end caps and fill stay. Only

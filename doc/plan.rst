@@ -1099,7 +1099,8 @@ from above, as anywhere else over the macro. Every global route of the
 routing stage, the routed repair and the ECO therefore takes 30% of the M6
 capacity away in a strip of 3 um inside the pin edge of each SRAM. No
 track, blockage or shape is added. On R19 the tightest global-route area
-reads 116% against R17's 120%, below release 1.1's 119% (run record R19).
+reads 116% against R17's 120%, below release 1.1's 119% (run record R19),
+and on R20 118% (run record R20).
 
 Vertical tracks for the byte shifter
 ------------------------------------
@@ -1292,9 +1293,10 @@ Spare cells
 -----------
 
 The block is placed eight times on the chip, so a logic change found after
-its base layers are made would need every mask again for each copy. Release
-1.2 therefore carries spare cells in its base layout, and a small change is
-brought as a metal-only ECO that reconnects them (Metal-only ECO).
+its base layers are made would need every mask again for each copy. From
+release 1.2 on, the layout therefore carries spare cells, and a small change
+is brought as a metal-only ECO that reconnects them (Barbet-HDC metal-only
+ECO guide).
 
 The spares are grouped in clusters. A full cluster holds the gates that the
 netlist uses most and that a late fix needs, in the drive strength that
@@ -1546,10 +1548,8 @@ moves (Q3) and a commit in a read cycle (Q4).
 Counter freeze
 ==============
 
-Release 1.2 adds ``COUNTER_FREEZE`` at 0x0018, so that software can read the
-thirteen counters as one set while cells flow. The release keeps the RTL of
-commit 9f024f3, and the change is made as a metal-only ECO on the base layout
-of release 1.2.
+``COUNTER_FREEZE`` at 0x0018 lets software read the thirteen counters as one
+set while cells flow.
 
 The register and its gating sit in the control and status registers
 (``hdc_csr``). The freeze bit is one flop, cleared by ``rst_core_n`` and
@@ -1563,83 +1563,17 @@ gains 0x0018 and the read multiplexer gains bit 0. The counting cycle of
 each counter and the edges at the ports are given under Counter freeze in
 the interface document.
 
-The change is carried as patches in ``eco/``, one to the RTL and two to the
-testbench, and the RTL and testbench in ``rtl/`` and ``tb/`` are not edited,
-so make rebuilds the base database as before. ``make eco-rtl`` and
-``make eco-tb`` apply the patches to copies in ``build/eco/rtl`` and
-``build/eco/tb`` and fail when a patch does not apply exactly, and
-``make eco-lint`` compiles the RTL copy in both simulators. ``make eco-design``
-writes the design description of the ECO, which names the copies and keeps
-the runs of the base testbench unchanged, and ``make eco-test`` runs the
-patched testbench on the patched RTL in both simulators.
-
 The freeze is tested in the register run (``+test=axi``). After its register
-checks, which now include ``COUNTER_FREEZE``, the run drains the block,
-applies ``rst_core_n`` and then ``rst_axi_n``, and tests a freeze in traffic,
-each kind of counter event against a freeze and an unfreeze that act within a
+checks, which include ``COUNTER_FREEZE``, the run drains the block, applies
+``rst_core_n`` and then ``rst_axi_n``, and tests a freeze in traffic, each
+kind of counter event against a freeze and an unfreeze that act within a
 few edges of its counting cycle, a counter clear while frozen, and the freeze
-through both resets. ``make test-eco-test`` runs it on the RTL without the ECO
-and passes only when the freeze checks fail there and the checks ahead of them
-fail on the new register alone.
+through both resets.
 
-On the layout, the new gates are mapped onto the spare cells
-of the base layout (NAND2, NOR2, INV, BUF, AOI21, OAI21, XOR2, the scan flop
-SDFHx1 and delay cells), so only metal and via layers change. The change
-needs one flop, a gate on each of the thirteen event lines, the decode of
-one more word address, and one more term in the mapped and read-back logic.
-
-The patch that the ECO flow finds on the routed netlist of the base has 16
-substitutions and the new register: each event flop's output becomes
-``QN | freeze`` for the counter logic that it feeds (a NOR2 and an
-inverter), and the decode, the response and read data bit 0 take 8 more
-gates. Mapped, that is 38 gates and one flop of the spare kinds, with 37
-moved pins and no base cell left unused. The spares are x1 cells, so the
-binding adds a spare buffer where a new net would carry more than 65% of
-the load at which its spare reaches the 227 ps transition limit, and where
-a base signal's driver has no share of its load left for a new pin. On R19
-(run M6) that is 14 buffers, nine of them in the tree of the freeze bit,
-which reaches thirteen event lines across the die.
-
-A gate out of reach of one of its loads leans towards the load of earliest
-required time, the base arrival plus the base slack over the paths that the
-patch leaves in place, because a new signal reaches every load at the same
-time. With the rule of run M5, which leaned towards the load of least
-slack, the gating inverter of counter 0 on R19 stood 51 um from its load of
-earliest required time, and the ECO missed setup by 103 ps (run record
-M6).
-
-.. list-table:: ECO sizes and margins (run M6, sign-off of the base and the ECO in run G16)
-   :header-rows: 1
-
-   * - Figure
-     - Base (R19)
-     - ECO
-   * - Spares in use
-     - 0 of 1,886
-     - 53 (39 cells of the patch, 14 buffers)
-   * - Nets routed again
-     - none
-     - 94, on M2 to M5 (1,818 um of new wire)
-   * - Layers changed
-     - none
-     - M1 to M7 and V1 to V6 (M6 and M7 only lose old wire)
-   * - Setup at SS
-     - +31.7 ps
-     - +31.7 ps
-   * - Hold at FF
-     - +17.1 ps
-     - +17.1 ps
-   * - Power
-     - 143.5 mW
-     - 143.5 mW
-
-On the first base of release 1.2 (R14, run M3) the ECO gave away 24 ps of
-setup on the register read path of bit 0, through the decode of 0x0018, a
-spare buffer and the AO32x1 and XOR2x2 of read data bit 0 (330 ps at SS).
-On R17, whose clock reaches the register block earlier, the ECO's worst path
-was a path of the base, and the worst slack at a pin that the patch
-connects was +53.8 ps at the ECO's timing stage (run record R15 to R17).
-On R19 the ECO's worst path is again the base's own, from
-``plane0_data[49]``, and the worst pin of the patch reads +37.1 ps at the
-ECO's timing stage (run record M6). Faster spares would still need larger
-drive strengths in the clusters of a next base.
+Release 1.2 brought the freeze into its base layout R19 as a metal-only ECO
+that reconnected 53 spares (run M6, Barbet-HDC metal-only ECO guide). The
+freeze is now part of the RTL and is laid out with it (run R20), together
+with the checksum alignment of Checksum adjust and the ``HOLD`` lookups of
+the context store. The checksum alignment adds a byte swap of the 32-bit
+total in front of each checksum edit, so the layout was made anew rather
+than patched from spares.
