@@ -7,10 +7,139 @@ Barbet-HDC is the header decompressor of one fabric egress slice. It merges
 the header of each cell from one of 512 stored templates and the cell's
 delta fields, and sends header and payload on a 1024-bit egress bus, one cell
 every two cycles at 1.1 GHz. Each release is the block hardened as one flat
-level, ``barbet_hdc``, on ASAP7 with 18 SRAM macros, from the RTL of commit
-9f024f3. A release is named by its commit. To rebuild one, check out its
-commit in a fresh clone and run ``make signoff``, which builds every result
-from the committed files.
+level, ``barbet_hdc``, on ASAP7 with 18 SRAM macros. Releases 1.0 to 1.2 are
+made from the RTL of commit 9f024f3. A release is named by its commit. To
+rebuild one, check out its commit in a fresh clone and run ``make signoff``,
+which builds every result from the committed files.
+
+
+After release 1.2
+=================
+
+The design on main is not a release. Its RTL (commit ab8ca2f) carries the
+counter freeze of release 1.2 and mends two defects of that release, and it
+is laid out anew as run R20 with release 1.2's flow and spare clusters.
+Sign-off run G18 (``make signoff SIGNOFF_ARGS=--record`` on commit 7de4cfc)
+gave SIGNOFF PASS, with 11 of the 12 project steps passed: the project's
+routed-design check fails on two trunk wire segments below M6.
+
+Changes
+-------
+
+* The checksum adjust is aligned to each checksum field (specification,
+  Checksum adjust). In release 1.2 a checksum field at an odd template
+  offset got its adjust byte-swapped, so a checksummed header that starts
+  at an odd offset never verified after an edit. Software that placed its
+  checksummed headers at even offsets sees no change.
+* Stage 2 of the context store makes the lookups of every slot from the
+  context that it holds. In release 1.2 a ``HOLD`` write through one byte,
+  whose data bits 8:0 differed from the merged context, made its lookups
+  from the raw data and tripped the design's own forwarding assertion in
+  simulation. The write itself acted as specified, and nothing changes at
+  the ports.
+* ``COUNTER_FREEZE`` (interface, Counter freeze) is part of the RTL and of
+  the layout, where release 1.2 brought it as a metal-only ECO. The ECO flow
+  of ``eco/`` is out of the build and runs at commit f8255bf.
+* The testbench checks the checksum of headers at odd and even offsets,
+  among them the RFC 1071 example header at offset 15, and ``HOLD`` writes
+  through one byte, and runs at any ``EDITS`` from 4 to 8
+  (``make bench SIM_EDITS=8``). Both new checks fail on the RTL before the
+  mends.
+* ``make check-readback`` prints the worst slack of the register paths
+  between the two clocks, which the integration notes give as the skew the
+  block tolerates between its clock pins.
+
+Figures
+-------
+
+.. list-table:: The ECO layout of release 1.2 against layout R20
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - 1.2 (layout M6)
+     - R20
+     - Runs
+   * - Setup slack, worst
+     - +31.7 ps
+     - +31.8 ps
+     - G16, G18
+   * - Hold slack at SS, TT, FF
+     - +41.0, +28.4, +17.1 ps
+     - +38.1, +26.5, +16.7 ps
+     - G16, G18
+   * - ``clk_core`` insertion delay and skew at SS (project check)
+     - 313.2 ps, 46.5 ps
+     - 304.6 ps, 51.7 ps
+     - G16, G18
+   * - ``clk_axi`` insertion delay and skew at SS (project check)
+     - 291.6 ps, 6.8 ps
+     - 294.3 ps, 6.2 ps
+     - G16, G18
+   * - Power in the workload at TT (estimate)
+     - 143.5 mW
+     - 143.9 mW
+     - G16, G18
+   * - Static IR drop, VDD / VSS (estimate)
+     - 1.99% / 1.97%
+     - 2.00% / 2.05%
+     - G16, G18
+   * - Standard cells of the design (spares aside)
+     - 79,053, and 53 spares in use
+     - 80,130
+     - R19, R20
+   * - Hold buffers
+     - 4,875
+     - 4,859
+     - R19, R20
+   * - Cell area
+     - 13,646.5 um2
+     - 13,782.4 um2, 199.4 um2 of it spare
+     - G16, G18
+   * - SLVT share
+     - 10.1%
+     - 9.3%
+     - G16, G18
+   * - Hottest global-route area
+     - 116% (base R19)
+     - 118%
+     - R19, R20
+   * - Routed-design counts
+     - 0, 0, 0 (3 stack joints)
+     - 2 trunk wire segments below M6 (0.119 um), 0, 0
+     - G16, G18
+   * - Second placement, routed repair at FF
+     - +20.0 ps against 17 ps (R19s2)
+     - +17.1 ps against 17 ps (R20s2), routed clean
+     - R19s2, R20s2
+   * - Throughput, latency
+     - 550.05 Mcells/s, 10 cycles
+     - 550.05 Mcells/s, 10 cycles
+     - G16, G18
+   * - Coverage, mutants
+     - 100% lines, 99.6% branches; 100%, 90% (patched bench)
+     - 100% lines, 99.6% branches; 100%, 90%
+     - G16, G18
+   * - Hand-off views read back
+     - within 0.7 ps of sign-off
+     - within 0.6 ps of sign-off
+     - G16, G18
+
+Targets not met
+---------------
+
+* The routed-design check fails: two via stacks from the M6 trunk down to
+  trunk buffer pins step 0.051 um on M3 and 0.068 um on M5, more than the
+  track pitch of the layer above (0.048 and 0.064 um), so they count as
+  trunk wire below M6.
+* Power and cell area miss release 1.2's targets (143.9 mW against
+  143.7 mW, 13,782.4 um2 against 13,771.4 um2 with the spares), because the
+  RTL has grown by the freeze and the checksum byte swap.
+* The bench kills 18 of 20 control mutants (90%), against release 1.1's 19
+  of 20. Both survivors are proven equivalent by ``make prove-mutants``,
+  which the sign-off command does not read.
+* Setup meets its target of +30 ps by 1.8 ps only, on the carry of
+  counter 2.
 
 
 Release 1.2

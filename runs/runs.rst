@@ -543,6 +543,33 @@ Area is the die's.
      - not read
      - 0
      - 68,482
+   * - R20
+     - commit ab8ca2f (counter freeze, checksum alignment, HOLD lookups)
+     - routed repair and final DEF, R19's flow
+     - +31.1
+     - 0
+     - +17.1 (FF)
+     - not read
+     - 0
+     - 68,482
+   * - R20s2
+     - commit ab8ca2f
+     - R20 from the second global placement draw
+     - +30.6
+     - 0
+     - +17.1 (FF)
+     - not read
+     - 0
+     - 68,482
+   * - G18
+     - commit ab8ca2f
+     - sign-off of R20
+     - +31.8
+     - 0
+     - +38.1 (SS), +26.5 (TT), +16.7 (FF)
+     - not read
+     - 0
+     - 68,482
 
 A record of each run, under the run's name and title, gives its cause and
 fix: S1, first synthesis of the whole block; P1, first placement; P2, repair
@@ -571,7 +598,9 @@ G14, the release run of
 1.2; G15, the release run of R17 and M5 in one go; R19, the M6 cut with
 hold padding on missed ends only, with its second placement (R19s2); M6,
 the counter freeze on R19, bound by required time; G16, the sign-off of
-R19 and M6 for release 1.2; G17, the release run of 1.2. Run G2 is
+R19 and M6 for release 1.2; G17, the release run of 1.2; R20, the counter
+freeze and two RTL mends laid out anew, with its second placement (R20s2);
+G18, the sign-off of R20. Run G2 is
 described with R3 and R4 and in G3. The figures of the last whole sign-off
 run stand in ``runs/signoff.csv``, written by the sign-off command (``make
 signoff SIGNOFF_ARGS=--record``), against which each later run checks its
