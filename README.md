@@ -9,7 +9,7 @@ Software loads templates, the edit table and the control registers over
 AXI4-Lite. The block is hardened as one flat level, `barbet_hdc`, on ASAP7
 with 18 SRAM macros.
 
-![Final layout of run R19: the SRAMs and the routed clock network](runs/r19_final.png)
+![Final layout of run R20: the SRAMs and the routed clock network](runs/r20_final.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the review table is `doc/design_review.rst`, and the
