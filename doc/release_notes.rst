@@ -45,6 +45,13 @@ Changes
   through one byte, and runs at any ``EDITS`` from 4 to 8
   (``make bench SIM_EDITS=8``). Both new checks fail on the RTL before the
   mends.
+* The bench is the one that release 1.2 ran on its ECO. Release 1.2's base
+  bench did not check that ``egress_empty`` stays low after ``rst_core_n``
+  up to the first egress beat, which a core reset during a last beat with
+  ``egress_empty`` at 60 shows at the ports, so the mutant that removes
+  that reset survived there (run record F1). The current bench makes the
+  check and catches that mutant (sign-off run G18, mutant 6, in
+  ``+test=ties``).
 * ``make check-readback`` prints the worst slack of the register paths
   between the two clocks, which the integration notes give as the skew the
   block tolerates between its clock pins.
@@ -682,8 +689,11 @@ Known limits
 * Hold buffers are 61% of the cells that layout adds, most of them on scan
   hops stitched before the clock tree and on the plane SRAM inputs (run
   record H1).
-* Two mutants survive. Both sit on reset conditions with no effect at the
-  ports (run record F1).
+* Two mutants survive, both on reset conditions (run record F1). The one
+  that removes the reset of ``egress_empty`` shows at the ports after a core
+  reset during a last beat with ``egress_empty`` at 60, which the bench does
+  not check. The other, the request kind that ``rst_axi_n`` leaves in the
+  AXI slave, shows at no port.
 * The sequence check works modulo 2^16, so a run of lost and overtaken cells
   of one context that is a multiple of 65,536 long is not seen. Cells of one
   context with equal timestamps on two planes are taken in plane order, and
