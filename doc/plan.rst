@@ -1152,7 +1152,7 @@ by repairing the pins left over 227 ps, which were none after detailed
 placement and after the tree and 11 on the global routes in run R14.
 Repaired against 227 ps throughout, the layout took 88,555 cells and 8,066
 hold buffers, against 81,006 and 5,046 (run R14; R17 has 80,972 and
-4,800, and R19 80,939 and 4,875). Synthesis reads the limit
+4,800, R19 80,939 and 4,875, and R20 82,016 and 4,859). Synthesis reads the limit
 too, which changes its netlist and area slightly, so the floorplan keeps
 the core of release 1.1 (Die).
 
@@ -1165,7 +1165,7 @@ routes, and by 17 ps after detailed routing, on the extraction and
 constraints that sign-off reads. Detailed routing takes up to about 12 ps
 of the padding on the global routes at FF, and the routed repair, which may
 use buffers only, added 2,894 with 15 ps there and 128 with 20 ps (run R14;
-110 on R17 and 112 on R19). The routed repair pads only the hold ends that
+110 on R17, 112 on R19 and 175 on R20). The routed repair pads only the hold ends that
 miss its margin and leaves the ends that meet it as they are. Left to keep
 slack in hand at every end, it padded about 1,100 ends that already met
 17 ps on the routes with the M6 cut and added 1,320 buffers (run record
@@ -1247,15 +1247,16 @@ against one another and the north egress tree came 18 ps slower than
 alone. The taps are then balanced to a target held through the rounds, on
 estimates of the tree wires with the trunk layers' values (M6 and M7),
 since the default estimate put the far egress taps about 20 ps later than
-the rest. The layout of sign-off run G16 (run R19) measures 313.2 ps of
-insertion delay and 46.5 ps of skew for ``clk_core`` at SS, and 291.6 ps
-and 6.8 ps for ``clk_axi`` (release 1.1, run G6: 322.2, 55.8, 312.0 and
+the rest. The layout of sign-off run G18 (run R20) measures 304.6 ps of
+insertion delay and 51.7 ps of skew for ``clk_core`` at SS, and 294.3 ps
+and 6.2 ps for ``clk_axi`` (release 1.1, run G6: 322.2, 55.8, 312.0 and
 4.2 ps; the first base of release 1.2, R14: 341.0, 61.7, 326.6 and 6.7 ps;
-R17, whose tree R19 keeps and routes again: 311.0, 42.0, 294.8 and 7.8 ps).
+release 1.2's base R19: 313.2, 46.5, 291.6 and 6.8 ps).
 The earliest ``clk_core`` sink is the clock pin of a plane SRAM, which is
 clocked ahead on purpose (Hold repair and margins), and the latest a plane
 register. The trees built alone have more buffers, and the clock network
-draws 10.6 mW on R19 (run G16) against 10.2 mW on R14.
+draws 10.6 mW on R20 (run G18) and on R19 (run G16) against 10.2 mW on
+R14.
 
 IR drop and bump feed
 ---------------------
