@@ -20,7 +20,7 @@ notes for chip integration, with the hand-off views, are in
 
 The design on main is the RTL of commit ab8ca2f laid out as run R20 and
 signed off in run G18 (`make signoff SIGNOFF_ARGS=--record` on commit
-7de4cfc, 67 minutes with the layout built): SIGNOFF PASS, with 11 of the
+7de4cfc, 68 minutes with the layout built): SIGNOFF PASS, with 11 of the
 12 project steps passed. The project's routed-design check fails on two
 trunk wire segments below M6, of 0.119 um in all, as listed below. It is
 not a release.
@@ -31,9 +31,10 @@ ECO, and two mends: the checksum adjust is aligned to each checksum field,
 so a checksummed header at an odd template offset verifies after its
 edits, and stage 2 of the context store makes the lookups of a `HOLD`
 write from the merged context, so a `HOLD` write through one byte no
-longer trips the design's own assertion. The byte swap of the checksum
-mend needs more logic than a metal-only change should take, so the layout
-was made anew with release 1.2's flow and its spare clusters (run R20).
+longer trips the design's own assertion. The checksum mend adds a byte
+swap of the 32-bit total in front of each of the four checksum edits, so
+the layout was made anew with release 1.2's flow and its spare clusters
+(run R20) rather than patched from spares.
 The testbench checks both mends and runs at any `EDITS` from 4 to 8
 (`make bench SIM_EDITS=8`). The metal-only ECO flow of release 1.2 stays
 in `eco/` and runs at commit f8255bf.
@@ -46,8 +47,8 @@ any release, clone the repository, check out its commit and run
 `make signoff` in the clone. The release notes are
 `doc/release_notes.rst`. No item is pending in `signoff/pending`.
 
-The figures below come from run G18 on R20, and the release targets are
-those of release 1.2.
+The figures below come from run G18 on R20 (RTL commit ab8ca2f, sign-off
+on commit 7de4cfc), and the release targets are those of release 1.2.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
