@@ -113,6 +113,13 @@ Left open or noted:
   does not read, so its figure stays 90%. The third proof of that target is
   of a survivor of a second draw (seed 2) on release 1.2's ECO
   configuration; no second draw was made on the current configuration.
+* The bench is the one that release 1.2 ran on its ECO. Release 1.2's base
+  bench missed a check that the interface's reset table asks for:
+  `egress_first`, `egress_last` and `egress_empty` low after `rst_core_n`
+  up to the first egress beat, which a core reset during a last beat with
+  `egress_empty` at 60 shows at the ports. So the mutant that removes the
+  reset of `egress_empty` survived there. The current bench makes the check
+  and kills that mutant (mutant 6 of run G18).
 * The `HOLD` mend shows only through the design's own assertion: with the
   old lookups every port-level check passed, so a gate-level run or a build
   without assertions would not catch it.
