@@ -18,12 +18,11 @@ notes for chip integration, with the hand-off views, are in
 
 ## Status
 
-The design on main is the RTL of commit ab8ca2f laid out as run R20 and
-signed off in run G18 (`make signoff SIGNOFF_ARGS=--record` on commit
-7de4cfc, 68 minutes with the layout built): SIGNOFF PASS, with 11 of the
-12 project steps passed. The project's routed-design check fails on two
-trunk wire segments below M6, of 0.119 um in all, as listed below. It is
-not a release.
+The design on main is not signed off. It is the RTL of commit ab8ca2f
+laid out as run R20; sign-off run G18 (`make signoff SIGNOFF_ARGS=--record`
+on commit 7de4cfc) gave SIGNOFF PASS, but the project's routed-design check
+fails on two trunk wire segments below M6, of 0.119 um in all, as listed
+below, so the item stands in `signoff/pending`. It is not a release.
 
 Against release 1.2, the RTL carries the counter freeze (`COUNTER_FREEZE`,
 see the interface document), which release 1.2 brought as a metal-only
@@ -45,7 +44,8 @@ sign-off run G16, release run G17). **Release 1.1** is commit f6b01fe
 commit b54a7a3 (layout R8, sign-off run G4, release run G5). To rebuild
 any release, clone the repository, check out its commit and run
 `make signoff` in the clone. The release notes are
-`doc/release_notes.rst`. No item is pending in `signoff/pending`.
+`doc/release_notes.rst`. The routed-design check is pending in
+`signoff/pending`.
 
 The figures below come from run G18 on R20 (RTL commit ab8ca2f, sign-off
 on commit 7de4cfc), and the release targets are those of release 1.2.
