@@ -6,7 +6,8 @@ load_stage 12_scan_order
 set_dont_use $flow_dont_use
 set reports $build/reports
 file mkdir $reports
-hold_net_layers $clock_trunk_layers {clk_core clk_axi}
+set clock_port_nets {clk_core clk_axi}
+hold_net_layers $clock_trunk_layers $clock_port_nets
 read_scenes
 source [file join [file dirname [info script]] route_rules.tcl]
 
@@ -38,19 +39,115 @@ report_scenes route_repaired
 # Repair antennas on the global routes
 repair_antennas
 
-# Route in detail, the clock trunks first
-# A trunk or tap buffer has its input and output pins side by side, and each
-# needs a free M6 track over it. Reached from an M6 track beside the pin, a
-# trunk pin takes a jog on M5, which is trunk wire below M6 (run R8). So the
-# trunk nets go first, and vias up to M5 stay inside their pins where they
-# can.
+# Hold nets while others route
+# The detailed router leaves a net marked special alone, and that net's
+# special wires stand as fixed metal. Holding a net detaches its routed wire,
+# keeps it, and copies its shapes as special wires; releasing it drops the
+# copies and attaches the wire again.
+proc hold_nets {nets} {
+  set held {}
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set swire [odb::dbSWire_create $net ROUTED]
+      $shapes begin $wire
+      while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          odb::dbSBox_create $swire $via {*}[$shape getViaXY] NONE
+        } else {
+          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+      }
+      $wire detach
+    }
+    $net setSpecial
+    lappend held $net $wire
+  }
+  return $held
+}
+proc release_nets {held} {
+  foreach {net wire} $held {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    if {$wire ne "NULL"} {
+      $wire attach $net
+    }
+  }
+}
+
+# Route in detail, the clock trunks alone first
+# A trunk net comes down from M6 to each trunk or tap buffer pin by a via
+# stack, and the routed-design check allows a stack to step by no more than
+# the track pitch of the layer above. Routed together with the signals, even
+# as the nets that give way last, a trunk found the M2 and M4 tracks over a
+# pin taken and stepped by a second track (run R20: 0.051 um on M3 and
+# 0.068 um on M5, against pitches of 0.048 and 0.064 um; run R20s2: one step
+# of 0.054 um). So the trunk nets are routed first with every other net
+# held, which leaves every track over their pins free, and then held as
+# fixed metal while the other nets route round them. Vias up to M5 stay
+# inside their pins where they can.
 if {[info commands route_nets_first] eq ""} {
   error "route: no hook routes the clock trunks first"
 }
+set first_names [concat $trunk_nets $clock_port_nets]
+set first_nets {}
+set other_nets {}
+foreach net [[block] getNets] {
+  if {[$net getName] in $first_names} {
+    lappend first_nets $net
+  } elseif {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+    lappend other_nets $net
+  }
+}
+if {[llength $first_nets] != [llength $first_names]} {
+  error "route: [llength $first_nets] of the [llength $first_names] trunk nets found"
+}
+foreach net [concat $first_nets $other_nets] {
+  if {[$net getWire] ne "NULL"} {
+    error "route: [$net getName] is routed before the detailed route"
+  }
+}
+# The detailed route drops the guides of every net, so they are written
+# before the first route and read again for the second.
+proc guided_count {nets} {
+  set count 0
+  foreach net $nets {
+    if {[llength [$net getGuides]] > 0} {
+      incr count
+    }
+  }
+  return $count
+}
+set guided [guided_count $other_nets]
+set guide_file $build/13_route.guides
+write_guides $guide_file
 set route_start [clock seconds]
-route_nets_first [concat $trunk_nets {clk_core clk_axi}] -output_drc $reports/route_drc.rpt -verbose 1 \
+set held [hold_nets $other_nets]
+route_nets_first $first_names -output_drc $reports/route_trunk_drc.rpt -verbose 1 \
   -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M5
-puts "route: detailed route in [expr {[clock seconds] - $route_start}] s"
+release_nets $held
+set violations [count_drc_markers $reports/route_trunk_drc.rpt]
+puts "route: [llength $first_nets] trunk nets routed alone in [expr {[clock seconds] - $route_start}] s, $violations violations"
+if {$violations > 0} {
+  error "route: $violations routing violations left on the trunk nets, listed in $reports/route_trunk_drc.rpt"
+}
+read_guides $guide_file
+if {[guided_count $other_nets] != $guided} {
+  error "route: [guided_count $other_nets] of $guided nets have their guides again after the trunk route"
+}
+set route_start [clock seconds]
+set held [hold_nets $first_nets]
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M5
+release_nets $held
+puts "route: detailed route of [llength $other_nets] nets round the trunks in [expr {[clock seconds] - $route_start}] s"
 drt::check_drc -output_file $reports/route_drc_check.rpt
 set violations [count_drc_markers $reports/route_drc_check.rpt]
 puts "route: $violations violations after detailed routing"
