@@ -43,8 +43,10 @@ repair_antennas
 # The detailed router leaves a net marked special alone, and that net's
 # special wires stand as fixed metal. Holding a net detaches its routed wire,
 # keeps it, and copies its shapes as special wires; releasing it drops the
-# copies and attaches the wire again.
-proc hold_nets {nets} {
+# copies and attaches the wire again. A wire on a layer named in widen is
+# copied wider by the given width on each side across the layer's direction,
+# so that other nets keep that much further from it while it is held.
+proc hold_nets {nets {widen {}}} {
   set held {}
   set shape [odb::dbShape]
   set shapes [odb::dbWireShapeItr]
@@ -60,9 +62,21 @@ proc hold_nets {nets} {
             set via [$shape getVia]
           }
           odb::dbSBox_create $swire $via {*}[$shape getViaXY] NONE
-        } else {
-          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+          continue
         }
+        set layer [$shape getTechLayer]
+        lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x0 y0 x1 y1
+        if {[dict exists $widen [$layer getName]]} {
+          set extra [dict get $widen [$layer getName]]
+          if {[$layer getDirection] eq "HORIZONTAL"} {
+            set y0 [expr {$y0 - $extra}]
+            set y1 [expr {$y1 + $extra}]
+          } else {
+            set x0 [expr {$x0 - $extra}]
+            set x1 [expr {$x1 + $extra}]
+          }
+        }
+        odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
       }
       $wire detach
     }
@@ -93,7 +107,13 @@ proc release_nets {held} {
 # of 0.054 um). So the trunk nets are routed first with every other net
 # held, which leaves every track over their pins free, and then held as
 # fixed metal while the other nets route round them. Vias up to M5 stay
-# inside their pins where they can.
+# inside their pins where they can. Held at their own width, the trunks
+# came out with more wire capacitance than from R20's combined route, by up
+# to 48% a net (7.7 fF on clk_core_trunk_delta), insertion delay at SS rose
+# by 5.2 ps on clk_core and 8.5 ps on clk_axi, and the routed repair padded
+# 564 hold ends against 270 (run R21). So while the other nets route, the
+# trunks' M6 and M7 wires are held one track pitch wider on each side,
+# which keeps the tracks beside them free.
 if {[info commands route_nets_first] eq ""} {
   error "route: no hook routes the clock trunks first"
 }
@@ -144,7 +164,11 @@ if {[guided_count $other_nets] != $guided} {
   error "route: [guided_count $other_nets] of $guided nets have their guides again after the trunk route"
 }
 set route_start [clock seconds]
-set held [hold_nets $first_nets]
+set trunk_widen [dict create]
+foreach layer_name [split $clock_trunk_layers -] {
+  dict set trunk_widen $layer_name [[[ord::get_db_tech] findLayer $layer_name] getPitch]
+}
+set held [hold_nets $first_nets $trunk_widen]
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M5
 release_nets $held
 puts "route: detailed route of [llength $other_nets] nets round the trunks in [expr {[clock seconds] - $route_start}] s"
