@@ -570,6 +570,60 @@ Area is the die's.
      - not read
      - 0
      - 68,482
+   * - R21
+     - commit ab8ca2f
+     - routed repair and final DEF, trunks routed alone first
+     - +33.0
+     - 0
+     - +17.2 (FF)
+     - not read
+     - 0
+     - 68,482
+   * - R21s2
+     - commit ab8ca2f
+     - R21 from the second global placement draw
+     - +30.8
+     - 0
+     - +17.1 (FF)
+     - not read
+     - 0
+     - 68,482
+   * - G19
+     - commit ab8ca2f
+     - sign-off of R21
+     - +34.6
+     - 0
+     - +37.5 (SS), +27.9 (TT), +17.2 (FF)
+     - not read
+     - 0
+     - 68,482
+   * - R22
+     - commit ab8ca2f
+     - routed repair and final DEF, held trunks one track wider
+     - +30.6
+     - 0
+     - +17.1 (FF)
+     - not read
+     - 0
+     - 68,482
+   * - R22s2
+     - commit ab8ca2f
+     - R22 from the second global placement draw
+     - +30.8
+     - 0
+     - +17.1 (FF)
+     - not read
+     - 0
+     - 68,482
+   * - G20
+     - commit ab8ca2f
+     - sign-off of R22
+     - +31.3
+     - 0
+     - +35.9 (SS), +23.7 (TT), +16.3 (FF)
+     - not read
+     - 0
+     - 68,482
 
 A record of each run, under the run's name and title, gives its cause and
 fix: S1, first synthesis of the whole block; P1, first placement; P2, repair
@@ -600,7 +654,10 @@ hold padding on missed ends only, with its second placement (R19s2); M6,
 the counter freeze on R19, bound by required time; G16, the sign-off of
 R19 and M6 for release 1.2; G17, the release run of 1.2; R20, the counter
 freeze and two RTL mends laid out anew, with its second placement (R20s2);
-G18, the sign-off of R20. Run G2 is
+G18, the sign-off of R20; R21, the clock trunks routed alone first, with
+its second placement (R21s2); G19, the sign-off of R21; R22, the held
+trunks kept clear of their neighbours, with its second placement (R22s2);
+G20, the sign-off of R22. Run G2 is
 described with R3 and R4 and in G3. The figures of the last whole sign-off
 run stand in ``runs/signoff.csv``, written by the sign-off command (``make
 signoff SIGNOFF_ARGS=--record``), against which each later run checks its
