@@ -649,6 +649,23 @@ in run R1 ended with no violation.
        bits 8:0 other than the merged context) at EDITS 4 and 8; fails on
        the RTL before the mend
      - closed: RTL commit ab8ca2f, sign-off run G18
+   * - 52
+     - Routed together with the signals, as the nets that give way last,
+       a trunk net found the M2 and M4 tracks over a trunk buffer pin taken
+       by signals, or the M6 track beside its landing taken by the trunk of
+       the buffer's other pin, and stepped its via stack by a second track:
+       0.051 um on M3 and 0.068 um on M5 on layout R20, 0.054 um on R20s2,
+       which the routed-design check counts as trunk wire below M6.
+     - high
+     - The detailed route routes the trunk nets first with every other net
+       held, so every track over their pins is free, and then holds the
+       trunks as fixed metal, one track wider on each side, while the other
+       nets route round them. Held at their own width (layout R21), the
+       trunks got signals on the tracks beside them and up to 48% more wire
+       capacitance.
+     - ``make check-routed`` (fails on R20): 0 trunk wire segments and 0
+       stack joints below M6 on R21, R21s2, R22 and R22s2
+     - closed: layout R22, sign-off run G20
 
 The review also recomputed the following and found them sound: the beat-0
 fields total 128 bits, an egress cell takes one or two beats with a 7-bit

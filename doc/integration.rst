@@ -6,7 +6,7 @@ Barbet-HDC is delivered as one hard macro, ``barbet_hdc``, for each of the
 eight egress slices of the chip. Its ports and registers are given in the
 Barbet-HDC interface document and its function in the Barbet-HDC
 specification. Layout figures are those of the
-routed layout of run R20 and of sign-off run G18, which was made on it.
+routed layout of run R22 and of sign-off run G20, which was made on it.
 
 
 Placement and pins
@@ -174,15 +174,15 @@ The paths between the two clocks are timed with both clocks ideal at the
 pins, and the delivered Liberty models hold only boundary arcs, so chip
 timing with those models cannot see a miss that such skew causes. The
 worst register paths between the clocks set what the block tolerates.
-``clk_axi`` may arrive up to 22.7 ps later than ``clk_core`` at the pins,
+``clk_axi`` may arrive up to 24.6 ps later than ``clk_core`` at the pins,
 which the hold of the paths from ``clk_core`` to ``clk_axi`` at FF sets,
 and up to 37.6 ps earlier, which the hold of the paths from ``clk_axi`` to
-``clk_core`` at FF sets. The setup slack of those paths, 532.7 ps from
-``clk_core`` and 288.7 ps from ``clk_axi`` at SS, is far larger. Balance
+``clk_core`` at FF sets. The setup slack of those paths, 531.7 ps from
+``clk_core`` and 281.8 ps from ``clk_axi`` at SS, is far larger. Balance
 the two clocks within that window, or time those paths flat with the
 delivered netlist and SPEF.
 
-.. list-table:: Worst slack of the register paths between the clocks (read-back of sign-off run G18, mode func)
+.. list-table:: Worst slack of the register paths between the clocks (read-back of sign-off run G20, mode func)
    :header-rows: 1
 
    * - From, to
@@ -191,22 +191,22 @@ delivered netlist and SPEF.
      - Hold at TT (ps)
      - Hold at FF (ps)
    * - ``clk_core``, ``clk_axi``
-     - 532.7
-     - 81.4
-     - 47.1
-     - 22.7
+     - 531.7
+     - 82.3
+     - 48.6
+     - 24.6
    * - ``clk_axi``, ``clk_core``
-     - 288.7
+     - 281.8
      - 103.3
-     - 62.0
-     - 37.7
+     - 61.9
+     - 37.6
 
 ``make check-readback`` prints these slacks for each mode and corner.
 
 Inside the block, a trunk on M6 and M7 carries both clocks from the corner to
 the taps of the clock trees. Insertion delay must be at most 350 ps and skew
-at most 80 ps at SS. The project's clock check in run G18 read 304.6 ps and
-51.7 ps for ``clk_core`` and 294.3 ps and 6.2 ps for ``clk_axi``. The
+at most 80 ps at SS. The project's clock check in run G20 read 300.2 ps and
+51.3 ps for ``clk_core`` and 289.3 ps and 5.9 ps for ``clk_axi``. The
 ``clk_core`` sinks include the 133 spare flops.
 
 The port budgets count from the mean clock arrival at the block's registers.
@@ -214,7 +214,7 @@ Balance your clocks so that the registers on the other side of each port see
 their edge at that time, which is the latency below after the edge reaches
 the block's clock pins.
 
-.. list-table:: Mean clock arrival at the registers after the clock pins (sign-off run G18)
+.. list-table:: Mean clock arrival at the registers after the clock pins (sign-off run G20)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -223,13 +223,13 @@ the block's clock pins.
      - TT (ps)
      - FF (ps)
    * - ``clk_core``
-     - 273
-     - 220
-     - 193
+     - 268
+     - 215
+     - 188
    * - ``clk_axi``
-     - 284
-     - 228
-     - 200
+     - 279
+     - 223
+     - 195
 
 In ``shift`` both clocks run at 100 MHz (see Scan).
 
@@ -293,9 +293,9 @@ though, the drop must be measured again. A bump whose pad would reach past
 the block's edge is not counted, so the ``VSS`` column at x = 300 um is left
 out. ``make check-bumps`` holds the sign-off configuration to these points.
 
-The block's static drop, from those source points to its cells, is 2.00%
-on ``VDD`` (14.0 mV) and 2.05% on ``VSS`` (14.3 mV) at the typical corner
-(0.7 V) in sign-off run G18, against the specification's limit of 3%
+The block's static drop, from those source points to its cells, is 1.995%
+on ``VDD`` (14.0 mV) and 2.045% on ``VSS`` (14.3 mV) at the typical corner
+(0.7 V) in sign-off run G20, against the specification's limit of 3%
 (21 mV) per rail. The block was given the whole 3% because it is fed from
 the bumps directly. The drop in your package, bumps and grid up to the
 source points adds to the block's. Count these figures as the block's share
@@ -306,9 +306,9 @@ views and on the specification's figures of 3, 2.5 and 1 mW for each
 256x128, 64x256 and 256x32 macro. Both rails leave about a third of the
 limit.
 
-The block draws 143.9 mW in the workload run at TT, 108.3 mW of it in the
+The block draws 143.8 mW in the workload run at TT, 108.2 mW of it in the
 SRAMs, 10.6 mW in the clock network and 0.18 mW in the spare cells
-(estimate, sign-off run G18).
+(estimate, sign-off run G20).
 
 
 Resets
@@ -416,8 +416,8 @@ figure that passes through an SRAM, such as a port path through an SRAM or
 the power, is an estimate.
 
 The extractions are made from the final DEF by the same extractor, rules
-and settings that sign-off uses. On the layout of run R20 each holds the
-214.5 pF of wire capacitance that sign-off run G18 extracted.
+and settings that sign-off uses. On the layout of run R22 each holds the
+213.8 pF of wire capacitance that sign-off run G20 extracted.
 
 The constraint views hold the constraints of each mode as the block was
 timed at each corner. They contain a ``set_driving_cell`` line for every
@@ -442,7 +442,7 @@ fails when a constraint view reads a script or names a path in the sign-off
 installation or the checkout, and when a model's pins differ from the
 abstract's in name, direction or bus width.
 
-On the layout of run R20, against sign-off run G18, the read-back gave these
+On the layout of run R22, against sign-off run G20, the read-back gave these
 slacks in ps:
 
 .. list-table::
@@ -451,50 +451,50 @@ slacks in ps:
    * - Mode
      - Corner
      - Setup, read back
-     - Setup, G18
+     - Setup, G20
      - Hold, read back
-     - Hold, G18
+     - Hold, G20
    * - ``func``
      - SS
-     - 31.84
-     - 31.84
-     - 38.51
-     - 38.09
+     - 31.30
+     - 31.30
+     - 35.97
+     - 35.95
    * - ``func``
      - TT
      - 139.02
-     - 138.47
-     - 27.01
-     - 26.48
+     - 139.05
+     - 23.73
+     - 23.71
    * - ``func``
      - FF
-     - 188.57
-     - 188.73
-     - 16.39
-     - 16.66
+     - 189.03
+     - 189.16
+     - 16.18
+     - 16.28
    * - ``shift``
      - SS
-     - 4225.69
-     - 4225.30
-     - 38.51
-     - 38.09
+     - 4235.13
+     - 4235.16
+     - 35.97
+     - 35.95
    * - ``shift``
      - TT
-     - 4779.50
-     - 4778.95
-     - 27.01
-     - 26.48
+     - 4787.27
+     - 4787.30
+     - 23.73
+     - 23.71
    * - ``shift``
      - FF
-     - 5074.55
-     - 5074.71
-     - 16.39
-     - 16.66
+     - 5082.58
+     - 5082.71
+     - 16.18
+     - 16.28
 
-Every figure agrees within 0.6 ps. The constraint view and sign-off can
+Every figure agrees within 0.2 ps. The constraint view and sign-off can
 choose different registers near the mean clock arrival as the reference of
-the port budgets, which moves the slack of port paths by up to that much
-(R19 read back within 0.7 ps, and release 1.1's layout R13 within 1.7 ps).
+the port budgets, which moves the slack of port paths (R20 read back within
+0.6 ps, R21 within 1.4 ps, and release 1.1's layout R13 within 1.7 ps).
 On the layout of run R6, where the worst paths were read in full, none of
 them passed through an SRAM, and the timer reported 50 drivers without parasitics: 46 unloaded carry outputs
 of adder cells and the inputs ``axi_araddr[1:0]`` and ``axi_awaddr[1:0]``,
@@ -584,10 +584,10 @@ Each of the 133 full clusters holds two ``INVx1``, two ``NAND2x1``, two
 four lane channels between the template SRAMs hold a small cluster each,
 one ``INVx1``, ``NAND2x1``, ``NOR2x1``, ``BUFx2`` and ``HB1xp67`` with its
 ``TIELOx1``. The 1,886 spare cells take 199.4 um2 and draw 0.18 mW in the
-workload (sign-off run G18). A metal-only ECO that uses them is run as the
+workload (sign-off run G20). A metal-only ECO that uses them is run as the
 Barbet-HDC metal-only ECO guide describes.
 
-.. list-table:: Spare cells of the layout of run R20
+.. list-table:: Spare cells of the layout of run R22
    :header-rows: 1
    :widths: 30 20 50
 
@@ -626,7 +626,7 @@ each SRAM pin edge and 5 um clear of the clock trunk buffers, and are
 densest where the registers are. Every register outside the lane channels
 has every cell of a full cluster within 20.8 um (Manhattan), and the 768
 registers of the lane channels have their channel's cluster within 45.2 um
-and a full cluster within 52.0 um (``make report-cells`` on run R20).
+and a full cluster within 52.0 um (``make report-cells`` on run R22).
 ``build/flow/final.spares.png``, which ``make final`` draws, shows where the
 clusters stand.
 
@@ -638,10 +638,10 @@ Metal-only ECO
 ==============
 
 Release 1.2 brought the counter freeze into its base layout R19 as a
-metal-only ECO (run M6). The current layout R20 is made from an RTL that
+metal-only ECO (run M6). The current layout R22 is made from an RTL that
 carries the freeze, so it needs no ECO, and its views are those of the
 layout itself. The flow of the Barbet-HDC metal-only ECO guide runs at
-commit f8255bf. For a change on R20, its makefiles must be included in the
+commit f8255bf. For a change on R22, its makefiles must be included in the
 build again and its patches written against the current RTL. The flow
 stops with the gate, net or path named when a gate finds no free spare
 within reach, when a spare is not where the base put it, when a changed
@@ -663,7 +663,7 @@ them. The flops shift on the rising edge. In ``shift``, ``scan_en``,
 against ``clk_core``. The longest chain holds 1,349 flops, 17 of them
 spare, and a full load takes 1,349 shift cycles (13.5 us).
 
-.. list-table:: Scan chains of the final netlist of run R20
+.. list-table:: Scan chains of the final netlist of run R22
    :header-rows: 1
    :widths: 12 14 14 14 14
 
@@ -756,11 +756,11 @@ spare, and a full load takes 1,349 shift cycles (13.5 us).
 An inverting chain delivers at its ``scan_out`` the complement of the bits
 shifted in at its ``scan_in``. The chains are stitched by placement and then
 reordered by clock leaf once the clock tree stands, so their order, lengths
-and inversions hold for the layout of run R20 only. The order
+and inversions hold for the layout of run R22 only. The order
 in the placed netlist differs from the order in the final netlist. Use the final
 netlist's order. The figures come from tracing the final netlist from each
 ``scan_in`` through the scan flops, buffers and inverters to its
-``scan_out``. In ``make signoff`` of sign-off run G18 a simulation of that
+``scan_out``. In ``make signoff`` of sign-off run G20 a simulation of that
 netlist then shifted zeros, ones and a random pattern through all 16 chains
 (20,235 flops, the 133 spare flops among them), with both resets asserted and all functional inputs low.
 ``make scan-shift`` repeats both steps on a new netlist and lists the flops
@@ -772,8 +772,8 @@ What was not checked
 
 * The sign-off DRC deck ran on 143 of the die's 713 windows, the sample that
   the command draws, and found no violation in the rules it judges. The
-  121,090 markers in the 13 rules that stock blocks break too are not
-  judged (sign-off run G18).
+  119,355 markers in the 13 rules that stock blocks break too are not
+  judged (sign-off run G20).
 * The kit has no antenna rules, and no antenna check was made.
 * The kit has no LVS deck. Sign-off traced the metal and vias of the GDS to
   the pins of the cells and extracted no devices.
@@ -789,10 +789,11 @@ What was not checked
   without cell delays.
 * Only the scan shift was simulated. No test patterns were generated and no
   capture was simulated.
-* The project's routed-design check fails on R20: two via stacks from the
-  M6 trunk to trunk buffer pins step 0.051 um on M3 and 0.068 um on M5,
-  more than the track pitch of the layer above, so they count as trunk
-  wire below M6 (sign-off run G18).
+* Sign-off does not analyze crosstalk, and no shielding is drawn. While
+  the other nets route, the clock trunks on M6 and M7 are held one track
+  wider on each side, so that route lays no wire on the track beside a
+  trunk; the routed repair after it is not held so, and no count of wire
+  beside the trunks was made.
 * The ECO flow's bad-input tests of its own checks (``make
   test-eco-layout``, at commit f8255bf) name cells of R19, and the cases
   must be written again for another base.

@@ -753,7 +753,12 @@ SRAMs past the skew limit. The trunk is defined by construction as the nets from
 clock port through the buffers that the trunk script places, up to the input
 of each tap buffer. The trunk script names these nets, and the routed-design
 check reads exactly that set. The clock ports are on M6, and the via stacks at
-a trunk net's own pins are not counted as wire. ``clk_axi`` is balanced to
+a trunk net's own pins are not counted as wire, where no joint of a stack is
+longer than the track pitch of the layer above. The trunk nets are routed in
+detail first, with every other net held, so that the tracks over each trunk
+pin are free for its own stack, and are then held as fixed metal, one
+track wider on each side, while the other nets route round them, so that
+no wire of that route lies on the track beside a trunk. ``clk_axi`` is balanced to
 ``clk_core`` at the registers where they meet. Insertion delay must be at
 most 350 ps and skew at most 80 ps, over every register and SRAM clock pin of
 each clock at SS.
@@ -1100,7 +1105,8 @@ routing stage, the routed repair and the ECO therefore takes 30% of the M6
 capacity away in a strip of 3 um inside the pin edge of each SRAM. No
 track, blockage or shape is added. On R19 the tightest global-route area
 reads 116% against R17's 120%, below release 1.1's 119% (run record R19),
-and on R20 118% (run record R20).
+and on R20 and R22, which share the global route, 118% (run records R20
+and R22).
 
 Vertical tracks for the byte shifter
 ------------------------------------
@@ -1152,7 +1158,8 @@ by repairing the pins left over 227 ps, which were none after detailed
 placement and after the tree and 11 on the global routes in run R14.
 Repaired against 227 ps throughout, the layout took 88,555 cells and 8,066
 hold buffers, against 81,006 and 5,046 (run R14; R17 has 80,972 and
-4,800, R19 80,939 and 4,875, and R20 82,016 and 4,859). Synthesis reads the limit
+4,800, R19 80,939 and 4,875, R20 82,016 and 4,859, and R22 82,027 and
+4,870). Synthesis reads the limit
 too, which changes its netlist and area slightly, so the floorplan keeps
 the core of release 1.1 (Die).
 
@@ -1165,7 +1172,7 @@ routes, and by 17 ps after detailed routing, on the extraction and
 constraints that sign-off reads. Detailed routing takes up to about 12 ps
 of the padding on the global routes at FF, and the routed repair, which may
 use buffers only, added 2,894 with 15 ps there and 128 with 20 ps (run R14;
-110 on R17, 112 on R19 and 175 on R20). The routed repair pads only the hold ends that
+110 on R17, 112 on R19, 175 on R20 and 186 on R22). The routed repair pads only the hold ends that
 miss its margin and leaves the ends that meet it as they are. Left to keep
 slack in hand at every end, it padded about 1,100 ends that already met
 17 ps on the routes with the M6 cut and added 1,320 buffers (run record
@@ -1247,15 +1254,16 @@ against one another and the north egress tree came 18 ps slower than
 alone. The taps are then balanced to a target held through the rounds, on
 estimates of the tree wires with the trunk layers' values (M6 and M7),
 since the default estimate put the far egress taps about 20 ps later than
-the rest. The layout of sign-off run G18 (run R20) measures 304.6 ps of
-insertion delay and 51.7 ps of skew for ``clk_core`` at SS, and 294.3 ps
-and 6.2 ps for ``clk_axi`` (release 1.1, run G6: 322.2, 55.8, 312.0 and
+the rest. The layout of sign-off run G20 (run R22) measures 300.2 ps of
+insertion delay and 51.3 ps of skew for ``clk_core`` at SS, and 289.3 ps
+and 5.9 ps for ``clk_axi`` (R20, run G18: 304.6, 51.7, 294.3 and 6.2 ps;
+release 1.1, run G6: 322.2, 55.8, 312.0 and
 4.2 ps; the first base of release 1.2, R14: 341.0, 61.7, 326.6 and 6.7 ps;
 release 1.2's base R19: 313.2, 46.5, 291.6 and 6.8 ps).
 The earliest ``clk_core`` sink is the clock pin of a plane SRAM, which is
 clocked ahead on purpose (Hold repair and margins), and the latest a plane
 register. The trees built alone have more buffers, and the clock network
-draws 10.6 mW on R20 (run G18) and on R19 (run G16) against 10.2 mW on
+draws 10.6 mW on R22 (run G20), on R20 (run G18) and on R19 (run G16) against 10.2 mW on
 R14.
 
 IR drop and bump feed
@@ -1573,7 +1581,7 @@ through both resets.
 
 Release 1.2 brought the freeze into its base layout R19 as a metal-only ECO
 that reconnected 53 spares (run M6, Barbet-HDC metal-only ECO guide). The
-freeze is now part of the RTL and is laid out with it (run R20), together
+freeze is now part of the RTL and is laid out with it (runs R20 and R22), together
 with the checksum alignment of Checksum adjust and the ``HOLD`` lookups of
 the context store. The checksum alignment adds a byte swap of the 32-bit
 total in front of each checksum edit, so the layout was made anew rather

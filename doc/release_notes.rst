@@ -18,10 +18,10 @@ After release 1.2
 
 The design on main is not a release. Its RTL (commit ab8ca2f) carries the
 counter freeze of release 1.2 and mends two defects of that release, and it
-is laid out anew as run R20 with release 1.2's flow and spare clusters.
-Sign-off run G18 (``make signoff SIGNOFF_ARGS=--record`` on commit 7de4cfc)
-gave SIGNOFF PASS, with 11 of the 12 project steps passed: the project's
-routed-design check fails on two trunk wire segments below M6.
+is laid out anew with release 1.2's flow and spare clusters, the detailed
+route of the clock trunks aside: layout R22, signed off in run G20
+(``make signoff SIGNOFF_ARGS=--record`` on commit a7b24dc) with SIGNOFF PASS
+and all 12 project steps passed.
 
 Changes
 -------
@@ -40,6 +40,12 @@ Changes
 * ``COUNTER_FREEZE`` (interface, Counter freeze) is part of the RTL and of
   the layout, where release 1.2 brought it as a metal-only ECO. The ECO flow
   of ``eco/`` is out of the build and runs at commit f8255bf.
+* The clock trunks are routed in detail before every other net, which is
+  held meanwhile, and are then held as fixed metal, one track wider on each
+  side, while the other nets route. The first layout of this RTL, R20,
+  routed them together with the signals, and two of its trunk via stacks
+  stepped by a second track, which the routed-design check counts as trunk
+  wire below M6 (0.119 um). R22 has none, nor any stack joint.
 * The testbench checks the checksum of headers at odd and even offsets,
   among them the RFC 1071 example header at offset 15, and ``HOLD`` writes
   through one byte, and runs at any ``EDITS`` from 4 to 8
@@ -50,7 +56,7 @@ Changes
   up to the first egress beat, which a core reset during a last beat with
   ``egress_empty`` at 60 shows at the ports, so the mutant that removes
   that reset survived there (run record F1). The current bench makes the
-  check and catches that mutant (sign-off run G18, mutant 6, in
+  check and catches that mutant (sign-off run G20, mutant 6, in
   ``+test=ties``).
 * ``make check-readback`` prints the worst slack of the register paths
   between the two clocks, which the integration notes give as the skew the
@@ -59,93 +65,93 @@ Changes
 Figures
 -------
 
-.. list-table:: The ECO layout of release 1.2 against layout R20
+.. list-table:: The ECO layout of release 1.2 against layout R22
    :header-rows: 1
    :widths: 34 22 22 22
 
    * - Figure
      - 1.2 (layout M6)
-     - R20
+     - R22
      - Runs
    * - Setup slack, worst
      - +31.7 ps
-     - +31.8 ps
-     - G16, G18
+     - +31.3 ps
+     - G16, G20
    * - Hold slack at SS, TT, FF
      - +41.0, +28.4, +17.1 ps
-     - +38.1, +26.5, +16.7 ps
-     - G16, G18
+     - +35.9, +23.7, +16.3 ps
+     - G16, G20
    * - ``clk_core`` insertion delay and skew at SS (project check)
      - 313.2 ps, 46.5 ps
-     - 304.6 ps, 51.7 ps
-     - G16, G18
+     - 300.2 ps, 51.3 ps
+     - G16, G20
    * - ``clk_axi`` insertion delay and skew at SS (project check)
      - 291.6 ps, 6.8 ps
-     - 294.3 ps, 6.2 ps
-     - G16, G18
+     - 289.3 ps, 5.9 ps
+     - G16, G20
    * - Power in the workload at TT (estimate)
      - 143.5 mW
-     - 143.9 mW
-     - G16, G18
+     - 143.8 mW
+     - G16, G20
    * - Static IR drop, VDD / VSS (estimate)
      - 1.99% / 1.97%
-     - 2.00% / 2.05%
-     - G16, G18
+     - 1.995% / 2.045%
+     - G16, G20
    * - Standard cells of the design (spares aside)
      - 79,053, and 53 spares in use
-     - 80,130
-     - R19, R20
+     - 80,141
+     - R19, R22
    * - Hold buffers
      - 4,875
-     - 4,859
-     - R19, R20
+     - 4,870
+     - R19, R22
    * - Cell area
      - 13,646.5 um2
-     - 13,782.4 um2, 199.4 um2 of it spare
-     - G16, G18
+     - 13,783.2 um2, 199.4 um2 of it spare
+     - G16, G20
    * - SLVT share
      - 10.1%
      - 9.3%
-     - G16, G18
+     - G16, G20
    * - Hottest global-route area
      - 116% (base R19)
      - 118%
-     - R19, R20
+     - R19, R22
    * - Routed-design counts
      - 0, 0, 0 (3 stack joints)
-     - 2 trunk wire segments below M6 (0.119 um), 0, 0
-     - G16, G18
+     - 0, 0, 0 (no stack joint)
+     - G16, G20
    * - Second placement, routed repair at FF
      - +20.0 ps against 17 ps (R19s2)
-     - +17.1 ps against 17 ps (R20s2), routed clean
-     - R19s2, R20s2
+     - +17.1 ps against 17 ps (R22s2), routed clean
+     - R19s2, R22s2
    * - Throughput, latency
      - 550.05 Mcells/s, 10 cycles
      - 550.05 Mcells/s, 10 cycles
-     - G16, G18
+     - G16, G20
    * - Coverage, mutants
      - 100% lines, 99.6% branches; 100%, 90% (patched bench)
      - 100% lines, 99.6% branches; 100%, 90%
-     - G16, G18
+     - G16, G20
    * - Hand-off views read back
      - within 0.7 ps of sign-off
-     - within 0.6 ps of sign-off
-     - G16, G18
+     - within 0.2 ps of sign-off
+     - G16, G20
 
 Targets not met
 ---------------
 
-* The routed-design check fails: two via stacks from the M6 trunk down to
-  trunk buffer pins step 0.051 um on M3 and 0.068 um on M5, more than the
-  track pitch of the layer above (0.048 and 0.064 um), so they count as
-  trunk wire below M6.
-* Power and cell area miss release 1.2's targets (143.9 mW against
-  143.7 mW, 13,782.4 um2 against 13,771.4 um2 with the spares), because the
+* Hold at TT is +23.7 ps against the +25 ps that the block keeps there.
+  The worst path runs from the input ``plane3_last`` to
+  ``g_plane[3].u_plane_rx.discard``; the flow times no typical corner, and
+  the routed repair pads at FF only.
+* Power and cell area miss release 1.2's targets (143.8 mW against
+  143.7 mW, 13,783.2 um2 against 13,771.4 um2 with the spares), because the
   RTL has grown by the freeze and the checksum byte swap.
 * The bench kills 18 of 20 control mutants (90%), against release 1.1's 19
   of 20. Both survivors are proven equivalent by ``make prove-mutants``,
   which the sign-off command does not read.
-* Setup meets its target of +30 ps by 1.8 ps only, on the carry of
+* Setup meets its target of +30 ps by 1.3 ps only, on the carry of
   counter 2.
 
 
