@@ -5,6 +5,21 @@ load_stage 13_route
 set_dont_use $flow_dont_use
 file mkdir $build/reports
 hold_net_layers $clock_trunk_layers {clk_core clk_axi}
+# The typical views are read ahead of the scenes, for the hold pad at TT
+set typical_libraries {}
+foreach vt {RVT LVT SLVT} {
+  foreach group $cell_groups {
+    set typical [string map {_SS_ _TT_} $platform/lib/NLDM/asap7sc7p5t_[format $group $vt]]
+    if {![file readable $typical]} {
+      error "eco: no typical view $typical"
+    }
+    read_liberty $typical
+    lappend typical_libraries $typical
+  }
+}
+foreach master $sram_masters {
+  lappend typical_libraries $platform/lib/NLDM/$master.lib
+}
 read_scenes
 source [file join [file dirname [info script]] route_rules.tcl]
 
@@ -90,6 +105,51 @@ if {$worst_hold < $hold_margin - 1} {
   repair_routed 4 $setup_margin $hold_margin $platform/rcx_patterns.rules extract_as_signoff
 }
 puts "eco: routed repair in [expr {[clock seconds] - $repair_start}] s"
+
+# Pad hold at TT where it falls under the block's margin there
+# The repair times SS and FF only, and hold at TT is what is left over from
+# them. On R22 sign-off read +23.7 ps at TT against the +25 ps that the
+# block keeps, on the input path from plane3_last to the discard register
+# of plane 3, where this stage's timing read +25.1 ps (run G20). So each
+# end under 27 ps at TT, the block's 25 ps and 2 ps for the difference to
+# sign-off, gets a delay cell in front of its pin, which is placed and
+# routed, and the stage stops if an end is still under the margin.
+set tt_margin 27
+foreach mode $modes {
+  define_scene ${mode}_tt -mode $mode -liberty $typical_libraries
+}
+extract_as_signoff
+read_mode_constraints
+set tt_pins [dict create]
+foreach mode $modes {
+  foreach path [find_timing_paths -path_delay min -scene ${mode}_tt -group_path_count 1000 \
+                  -endpoint_path_count 1 -slack_max $tt_margin] {
+    dict set tt_pins [get_full_name [$path pin]] [$path pin]
+  }
+}
+puts "eco: [dict size $tt_pins] ends under $tt_margin ps of hold at TT: [join [dict keys $tt_pins] {, }]"
+if {[dict size $tt_pins] > 0} {
+  global_route -start_incremental -allow_congestion
+  set index 0
+  dict for {pin_name pin} $tt_pins {
+    insert_buffer -load_pins $pin -buffer_cell HB1xp67_ASAP7_75t_R \
+      -buffer_name tt_hold_$index -net_name tt_hold_net_$index
+    incr index
+  }
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc $build/reports/eco_tt_drc.rpt -verbose 1 \
+    -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M5
+  extract_as_signoff
+  read_mode_constraints
+  foreach mode $modes {
+    set worst [worst_slack -min -scene ${mode}_tt]
+    puts [format "eco: hold at TT in mode %s %.1f ps after the pad" $mode $worst]
+    if {$worst < $tt_margin - 1} {
+      error "eco: hold at TT in mode $mode is [format %.1f $worst] ps after the pad, under [expr {$tt_margin - 1}] ps"
+    }
+  }
+}
 
 # Fill every row
 filler_placement {FILLERx* DECAPx*}
