@@ -98,6 +98,9 @@ proc added_kind {stage name master} {
   if {[regexp {^hold\d+$} $name]} {
     return {hold buffer}
   }
+  if {[regexp {^tt_hold_\d+$} $name] && [string match HB* $master]} {
+    return {hold pad at TT}
+  }
   if {[regexp {^(input|output)\d+$} $name]} {
     return {port buffer}
   }
@@ -233,7 +236,8 @@ proc sort_hold_buffers {stage} {
 }
 
 set kinds {synthesis {port buffer} {placement repair} {tie cell} {regional clock gate} {trunk buffer}
-  {tap delay buffer} {tree buffer} {SRAM clock buffer} {setup repair} {hold buffer} {spare cell} {spare tie cell}}
+  {tap delay buffer} {tree buffer} {SRAM clock buffer} {setup repair} {hold buffer} {hold pad at TT} {spare cell}
+  {spare tie cell}}
 
 # Count the spare cells of a layout by kind, and their reach
 # Every register outside the lane channels must have every cell of a full
