@@ -624,6 +624,33 @@ Area is the die's.
      - not read
      - 0
      - 68,482
+   * - R23
+     - commit ab8ca2f
+     - routed repair with the hold pad at TT, and final DEF
+     - +30.6
+     - 0
+     - +17.1 (FF)
+     - not read
+     - 0
+     - 68,482
+   * - R23s2
+     - commit ab8ca2f
+     - R23 from the second global placement draw
+     - +30.7
+     - 0
+     - +17.1 (FF)
+     - not read
+     - 0
+     - 68,482
+   * - G21
+     - commit ab8ca2f
+     - sign-off of R23
+     - +31.3
+     - 0
+     - +38.2 (SS), +26.2 (TT), +16.3 (FF)
+     - not read
+     - 0
+     - 68,482
 
 A record of each run, under the run's name and title, gives its cause and
 fix: S1, first synthesis of the whole block; P1, first placement; P2, repair
@@ -657,7 +684,8 @@ freeze and two RTL mends laid out anew, with its second placement (R20s2);
 G18, the sign-off of R20; R21, the clock trunks routed alone first, with
 its second placement (R21s2); G19, the sign-off of R21; R22, the held
 trunks kept clear of their neighbours, with its second placement (R22s2);
-G20, the sign-off of R22. Run G2 is
+G20, the sign-off of R22; R23, a hold pad at TT in the routed repair, with
+its second placement (R23s2); G21, the sign-off of R23. Run G2 is
 described with R3 and R4 and in G3. The figures of the last whole sign-off
 run stand in ``runs/signoff.csv``, written by the sign-off command (``make
 signoff SIGNOFF_ARGS=--record``), against which each later run checks its

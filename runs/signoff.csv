@@ -3,7 +3,7 @@ barbet_hdc,bench_latency_cycles,10
 barbet_hdc,bench_mcells_per_s,550.05
 barbet_hdc,bench_window_end_ns,4727.25
 barbet_hdc,bench_window_start_ns,1091.25
-barbet_hdc,cell_area_um2,13783.2
+barbet_hdc,cell_area_um2,13783.3
 barbet_hdc,core_area_um2,67342.4
 barbet_hdc,die_area_um2,68481.8
 barbet_hdc,excepted_endpoints,0
