@@ -664,8 +664,19 @@ in run R1 ended with no violation.
        trunks got signals on the tracks beside them and up to 48% more wire
        capacitance.
      - ``make check-routed`` (fails on R20): 0 trunk wire segments and 0
-       stack joints below M6 on R21, R21s2, R22 and R22s2
-     - closed: layout R22, sign-off run G20
+       stack joints below M6 on R21, R21s2, R22, R22s2 and R23
+     - closed: layout R22, sign-off runs G20 and G21
+   * - 53
+     - No typical corner is timed in the flow, and on layout R22 hold at TT
+       came to +23.7 ps, under the +25 ps that the block keeps there, on the
+       input path from ``plane3_last`` to the discard register of plane 3.
+     - medium
+     - The routed repair stage times TT after its rounds and gives each end
+       under 27 ps of hold at TT a delay cell in front of its pin, and
+       stops if an end is still under 26 ps.
+     - sign-off run G20 (R22, +23.7 ps at TT), run R23 (one end padded),
+       sign-off run G21
+     - closed: layout R23, sign-off run G21
 
 The review also recomputed the following and found them sound: the beat-0
 fields total 128 bits, an egress cell takes one or two beats with a 7-bit

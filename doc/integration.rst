@@ -6,7 +6,7 @@ Barbet-HDC is delivered as one hard macro, ``barbet_hdc``, for each of the
 eight egress slices of the chip. Its ports and registers are given in the
 Barbet-HDC interface document and its function in the Barbet-HDC
 specification. Layout figures are those of the
-routed layout of run R22 and of sign-off run G20, which was made on it.
+routed layout of run R23 and of sign-off run G21, which was made on it.
 
 
 Placement and pins
@@ -182,7 +182,7 @@ and up to 37.6 ps earlier, which the hold of the paths from ``clk_axi`` to
 the two clocks within that window, or time those paths flat with the
 delivered netlist and SPEF.
 
-.. list-table:: Worst slack of the register paths between the clocks (read-back of sign-off run G20, mode func)
+.. list-table:: Worst slack of the register paths between the clocks (read-back of sign-off run G21, mode func)
    :header-rows: 1
 
    * - From, to
@@ -205,7 +205,7 @@ delivered netlist and SPEF.
 
 Inside the block, a trunk on M6 and M7 carries both clocks from the corner to
 the taps of the clock trees. Insertion delay must be at most 350 ps and skew
-at most 80 ps at SS. The project's clock check in run G20 read 300.2 ps and
+at most 80 ps at SS. The project's clock check in run G21 read 300.2 ps and
 51.3 ps for ``clk_core`` and 289.3 ps and 5.9 ps for ``clk_axi``. The
 ``clk_core`` sinks include the 133 spare flops.
 
@@ -214,7 +214,7 @@ Balance your clocks so that the registers on the other side of each port see
 their edge at that time, which is the latency below after the edge reaches
 the block's clock pins.
 
-.. list-table:: Mean clock arrival at the registers after the clock pins (sign-off run G20)
+.. list-table:: Mean clock arrival at the registers after the clock pins (sign-off run G21)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -295,7 +295,7 @@ out. ``make check-bumps`` holds the sign-off configuration to these points.
 
 The block's static drop, from those source points to its cells, is 1.995%
 on ``VDD`` (14.0 mV) and 2.045% on ``VSS`` (14.3 mV) at the typical corner
-(0.7 V) in sign-off run G20, against the specification's limit of 3%
+(0.7 V) in sign-off run G21, against the specification's limit of 3%
 (21 mV) per rail. The block was given the whole 3% because it is fed from
 the bumps directly. The drop in your package, bumps and grid up to the
 source points adds to the block's. Count these figures as the block's share
@@ -308,7 +308,7 @@ limit.
 
 The block draws 143.8 mW in the workload run at TT, 108.2 mW of it in the
 SRAMs, 10.6 mW in the clock network and 0.18 mW in the spare cells
-(estimate, sign-off run G20).
+(estimate, sign-off run G21).
 
 
 Resets
@@ -416,8 +416,8 @@ figure that passes through an SRAM, such as a port path through an SRAM or
 the power, is an estimate.
 
 The extractions are made from the final DEF by the same extractor, rules
-and settings that sign-off uses. On the layout of run R22 each holds the
-213.8 pF of wire capacitance that sign-off run G20 extracted.
+and settings that sign-off uses. On the layout of run R23 each holds the
+213.8 pF of wire capacitance that sign-off run G21 extracted.
 
 The constraint views hold the constraints of each mode as the block was
 timed at each corner. They contain a ``set_driving_cell`` line for every
@@ -442,7 +442,7 @@ fails when a constraint view reads a script or names a path in the sign-off
 installation or the checkout, and when a model's pins differ from the
 abstract's in name, direction or bus width.
 
-On the layout of run R22, against sign-off run G20, the read-back gave these
+On the layout of run R23, against sign-off run G21, the read-back gave these
 slacks in ps:
 
 .. list-table::
@@ -451,21 +451,21 @@ slacks in ps:
    * - Mode
      - Corner
      - Setup, read back
-     - Setup, G20
+     - Setup, G21
      - Hold, read back
-     - Hold, G20
+     - Hold, G21
    * - ``func``
      - SS
      - 31.30
      - 31.30
-     - 35.97
-     - 35.95
+     - 38.18
+     - 38.16
    * - ``func``
      - TT
      - 139.02
      - 139.05
-     - 23.73
-     - 23.71
+     - 26.22
+     - 26.20
    * - ``func``
      - FF
      - 189.03
@@ -476,25 +476,25 @@ slacks in ps:
      - SS
      - 4235.13
      - 4235.16
-     - 35.97
-     - 35.95
+     - 38.18
+     - 38.16
    * - ``shift``
      - TT
      - 4787.27
      - 4787.30
-     - 23.73
-     - 23.71
+     - 26.22
+     - 26.20
    * - ``shift``
      - FF
      - 5082.58
-     - 5082.71
+     - 5082.70
      - 16.18
      - 16.28
 
-Every figure agrees within 0.2 ps. The constraint view and sign-off can
+Every figure agrees within 0.13 ps. The constraint view and sign-off can
 choose different registers near the mean clock arrival as the reference of
 the port budgets, which moves the slack of port paths (R20 read back within
-0.6 ps, R21 within 1.4 ps, and release 1.1's layout R13 within 1.7 ps).
+0.6 ps, R21 within 1.4 ps, R22 within 0.2 ps, and release 1.1's layout R13 within 1.7 ps).
 On the layout of run R6, where the worst paths were read in full, none of
 them passed through an SRAM, and the timer reported 50 drivers without parasitics: 46 unloaded carry outputs
 of adder cells and the inputs ``axi_araddr[1:0]`` and ``axi_awaddr[1:0]``,
@@ -584,10 +584,10 @@ Each of the 133 full clusters holds two ``INVx1``, two ``NAND2x1``, two
 four lane channels between the template SRAMs hold a small cluster each,
 one ``INVx1``, ``NAND2x1``, ``NOR2x1``, ``BUFx2`` and ``HB1xp67`` with its
 ``TIELOx1``. The 1,886 spare cells take 199.4 um2 and draw 0.18 mW in the
-workload (sign-off run G20). A metal-only ECO that uses them is run as the
+workload (sign-off run G21). A metal-only ECO that uses them is run as the
 Barbet-HDC metal-only ECO guide describes.
 
-.. list-table:: Spare cells of the layout of run R22
+.. list-table:: Spare cells of the layout of run R23
    :header-rows: 1
    :widths: 30 20 50
 
@@ -626,7 +626,7 @@ each SRAM pin edge and 5 um clear of the clock trunk buffers, and are
 densest where the registers are. Every register outside the lane channels
 has every cell of a full cluster within 20.8 um (Manhattan), and the 768
 registers of the lane channels have their channel's cluster within 45.2 um
-and a full cluster within 52.0 um (``make report-cells`` on run R22).
+and a full cluster within 52.0 um (``make report-cells`` on run R23).
 ``build/flow/final.spares.png``, which ``make final`` draws, shows where the
 clusters stand.
 
@@ -638,10 +638,10 @@ Metal-only ECO
 ==============
 
 Release 1.2 brought the counter freeze into its base layout R19 as a
-metal-only ECO (run M6). The current layout R22 is made from an RTL that
+metal-only ECO (run M6). The current layout R23 is made from an RTL that
 carries the freeze, so it needs no ECO, and its views are those of the
 layout itself. The flow of the Barbet-HDC metal-only ECO guide runs at
-commit f8255bf. For a change on R22, its makefiles must be included in the
+commit f8255bf. For a change on R23, its makefiles must be included in the
 build again and its patches written against the current RTL. The flow
 stops with the gate, net or path named when a gate finds no free spare
 within reach, when a spare is not where the base put it, when a changed
@@ -663,7 +663,7 @@ them. The flops shift on the rising edge. In ``shift``, ``scan_en``,
 against ``clk_core``. The longest chain holds 1,349 flops, 17 of them
 spare, and a full load takes 1,349 shift cycles (13.5 us).
 
-.. list-table:: Scan chains of the final netlist of run R22
+.. list-table:: Scan chains of the final netlist of run R23
    :header-rows: 1
    :widths: 12 14 14 14 14
 
@@ -756,11 +756,11 @@ spare, and a full load takes 1,349 shift cycles (13.5 us).
 An inverting chain delivers at its ``scan_out`` the complement of the bits
 shifted in at its ``scan_in``. The chains are stitched by placement and then
 reordered by clock leaf once the clock tree stands, so their order, lengths
-and inversions hold for the layout of run R22 only. The order
+and inversions hold for the layout of run R23 only. The order
 in the placed netlist differs from the order in the final netlist. Use the final
 netlist's order. The figures come from tracing the final netlist from each
 ``scan_in`` through the scan flops, buffers and inverters to its
-``scan_out``. In ``make signoff`` of sign-off run G20 a simulation of that
+``scan_out``. In ``make signoff`` of sign-off run G21 a simulation of that
 netlist then shifted zeros, ones and a random pattern through all 16 chains
 (20,235 flops, the 133 spare flops among them), with both resets asserted and all functional inputs low.
 ``make scan-shift`` repeats both steps on a new netlist and lists the flops
@@ -773,7 +773,7 @@ What was not checked
 * The sign-off DRC deck ran on 143 of the die's 713 windows, the sample that
   the command draws, and found no violation in the rules it judges. The
   119,355 markers in the 13 rules that stock blocks break too are not
-  judged (sign-off run G20).
+  judged (sign-off run G21).
 * The kit has no antenna rules, and no antenna check was made.
 * The kit has no LVS deck. Sign-off traced the metal and vias of the GDS to
   the pins of the cells and extracted no devices.

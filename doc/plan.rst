@@ -1158,8 +1158,8 @@ by repairing the pins left over 227 ps, which were none after detailed
 placement and after the tree and 11 on the global routes in run R14.
 Repaired against 227 ps throughout, the layout took 88,555 cells and 8,066
 hold buffers, against 81,006 and 5,046 (run R14; R17 has 80,972 and
-4,800, R19 80,939 and 4,875, R20 82,016 and 4,859, and R22 82,027 and
-4,870). Synthesis reads the limit
+4,800, R19 80,939 and 4,875, R20 82,016 and 4,859, and R23 82,028 and
+4,870, with one delay cell of the pad at TT). Synthesis reads the limit
 too, which changes its netlist and area slightly, so the floorplan keeps
 the core of release 1.1 (Die).
 
@@ -1172,22 +1172,27 @@ routes, and by 17 ps after detailed routing, on the extraction and
 constraints that sign-off reads. Detailed routing takes up to about 12 ps
 of the padding on the global routes at FF, and the routed repair, which may
 use buffers only, added 2,894 with 15 ps there and 128 with 20 ps (run R14;
-110 on R17, 112 on R19, 175 on R20 and 186 on R22). The routed repair pads only the hold ends that
+110 on R17, 112 on R19, 175 on R20 and 186 on R22 and R23). The routed repair pads only the hold ends that
 miss its margin and leaves the ends that meet it as they are. Left to keep
 slack in hand at every end, it padded about 1,100 ends that already met
 17 ps on the routes with the M6 cut and added 1,320 buffers (run record
 R19). The routed margin is the 15 ps that the
 block keeps at FF plus the largest difference seen between the routed
-repair's timing and sign-off's, 1.1 ps (run R12). No typical corner is timed
-in the flow, so the +25 ps that the block keeps at TT is read at sign-off.
+repair's timing and sign-off's, 1.1 ps (run R12). The repair rounds time SS
+and FF only. After them the stage times TT and gives each end under 27 ps of
+hold at TT, the +25 ps that the block keeps there and 2 ps for the
+difference to sign-off (1.4 ps on R22), a delay cell in front of its pin;
+on R22 one input path read +23.7 ps at sign-off, and on R23 one cell was
+added (run R23).
 
-The first two repairs may use the kit's RVT delay cells, ``HB1xp67`` to
+The first two repairs and the pad at TT may use the kit's RVT delay cells, ``HB1xp67`` to
 ``HB4xp67``, which give 21 to 52 ps at FF for 0.058 to 0.102 um2, where a
 ``BUFx2`` gives 18 ps for 0.073 um2. At SS they are about twice as slow, and
 their output edge reaches 137 ps at 5.8 fF and 256 ps at 11.5 fF, against
 the 227 ps limit of the SRAM inputs. Each delay cell is therefore held to
 6 fF of load, and hold repair keeps 40 ps of setup slack on the paths that
-it pads. The routed repair adds buffers only, and keeps 30 ps of setup
+it pads. The routed repair adds buffers only, the pad at TT aside, whose
+delay cell drives the one register pin it pads, and keeps 30 ps of setup
 slack, since it reads setup 1 to 4 ps below sign-off.
 
 The plane SRAM inputs ask 50 ps of hold at every corner. Their clocks come
@@ -1254,7 +1259,7 @@ against one another and the north egress tree came 18 ps slower than
 alone. The taps are then balanced to a target held through the rounds, on
 estimates of the tree wires with the trunk layers' values (M6 and M7),
 since the default estimate put the far egress taps about 20 ps later than
-the rest. The layout of sign-off run G20 (run R22) measures 300.2 ps of
+the rest. The layout of sign-off run G21 (run R23) measures 300.2 ps of
 insertion delay and 51.3 ps of skew for ``clk_core`` at SS, and 289.3 ps
 and 5.9 ps for ``clk_axi`` (R20, run G18: 304.6, 51.7, 294.3 and 6.2 ps;
 release 1.1, run G6: 322.2, 55.8, 312.0 and
@@ -1263,7 +1268,7 @@ release 1.2's base R19: 313.2, 46.5, 291.6 and 6.8 ps).
 The earliest ``clk_core`` sink is the clock pin of a plane SRAM, which is
 clocked ahead on purpose (Hold repair and margins), and the latest a plane
 register. The trees built alone have more buffers, and the clock network
-draws 10.6 mW on R22 (run G20), on R20 (run G18) and on R19 (run G16) against 10.2 mW on
+draws 10.6 mW on R23 (run G21), on R20 (run G18) and on R19 (run G16) against 10.2 mW on
 R14.
 
 IR drop and bump feed
@@ -1581,7 +1586,7 @@ through both resets.
 
 Release 1.2 brought the freeze into its base layout R19 as a metal-only ECO
 that reconnected 53 spares (run M6, Barbet-HDC metal-only ECO guide). The
-freeze is now part of the RTL and is laid out with it (runs R20 and R22), together
+freeze is now part of the RTL and is laid out with it (runs R20 and R23), together
 with the checksum alignment of Checksum adjust and the ``HOLD`` lookups of
 the context store. The checksum alignment adds a byte swap of the 32-bit
 total in front of each checksum edit, so the layout was made anew rather

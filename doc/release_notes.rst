@@ -19,9 +19,9 @@ After release 1.2
 The design on main is not a release. Its RTL (commit ab8ca2f) carries the
 counter freeze of release 1.2 and mends two defects of that release, and it
 is laid out anew with release 1.2's flow and spare clusters, the detailed
-route of the clock trunks aside: layout R22, signed off in run G20
-(``make signoff SIGNOFF_ARGS=--record`` on commit a7b24dc) with SIGNOFF PASS
-and all 12 project steps passed.
+route of the clock trunks and a hold pad at TT aside: layout R23, signed
+off in run G21 (``make signoff SIGNOFF_ARGS=--record`` on commit 49af82d)
+with SIGNOFF PASS and all 12 project steps passed.
 
 Changes
 -------
@@ -45,7 +45,11 @@ Changes
   side, while the other nets route. The first layout of this RTL, R20,
   routed them together with the signals, and two of its trunk via stacks
   stepped by a second track, which the routed-design check counts as trunk
-  wire below M6 (0.119 um). R22 has none, nor any stack joint.
+  wire below M6 (0.119 um). R23 has none, nor any stack joint.
+* The routed repair times TT after its rounds and gives each end under
+  27 ps of hold at TT a delay cell in front of its pin. Without it, layout
+  R22 read +23.7 ps at TT in sign-off, under the +25 ps that the block
+  keeps there; R23 has one such cell.
 * The testbench checks the checksum of headers at odd and even offsets,
   among them the RFC 1071 example header at offset 15, and ``HOLD`` writes
   through one byte, and runs at any ``EDITS`` from 4 to 8
@@ -56,7 +60,7 @@ Changes
   up to the first egress beat, which a core reset during a last beat with
   ``egress_empty`` at 60 shows at the ports, so the mutant that removes
   that reset survived there (run record F1). The current bench makes the
-  check and catches that mutant (sign-off run G20, mutant 6, in
+  check and catches that mutant (sign-off run G21, mutant 6, in
   ``+test=ties``).
 * ``make check-readback`` prints the worst slack of the register paths
   between the two clocks, which the integration notes give as the skew the
@@ -65,94 +69,89 @@ Changes
 Figures
 -------
 
-.. list-table:: The ECO layout of release 1.2 against layout R22
+.. list-table:: The ECO layout of release 1.2 against layout R23
    :header-rows: 1
    :widths: 34 22 22 22
 
    * - Figure
      - 1.2 (layout M6)
-     - R22
+     - R23
      - Runs
    * - Setup slack, worst
      - +31.7 ps
      - +31.3 ps
-     - G16, G20
+     - G16, G21
    * - Hold slack at SS, TT, FF
      - +41.0, +28.4, +17.1 ps
-     - +35.9, +23.7, +16.3 ps
-     - G16, G20
+     - +38.2, +26.2, +16.3 ps
+     - G16, G21
    * - ``clk_core`` insertion delay and skew at SS (project check)
      - 313.2 ps, 46.5 ps
      - 300.2 ps, 51.3 ps
-     - G16, G20
+     - G16, G21
    * - ``clk_axi`` insertion delay and skew at SS (project check)
      - 291.6 ps, 6.8 ps
      - 289.3 ps, 5.9 ps
-     - G16, G20
+     - G16, G21
    * - Power in the workload at TT (estimate)
      - 143.5 mW
      - 143.8 mW
-     - G16, G20
+     - G16, G21
    * - Static IR drop, VDD / VSS (estimate)
      - 1.99% / 1.97%
      - 1.995% / 2.045%
-     - G16, G20
+     - G16, G21
    * - Standard cells of the design (spares aside)
      - 79,053, and 53 spares in use
-     - 80,141
-     - R19, R22
+     - 80,142
+     - R19, R23
    * - Hold buffers
      - 4,875
-     - 4,870
-     - R19, R22
+     - 4,870, and 1 delay cell of the pad at TT
+     - R19, R23
    * - Cell area
      - 13,646.5 um2
-     - 13,783.2 um2, 199.4 um2 of it spare
-     - G16, G20
+     - 13,783.3 um2, 199.4 um2 of it spare
+     - G16, G21
    * - SLVT share
      - 10.1%
      - 9.3%
-     - G16, G20
+     - G16, G21
    * - Hottest global-route area
      - 116% (base R19)
      - 118%
-     - R19, R22
+     - R19, R23
    * - Routed-design counts
      - 0, 0, 0 (3 stack joints)
      - 0, 0, 0 (no stack joint)
-     - G16, G20
+     - G16, G21
    * - Second placement, routed repair at FF
      - +20.0 ps against 17 ps (R19s2)
-     - +17.1 ps against 17 ps (R22s2), routed clean
-     - R19s2, R22s2
+     - +17.1 ps against 17 ps (R23s2), routed clean
+     - R19s2, R23s2
    * - Throughput, latency
      - 550.05 Mcells/s, 10 cycles
      - 550.05 Mcells/s, 10 cycles
-     - G16, G20
+     - G16, G21
    * - Coverage, mutants
      - 100% lines, 99.6% branches; 100%, 90% (patched bench)
      - 100% lines, 99.6% branches; 100%, 90%
-     - G16, G20
+     - G16, G21
    * - Hand-off views read back
      - within 0.7 ps of sign-off
-     - within 0.2 ps of sign-off
-     - G16, G20
+     - within 0.13 ps of sign-off
+     - G16, G21
 
 Targets not met
 ---------------
 
-* Hold at TT is +23.7 ps against the +25 ps that the block keeps there.
-  The worst path runs from the input ``plane3_last`` to
-  ``g_plane[3].u_plane_rx.discard``; the flow times no typical corner, and
-  the routed repair pads at FF only.
 * Power and cell area miss release 1.2's targets (143.8 mW against
-  143.7 mW, 13,783.2 um2 against 13,771.4 um2 with the spares), because the
+  143.7 mW, 13,783.3 um2 against 13,771.4 um2 with the spares), because the
   RTL has grown by the freeze and the checksum byte swap.
 * The bench kills 18 of 20 control mutants (90%), against release 1.1's 19
   of 20. Both survivors are proven equivalent by ``make prove-mutants``,
   which the sign-off command does not read.
-* Setup meets its target of +30 ps by 1.3 ps only, on the carry of
-  counter 2.
+* Setup meets its target of +30 ps by 1.3 ps only, on the carry of counter 2.
 
 
 Release 1.2

@@ -9,7 +9,7 @@ Software loads templates, the edit table and the control registers over
 AXI4-Lite. The block is hardened as one flat level, `barbet_hdc`, on ASAP7
 with 18 SRAM macros.
 
-![Final layout of run R22: the SRAMs and the routed clock network](runs/r22_final.png)
+![Final layout of run R23: the SRAMs and the routed clock network](runs/r23_final.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the review table is `doc/design_review.rst`, and the
@@ -18,12 +18,12 @@ notes for chip integration, with the hand-off views, are in
 
 ## Status
 
-The design on main is the RTL of commit ab8ca2f laid out as run R22 and
-signed off in run G20 (`make signoff SIGNOFF_ARGS=--record` on commit
-a7b24dc, 55 minutes with the layout built): SIGNOFF PASS, and all 12
+The design on main is the RTL of commit ab8ca2f laid out as run R23 and
+signed off in run G21 (`make signoff SIGNOFF_ARGS=--record` on commit
+49af82d, 62 minutes with the layout built): SIGNOFF PASS, and all 12
 project steps passed, the routed-design check among them. No item is
-pending in `signoff/pending`. It is not a release, and it misses three of
-release 1.2's targets, as listed below.
+pending in `signoff/pending`. It is not a release, and it misses release
+1.2's targets for power and cell area, as listed below.
 
 Against release 1.2, the RTL carries the counter freeze (`COUNTER_FREEZE`,
 see the interface document), which release 1.2 brought as a metal-only
@@ -34,11 +34,12 @@ write from the merged context, so a `HOLD` write through one byte no
 longer trips the design's own assertion. The checksum mend adds a byte
 swap of the 32-bit total in front of each of the four checksum edits, so
 the layout was made anew with release 1.2's flow and its spare clusters
-(run R20) rather than patched from spares. Layout R22 is R20 with the
+(run R20) rather than patched from spares. Layout R23 is R20 with the
 clock trunks routed in detail alone before every other net, which keeps
 the tracks over the trunk buffer pins free for their via stacks (R20 failed
 the routed-design check on two such stacks), and then held as fixed metal,
-one track wider on each side, while the other nets route round them.
+one track wider on each side, while the other nets route round them, and
+with a delay cell where hold at TT fell under the block's 25 ps.
 The testbench checks both mends and runs at any `EDITS` from 4 to 8
 (`make bench SIM_EDITS=8`). The metal-only ECO flow of release 1.2 stays
 in `eco/` and runs at commit f8255bf.
@@ -51,39 +52,39 @@ any release, clone the repository, check out its commit and run
 `make signoff` in the clone. The release notes are
 `doc/release_notes.rst`.
 
-The figures below come from run G20 on R22 (RTL commit ab8ca2f, sign-off
-on commit a7b24dc), and the release targets are those of release 1.2.
+The figures below come from run G21 on R23 (RTL commit ab8ca2f, sign-off
+on commit 49af82d), and the release targets are those of release 1.2.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup at SS | >= 0 ps (release target +30 ps) | +31.3 ps (sign-off, worst mode and corner) | G20 | closed, by 1.3 ps on the target |
-| Hold at SS, TT and FF | >= 0 ps (release targets +25, +25, +15 ps) | +35.9, +23.7, +16.3 ps (sign-off, both modes) | G20 | closed on the limit; TT misses its release target by 1.3 ps |
-| Port budgets | planes 410, egress 365, resync 410, AXI 900 ps | in the SDC, sign-off sdc and clocks checks pass, port skew 14.0 ps | G20 | closed |
-| Insertion delay, skew | <= 350 ps, <= 80 ps at SS | `clk_core` 300.2 ps, 51.3 ps; `clk_axi` 289.3 ps, 5.9 ps | G20 | closed |
-| Insertion delay, skew (release targets) | <= 330 ps, <= 60 ps at SS | `clk_core` 300.2 ps, 51.3 ps (release 1.2: 313.2, 46.5), spare flops among the sinks | G20 | closed |
-| SRAM input transition | <= 227 ps | held on every pin in both modes; sign-off electrical passes | G20 | closed |
-| Throughput | >= 550 Mcells/s | 550.05 Mcells/s, RTL and both netlists | G20 | closed |
-| Latency | <= 12 cycles | 10 cycles | G20 | closed |
-| SLVT share | <= 28% of cells | 9.3% of 82,027 standard cells | G20 | closed |
-| Static IR drop | <= 3% per rail, 2.1% as release target | 1.995% VDD, 2.045% VSS (estimate: typical-only SRAM views) | G20 | closed |
-| Routed-design counts | 0, 0, 0 | 0 trunk wire below M6 (0 stack joints), 0, 0 | G20 | closed (R20 in G18: 2 segments, 0.119 um) |
-| DRC, LVS | no violation | 0 in the judged rules, LVS passes | G20 | closed |
-| Die area (outline goal) | <= 68,500 um2 | 68,482 um2 (305.6 by 224.1 um), release 1.1's core kept | G20 | closed |
-| Utilization at floorplan | 54% | 54.1%, 56.7% after routing | G20 | closed |
+| Setup at SS | >= 0 ps (release target +30 ps) | +31.3 ps (sign-off, worst mode and corner) | G21 | closed, by 1.3 ps on the target |
+| Hold at SS, TT and FF | >= 0 ps (release targets +25, +25, +15 ps) | +38.2, +26.2, +16.3 ps (sign-off, both modes) | G21 | closed |
+| Port budgets | planes 410, egress 365, resync 410, AXI 900 ps | in the SDC, sign-off sdc and clocks checks pass, port skew 14.0 ps | G21 | closed |
+| Insertion delay, skew | <= 350 ps, <= 80 ps at SS | `clk_core` 300.2 ps, 51.3 ps; `clk_axi` 289.3 ps, 5.9 ps | G21 | closed |
+| Insertion delay, skew (release targets) | <= 330 ps, <= 60 ps at SS | `clk_core` 300.2 ps, 51.3 ps (release 1.2: 313.2, 46.5), spare flops among the sinks | G21 | closed |
+| SRAM input transition | <= 227 ps | held on every pin in both modes; sign-off electrical passes | G21 | closed |
+| Throughput | >= 550 Mcells/s | 550.05 Mcells/s, RTL and both netlists | G21 | closed |
+| Latency | <= 12 cycles | 10 cycles | G21 | closed |
+| SLVT share | <= 28% of cells | 9.3% of 82,028 standard cells | G21 | closed |
+| Static IR drop | <= 3% per rail, 2.1% as release target | 1.995% VDD, 2.045% VSS (estimate: typical-only SRAM views) | G21 | closed |
+| Routed-design counts | 0, 0, 0 | 0 trunk wire below M6 (0 stack joints), 0, 0 | G21 | closed (R20 in G18: 2 segments, 0.119 um) |
+| DRC, LVS | no violation | 0 in the judged rules, LVS passes | G21 | closed |
+| Die area (outline goal) | <= 68,500 um2 | 68,482 um2 (305.6 by 224.1 um), release 1.1's core kept | G21 | closed |
+| Utilization at floorplan | 54% | 54.1%, 56.7% after routing | G21 | closed |
 | Edits per class | 6 planned, 4 to 8 accepted after trial synthesis | 4 (the `EDITS` parameter), chosen by the trial synthesis at 4, 6 and 8 (63,447, 69,879 and 76,893 cells) | S2 | closed |
-| Cells | about 50,000 (limit 100,000) | 63,632 synthesized, 82,027 placed | G20 | closed within the limit |
-| Standard cells of the design (release target) | <= 80,174 (and 80,000) | 80,141, spares apart | R22 | closed on 80,174, not on 80,000 |
-| Hold buffers (release target) | <= 6,000 | 4,870 | R22 | closed |
-| Spare cells | about 1.5% of the cell area, a full cluster within 25 um of every register outside the lane channels | 1,886 cells, 199.4 um2; worst reach 20.8 um; lane channels 45.2 um to their cluster | R22 | closed |
-| Power, cell area (release targets) | below 143.7 mW and 13,572 um2 plus the spares' share | 143.8 mW, 13,783.2 um2 (spares 199.4 um2) | G20 | missed by 0.1 mW and 11.8 um2 |
-| Global-route hot spot | no worse than release 1.1's 119% | 118% in the corridor between the template banks, at a template SRAM's corner, 4.2% of the die above 100% | R22 | closed (R19: 116%; R22 keeps the global route of R20) |
-| Second placement | routes clean, routed repair ends at its aim | 0 violations, +17.1 ps at FF against 17 ps, 0 trunk wire below M6 | R22s2 | closed |
-| Scan | 16 chains, no chain mixing clocks | 16 chains of 115 to 1,349 flops with the spare flops, shift in simulation | G20 | closed |
-| Testbench | every run passes | 12 of 12 runs on RTL, synthesized and final netlists; 12 of 12 at `EDITS` 8 on the RTL (bench runs on RTL commit ab8ca2f, outside sign-off) | G20 | closed |
-| Coverage | 90% of lines and branches | 100% lines, 99.6% branches | G20 | closed |
-| Mutants | 85% of 30, 70% of 20 in control (release 1.1: 96.7%, 95%) | 100% (30 of 30), 90% (18 of 20) | G20 | closed; control below release 1.1's, both survivors proven equivalent outside sign-off |
-| Hand-off views | load as delivered | read back within 0.2 ps of sign-off, LEF and Liberty pins agree | G20 | closed |
-| Skew between the clocks at the pins | stated for the chip | `clk_axi` up to 24.6 ps later or 37.6 ps earlier than `clk_core` (read-back at FF) | G20 | closed |
+| Cells | about 50,000 (limit 100,000) | 63,632 synthesized, 82,028 placed | G21 | closed within the limit |
+| Standard cells of the design (release target) | <= 80,174 (and 80,000) | 80,142, spares apart | R23 | closed on 80,174, not on 80,000 |
+| Hold buffers (release target) | <= 6,000 | 4,870, and 1 delay cell of the pad at TT | R23 | closed |
+| Spare cells | about 1.5% of the cell area, a full cluster within 25 um of every register outside the lane channels | 1,886 cells, 199.4 um2; worst reach 20.8 um; lane channels 45.2 um to their cluster | R23 | closed |
+| Power, cell area (release targets) | below 143.7 mW and 13,572 um2 plus the spares' share | 143.8 mW, 13,783.3 um2 (spares 199.4 um2) | G21 | missed by 0.1 mW and 11.9 um2 |
+| Global-route hot spot | no worse than release 1.1's 119% | 118% in the corridor between the template banks, at a template SRAM's corner, 4.2% of the die above 100% | R23 | closed (R19: 116%; R23 keeps the global route of R20) |
+| Second placement | routes clean, routed repair ends at its aim | 0 violations, +17.1 ps at FF against 17 ps, 0 trunk wire below M6 | R23s2 | closed |
+| Scan | 16 chains, no chain mixing clocks | 16 chains of 115 to 1,349 flops with the spare flops, shift in simulation | G21 | closed |
+| Testbench | every run passes | 12 of 12 runs on RTL, synthesized and final netlists; 12 of 12 at `EDITS` 8 on the RTL (bench runs on RTL commit ab8ca2f, outside sign-off) | G21 | closed |
+| Coverage | 90% of lines and branches | 100% lines, 99.6% branches | G21 | closed |
+| Mutants | 85% of 30, 70% of 20 in control (release 1.1: 96.7%, 95%) | 100% (30 of 30), 90% (18 of 20) | G21 | closed; control below release 1.1's, both survivors proven equivalent outside sign-off |
+| Hand-off views | load as delivered | read back within 0.13 ps of sign-off, LEF and Liberty pins agree | G21 | closed |
+| Skew between the clocks at the pins | stated for the chip | `clk_axi` up to 24.6 ps later or 37.6 ps earlier than `clk_core` (read-back at FF) | G21 | closed |
 
 The layout figures are sign-off's or the router's own, as the run records
 say. Power is 143.9 mW in the workload, 108.2 mW of it in the SRAMs, an
@@ -99,20 +100,21 @@ integration notes comes from that netlist.
 
 Left open or noted:
 
-* Hold at TT is +23.7 ps, under the +25 ps that the block keeps there
-  (R20: +26.5 ps). The worst path runs from the input `plane3_last` to
-  `g_plane[3].u_plane_rx.discard`. The flow times no typical corner, and
-  the routed repair pads at FF only (run G20).
+* Layout R22 read hold at TT of +23.7 ps in run G20, under the +25 ps that
+  the block keeps there, on the input path from `plane3_last` to
+  `g_plane[3].u_plane_rx.discard`. The routed repair now times TT after
+  its rounds and pads each end under 27 ps with a delay cell (one on R23,
+  run record R23).
 * Power and cell area miss the release targets of release 1.2 (143.8 mW
-  against 143.7 mW, 13,783.2 um2 against 13,771.4 um2 with the spares),
+  against 143.7 mW, 13,783.3 um2 against 13,771.4 um2 with the spares),
   since the RTL now carries the counter freeze and the checksum byte swap,
-  and the design has 1,088 more standard cells than R19 (run records R20
+  and the design has 1,089 more standard cells than R19 (run records R20
   and R22).
 * Layout R21, the trunks routed alone and held at their own width, passed
   the routed-design check and signed off in run G19, but the signals then
   routed at the least spacing beside the trunks (up to 48% more trunk wire
   capacitance) and the design took 80,245 standard cells, over the 80,174
-  of release 1.1. R22 holds the trunks one track wider on each side while
+  of release 1.1. R22 and R23 hold the trunks one track wider on each side while
   the signals route (run records R21 and R22). Crosstalk on the clock nets
   is not analyzed by sign-off or by the project.
 * The bench kills 18 of 20 control mutants (release 1.1: 19 of 20). The two
@@ -128,25 +130,25 @@ Left open or noted:
   up to the first egress beat, which a core reset during a last beat with
   `egress_empty` at 60 shows at the ports. So the mutant that removes the
   reset of `egress_empty` survived there. The current bench makes the check
-  and kills that mutant (mutant 6 of runs G18 to G20).
+  and kills that mutant (mutant 6 of runs G18 to G21).
 * The `HOLD` mend shows only through the design's own assertion: with the
   old lookups every port-level check passed, so a gate-level run or a build
   without assertions would not catch it.
 * Setup meets its release target of +30 ps by 1.3 ps: the worst path is
-  the carry of counter 2 (run G20), and the routed repair stops at its
+  the carry of counter 2 (run G21), and the routed repair stops at its
   setup margin of 30 ps.
 * Proved against the RTL, the routed netlist ended undecided (9,266
   registers without a partner on R14), because the clock gate stage splits
   each gate into regional copies. `make equiv-final` proves the routed
   netlist equal to the placed netlist, register by register with the gate
   copies taken to power up alike, and the placed netlist is proved against
-  the RTL in CI. On R22 that proof ended EQUIVALENT after the sign-off
+  the RTL in CI. On R23 that proof ended EQUIVALENT after the sign-off
   run; it is not part of `make signoff`. The netlist proof was seen to fail
   on routed netlists with two outputs or two register inputs swapped, by
   hand; no make test holds that.
 * The sign-off DRC deck ran on the windows that the command samples.
 * The trunk check counts stack joints no longer than the track pitch of
-  the layer above as part of a via stack; R22 has none.
+  the layer above as part of a via stack; R23 has none.
 
 ## Building and testing
 
@@ -195,7 +197,7 @@ eco-signoff` signs it off with `signoff/barbet_hdc_eco.toml`.
 
 The block is one level, so no timing is run across a hierarchy. A whole
 `make signoff` takes 55 to 70 minutes on 8 threads when the layout is
-built (runs G18 to G20) and needs about 30 GB of memory; the flow from synthesis
+built (runs G18 to G21) and needs about 30 GB of memory; the flow from synthesis
 to the final layout takes about 25 minutes (run R20).
 
 ## Tools
