@@ -36,10 +36,10 @@ swap of the 32-bit total in front of each of the four checksum edits, so
 the layout was made anew with release 1.2's flow and its spare clusters
 (run R20) rather than patched from spares. Layout R23 is R20 with the
 clock trunks routed in detail alone before every other net, which keeps
-the tracks over the trunk buffer pins free for their via stacks (R20 failed
-the routed-design check on two such stacks), and then held as fixed metal,
-one track wider on each side, while the other nets route round them, and
-with a delay cell where hold at TT fell under the block's 25 ps.
+the tracks over the trunk buffer pins free for their via stacks, and then
+held as fixed metal, one track wider on each side, while the other nets
+route round them, and with a delay cell where hold at TT fell under the
+block's 25 ps.
 The testbench checks both mends and runs at any `EDITS` from 4 to 8
 (`make bench SIM_EDITS=8`). The metal-only ECO flow of release 1.2 stays
 in `eco/` and runs at commit f8255bf.
@@ -67,7 +67,7 @@ on commit 49af82d), and the release targets are those of release 1.2.
 | Latency | <= 12 cycles | 10 cycles | G21 | closed |
 | SLVT share | <= 28% of cells | 9.3% of 82,028 standard cells | G21 | closed |
 | Static IR drop | <= 3% per rail, 2.1% as release target | 1.995% VDD, 2.045% VSS (estimate: typical-only SRAM views) | G21 | closed |
-| Routed-design counts | 0, 0, 0 | 0 trunk wire below M6 (0 stack joints), 0, 0 | G21 | closed (R20 in G18: 2 segments, 0.119 um) |
+| Routed-design counts | 0, 0, 0 | 0 trunk wire below M6 (0 stack joints), 0, 0 | G21 | closed |
 | DRC, LVS | no violation | 0 in the judged rules, LVS passes | G21 | closed |
 | Die area (outline goal) | <= 68,500 um2 | 68,482 um2 (305.6 by 224.1 um), release 1.1's core kept | G21 | closed |
 | Utilization at floorplan | 54% | 54.1%, 56.7% after routing | G21 | closed |
@@ -87,7 +87,7 @@ on commit 49af82d), and the release targets are those of release 1.2.
 | Skew between the clocks at the pins | stated for the chip | `clk_axi` up to 24.6 ps later or 37.6 ps earlier than `clk_core` (read-back at FF) | G21 | closed |
 
 The layout figures are sign-off's or the router's own, as the run records
-say. Power is 143.9 mW in the workload, 108.2 mW of it in the SRAMs, an
+say. Power is 143.8 mW in the workload, 108.2 mW of it in the SRAMs, an
 estimate that rests on the typical-only SRAM views and the SRAM figures of
 the specification.
 
@@ -100,23 +100,14 @@ integration notes comes from that netlist.
 
 Left open or noted:
 
-* Layout R22 read hold at TT of +23.7 ps in run G20, under the +25 ps that
-  the block keeps there, on the input path from `plane3_last` to
-  `g_plane[3].u_plane_rx.discard`. The routed repair now times TT after
-  its rounds and pads each end under 27 ps with a delay cell (one on R23,
-  run record R23).
 * Power and cell area miss the release targets of release 1.2 (143.8 mW
   against 143.7 mW, 13,783.3 um2 against 13,771.4 um2 with the spares),
   since the RTL now carries the counter freeze and the checksum byte swap,
   and the design has 1,089 more standard cells than R19 (run records R20
   and R22).
-* Layout R21, the trunks routed alone and held at their own width, passed
-  the routed-design check and signed off in run G19, but the signals then
-  routed at the least spacing beside the trunks (up to 48% more trunk wire
-  capacitance) and the design took 80,245 standard cells, over the 80,174
-  of release 1.1. R22 and R23 hold the trunks one track wider on each side while
-  the signals route (run records R21 and R22). Crosstalk on the clock nets
-  is not analyzed by sign-off or by the project.
+* The clock trunks are held one track wider on each side while the other
+  nets route; the routed repair after that is not held so. Crosstalk on the
+  clock nets is not analyzed by sign-off or by the project.
 * The bench kills 18 of 20 control mutants (release 1.1: 19 of 20). The two
   survivors, the AXI reset of `request_write` and `more_occupancy == 6` of
   plane 2, are proven equivalent on the current RTL by `make prove-mutants`
